@@ -1,0 +1,425 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering of Banteng-FSE
+.. ===========================================================================
+
+=================================
+Banteng-FSE interface description
+=================================
+
+1 Conventions
+=============
+
+Every port is sampled or driven on the rising edge of ``clk``. A valid/ready
+transfer happens in a cycle in which both are high at the rising edge. A pulse
+is one cycle long. Addresses are physical byte addresses of 40 bits, and a line
+address is bits [39:6] of a byte address (34 bits). Byte 0 of a 512-bit data
+word is bits [7:0]. The parameter ``LINES_PER_BANK`` (24 to 32) sets the
+entries in each bank, and the entry number of a bank is 5 bits wide at every
+setting. A tag is the bank number in bits [7:5] and the entry number in bits
+[4:0].
+
+The constants below are fixed in the package ``fse_pkg`` and are shared by the
+RTL and the testbench.
+
+.. table:: Design constants
+
+   ====================  ========  ==========================================
+   Constant              Value     Meaning
+   ====================  ========  ==========================================
+   ``LINES_PER_BANK``    32        entries in each bank, set after synthesis
+   ``BANKS``             8         banks, one per partition
+   ``STRING_SLOTS``      8         strings in flight inside the engine
+   ``REQ_CREDITS``       16        ``l2_req_`` credits held at reset
+   ``WR_CREDITS``        16        ``l2_wr_`` credits held at reset
+   ``GNT_CREDITS``       4         ``l2_gnt_`` credits the L2 holds at reset
+   ``RFO_BUFFERS``       2         grant buffers in each bank
+   ``SCAN_CHAINS_BANK``  4         scan chains in each partition
+   ``SCAN_CHAINS_TOP``   4         scan chains of the top's own registers
+   ====================  ========  ==========================================
+
+2 Top-level ports
+=================
+
+2.1 Core side, west edge
+------------------------
+
+The operation and configuration packets arrive on ``req_``.
+
+.. table:: Request port
+
+   ======================  ===  =====  ==================================================
+   Port                    Dir  Width  Description
+   ======================  ===  =====  ==================================================
+   ``req_valid``           in   1      packet valid
+   ``req_ready``           out  1      engine takes the packet
+   ``req_type``            in   2      0 fill, 1 copy, 2 configuration, 3 reserved
+   ``req_id``              in   4      returned unchanged with the response
+   ``req_page``            in   28     destination page base, address bits [39:12]
+   ``req_offset``          in   12     destination start, byte offset in the page
+   ``req_length``          in   13     string length in bytes, 0 to 4096
+   ``req_memtype``         in   3      memory type of the page (6 is write-back)
+   ``req_fault``           in   1      the translation faulted
+   ``req_pattern``         in   64     fill pattern, byte 0 in bits [7:0]
+   ``req_pattern_len``     in   4      fill pattern length in bytes, 1 to 8
+   ``req_src_offset``      in   6      copy source start, byte offset in its line
+   ``req_cfg_addr``        in   4      configuration register number
+   ``req_cfg_data``        in   32     configuration register value
+   ======================  ===  =====  ==================================================
+
+The store data of a copy arrives on ``sd_``.
+
+.. table:: Store data port
+
+   ================  ===  =====  ===============================================
+   Port              Dir  Width  Description
+   ================  ===  =====  ===============================================
+   ``sd_valid``      in   1      beat valid
+   ``sd_ready``      out  1      engine takes the beat
+   ``sd_data``       in   512    one source line, byte 0 at the line's first byte
+   ================  ===  =====  ===============================================
+
+Every fill and copy request receives exactly one response on ``rsp_``, in
+request order. The port has no back-pressure.
+
+.. table:: Response port
+
+   ================  ===  =====  ====================================================
+   Port              Dir  Width  Description
+   ================  ===  =====  ====================================================
+   ``rsp_valid``     out  1      response pulse
+   ``rsp_id``        out  4      ``req_id`` of the string
+   ``rsp_status``    out  2      0 done, 1 fallback, 2 stopped
+   ``rsp_reason``    out  3      fallback reason (table below), 0 otherwise
+   ``rsp_bytes``     out  13     bytes written by the engine
+   ================  ===  =====  ====================================================
+
+The interrupt port stops the engine and returns the restart point.
+
+.. table:: Interrupt port
+
+   ================  ===  =====  ========================================================
+   Port              Dir  Width  Description
+   ================  ===  =====  ========================================================
+   ``intr_req``      in   1      level, raised by the core to stop the engine
+   ``intr_ack``      out  1      level, the engine has stopped and answered every string
+   ``intr_bytes``    out  13     committed bytes of the stopped string, valid with ack
+   ================  ===  =====  ========================================================
+
+2.2 L2 side, east edge
+----------------------
+
+The ownership request goes to the L2 on ``l2_req_``. The engine holds the
+credits and sends a request only with a credit in hand.
+
+.. table:: L2 request port
+
+   ===================  ===  =====  =====================================================
+   Port                 Dir  Width  Description
+   ===================  ===  =====  =====================================================
+   ``l2_req_valid``     out  1      request pulse
+   ``l2_req_kind``      out  1      0 ownership only, 1 read for ownership
+   ``l2_req_tag``       out  8      bank and entry
+   ``l2_req_line``      out  34     line address
+   ``l2_req_credit``    in   1      the L2 returns one request credit
+   ===================  ===  =====  =====================================================
+
+The grant returns on ``l2_gnt_``. The L2 holds these credits, and the engine
+returns one for each grant it has taken.
+
+.. table:: L2 grant port
+
+   ===================  ===  =====  ======================================================
+   Port                 Dir  Width  Description
+   ===================  ===  =====  ======================================================
+   ``l2_gnt_valid``     in   1      grant pulse
+   ``l2_gnt_tag``       in   8      tag of the request
+   ``l2_gnt_data``      in   512    the line's data, for a read for ownership
+   ``l2_gnt_credit``    out  1      the engine returns one grant credit
+   ===================  ===  =====  ======================================================
+
+Owned lines are written out on ``l2_wr_``. The engine holds the credits.
+
+.. table:: L2 write-out port
+
+   ===================  ===  =====  ======================================================
+   Port                 Dir  Width  Description
+   ===================  ===  =====  ======================================================
+   ``l2_wr_valid``      out  1      write-out pulse
+   ``l2_wr_line``       out  34     line address
+   ``l2_wr_data``       out  512    line data
+   ``l2_wr_be``         out  64     byte enables
+   ``l2_wr_credit``     in   1      the L2 returns one write-out credit
+   ===================  ===  =====  ======================================================
+
+Snoops arrive on ``snp_`` and are answered exactly four cycles later, one
+response for each snoop, with no back-pressure.
+
+.. table:: Snoop port and link state
+
+   ===================  ===  =====  ======================================================
+   Port                 Dir  Width  Description
+   ===================  ===  =====  ======================================================
+   ``snp_valid``        in   1      snoop pulse
+   ``snp_addr``         in   40     snooped byte address
+   ``snp_rsp_valid``    out  1      response pulse, four cycles after ``snp_valid``
+   ``snp_rsp_hit``      out  1      the engine holds the line
+   ``l2_link_ready``    out  1      the engine's L2 side is out of reset
+   ===================  ===  =====  ======================================================
+
+2.3 Clock, reset and test, west edge
+------------------------------------
+
+.. table:: Clock, reset and test ports
+
+   ================  ===  =====  ============================================================
+   Port              Dir  Width  Description
+   ================  ===  =====  ============================================================
+   ``clk``           in   1      core clock, 1.0 GHz
+   ``rst_n``         in   1      reset, active low, synchronous to ``clk``
+   ``tclk``          in   1      test clock, 100 MHz
+   ``test_mode``     in   1      selects ``tclk`` for every register
+   ``scan_en``       in   1      scan shift enable, also the clock gates' test enable
+   ``scan_in``       in   36     chain inputs: 0 to 31 the banks (four each), 32 to 35 the top
+   ``scan_out``      out  36    chain outputs, numbered as the inputs
+   ================  ===  =====  ============================================================
+
+3 Configuration registers
+=========================
+
+A configuration packet (``req_type`` 2) writes ``req_cfg_data`` into the
+register ``req_cfg_addr``. It takes effect for every string accepted after it,
+and it receives no response. A write to an unused number is ignored. The
+registers are written only by packets and cannot be read.
+
+.. table:: Configuration registers
+
+   ======  ============  ======  =======  ==============================================================
+   Number  Name          Bits    Reset    Description
+   ======  ============  ======  =======  ==============================================================
+   0       ``CTRL``      0       1        ``ENABLE``: when 0 every string falls back
+   0       ``CTRL``      1       0        ``PARTIAL``: ragged lines are requested ownership only and
+                                          written out with their own byte enables, merged by the L2
+   1       ``SHORT_LEN`` 12:0    128      strings shorter than this many bytes fall back
+   ======  ============  ======  =======  ==============================================================
+
+4 Strings, lines and responses
+==============================
+
+4.1 Fill and copy
+-----------------
+
+A string covers bytes ``req_offset`` to ``req_offset + req_length - 1`` of the
+page ``req_page``. Byte ``i`` of a fill is ``req_pattern`` byte
+``i mod req_pattern_len``, counted from the string's first byte. A copy's bytes
+arrive as source lines on ``sd_``. Beat ``k`` holds the ``k``-th source line of
+the string, so string byte ``i`` is byte ``(req_src_offset + i) mod 64`` of
+beat ``(req_src_offset + i) / 64``. A copy that the engine takes consumes
+exactly ``(req_src_offset + req_length - 1) / 64 + 1`` beats, and a copy that
+falls back consumes the same number and discards them. The core sends the beats
+of strings in request order.
+
+A line that the string covers whole is an interior line and is requested
+ownership only. A line that it covers in part is a ragged line, the head or the
+tail, and is requested for ownership, with its other bytes merged from the
+grant data on the way out. With ``CTRL.PARTIAL`` set, a ragged line is
+requested ownership only and written out with byte enables on the string's
+bytes alone. Every other write-out has all 64 byte enables set.
+
+4.2 Fallback
+------------
+
+A string falls back for the first reason that applies in the table below. It
+then writes nothing, and the core performs it with ordinary stores.
+
+.. table:: Fallback reasons, checked in this order
+
+   ======  ==========  ===============================================================
+   Reason  Name        Condition
+   ======  ==========  ===============================================================
+   1       disabled    ``CTRL.ENABLE`` is 0
+   2       illegal     ``req_type`` 3, or a fill with ``req_pattern_len`` 0 or over 8
+   3       memtype     ``req_memtype`` is not 6 (write-back)
+   4       fault       ``req_fault`` is set
+   5       short       ``req_length`` is below ``SHORT_LEN``, or is 0
+   6       page        ``req_offset + req_length`` is over 4096
+   7       order       the string was accepted while an older string was waiting to be
+                       answered with a fallback
+   ======  ==========  ===============================================================
+
+A fallback response is sent only after every line of every older string has
+left the ``l2_wr_`` port. The L2 orders those write-outs before every store
+that the core issues after it has received the response. Reason 7 keeps the
+engine from writing a younger string's lines while the core is still storing an
+older string's bytes. The core may send such a string again once its ordinary
+stores have been issued.
+
+4.3 Done
+--------
+
+A string is answered done, with ``rsp_bytes`` equal to its length, once every
+one of its lines has left the ``l2_wr_`` port.
+
+4.4 Interrupt and restart
+-------------------------
+
+While ``intr_req`` is high the engine takes no request and no store data
+(``req_ready`` and ``sd_ready`` are low from the cycle after ``intr_req`` is
+first seen high). The string whose lines the engine is cutting is stopped after
+the lines already sent to the banks, and each of those lines is written out,
+because a line is sent to a bank only with its data. Its committed progress is
+the number of bytes from the string's start to the end of the last line sent,
+or its length if that is less. It is answered stopped with that figure once its
+lines have left ``l2_wr_``. Every string that was accepted but not started is
+answered stopped with 0 bytes. Store data that the engine has taken for a
+stopped string and not used is discarded, and the core presents no more beats
+of the stopped strings. ``intr_ack`` rises once every accepted string has been
+answered, and ``intr_bytes`` then gives the committed progress of the stopped
+string (0 if none was being cut). Both hold until ``intr_req`` falls, and the
+engine takes requests again from the cycle after that. The core restarts a
+stopped string from its destination and source plus the committed bytes.
+
+5 L2 protocol
+=============
+
+5.1 Requests, grants and write-outs
+-----------------------------------
+
+Each line that the engine takes gets one request, one grant and one write-out.
+The L2 answers every request with exactly one grant for its tag, in any order,
+at most one grant a cycle. A read-for-ownership grant carries the line's data,
+and the data of an ownership-only grant is ignored. The engine never has two
+requests outstanding for one line address: a second line with the same
+address, from a later string, gets its own entry and tag but its request is
+sent only after the older line has left ``l2_wr_``. Write-outs of one line
+address therefore leave in string order.
+
+5.2 Snoops
+----------
+
+A snoop is answered hit when the engine holds an entry for the snooped line.
+The entry exists from before the line's request leaves ``l2_req_`` until after
+its write-out has left ``l2_wr_``. A snoop whose line had a request out and no
+write-out back at the time of the snoop must answer hit, and a snoop to a line
+that the engine has never been sent must answer miss. Between those the answer
+is either.
+
+The engine never sends data with a snoop response. A hit on an owned line makes
+that line the next one that its bank writes out, ahead of ordinary lines. A hit
+on a line whose grant has not arrived marks the entry, and the grant that lands
+on a marked entry is handled as a hit on an owned line. Because every entry
+holds its store data from allocation, an owned line can always be written out
+whole.
+
+The L2 waits on a hit only if it had granted that line before it sent the
+snoop and has not yet received the line's write-out. A write-out that it
+receives after it sent the snoop ends the wait. Any other hit is only a
+notice, and the L2 goes on.
+
+5.3 Credits and link state
+--------------------------
+
+All credit counts restart from their reset values in the first cycle after the
+engine's reset. ``l2_link_ready`` is low while any part of the engine is in
+reset. While it is low, the L2 sends no grant, no credit and no snoop, and it
+resets its own side of the three credited channels. The engine returns a grant
+credit within two cycles of each grant.
+
+6 Where requests meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+.. table:: Meeting points
+
+   ==================================================  ==============================================================
+   Meeting                                             Outcome
+   ==================================================  ==============================================================
+   Two strings share a line (tail of one, head of      Both get entries. The younger entry's request waits until the
+   the next)                                           older write-out has left ``l2_wr_``.
+   Three or more strings share a line                  Each waits for the one before it, in string order.
+   Snoop and owned line                                Hit. The line is written out next in its bank.
+   Snoop and line waiting for its grant                Hit. The entry is marked, and written out next after the grant.
+   Snoop and line whose request is held                Hit. The entry is marked as above.
+   Grant and snoop to one line in one cycle            Hit, and the line is written out next after the grant.
+   Snoop and write-out leaving the port                Hit or miss. The L2 rule of section 5.2 decides the wait.
+   Snoop and a line allocated in the same cycle        Hit or miss. Its request has not left, so the L2 does not wait.
+   New line and a bank's SRAM while it is read         The tracker spaces a bank's SRAM operations two cycles apart,
+                                                       and a new line goes first.
+   Write-outs of eight banks                           One beat a cycle, chosen by the tracker, marked lines first.
+   Requests of eight banks                             One a cycle, chosen by the tracker. The order is free.
+   Grants to one bank in consecutive cycles            Taken. Each read for ownership reserves a grant buffer in its
+                                                       bank when its request is sent, so every grant has room.
+   Credit returned in the cycle a credit is used       Both count.
+   Configuration packet and strings                    In request order. A string uses every earlier packet.
+   Interrupt and a string being cut                    Lines already sent complete. The string is answered stopped.
+   Interrupt and a string waiting for a fallback       It is answered stopped with 0 bytes.
+   Fallback and older strings                          The fallback response waits until their lines have left.
+   Reset and any transfer                              No port takes a transfer in reset. See section 7.
+   ==================================================  ==============================================================
+
+7 Reset
+=======
+
+``rst_n`` is registered at the west edge and reaches the banks and the east
+edge through a pipeline of fixed depth, so every part of the engine leaves
+reset within a few cycles of the others. ``req_ready`` and ``sd_ready`` stay
+low until the west-edge reset stage has released. ``l2_link_ready`` rises when
+the east-edge stage has released, and from then on the L2 may send grants,
+credits and snoops. A reset in mid-traffic drops every string, entry, credit
+and snoop in flight, and sends no response for them. The core and the L2
+reset their own side with the engine. There is one functional clock domain, so
+no reset of one domain alone exists. The test clock ``tclk`` is used only for
+scan shift, and scan state has no function.
+
+8 Partition ports
+=================
+
+Each ``fse_bank`` connects only to its column's spine stage. Buses marked
+shared reach every bank, and outputs marked gated are zero unless the bank is
+driving them, so that the spine can OR the eight banks together.
+
+.. table:: Ports of ``fse_bank``
+
+   ======================  ===  =====  =======================================================
+   Port                    Dir  Width  Description
+   ======================  ===  =====  =======================================================
+   ``clk``                 in   1      core clock, or ``tclk`` in the shift modes
+   ``rst_n``               in   1      reset from the spine's reset pipeline
+   ``scan_en``             in   1      scan shift enable
+   ``scan_in``             in   4      chain inputs
+   ``scan_out``            out  4      chain outputs
+   ``in_valid``            in   1      a new line for this bank
+   ``in_line``             in   34     shared: line address
+   ``in_kind``             in   1      shared: 0 ownership only, 1 read for ownership
+   ``in_first``            in   6      shared: first byte of the string in the line
+   ``in_last``             in   6      shared: last byte of the string in the line
+   ``in_string``           in   3      shared: string slot
+   ``in_data``             in   512    shared: line data, destination aligned
+   ``rq_pend_own``         out  1      an ownership-only request is waiting
+   ``rq_pend_rfo``         out  1      a read-for-ownership request is waiting
+   ``rq_grant``            in   1      send one request of the kind given
+   ``rq_grant_rfo``        in   1      shared: the kind granted
+   ``rq_valid``            out  1      gated: a request on the request chain
+   ``rq_kind``             out  1      gated: its kind
+   ``rq_entry``            out  5      gated: its entry
+   ``rq_line``             out  34     gated: its line address
+   ``gnt_valid``           in   1      a grant for this bank
+   ``gnt_entry``           in   5      shared: entry of the grant
+   ``gnt_data``            in   512    shared: grant data
+   ``slot_req``            out  1      a line is ready for write-out
+   ``slot_urgent``         out  1      the ready line was hit by a snoop
+   ``slot_grant``          in   1      write the ready line out
+   ``wo_valid``            out  1      gated: a beat on the write-out chain
+   ``wo_entry``            out  5      gated: its entry
+   ``wo_rfo``              out  1      gated: it frees a grant buffer
+   ``wo_string``           out  3      gated: its string slot
+   ``wo_line``             out  34     gated: line address
+   ``wo_data``             out  512    gated: line data
+   ``wo_be``               out  64     gated: byte enables
+   ``rel_valid``           in   1      release an entry of this bank
+   ``rel_entry``           in   5      shared: the entry released
+   ``snp_valid``           in   1      shared: a snoop
+   ``snp_line``            in   34     shared: its line address
+   ``snp_hit``             out  1      registered hit, two cycles after the snoop input
+   ======================  ===  =====  =======================================================

@@ -1,0 +1,446 @@
+.. ===========================================================================
+.. specification.rst : Banteng-FSE design specification
+.. ===========================================================================
+
+================================
+Banteng-FSE design specification
+================================
+
+1 Design
+========
+
+Banteng-FSE is the fast string-store engine between the store pipeline of an
+x86-class core and its private L2. It takes a decoded fill or copy-store
+operation with its physical page base and memory type, cuts the string into
+64-byte lines, owns each line through the L2 and writes it out whole, at one
+line per cycle. It is closed on ASAP7 at 1.0 GHz on the 10-year, 105 C
+automotive and industrial grade.
+
+The engine is a top level, ``fse_top``, holding eight hardened copies of one
+partition, ``fse_bank`` (instances ``u_bank0`` to ``u_bank7``). Each bank
+buffers ``LINES_PER_BANK`` lines (32 planned, 24 to 32 accepted) in one
+``fakeram7_64x256`` behind the wrapper ``fse_sram``. Ports, registers and
+ordering rules are given in the Banteng-FSE interface description, and are not
+repeated here.
+
+2 Clocks, reset, modes and grade
+================================
+
+2.1 Clocks and modes
+--------------------
+
+There is one functional clock, ``clk`` at 1.0 GHz. The test clock ``tclk`` at
+100 MHz reaches the registers only through the clock mux wrapper
+``fse_clock_mux`` at the top's west edge, selected by ``test_mode``. The
+partition's clock port is ``clk`` at every mode, and in the shift modes the
+clock on it is named ``tclk``.
+
+.. table:: Modes
+
+   ===============  ==================  ========================  =====================
+   Mode             Clock defined       Case analysis             Grade
+   ===============  ==================  ========================  =====================
+   ``func_aged``    ``clk``, 1.0 ns     test_mode 0, scan_en 0    aged, main mode
+   ``func_fresh``   ``clk``, 1.0 ns     test_mode 0, scan_en 0    fresh
+   ``shift_aged``   ``tclk``, 10 ns     test_mode 1, scan_en 1    aged
+   ``shift_fresh``  ``tclk``, 10 ns     test_mode 1, scan_en 1    fresh
+   ===============  ==================  ========================  =====================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Every
+port has a minimum delay of 0 ps. In the shift modes every port has 4.0 ns of
+the 10 ns period outside the block.
+
+2.2 Reset
+---------
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered twice at
+the west edge and then passes a pipeline of fixed depth along the spine, one
+register a column, so that the banks of a column and the east edge leave
+reset in known cycles. The last stage at the east edge drives
+``l2_link_ready``. ``req_ready`` and ``sd_ready`` stay low until the
+west-edge stage has released. Every register that holds protocol state is
+reset. Data registers (lines, grant buffers, SRAM contents) are not, because
+nothing reads them before they are written.
+
+2.3 Grade
+---------
+
+The grade set-up script builds the grade from the installed kit at build time
+and only tightens it. The SDC of each level reads the mode and corner that
+sign-off passes and applies the derates below. Aging never takes credit on an
+early path, so the aged modes are never easier than the fresh ones.
+
+.. table:: Derates by mode and corner
+
+   ==========================  ======  ==================  ===================  ============  ================
+   Mode                        Corner  Data cells late /   Clock cells late /   Nets late /   SRAM late /
+                                       early               early                early         early
+   ==========================  ======  ==================  ===================  ============  ================
+   func_aged, shift_aged       SS      1.113 / 0.95        1.113 / 0.95         1.05 / 0.95   1.166 / 0.90
+   func_aged, shift_aged       FF      1.05 / 0.95         1.092 / 0.95         1.05 / 0.95   1.10 / 0.90
+   func_fresh, shift_fresh     SS, FF  1.05 / 0.95         1.05 / 0.95          1.05 / 0.95   1.10 / 0.90
+   ==========================  ======  ==================  ===================  ============  ================
+
+The factor 1.113 is the 5% OCV times the 6% end-of-life derate, and 1.092 is
+the OCV times the 4% slower aged clock cells. The SRAM has a typical view
+only, so it carries 10% in place of 5%, and 1.166 is 1.10 times 1.06. Timing
+figures through the SRAM are estimates. The grade also sets a maximum
+transition of 120 ps on data nets and 70 ps on clock nets at every corner, and
+the clock trunk layers: M6 and M7 at the top, M5 and M6 in the partition.
+
+3 Interfaces
+============
+
+The ports are grouped by interface, with the budgets below in the functional
+modes. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 5 fF. Port budgets count
+from the mean clock arrival at the registers.
+
+.. table:: Port budgets
+
+   ===================  ======  =========  ======================
+   Prefix               Edge    Direction  Input / output delay
+   ===================  ======  =========  ======================
+   ``req_``, ``sd_``    west    in         400 / 400 ps
+   ``rsp_``             west    out        400 ps
+   ``intr_``            west    both       450 / 450 ps
+   ``l2_req_``          east    out        500 / 500 ps
+   ``l2_gnt_``          east    in         500 / 500 ps
+   ``l2_wr_``           east    out        500 / 500 ps
+   ``snp_``             east    both       550 / 450 ps
+   ``l2_link_ready``    east    out        500 ps
+   clock, reset, test   west    in/out     400 / 400 ps
+   ===================  ======  =========  ======================
+
+Every port is registered inside the block, so a budget leaves at least 450 ps
+of the period for the port's own wire and register.
+
+4 Operation
+===========
+
+4.1 Units
+---------
+
+The top holds these units, west to east.
+
+.. table:: Top units
+
+   =====================  ===================================================================
+   Unit                   Function
+   =====================  ===================================================================
+   ``fse_intake``         request and store-data ports, packet decode, configuration registers,
+                          fallback decision
+   ``fse_aligner``        builds each destination-aligned line: fill pattern replication, copy
+                          data rotation across two source beats
+   ``fse_splitter``       cuts the string into lines and marks head, interior and tail
+   ``fse_tracker``        dispatch of lines to banks, request and write-out arbitration, grant
+                          routing, credits, entry and grant-buffer accounting, SRAM spacing
+   ``fse_checkpoint``     string slots, outstanding line counts, responses, interrupt, restart
+                          point
+   ``fse_snoop``          snoop input register, broadcast, OR of bank hits, response register
+   ``fse_spine_stage``    one per column: the column's repeaters and its gates of the write-out,
+                          request and hit OR chains, with no registers
+   =====================  ===================================================================
+
+Each bank holds these units.
+
+.. table:: Bank units
+
+   ======================  ==================================================================
+   Unit                    Function
+   ======================  ==================================================================
+   ``fse_bank_entries``    state, line address, byte-valid mask, string slot and links of each
+                           entry, in flops; request and slot selection
+   ``fse_bank_compare``    the snoop compare and the allocation compare against every entry
+   ``fse_bank_write``      takes an arriving line and writes it to the SRAM as two words
+   ``fse_bank_drain``      grant buffers, SRAM read, merge under the byte mask, write-out register
+   ``fse_sram``            wrapper of ``fakeram7_64x256``; line n is words 2n and 2n+1
+   ======================  ==================================================================
+
+4.2 Bank selection
+------------------
+
+The bank of a line is line address bits [2:0] (byte address bits [8:6]) with
+bit 2 inverted when the page number (byte address bits [39:12]) has odd
+parity. Consecutive lines inside a page therefore visit the eight banks in
+turn, and a continuous string visits each bank every eight cycles, except at a
+page end, where a bank may be visited four cycles early or late. Strings at a
+pitch of a power of two pages alternate between the two halves of the bank
+order, so strided short strings spread over all banks. The exclusive OR of
+three-bit groups that the plan first proposed was dropped, because lines 31
+and 32 of a page then go to one bank in consecutive cycles.
+
+4.3 Line flow
+-------------
+
+A string is cut into lines in address order, one line a cycle. A line is sent
+to its bank only together with its data, so store data that is slow stalls
+the splitter and never leaves an owned line without data. The tracker sends a
+line to bank ``b`` when the bank has a free entry, when bank ``b``'s SRAM is
+free in the next two cycles, and when the line's string has a slot. The line
+travels on the intake bus with its address, kind, first and last byte and
+string slot.
+
+The bank takes the line into its lowest free entry and writes its data into
+SRAM words ``2e`` and ``2e+1`` in the next two cycles. In the same cycle it
+compares the line address with every valid entry. With no match the entry
+waits to send its request. With a match the entry is held, linked to the
+youngest matching entry, and waits until that entry is released. Only the
+youngest entry of one address can match, because a held entry's request has
+not left, so each shared address forms a chain that drains in string order.
+
+The bank offers one waiting request of each kind to the tracker. The tracker
+takes one request a cycle over all banks, in round-robin order, while it holds
+an ``l2_req_`` credit. A read-for-ownership request is taken only while its
+bank has a free grant buffer, which it then reserves until that line's beat
+has left ``l2_wr_``. The chosen bank drives the request on the request chain,
+and the tracker forms the tag from the bank it chose.
+
+The grant is routed by its tag's bank. An ownership-only grant makes the entry
+owned. A read-for-ownership grant also writes its data into the reserved
+buffer. An owned entry asks for a write-out slot. The tracker grants one slot
+a cycle while it holds an ``l2_wr_`` credit, taking banks with a snoop-marked
+line first and round-robin otherwise, and never in a cycle that would break
+the SRAM spacing of section 4.5. The bank reads the line's two words, merges
+grant data into the bytes outside the mask for a read for ownership, and
+places the beat in its write-out register. Every bank has the same latency
+from slot grant to the ``l2_wr_`` port register, and gates its write-out
+register to zero unless it is driving a beat, so the eight banks meet in an OR
+chain along the spine. The tracker releases the entry, counts it free and
+returns the string's count once the beat is in the port register.
+
+4.4 Entry states
+----------------
+
+Each entry holds the state below, the line address (34 bits), the 64-bit
+byte-valid mask, its kind, its string slot (3 bits), a snoop mark, the link to
+the entry it waits on, a flag that a younger entry waits on it, and the grant
+buffer it uses.
+
+.. table:: Entry states
+
+   ============  ===============================================  ===========================================
+   State         Meaning                                          Leaves on
+   ============  ===============================================  ===========================================
+   free          unused                                           a new line
+   held          waiting for an older entry of its address        release of that entry
+   waiting       request not yet sent                             the tracker takes the request
+   requested     request sent, no grant yet                       the grant
+   owned         grant in, line ready for write-out               a slot grant
+   draining      being read and written out                       release by the tracker
+   ============  ===============================================  ===========================================
+
+A snoop hit sets the mark on an entry in any state but free. An owned entry
+with the mark is urgent, so it is offered for a slot first.
+
+4.5 SRAM spacing
+----------------
+
+A line arriving at a bank and a slot grant each use the bank's SRAM for the
+two cycles after the bank registers them. The tracker therefore makes at most
+one dispatch or slot decision for a bank in any two consecutive cycles, and it
+looks at the next line's bank one cycle ahead so that a slot grant never
+blocks a line. In steady streaming a bank takes one line in and one out every
+eight cycles, which uses four of its eight SRAM cycles.
+
+4.6 Snoop path
+--------------
+
+The snoop path has a fixed length and never waits on another request. The
+snoop is registered at the east edge (cycle 0), broadcast to the bank input
+registers (cycle 1), compared there with every valid entry and reduced to one
+registered bank hit (cycle 2). The eight bank hits are ORed along the spine
+into the response register (cycle 3), and the response is at the port for the
+L2 to sample at the end of cycle 3, four cycles after the snoop was presented
+and one inside the bound of five.
+
+4.7 Strings and the checkpoint
+------------------------------
+
+Each string in flight holds one of eight string slots from its first line
+until its response. A slot counts the string's lines that have been sent to a
+bank and have not yet left ``l2_wr_``. Responses leave in request order. The
+committed progress of a stopped string is the end of its last line sent, since
+every line sent is written out. A fallback waits at the head of the splitter
+until every slot is empty.
+
+4.8 Throughput and entry budget
+-------------------------------
+
+Throughput is one line a cycle. With ownership returning after
+``7 x LINES_PER_BANK`` cycles, each bank takes one line every eight cycles, so
+an entry is reused after ``8 x LINES_PER_BANK`` cycles and has
+``LINES_PER_BANK`` cycles for its time inside the engine. Four of those are
+lost to the bank order at a page end (section 4.2). The table below gives the
+reference pipeline's time inside the engine.
+
+.. table:: Entry time inside the engine
+
+   ============================================  ======
+   Step                                          Cycles
+   ============================================  ======
+   dispatch to entry written and request offered  3
+   request chain to ``l2_req_`` port              3
+   ``l2_gnt_`` port to owned entry                3
+   slot request and grant                         2
+   slot grant to ``l2_wr_`` port register         6
+   release                                        1
+   total                                          18
+   ============================================  ======
+
+At 32 lines a bank the budget is 32 - 4 = 28 cycles against 18. At 24 it is
+20 against 18. A line that shares its address with an older string's line
+waits a further ownership latency, so short back-to-back strings that share
+lines lower the rate. This is accepted, and the throughput run uses strings
+of at least 1,000 bytes.
+
+A copy whose source covers one line more than its destination needs one beat
+more than it writes lines, so the store data port limits such a string to
+``n / (n + 1)`` lines a cycle for ``n`` lines.
+
+4.9 Partition boundary timing
+-----------------------------
+
+Every bus crosses the spine in one cycle, from a register on one side to a
+register on the other. Below, cycle ``n`` is the cycle in which a bank's input
+register holds a value, so the top's register held it in cycle ``n - 1``. A
+bank's outputs are registered (the request and write-out chains are gated
+registers), and the top's registers take them at the end of the cycle in which
+they are valid.
+
+.. table:: Bank boundary timing
+
+   ====================  ==============================================================================
+   Input in cycle n      Bank behaviour
+   ====================  ==============================================================================
+   ``in_valid``          The line takes the lowest free entry, which the compares see from ``n + 1``.
+                         SRAM word ``2e`` is written at the end of ``n`` and word ``2e + 1`` at the end
+                         of ``n + 1``.
+   ``slot_grant``        The offered line's words are read at the end of ``n`` and ``n + 1``, and its
+                         beat is on ``wo_`` in cycle ``n + 3`` exactly, for one cycle.
+   ``rq_grant``          One offered entry of the kind ``rq_grant_rfo`` is on ``rq_`` in cycle ``n + 1``
+                         exactly, for one cycle, and becomes requested. A read for ownership reserves a
+                         free grant buffer of the bank.
+   ``gnt_valid``         The entry becomes owned from ``n + 1``. For a read for ownership the data is
+                         written into the entry's reserved buffer at the end of ``n``.
+   ``rel_valid``         The entry is freed at the end of ``n``, and an entry held on it waits to send its
+                         request from ``n + 1``. The freed entry can take a line from ``n + 2``.
+   ``snp_valid``         The line is compared with every valid entry as it stands in ``n``, and
+                         ``snp_hit`` holds the result in ``n + 1``. Marks are set at the end of ``n``.
+   ====================  ==============================================================================
+
+The tracker keeps these rules, and the bank relies on them. A bank never
+receives ``in_valid`` and ``slot_grant`` in the same or consecutive cycles.
+The tracker grants one bank's request, and separately its slot, at most once
+in four cycles, because ``rq_pend_own``, ``rq_pend_rfo``, ``slot_req`` and
+``slot_urgent`` reflect a grant from ``n + 2``. A read for ownership is granted
+only while the tracker counts a free grant buffer in that bank. A buffer is
+counted free again when a beat with ``wo_rfo`` reaches the ``l2_wr_`` port
+register, and an entry is counted free two cycles after its release is sent.
+The bank frees a buffer once the merge has read it. With the tracker's own
+registers this gives, from a tracker decision in cycle ``t``: the request in
+the ``l2_req_`` port register in ``t + 3``, the beat in the ``l2_wr_`` port
+register in ``t + 5``, the release sent in ``t + 6`` and the entry counted free
+in ``t + 8``.
+
+5 Memories
+==========
+
+Each bank has one ``fakeram7_64x256`` (33.25 x 46.8 um, pins on one vertical
+edge on M4, 218 ps clock to output, 50 ps setup and hold). It has no byte
+write, so partial lines are never merged in place: the line is merged on its
+way out. The SRAM is clocked ahead of the registers that feed it, so its 50
+ps hold is met without hold buffers on its 520 inputs. The kit ships only an
+empty module for the SRAM, so the project's own behavioural model is used in
+simulation.
+
+6 Floorplan
+===========
+
+6.1 First estimate
+------------------
+
+The first floorplan is sized from a partition of 26,000 cells at about
+4,300 um2 plus the SRAM. The trial synthesis resets these figures (section
+6.3).
+
+.. table:: First floorplan estimate
+
+   ======================================  ===================================================
+   Item                                    Figure
+   ======================================  ===================================================
+   partition outline                       126 x 94 um, for 53% on the final layout
+   top outline                             564 x 292 um (1.93:1)
+   west and east strips                    15 um each, full height, port logic and pins
+   channels between partitions in a row    10 um, routing only
+   spine                                   104 um high, between the two rows
+   aging monitor keep-out                  20 x 20 um in the spine beside column 3, blocking
+                                           placement and M1 to M4
+   ======================================  ===================================================
+
+6.2 Arrangement
+---------------
+
+The upper row of partitions is placed R0 and the lower row MX, so every
+partition's pins face the spine. Banks 0 to 3 form the upper row and banks 4
+to 7 the lower row, west to east, so column ``c`` holds banks ``c`` and
+``c + 4``. A partition has about 1,800 signal pins, on M3 and M5 along its
+spine edge. Inside it the entry flops and comparators lie along the spine
+edge, the SRAM sits against its outer edge with its pin side toward the data
+path, and the data path lies between them. The top logic runs west to east in
+the order of section 4.1. The buses total about 1,800 horizontal wires at
+every section of the spine, on M4 and M6, with M2 where cells are sparse.
+
+6.3 Trial synthesis
+-------------------
+
+The cell counts at the first synthesis, and the value of ``LINES_PER_BANK``
+that follows from them, are recorded in the run records.
+
+7 Power and clock
+=================
+
+A partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply
+pins are its M6 straps. The top's grid adds M7, M8 and M9 straps and joins
+each partition's M6 pins through M7. The 2% static IR drop limit is shared as
+0.7% in the partition and 1.3% at the top, with each SRAM counted at 8 mW. The
+top is fed at its M9 straps at bump points on a 50 um pitch.
+
+The top's clock enters on the west edge through the clock mux. Its trunk runs
+along the spine on M6 and M7 and drops to each partition's clock pin, at the
+middle of its spine edge, and to the top's own leaf trees. Each partition's
+trunk is on M5 and M6. The top's tree is balanced against each partition's
+insertion delay, taken from its timing view at each corner. A trunk is the
+path from the root through the last buffer level above the leaves, and at
+least 95% of its wire length lies on these layers.
+
+8 Test
+======
+
+Every flop is a scan flop with a synchronous reset. ASAP7's scan flops have
+only QN and no asynchronous reset. Clock gates are ``ICGx*`` cells behind the
+wrapper ``fse_clock_gate``, with their test enable on ``scan_en``. Each
+partition has four balanced chains and the top four of its own, brought to
+``scan_in`` and ``scan_out`` at the top's west edge. No chain ends on a
+synchronizer, and the design has none.
+
+9 Budgets
+=========
+
+The budgets below are checked by sign-off or by the project's own scripts.
+
+.. table:: Budgets
+
+   ======================  =======================================================  ==================
+   Budget                  Figure                                                   Measured by
+   ======================  =======================================================  ==================
+   cells                   26,000 a partition, 17,000 at the top                    sign-off size
+   SLVT cells              at most 32% at each level                                project script
+   partition utilization   53%: cells and taps plus the SRAM, over the core         project script
+   channel width           at most 12 um                                            project script
+   transition              70 ps on clock nets, 120 ps on data nets                 SDC and sign-off
+   IR drop                 0.7% partition, 1.3% top                                 sign-off
+   throughput              ``FIGURE lines_per_cycle`` at least 1.0 over 2,048       sign-off goal
+                           steady-state cycles
+   snoop response          within 5 cycles of the registered snoop input            testbench assertion
+   clock trunk layers      at least 95% of trunk wire length on the assigned layers  project script
+   ======================  =======================================================  ==================
