@@ -1,0 +1,332 @@
+// ============================================================================
+// fse_bank_entries.sv : entry state, request and slot selection
+// ============================================================================
+
+module fse_bank_entries
+  import fse_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         reset,
+  input  logic                                         scan_en,
+
+  // New line
+  input  logic                                         in_valid,
+  input  logic [LINE_BITS-1:0]                         in_line,
+  input  logic                                         in_kind,
+  input  logic [$clog2(BYTES)-1:0]                     in_first,
+  input  logic [$clog2(BYTES)-1:0]                     in_last,
+  input  logic [SLOT_BITS-1:0]                         in_string,
+  output logic [ENTRY_BITS-1:0]                        new_entry,
+
+  // Compares
+  output logic [LINES_PER_BANK-1:0]                    entry_valid,
+  output logic [LINES_PER_BANK-1:0]                    entry_youngest,
+  output logic [LINES_PER_BANK-1:0]                    entry_freeing,
+  input  logic [LINES_PER_BANK-1:0]                    new_match,
+  input  logic [LINES_PER_BANK-1:0]                    snoop_match,
+
+  // Requests
+  output logic                                         rq_pend_own,
+  output logic                                         rq_pend_rfo,
+  input  logic                                         rq_grant,
+  input  logic                                         rq_grant_rfo,
+  input  logic [$clog2(RFO_BUFFERS)-1:0]               free_buffer,
+  output logic                                         rq_valid,
+  output logic                                         rq_kind,
+  output logic [ENTRY_BITS-1:0]                        rq_entry,
+  output logic [LINE_BITS-1:0]                         rq_line,
+
+  // Grants, slots and releases
+  input  logic                                         gnt_valid,
+  input  logic [ENTRY_BITS-1:0]                        gnt_entry,
+  output logic                                         slot_req,
+  output logic                                         slot_urgent,
+  input  logic                                         slot_grant,
+  output logic [ENTRY_BITS-1:0]                        slot_entry,
+  input  logic                                         rel_valid,
+  input  logic [ENTRY_BITS-1:0]                        rel_entry,
+
+  // Entry contents
+  output logic [LINES_PER_BANK-1:0][LINE_BITS-1:0]     entry_line,
+  output logic [LINES_PER_BANK-1:0][$clog2(BYTES)-1:0] entry_first,
+  output logic [LINES_PER_BANK-1:0][$clog2(BYTES)-1:0] entry_last,
+  output logic [LINES_PER_BANK-1:0]                    entry_kind,
+  output logic [LINES_PER_BANK-1:0][SLOT_BITS-1:0]     entry_string,
+  output logic [LINES_PER_BANK-1:0][$clog2(RFO_BUFFERS)-1:0] entry_buffer
+);
+
+  localparam int BUFFER_BITS = $clog2(RFO_BUFFERS);
+
+  // A held entry is WAITING with its held flag set
+  typedef enum logic [2:0] {
+    FREE      = 3'd0,
+    WAITING   = 3'd1,
+    REQUESTED = 3'd2,
+    OWNED     = 3'd3,
+    DRAINING  = 3'd4
+  } entry_state_t;
+
+  function automatic logic [ENTRY_BITS-1:0] lowest(input logic [LINES_PER_BANK-1:0] bits);
+    lowest = '0;
+    for (int e = LINES_PER_BANK - 1; e >= 0; e--) begin
+      if (bits[e]) begin
+        lowest = ENTRY_BITS'(e);
+      end
+    end
+  endfunction
+
+  entry_state_t                  state_q     [LINES_PER_BANK];
+  logic                          held_q      [LINES_PER_BANK];
+  logic                          mark_q      [LINES_PER_BANK];
+  logic                          younger_q   [LINES_PER_BANK];
+  logic [ENTRY_BITS-1:0]         successor_q [LINES_PER_BANK];
+  logic [BUFFER_BITS-1:0]        buffer_q    [LINES_PER_BANK];
+
+  logic [LINES_PER_BANK-1:0]     free;
+  logic [LINES_PER_BANK-1:0]     waiting_own;
+  logic [LINES_PER_BANK-1:0]     waiting_rfo;
+  logic [LINES_PER_BANK-1:0]     owned;
+  logic [LINES_PER_BANK-1:0]     urgent;
+
+  logic [LINES_PER_BANK-1:0]     allocate;
+  logic [LINES_PER_BANK-1:0]     request;
+  logic [LINES_PER_BANK-1:0]     grant;
+  logic [LINES_PER_BANK-1:0]     drain;
+  logic [LINES_PER_BANK-1:0]     unblock;
+
+  logic                          new_held;
+  logic                          unblock_valid;
+  logic [ENTRY_BITS-1:0]         unblock_entry;
+
+  logic [ENTRY_BITS-1:0]         own_offer_q;
+  logic [ENTRY_BITS-1:0]         rfo_offer_q;
+  logic [ENTRY_BITS-1:0]         slot_offer_q;
+  logic [ENTRY_BITS-1:0]         own_offered_q;
+  logic [ENTRY_BITS-1:0]         rfo_offered_q;
+  logic [ENTRY_BITS-1:0]         slot_offered_q;
+  logic [ENTRY_BITS-1:0]         request_entry;
+
+  // --------------------------------------------------------------------------
+  // State views
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      free[e]           = state_q[e] == FREE;
+      waiting_own[e]    = state_q[e] == WAITING && !held_q[e] && entry_kind[e] == KIND_OWN;
+      waiting_rfo[e]    = state_q[e] == WAITING && !held_q[e] && entry_kind[e] == KIND_RFO;
+      owned[e]          = state_q[e] == OWNED;
+      urgent[e]         = owned[e] && mark_q[e];
+      entry_valid[e]    = !free[e];
+      entry_youngest[e] = !younger_q[e];
+      entry_freeing[e]  = rel_valid && rel_entry == ENTRY_BITS'(e);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Events per entry
+  // --------------------------------------------------------------------------
+
+  // A grant refers to the entry offered in the cycle before it arrives
+  assign request_entry = rq_grant_rfo ? rfo_offered_q : own_offered_q;
+  assign slot_entry    = slot_offered_q;
+  assign new_entry     = lowest(free);
+  assign new_held      = |new_match;
+
+  // A release lets the entry that waits on it send its request
+  assign unblock_valid = rel_valid && younger_q[rel_entry];
+  assign unblock_entry = successor_q[rel_entry];
+
+  always_comb begin
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      allocate[e] = in_valid && new_entry == ENTRY_BITS'(e);
+      request[e]  = rq_grant && request_entry == ENTRY_BITS'(e);
+      grant[e]    = gnt_valid && gnt_entry == ENTRY_BITS'(e);
+      drain[e]    = slot_grant && slot_entry == ENTRY_BITS'(e);
+      unblock[e]  = unblock_valid && unblock_entry == ENTRY_BITS'(e);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (reset) begin
+        state_q[e] <= FREE;
+      end else begin
+        case (state_q[e])
+          FREE:
+            if (allocate[e])
+              state_q[e] <= WAITING;
+          WAITING:
+            if (request[e])
+              state_q[e] <= REQUESTED;
+          REQUESTED:
+            if (grant[e])
+              state_q[e] <= OWNED;
+          OWNED:
+            if (drain[e])
+              state_q[e] <= DRAINING;
+          DRAINING:
+            if (entry_freeing[e])
+              state_q[e] <= FREE;
+          default:
+            state_q[e] <= FREE;
+        endcase
+      end
+    end
+  end
+
+  // Held flag
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (reset) begin
+        held_q[e] <= 1'b0;
+      end else if (allocate[e]) begin
+        held_q[e] <= new_held;
+      end else if (unblock[e]) begin
+        held_q[e] <= 1'b0;
+      end
+    end
+  end
+
+  // Snoop mark and younger waiter
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (reset || entry_freeing[e]) begin
+        mark_q[e]    <= 1'b0;
+        younger_q[e] <= 1'b0;
+      end else begin
+        if (snoop_match[e]) begin
+          mark_q[e] <= 1'b1;
+        end
+        if (in_valid && new_match[e]) begin
+          younger_q[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Successor and grant buffer
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (reset) begin
+        successor_q[e] <= '0;
+        buffer_q[e]    <= '0;
+      end else begin
+        if (in_valid && new_match[e]) begin
+          successor_q[e] <= new_entry;
+        end
+        if (request[e] && rq_grant_rfo) begin
+          buffer_q[e] <= free_buffer;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line fields
+  // --------------------------------------------------------------------------
+
+  for (genvar e = 0; e < LINES_PER_BANK; e++) begin : g_entry
+
+    logic                       entry_clk;
+    logic [LINE_BITS-1:0]       line_q;
+    logic [$clog2(BYTES)-1:0]   first_q;
+    logic [$clog2(BYTES)-1:0]   last_q;
+    logic                       kind_q;
+    logic [SLOT_BITS-1:0]       string_q;
+
+    fse_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (allocate[e]),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line_q   <= in_line;
+      first_q  <= in_first;
+      last_q   <= in_last;
+      kind_q   <= in_kind;
+      string_q <= in_string;
+    end
+
+    assign entry_line[e]   = line_q;
+    assign entry_first[e]  = first_q;
+    assign entry_last[e]   = last_q;
+    assign entry_kind[e]   = kind_q;
+    assign entry_string[e] = string_q;
+    assign entry_buffer[e] = buffer_q[e];
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Offers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rq_pend_own <= 1'b0;
+      rq_pend_rfo <= 1'b0;
+      slot_req    <= 1'b0;
+      slot_urgent <= 1'b0;
+    end else begin
+      rq_pend_own <= |waiting_own;
+      rq_pend_rfo <= |waiting_rfo;
+      slot_req    <= |owned;
+      slot_urgent <= |urgent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_offer_q    <= lowest(waiting_own);
+    rfo_offer_q    <= lowest(waiting_rfo);
+    slot_offer_q   <= lowest(|urgent ? urgent : owned);
+    own_offered_q  <= own_offer_q;
+    rfo_offered_q  <= rfo_offer_q;
+    slot_offered_q <= slot_offer_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Request register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rq_valid <= 1'b0;
+    end else begin
+      rq_valid <= rq_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rq_kind  <= rq_grant && rq_grant_rfo;
+    rq_entry <= rq_grant ? request_entry : '0;
+    rq_line  <= rq_grant ? entry_line[request_entry] : '0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Tracker rules
+  // --------------------------------------------------------------------------
+
+  a_line_has_entry: assert property (@(posedge clk) disable iff (reset)
+    in_valid |-> |free);
+
+  a_request_waits: assert property (@(posedge clk) disable iff (reset)
+    rq_grant |-> state_q[request_entry] == WAITING
+              && !held_q[request_entry]
+              && entry_kind[request_entry] == rq_grant_rfo);
+
+  a_grant_requested: assert property (@(posedge clk) disable iff (reset)
+    gnt_valid |-> state_q[gnt_entry] == REQUESTED);
+
+  a_slot_owned: assert property (@(posedge clk) disable iff (reset)
+    slot_grant |-> state_q[slot_entry] == OWNED);
+
+  a_release_drained: assert property (@(posedge clk) disable iff (reset)
+    rel_valid |-> state_q[rel_entry] == DRAINING);
+
+endmodule
