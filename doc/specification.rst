@@ -37,14 +37,14 @@ clock on it is named ``tclk``.
 
 .. table:: Modes
 
-   ===============  ==================  ========================  =====================
-   Mode             Clock defined       Case analysis             Grade
-   ===============  ==================  ========================  =====================
-   ``func_aged``    ``clk``, 1.0 ns     test_mode 0, scan_en 0    aged, main mode
-   ``func_fresh``   ``clk``, 1.0 ns     test_mode 0, scan_en 0    fresh
-   ``shift_aged``   ``tclk``, 10 ns     test_mode 1, scan_en 1    aged
-   ``shift_fresh``  ``tclk``, 10 ns     test_mode 1, scan_en 1    fresh
-   ===============  ==================  ========================  =====================
+   ===============  ===============  ======================  ===============
+   Mode             Clock defined    Case analysis           Grade
+   ===============  ===============  ======================  ===============
+   ``func_aged``    ``clk``, 1.0 ns  test_mode 0, scan_en 0  aged, main mode
+   ``func_fresh``   ``clk``, 1.0 ns  test_mode 0, scan_en 0  fresh
+   ``shift_aged``   ``tclk``, 10 ns  test_mode 1, scan_en 1  aged
+   ``shift_fresh``  ``tclk``, 10 ns  test_mode 1, scan_en 1  fresh
+   ===============  ===============  ======================  ===============
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Every
 port has a minimum delay of 0 ps. In the shift modes every port has 4.0 ns of
@@ -72,14 +72,14 @@ early path, so the aged modes are never easier than the fresh ones.
 
 .. table:: Derates by mode and corner
 
-   ==========================  ======  ==================  ===================  ============  ================
-   Mode                        Corner  Data cells late /   Clock cells late /   Nets late /   SRAM late /
-                                       early               early                early         early
-   ==========================  ======  ==================  ===================  ============  ================
-   func_aged, shift_aged       SS      1.113 / 0.95        1.113 / 0.95         1.05 / 0.95   1.166 / 0.90
-   func_aged, shift_aged       FF      1.05 / 0.95         1.092 / 0.95         1.05 / 0.95   1.10 / 0.90
-   func_fresh, shift_fresh     SS, FF  1.05 / 0.95         1.05 / 0.95          1.05 / 0.95   1.10 / 0.90
-   ==========================  ======  ==================  ===================  ============  ================
+   =======================  ======  =================  ==================  ===========  ============
+   Mode                     Corner  Data cells late /  Clock cells late /  Nets late /  SRAM late /
+                                    early              early               early        early
+   =======================  ======  =================  ==================  ===========  ============
+   func_aged, shift_aged    SS      1.113 / 0.95       1.113 / 0.95        1.05 / 0.95  1.166 / 0.90
+   func_aged, shift_aged    FF      1.05 / 0.95        1.092 / 0.95        1.05 / 0.95  1.10 / 0.90
+   func_fresh, shift_fresh  SS, FF  1.05 / 0.95        1.05 / 0.95         1.05 / 0.95  1.10 / 0.90
+   =======================  ======  =================  ==================  ===========  ============
 
 The factor 1.113 is the 5% OCV times the 6% end-of-life derate, and 1.092 is
 the OCV times the 4% slower aged clock cells. The SRAM has a typical view
@@ -97,19 +97,19 @@ from the mean clock arrival at the registers.
 
 .. table:: Port budgets
 
-   ===================  ======  =========  ======================
-   Prefix               Edge    Direction  Input / output delay
-   ===================  ======  =========  ======================
-   ``req_``, ``sd_``    west    in         400 / 400 ps
-   ``rsp_``             west    out        400 ps
-   ``intr_``            west    both       450 / 450 ps
-   ``l2_req_``          east    out        500 / 500 ps
-   ``l2_gnt_``          east    in         500 / 500 ps
-   ``l2_wr_``           east    out        500 / 500 ps
-   ``snp_``             east    both       550 / 450 ps
-   ``l2_link_ready``    east    out        500 ps
-   clock, reset, test   west    in/out     400 / 400 ps
-   ===================  ======  =========  ======================
+   ==================  ====  =========  ====================
+   Prefix              Edge  Direction  Input / output delay
+   ==================  ====  =========  ====================
+   ``req_``, ``sd_``   west  in         400 / 400 ps
+   ``rsp_``            west  out        400 ps
+   ``intr_``           west  both       450 / 450 ps
+   ``l2_req_``         east  out        500 / 500 ps
+   ``l2_gnt_``         east  in         500 / 500 ps
+   ``l2_wr_``          east  out        500 / 500 ps
+   ``snp_``            east  both       550 / 450 ps
+   ``l2_link_ready``   east  out        500 ps
+   clock, reset, test  west  in/out     400 / 400 ps
+   ==================  ====  =========  ====================
 
 Every port is registered inside the block, so a budget leaves at least 450 ps
 of the period for the port's own wire and register.
@@ -124,37 +124,37 @@ The top holds these units, west to east.
 
 .. table:: Top units
 
-   =====================  ===================================================================
-   Unit                   Function
-   =====================  ===================================================================
-   ``fse_intake``         request and store-data ports, packet decode, configuration registers,
-                          fallback decision
-   ``fse_aligner``        builds each destination-aligned line: fill pattern replication, copy
-                          data rotation across two source beats
-   ``fse_splitter``       cuts the string into lines and marks head, interior and tail
-   ``fse_tracker``        dispatch of lines to banks, request and write-out arbitration, grant
-                          routing, credits, entry and grant-buffer accounting, SRAM spacing
-   ``fse_checkpoint``     string slots, outstanding line counts, responses, interrupt, restart
-                          point
-   ``fse_snoop``          snoop input register, broadcast, OR of bank hits, response register
-   ``fse_spine_stage``    one per column: the column's repeaters and its gates of the write-out,
-                          request and hit OR chains, with no registers
-   =====================  ===================================================================
+   ===================  ======================================================================
+   Unit                 Function
+   ===================  ======================================================================
+   ``fse_intake``       request and store-data ports, packet decode, configuration registers,
+                        fallback decision
+   ``fse_aligner``      builds each destination-aligned line: fill pattern replication, copy
+                        data rotation across two source beats
+   ``fse_splitter``     cuts the string into lines and marks head, interior and tail
+   ``fse_tracker``      dispatch of lines to banks, request and write-out arbitration, grant
+                        routing, credits, entry and grant-buffer accounting, SRAM spacing
+   ``fse_checkpoint``   string slots, outstanding line counts, responses, interrupt, restart
+                        point
+   ``fse_snoop``        snoop input register, broadcast, OR of bank hits, response register
+   ``fse_spine_stage``  one per column: the column's repeaters and its gates of the write-out,
+                        request and hit OR chains, with no registers
+   ===================  ======================================================================
 
 Each bank holds these units.
 
 .. table:: Bank units
 
-   ======================  ==================================================================
-   Unit                    Function
-   ======================  ==================================================================
-   ``fse_bank_entries``    state, line address, byte-valid mask, string slot and links of each
-                           entry, in flops; request and slot selection
-   ``fse_bank_compare``    the snoop compare and the allocation compare against every entry
-   ``fse_bank_write``      takes an arriving line and writes it to the SRAM as two words
-   ``fse_bank_drain``      grant buffers, SRAM read, merge under the byte mask, write-out register
-   ``fse_sram``            wrapper of ``fakeram7_64x256``; line n is words 2n and 2n+1
-   ======================  ==================================================================
+   ====================  =======================================================================
+   Unit                  Function
+   ====================  =======================================================================
+   ``fse_bank_entries``  state, line address, byte-valid mask, string slot and links of each
+                         entry, in flops; request and slot selection
+   ``fse_bank_compare``  the snoop compare and the allocation compare against every entry
+   ``fse_bank_write``    takes an arriving line and writes it to the SRAM as two words
+   ``fse_bank_drain``    grant buffers, SRAM read, merge under the byte mask, write-out register
+   ``fse_sram``          wrapper of ``fakeram7_64x256``; line n is words 2n and 2n+1
+   ====================  =======================================================================
 
 4.2 Bank selection
 ------------------
@@ -183,8 +183,9 @@ string slot.
 The bank takes the line into its lowest free entry and writes its data into
 SRAM words ``2e`` and ``2e+1`` in the next two cycles. In the same cycle it
 compares the line address with every valid entry. With no match the entry
-waits to send its request. With a match the entry is held, linked to the
-youngest matching entry, and waits until that entry is released. Only the
+waits to send its request. With a match the entry is held, the youngest
+matching entry records it as its successor, and it waits until that entry is
+released. Only the
 youngest entry of one address can match, because a held entry's request has
 not left, so each shared address forms a chain that drains in string order.
 
@@ -202,7 +203,8 @@ a cycle while it holds an ``l2_wr_`` credit, taking banks with a snoop-marked
 line first and round-robin otherwise, and never in a cycle that would break
 the SRAM spacing of section 4.5. The bank reads the line's two words, merges
 grant data into the bytes outside the mask for a read for ownership, and
-places the beat in its write-out register. Every bank has the same latency
+places the beat in its write-out register. Bytes without a byte enable are
+written as zero. Every bank has the same latency
 from slot grant to the ``l2_wr_`` port register, and gates its write-out
 register to zero unless it is driving a beat, so the eight banks meet in an OR
 chain along the spine. The tracker releases the entry, counts it free and
@@ -211,23 +213,25 @@ returns the string's count once the beat is in the port register.
 4.4 Entry states
 ----------------
 
-Each entry holds the state below, the line address (34 bits), the 64-bit
-byte-valid mask, its kind, its string slot (3 bits), a snoop mark, the link to
-the entry it waits on, a flag that a younger entry waits on it, and the grant
-buffer it uses.
+Each entry holds the state below, the line address (34 bits), the byte-valid
+mask, its kind, its string slot (3 bits), a snoop mark, a flag that a younger
+entry waits on it with that entry's number, and the grant buffer it uses. The
+bytes of a string are contiguous inside a line, so the mask is held as the
+first and last valid byte (12 bits) and decoded to 64 bits at the drain. A
+released entry wakes the entry that its link names.
 
 .. table:: Entry states
 
-   ============  ===============================================  ===========================================
-   State         Meaning                                          Leaves on
-   ============  ===============================================  ===========================================
-   free          unused                                           a new line
-   held          waiting for an older entry of its address        release of that entry
-   waiting       request not yet sent                             the tracker takes the request
-   requested     request sent, no grant yet                       the grant
-   owned         grant in, line ready for write-out               a slot grant
-   draining      being read and written out                       release by the tracker
-   ============  ===============================================  ===========================================
+   =========  =========================================  =============================
+   State      Meaning                                    Leaves on
+   =========  =========================================  =============================
+   free       unused                                     a new line
+   held       waiting for an older entry of its address  release of that entry
+   waiting    request not yet sent                       the tracker takes the request
+   requested  request sent, no grant yet                 the grant
+   owned      grant in, line ready for write-out         a slot grant
+   draining   being read and written out                 release by the tracker
+   =========  =========================================  =============================
 
 A snoop hit sets the mark on an entry in any state but free. An owned entry
 with the mark is urgent, so it is offered for a slot first.
@@ -275,9 +279,9 @@ reference pipeline's time inside the engine.
 
 .. table:: Entry time inside the engine
 
-   ============================================  ======
-   Step                                          Cycles
-   ============================================  ======
+   =============================================  ======
+   Step                                           Cycles
+   =============================================  ======
    dispatch to entry written and request offered  3
    request chain to ``l2_req_`` port              3
    ``l2_gnt_`` port to owned entry                3
@@ -285,7 +289,7 @@ reference pipeline's time inside the engine.
    slot grant to ``l2_wr_`` port register         6
    release                                        1
    total                                          18
-   ============================================  ======
+   =============================================  ======
 
 At 32 lines a bank the budget is 32 - 4 = 28 cycles against 18. At 24 it is
 20 against 18. A line that shares its address with an older string's line
@@ -309,24 +313,24 @@ they are valid.
 
 .. table:: Bank boundary timing
 
-   ====================  ==============================================================================
-   Input in cycle n      Bank behaviour
-   ====================  ==============================================================================
-   ``in_valid``          The line takes the lowest free entry, which the compares see from ``n + 1``.
-                         SRAM word ``2e`` is written at the end of ``n`` and word ``2e + 1`` at the end
-                         of ``n + 1``.
-   ``slot_grant``        The offered line's words are read at the end of ``n`` and ``n + 1``, and its
-                         beat is on ``wo_`` in cycle ``n + 3`` exactly, for one cycle.
-   ``rq_grant``          One offered entry of the kind ``rq_grant_rfo`` is on ``rq_`` in cycle ``n + 1``
-                         exactly, for one cycle, and becomes requested. A read for ownership reserves a
-                         free grant buffer of the bank.
-   ``gnt_valid``         The entry becomes owned from ``n + 1``. For a read for ownership the data is
-                         written into the entry's reserved buffer at the end of ``n``.
-   ``rel_valid``         The entry is freed at the end of ``n``, and an entry held on it waits to send its
-                         request from ``n + 1``. The freed entry can take a line from ``n + 2``.
-   ``snp_valid``         The line is compared with every valid entry as it stands in ``n``, and
-                         ``snp_hit`` holds the result in ``n + 1``. Marks are set at the end of ``n``.
-   ====================  ==============================================================================
+   ================  =================================================================================
+   Input in cycle n  Bank behaviour
+   ================  =================================================================================
+   ``in_valid``      The line takes the lowest free entry, which the compares see from ``n + 1``.
+                     SRAM word ``2e`` is written at the end of ``n`` and word ``2e + 1`` at the end
+                     of ``n + 1``.
+   ``slot_grant``    The offered line's words are read at the end of ``n`` and ``n + 1``, and its
+                     beat is on ``wo_`` in cycle ``n + 3`` exactly, for one cycle.
+   ``rq_grant``      One offered entry of the kind ``rq_grant_rfo`` is on ``rq_`` in cycle ``n + 1``
+                     exactly, for one cycle, and becomes requested. A read for ownership reserves a
+                     free grant buffer of the bank.
+   ``gnt_valid``     The entry becomes owned from ``n + 1``. For a read for ownership the data is
+                     written into the entry's reserved buffer at the end of ``n``.
+   ``rel_valid``     The entry is freed at the end of ``n``, and an entry held on it waits to send its
+                     request from ``n + 1``. The freed entry can take a line from ``n + 2``.
+   ``snp_valid``     The line is compared with every valid entry as it stands in ``n``, and
+                     ``snp_hit`` holds the result in ``n + 1``. Marks are set at the end of ``n``.
+   ================  =================================================================================
 
 The tracker keeps these rules, and the bank relies on them. A bank never
 receives ``in_valid`` and ``slot_grant`` in the same or consecutive cycles.
@@ -341,6 +345,41 @@ registers this gives, from a tracker decision in cycle ``t``: the request in
 the ``l2_req_`` port register in ``t + 3``, the beat in the ``l2_wr_`` port
 register in ``t + 5``, the release sent in ``t + 6`` and the entry counted free
 in ``t + 8``.
+
+4.10 Partition port budgets
+---------------------------
+
+Every bank input is launched by a top register, and every bank output is
+captured by one, across up to 560 um of repeated spine wire. The partition's
+port budgets are sized from that crossing, timed at SS in ``func_aged`` on M4,
+the slower of the two bus layers. The crossing has a ``BUFx12f_ASAP7_75t_L``
+repeater every 80 um and an LVT flip-flop at the top end, and the request,
+write-out and hit chains pass one ``OR3x2_ASAP7_75t_L`` in each of the four
+columns. An allowance of 10% covers detours around the keep-out and repeaters
+that cannot sit at their ideal places. The crossing is timed with the kit's
+Liberty and wire values by ``constraints/spine_crossing.py``, and the table
+below adds up its parts.
+
+.. table:: Spine crossing at SS, aged
+
+   ============================  ======  ======
+   Item                          Input   Output
+   ============================  ======  ======
+   top register clock to output  80 ps
+   560 um of repeated wire       331 ps  549 ps
+   allowance                     33 ps   55 ps
+   top register setup                    15 ps
+   partition port budget         450 ps  620 ps
+   ============================  ======  ======
+
+The output figure includes the four OR stages. In the functional modes every
+input of the partition has an input delay of 450 ps and every output an output
+delay of 620 ps, counted from the mean clock arrival, with a minimum delay of
+0 ps. After the 30 ps setup uncertainty this leaves 520 ps from an input pin to
+its register and 350 ps from a register to its output pin. Inputs are driven by
+``BUFx4_ASAP7_75t_R``, and each output is loaded with 7 fF, the first 20 um of
+spine wire and a repeater's input. In the shift modes every port has 4.0 ns,
+as at the top.
 
 5 Memories
 ==========
@@ -365,17 +404,17 @@ The first floorplan is sized from a partition of 26,000 cells at about
 
 .. table:: First floorplan estimate
 
-   ======================================  ===================================================
-   Item                                    Figure
-   ======================================  ===================================================
-   partition outline                       126 x 94 um, for 53% on the final layout
-   top outline                             564 x 292 um (1.93:1)
-   west and east strips                    15 um each, full height, port logic and pins
-   channels between partitions in a row    10 um, routing only
-   spine                                   104 um high, between the two rows
-   aging monitor keep-out                  20 x 20 um in the spine beside column 3, blocking
-                                           placement and M1 to M4
-   ======================================  ===================================================
+   ====================================  =================================================
+   Item                                  Figure
+   ====================================  =================================================
+   partition outline                     126 x 94 um, for 53% on the final layout
+   top outline                           564 x 292 um (1.93:1)
+   west and east strips                  15 um each, full height, port logic and pins
+   channels between partitions in a row  10 um, routing only
+   spine                                 104 um high, between the two rows
+   aging monitor keep-out                20 x 20 um in the spine beside column 3, blocking
+                                         placement and M1 to M4
+   ====================================  =================================================
 
 6.2 Arrangement
 ---------------
@@ -430,17 +469,17 @@ The budgets below are checked by sign-off or by the project's own scripts.
 
 .. table:: Budgets
 
-   ======================  =======================================================  ==================
-   Budget                  Figure                                                   Measured by
-   ======================  =======================================================  ==================
-   cells                   26,000 a partition, 17,000 at the top                    sign-off size
-   SLVT cells              at most 32% at each level                                project script
-   partition utilization   53%: cells and taps plus the SRAM, over the core         project script
-   channel width           at most 12 um                                            project script
-   transition              70 ps on clock nets, 120 ps on data nets                 SDC and sign-off
-   IR drop                 0.7% partition, 1.3% top                                 sign-off
-   throughput              ``FIGURE lines_per_cycle`` at least 1.0 over 2,048       sign-off goal
-                           steady-state cycles
-   snoop response          within 5 cycles of the registered snoop input            testbench assertion
-   clock trunk layers      at least 95% of trunk wire length on the assigned layers  project script
-   ======================  =======================================================  ==================
+   =====================  ========================================================  ===================
+   Budget                 Figure                                                    Measured by
+   =====================  ========================================================  ===================
+   cells                  26,000 a partition, 17,000 at the top                     sign-off size
+   SLVT cells             at most 32% at each level                                 project script
+   partition utilization  53%: cells and taps plus the SRAM, over the core          project script
+   channel width          at most 12 um                                             project script
+   transition             70 ps on clock nets, 120 ps on data nets                  SDC and sign-off
+   IR drop                0.7% partition, 1.3% top                                  sign-off
+   throughput             ``FIGURE lines_per_cycle`` at least 1.0 over 2,048        sign-off goal
+                          steady-state cycles
+   snoop response         within 5 cycles of the registered snoop input             testbench assertion
+   clock trunk layers     at least 95% of trunk wire length on the assigned layers  project script
+   =====================  ========================================================  ===================
