@@ -1,0 +1,122 @@
+# =============================================================================
+# setup.tcl : fse_top settings by stage of the flow
+# =============================================================================
+
+set flow_dir    [file dirname [file normalize [info script]]]
+set project_dir [file normalize $flow_dir/../..]
+source $project_dir/flow/common/kit.tcl
+
+# ---- Design -----------------------------------------------------------------
+
+set design       fse_top
+set results_dir  [setting RESULTS_DIR $project_dir/build/flow/fse_top]
+set reports_dir  $results_dir/reports
+set netlist_file [setting SYNTH_NETLIST_FILES $project_dir/build/synth/fse_top/synth.v]
+set sdc_files    [setting SDC_FILE $project_dir/constraints/fse_top.sdc]
+set grade_file   [setting GRADE_FILE $project_dir/build/constraints/grade_values.tcl]
+set threads      [setting NUM_CORES 4]
+
+# ---- Partition views --------------------------------------------------------
+
+# Abstract and timing view of the placed partition until its flow writes its
+# own. Figures that rest on them are estimates.
+set bank_master    fse_bank
+set views_dir      [setting VIEWS_DIR $project_dir/build/flow_top/views]
+set bank_lef       [setting BANK_LEF $views_dir/fse_bank.lef]
+set bank_lib       [setting BANK_LIB $views_dir/fse_bank_func_aged_SS.lib]
+set bank_database  [setting BANK_DB $project_dir/build/flow/fse_bank/3_place.odb]
+set bank_sdc_files [setting BANK_SDC $project_dir/constraints/fse_bank.sdc]
+
+# ---- Mode and corner --------------------------------------------------------
+
+# The constraints read the mode and corner as sign-off passes them.
+set ::env(SIGNOFF_MODE)   [setting SIGNOFF_MODE func_aged]
+set ::env(SIGNOFF_CORNER) [setting SIGNOFF_CORNER SS]
+set ::env(SIGNOFF_ROLE)   slow
+set ::clock_tree_built    0
+
+set corner   $::env(SIGNOFF_CORNER)
+set flavours {R L SL}
+set macros   {}
+
+# The SRAM inside the partition has its Liberty read here as sign-off reads
+# it, so that the grade's SRAM derate finds its cell.
+set liberty_macros {fakeram7_64x256}
+
+# ---- Floorplan --------------------------------------------------------------
+
+# Two rows of four partitions about a spine that carries the buses. The
+# outline follows from the partition's own outline and these widths.
+set strip_width   15.0
+set channel_width 10.0
+set spine_height  104.0
+set bank_halo     1.0
+
+# M3 (0.036 um) and M5 (0.048 um) tracks coincide every 0.144 um, so a
+# partition whose x lies on that step has every spine-edge pin on a track.
+set bank_track_step 0.144
+
+# Banks 0 to 3 form the upper row and banks 4 to 7 the lower row, west to
+# east, so that column c holds banks c and c + 4.
+set columns      4
+set upper_orient R0
+set lower_orient MX
+
+# The aging monitor's keep-out sits in the upper half of the spine beside the
+# third column from the west, clear of the spine's centre line. It lies 4 um
+# below the upper row, so that it takes as little of the bus band as it can.
+# The global route overflowed more around it with each wider gap tried (6, 10
+# and 20 um).
+set keepout_size   20.0
+set keepout_column 2
+set keepout_gap    4.0
+set keepout_layers {M1 M2 M3 M4}
+set keepout_clear  1.0
+
+# Units of the spine from west to east, for the placement record
+set spine_units {u_intake u_aligner u_splitter u_tracker u_checkpoint u_snoop}
+
+# ---- Pins -------------------------------------------------------------------
+
+set west_ports {req_* sd_* rsp_* intr_* clk rst_n tclk test_mode scan_en scan_in* scan_out*}
+set east_ports {l2_req_* l2_gnt_* l2_wr_* snp_* l2_link_ready}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ---- Power grid -------------------------------------------------------------
+
+# Rails, M5 and M6 straps as in the partition. In the spine the M6 straps
+# keep to bands along the partition edges, which leaves the middle of the
+# spine's M6 to the buses.
+set rail_width       0.018
+set strap_m5_width   0.120
+set strap_m5_spacing 0.072
+set strap_m5_pitch   5.400
+set strap_m5_offset  0.300
+set strap_m6_width   0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch   10.800
+set strap_m6_offset  0.513
+set strap_m6_band    10.8
+set strap_m7_width   0.544
+set strap_m7_pitch   10.800
+set strap_m7_offset  2.700
+set strap_m8_width   1.600
+set strap_m8_pitch   25.000
+set strap_m8_offset  6.250
+set strap_m9_width   1.600
+set strap_m9_pitch   25.000
+set strap_m9_offset  6.250
+
+# ---- Placement --------------------------------------------------------------
+
+# The spine is sized for its buses, not its cells, so the cells fill a small
+# share of the rows. A modest density keeps each unit compact along the spine.
+set place_density 0.55
+
+# ---- Routing ----------------------------------------------------------------
+
+source $grade_file
+lassign $grade_routing_layers($design) min_routing_layer max_routing_layer
+set routing_adjustment 0.25
+set keepout_window     10.0
