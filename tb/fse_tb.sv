@@ -1,0 +1,1637 @@
+// ============================================================================
+// fse_tb.sv : self-checking top-level testbench of fse_top
+// ============================================================================
+
+module fse_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fse_pkg::*;
+  import fse_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and ports
+  // ==========================================================================
+
+  logic clk  = 1'b0;
+  logic tclk = 1'b0;
+  real  period_ns;
+
+  logic                    rst_n;
+  logic                    test_mode;
+  logic                    scan_en;
+  logic [SCAN_CHAINS-1:0]  scan_in;
+  logic [SCAN_CHAINS-1:0]  scan_out;
+
+  logic                    req_valid;
+  logic                    req_ready;
+  logic [1:0]              req_type;
+  logic [ID_BITS-1:0]      req_id;
+  logic [PAGE_BITS-1:0]    req_page;
+  logic [11:0]             req_offset;
+  logic [LENGTH_BITS-1:0]  req_length;
+  logic [2:0]              req_memtype;
+  logic                    req_fault;
+  logic [63:0]             req_pattern;
+  logic [3:0]              req_pattern_len;
+  logic [5:0]              req_src_offset;
+  logic [3:0]              req_cfg_addr;
+  logic [31:0]             req_cfg_data;
+
+  logic                    sd_valid;
+  logic                    sd_ready;
+  logic [DATA_BITS-1:0]    sd_data;
+
+  logic                    rsp_valid;
+  logic [ID_BITS-1:0]      rsp_id;
+  logic [1:0]              rsp_status;
+  logic [2:0]              rsp_reason;
+  logic [LENGTH_BITS-1:0]  rsp_bytes;
+
+  logic                    intr_req;
+  logic                    intr_ack;
+  logic [LENGTH_BITS-1:0]  intr_bytes;
+
+  logic                    l2_req_valid;
+  logic                    l2_req_kind;
+  logic [TAG_BITS-1:0]     l2_req_tag;
+  logic [LINE_BITS-1:0]    l2_req_line;
+  logic                    l2_req_credit;
+
+  logic                    l2_gnt_valid;
+  logic [TAG_BITS-1:0]     l2_gnt_tag;
+  logic [DATA_BITS-1:0]    l2_gnt_data;
+  logic                    l2_gnt_credit;
+
+  logic                    l2_wr_valid;
+  logic [LINE_BITS-1:0]    l2_wr_line;
+  logic [DATA_BITS-1:0]    l2_wr_data;
+  logic [BYTES-1:0]        l2_wr_be;
+  logic                    l2_wr_credit;
+
+  logic                    snp_valid;
+  logic [ADDR_BITS-1:0]    snp_addr;
+  logic                    snp_rsp_valid;
+  logic                    snp_rsp_hit;
+  logic                    l2_link_ready;
+
+  // Snoop driven by the clocked L2 model, or in the first cycle of the link
+  logic                    snoop_valid_q;
+  logic [ADDR_BITS-1:0]    snoop_addr_q;
+  logic                    snoop_first_valid;
+  logic [ADDR_BITS-1:0]    snoop_first_addr;
+
+  // Inputs change on the falling edge, away from the design's clock tree
+  logic                          rst_n_next;
+  logic                          req_valid_next;
+  logic [1:0]                    req_type_next;
+  logic [ID_BITS-1:0]            req_id_next;
+  logic [PAGE_BITS-1:0]          req_page_next;
+  logic [11:0]                   req_offset_next;
+  logic [LENGTH_BITS-1:0]        req_length_next;
+  logic [2:0]                    req_memtype_next;
+  logic                          req_fault_next;
+  logic [63:0]                   req_pattern_next;
+  logic [3:0]                    req_pattern_len_next;
+  logic [5:0]                    req_src_offset_next;
+  logic [3:0]                    req_cfg_addr_next;
+  logic [31:0]                   req_cfg_data_next;
+  logic                          sd_valid_next;
+  logic [DATA_BITS-1:0]          sd_data_next;
+  logic                          intr_req_next;
+  logic                          l2_req_credit_next;
+  logic                          l2_wr_credit_next;
+  logic                          l2_gnt_valid_next;
+  logic [TAG_BITS-1:0]           l2_gnt_tag_next;
+  logic [DATA_BITS-1:0]          l2_gnt_data_next;
+  logic                          snoop_valid_q_next;
+  logic [ADDR_BITS-1:0]          snoop_addr_q_next;
+
+  always @(negedge clk) begin
+    rst_n            <= rst_n_next;
+    req_valid        <= req_valid_next;
+    req_type         <= req_type_next;
+    req_id           <= req_id_next;
+    req_page         <= req_page_next;
+    req_offset       <= req_offset_next;
+    req_length       <= req_length_next;
+    req_memtype      <= req_memtype_next;
+    req_fault        <= req_fault_next;
+    req_pattern      <= req_pattern_next;
+    req_pattern_len  <= req_pattern_len_next;
+    req_src_offset   <= req_src_offset_next;
+    req_cfg_addr     <= req_cfg_addr_next;
+    req_cfg_data     <= req_cfg_data_next;
+    sd_valid         <= sd_valid_next;
+    sd_data          <= sd_data_next;
+    intr_req         <= intr_req_next;
+    l2_req_credit    <= l2_req_credit_next;
+    l2_wr_credit     <= l2_wr_credit_next;
+    l2_gnt_valid     <= l2_gnt_valid_next;
+    l2_gnt_tag       <= l2_gnt_tag_next;
+    l2_gnt_data      <= l2_gnt_data_next;
+    snoop_valid_q    <= snoop_valid_q_next;
+    snoop_addr_q     <= snoop_addr_q_next;
+  end
+
+  assign snp_valid = snoop_valid_q | snoop_first_valid;
+  assign snp_addr  = snoop_first_valid ? snoop_first_addr : snoop_addr_q;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns * 0.5ns) clk = ~clk;
+  end
+
+  initial forever #5ns tclk = ~tclk;
+
+  fse_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .tclk            (tclk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_type        (req_type),
+    .req_id          (req_id),
+    .req_page        (req_page),
+    .req_offset      (req_offset),
+    .req_length      (req_length),
+    .req_memtype     (req_memtype),
+    .req_fault       (req_fault),
+    .req_pattern     (req_pattern),
+    .req_pattern_len (req_pattern_len),
+    .req_src_offset  (req_src_offset),
+    .req_cfg_addr    (req_cfg_addr),
+    .req_cfg_data    (req_cfg_data),
+    .sd_valid        (sd_valid),
+    .sd_ready        (sd_ready),
+    .sd_data         (sd_data),
+    .rsp_valid       (rsp_valid),
+    .rsp_id          (rsp_id),
+    .rsp_status      (rsp_status),
+    .rsp_reason      (rsp_reason),
+    .rsp_bytes       (rsp_bytes),
+    .intr_req        (intr_req),
+    .intr_ack        (intr_ack),
+    .intr_bytes      (intr_bytes),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_kind     (l2_req_kind),
+    .l2_req_tag      (l2_req_tag),
+    .l2_req_line     (l2_req_line),
+    .l2_req_credit   (l2_req_credit),
+    .l2_gnt_valid    (l2_gnt_valid),
+    .l2_gnt_tag      (l2_gnt_tag),
+    .l2_gnt_data     (l2_gnt_data),
+    .l2_gnt_credit   (l2_gnt_credit),
+    .l2_wr_valid     (l2_wr_valid),
+    .l2_wr_line      (l2_wr_line),
+    .l2_wr_data      (l2_wr_data),
+    .l2_wr_be        (l2_wr_be),
+    .l2_wr_credit    (l2_wr_credit),
+    .snp_valid       (snp_valid),
+    .snp_addr        (snp_addr),
+    .snp_rsp_valid   (snp_rsp_valid),
+    .snp_rsp_hit     (snp_rsp_hit),
+    .l2_link_ready   (l2_link_ready)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct {
+    op_t  op;
+    cfg_t cfg;
+    int   reason;
+    int   first_record;
+    int   records;
+    int   accept_cycle;
+    int   beat_end;
+    logic [ID_BITS-1:0] id;
+  } string_t;
+
+  typedef struct {
+    logic [TAG_BITS-1:0] tag;
+    int record;
+    int request_cycle;
+    int ready;
+    bit snooped;
+  } pending_grant_t;
+
+  typedef struct {
+    int    cycle;
+    line_t line;
+    int    outcome;
+    int    label;
+    int    record;
+  } snoop_t;
+
+  typedef struct {
+    int    cycle;
+    logic [ADDR_BITS-1:0] addr;
+  } planned_snoop_t;
+
+  typedef struct {
+    line_t line;
+    int    since;
+    int    credit_cycles;
+  } wait_t;
+
+  localparam int EXPECT_EITHER = 0;
+  localparam int EXPECT_HIT    = 1;
+  localparam int EXPECT_MISS   = 2;
+
+  localparam int LABEL_NONE      = 0;
+  localparam int LABEL_OWNED     = 1;
+  localparam int LABEL_REQUESTED = 2;
+  localparam int LABEL_WAITING   = 3;
+  localparam int LABEL_HELD      = 4;
+  localparam int LABEL_DRAINING  = 5;
+  localparam int LABELS          = 6;
+
+  localparam int ORDER_OLDEST = 0;
+  localparam int ORDER_NEWEST = 1;
+  localparam int ORDER_RANDOM = 2;
+  localparam int ORDER_BURST  = 3;
+
+  string       test_name;
+  bit          trace;
+  int          seed;
+  int          cycle;
+  int          errors;
+  int          max_cycles;
+  int          last_progress;
+  logic [63:0] rng_state;
+
+  // Core model
+  op_t         program_q[$];
+  op_t         resend_q[$];
+  op_t         restart_q[$];
+  bit          presenting;
+  op_t         presented_op;
+  int          presented_beat_end;
+  logic [ID_BITS-1:0] presented_id;
+  logic [ID_BITS-1:0] next_id;
+  data_t       beat_q[$];
+  int          beats_pushed;
+  int          beats_taken;
+  cfg_t        cfg;
+  string_t     strings[$];
+  int          next_answer;
+  int          fallbacks_open;
+  bit          reset_request;
+  int          req_rate;
+  int          sd_rate;
+  int          sd_burst;
+  bit          wait_fallback;
+
+  // Interrupt
+  int          intr_state;
+  int          intr_at_cycle;
+  int          intr_at_requests;
+  int          intr_hold;
+  int          intr_hold_count;
+  int          intr_low_count;
+  bit          intr_prev;
+  int          intr_high_edges;
+  int          episode_stops;
+  int          episode_first_bytes;
+  int          episode_ack_bytes;
+  int          episodes;
+
+  // Reference model
+  record_t     records[$];
+  int          line_q[line_t][$];
+  data_t       ref_mem[line_t];
+  int          urgent_q[$];
+
+  // L2 model
+  data_t       mem[line_t];
+  data_t       shadow[line_t];
+  bit          owned[line_t];
+  int          last_write[line_t];
+  int          tag_busy[logic [TAG_BITS-1:0]];
+  pending_grant_t gnt_pool[$];
+  int          req_out;
+  int          wr_out;
+  int          req_credit_due[$];
+  int          wr_credit_due[$];
+  int          gnt_credits;
+  int          gnt_return_q[$];
+  int          gnt_edges[$];
+  int          grants_taken;
+  int          gnt_credits_back;
+  int          last_gnt_cycle;
+  int          last_gnt_bank;
+  bit          last_gnt_rfo;
+  int          lat_min;
+  int          lat_max;
+  int          gnt_order;
+  int          burst_timeout;
+  int          req_credit_delay;
+  int          wr_credit_delay;
+  bit          req_credit_hold;
+  bit          wr_credit_hold;
+  int          gnt_credit_lag;
+  int          race_grant_snoop;
+  int          race_snoop_grant;
+
+  // Snoops
+  snoop_t      snoop_due[$];
+  planned_snoop_t snoop_plan[$];
+  planned_snoop_t race_q[$];
+  wait_t       waits[$];
+  int          snoop_rate;
+  line_t       recent_requests[$];
+  line_t       recent_writes[$];
+  line_t       recent_accepts[$];
+  bit          first_snoop_armed;
+  bit          link_seen;
+
+  // Reset tracking
+  int          rst_low_edges;
+  int          rst_high_edges;
+  bit          l2_ignore;
+  bit          ever_reset;
+  bit          reset_settled;
+
+  // Counters and coverage
+  int          total_requests;
+  int          total_writes;
+  int          total_grants;
+  int          total_snoops;
+  int          total_responses;
+  int          first_request_cycle;
+  int          window_start;
+  int          window_requests;
+  int          window_blocked;
+  int          window_strings;
+  int          window_strings_max;
+  bit          window_done;
+  bit          measure_window;
+  int          hits_by_label[LABELS];
+  int          hits_by_bank[BANKS];
+  int          must_hits;
+  int          must_misses;
+  int          reason_seen[8];
+  int          status_seen[4];
+  int          stopped_partial;
+  int          race_grant_snoop_seen;
+  int          race_snoop_grant_seen;
+  int          same_cycle_race_seen;
+  int          req_exhausted;
+  int          wr_exhausted;
+  int          gnt_exhausted;
+  int          req_credit_meet;
+  int          wr_credit_meet;
+  int          rfo_pairs;
+  int          bank_full_seen;
+  int          waits_done;
+  int          first_cycle_req;
+  int          first_cycle_sd;
+  int          first_cycle_snoop;
+  int          outstanding_by_bank[BANKS];
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [31:0] random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // Associative arrays are read only behind a separate exists(), because Verilator may read
+  // both arms of a conditional, and a read of a missing key inserts it with a default value.
+  function automatic data_t memory_line(input line_t line);
+    if (mem.exists(line))
+      return mem[line];
+    return initial_line(line);
+  endfunction
+
+  function automatic data_t reference_line(input line_t line);
+    if (ref_mem.exists(line))
+      return ref_mem[line];
+    return initial_line(line);
+  endfunction
+
+  function automatic bit is_owned(input line_t line);
+    if (owned.exists(line))
+      return owned[line];
+    return 1'b0;
+  endfunction
+
+  function automatic bit written_recently(input line_t line);
+    if (last_write.exists(line))
+      return last_write[line] >= cycle - 16;
+    return 1'b0;
+  endfunction
+
+  function automatic data_t merge_be(input mask_t be, input data_t data, input data_t base);
+    data_t result;
+    for (int b = 0; b < BYTES; b++)
+      result[8*b +: 8] = be[b] ? data[8*b +: 8] : base[8*b +: 8];
+    return result;
+  endfunction
+
+  function automatic int first_difference(input data_t a, input data_t b, input mask_t care);
+    for (int i = 0; i < BYTES; i++)
+      if (care[i] && a[8*i +: 8] !== b[8*i +: 8])
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit work_pending();
+    return program_q.size() != 0 || presenting || next_answer != strings.size()
+        || gnt_pool.size() != 0 || line_q.num() != 0 || waits.size() != 0
+        || snoop_due.size() != 0 || race_q.size() != 0 || snoop_plan.size() != 0
+        || beat_q.size() != 0 || intr_state != 0;
+  endfunction
+
+  task automatic trace_ports();
+    string text;
+    text = "";
+    if (rst_n !== 1'b1)
+      text = {text, " rst"};
+    if (l2_link_ready !== 1'b1)
+      text = {text, " link-low"};
+    if (req_valid)
+      text = {text, $sformatf(" req(%0d,%0d)", req_type, req_ready)};
+    if (sd_valid)
+      text = {text, $sformatf(" sd(%0d)", sd_ready)};
+    if (rsp_valid)
+      text = {text, $sformatf(" rsp(id %0d st %0d rs %0d by %0d)", rsp_id, rsp_status, rsp_reason, rsp_bytes)};
+    if (intr_req || intr_ack)
+      text = {text, $sformatf(" intr(%0d ack %0d by %0d)", intr_req, intr_ack, intr_bytes)};
+    if (l2_req_valid)
+      text = {text, $sformatf(" l2req(%h k%0d t%h)", l2_req_line, l2_req_kind, l2_req_tag)};
+    if (l2_gnt_valid)
+      text = {text, $sformatf(" gnt(t%h d%h)", l2_gnt_tag, l2_gnt_data[31:0])};
+    if (l2_wr_valid)
+      text = {text, $sformatf(" wr(%h be %h)", l2_wr_line, l2_wr_be)};
+    if (snp_valid)
+      text = {text, $sformatf(" snp(%h)", snp_addr[ADDR_BITS-1:6])};
+    if (snp_rsp_valid)
+      text = {text, $sformatf(" snprsp(%0d)", snp_rsp_hit)};
+    if (l2_req_credit || l2_wr_credit || l2_gnt_credit)
+      text = {text, $sformatf(" cred(r%0d w%0d g%0d)", l2_req_credit, l2_wr_credit, l2_gnt_credit)};
+    if (text != "")
+      $display("%0d:%s", cycle, text);
+  endtask
+
+  // ==========================================================================
+  // Reset and port checks
+  // ==========================================================================
+
+  task automatic check_reset_rules();
+    if (!rst_n) begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end else begin
+      rst_high_edges++;
+      rst_low_edges = 0;
+    end
+    if (rst_low_edges >= 4)
+      ever_reset = 1'b1;
+    if (rst_low_edges >= 24)
+      reset_settled = 1'b1;
+
+    // West edge in reset, and its first two cycles after release
+    if ((rst_low_edges >= 4) || (ever_reset && rst_high_edges >= 1 && rst_high_edges <= 2)) begin
+      if (req_ready !== 1'b0 || sd_ready !== 1'b0)
+        fail($sformatf("req_ready %b sd_ready %b while the west edge is in reset", req_ready, sd_ready));
+      if (intr_ack !== 1'b0 && rst_low_edges >= 4)
+        fail("intr_ack high in reset");
+    end
+    if (rst_low_edges >= 4 && rsp_valid === 1'b1)
+      fail("response in reset");
+
+    // East edge follows the reset within the pipeline depth
+    if (rst_low_edges >= 24 && l2_link_ready !== 1'b0)
+      fail("l2_link_ready high 24 cycles into reset");
+    if (ever_reset && rst_high_edges >= 1 && rst_high_edges <= 2 && l2_link_ready !== 1'b0)
+      fail("l2_link_ready high before the west edge released");
+    if (ever_reset && l2_link_ready === 1'b0) begin
+      if (l2_req_valid !== 1'b0)
+        fail("l2_req_valid while l2_link_ready is low");
+      if (l2_wr_valid !== 1'b0)
+        fail("l2_wr_valid while l2_link_ready is low");
+      if (l2_gnt_credit !== 1'b0)
+        fail("l2_gnt_credit while l2_link_ready is low");
+      if (snp_rsp_valid !== 1'b0)
+        fail("snp_rsp_valid while l2_link_ready is low");
+    end
+
+    // Control outputs are known once reset has reached every stage
+    if (reset_settled) begin
+      if ($isunknown({req_ready, sd_ready, rsp_valid, intr_ack, l2_req_valid, l2_gnt_credit,
+                      l2_wr_valid, snp_rsp_valid, l2_link_ready}))
+        fail("control output unknown after reset");
+    end
+    if (l2_link_ready === 1'b0 && l2_ignore)
+      l2_ignore = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // L2 model: requests, write-outs, credits and snoop responses
+  // ==========================================================================
+
+  task automatic l2_request();
+    line_t line;
+    logic [TAG_BITS-1:0] tag;
+    int r;
+    int bank;
+    line = l2_req_line;
+    tag  = l2_req_tag;
+    total_requests++;
+    last_progress = cycle;
+    if (first_request_cycle < 0)
+      first_request_cycle = cycle;
+    if (measure_window && window_start >= 0 && cycle >= window_start && cycle < window_start + 2048)
+      window_requests++;
+    if ($isunknown({l2_req_kind, l2_req_tag, l2_req_line})) begin
+      fail("l2_req_ fields unknown with l2_req_valid");
+      return;
+    end
+    if (req_out >= REQ_CREDITS)
+      fail($sformatf("request credit overdrawn: request for line %h with %0d outstanding", line, req_out));
+    req_out++;
+    if (l2_req_credit)
+      req_credit_meet++;
+    if (req_out == REQ_CREDITS)
+      req_exhausted++;
+
+    bank = int'(bank_of(line));
+    if (int'(tag[7:5]) != bank)
+      fail($sformatf("request tag %h names bank %0d, line %h is in bank %0d", tag, tag[7:5], line, bank));
+    if (int'(tag[4:0]) >= LINES_PER_BANK)
+      fail($sformatf("request tag %h names entry beyond LINES_PER_BANK", tag));
+    if (tag_busy.exists(tag)) begin
+      fail($sformatf("request tag %h reused while line %h is still in flight", tag,
+                     records[tag_busy[tag]].line));
+      return;
+    end
+    if (!line_q.exists(line)) begin
+      fail($sformatf("request for line %h that no string covers", line));
+      return;
+    end
+    r = line_q[line][0];
+    if (records[r].state != REC_PENDING) begin
+      fail($sformatf("second request for line %h while its first is outstanding", line));
+      return;
+    end
+    if (l2_req_kind !== records[r].rfo)
+      fail($sformatf("request kind %0d for line %h of string %0d, expected %0d", l2_req_kind, line,
+                     records[r].string_index, records[r].rfo));
+    records[r].state     = REC_REQUESTED;
+    records[r].tag       = tag;
+    records[r].req_cycle = cycle;
+    tag_busy[tag] = r;
+    outstanding_by_bank[bank]++;
+    if (outstanding_by_bank[bank] >= LINES_PER_BANK)
+      bank_full_seen++;
+    gnt_pool.push_back('{tag: tag, record: r, request_cycle: cycle,
+                         ready: cycle + random_range(lat_min, lat_max), snooped: 1'b0});
+    req_credit_due.push_back(cycle + req_credit_delay);
+    recent_requests.push_back(line);
+    if (recent_requests.size() > 48)
+      void'(recent_requests.pop_front());
+  endtask
+
+  task automatic check_urgent(input int written, input int bank);
+    int keep[$];
+    foreach (urgent_q[i]) begin
+      int u;
+      u = urgent_q[i];
+      if (u == written || records[u].state == REC_WRITTEN || records[u].state == REC_DROPPED)
+        continue;
+      keep.push_back(u);
+      if (int'(bank_of(records[u].line)) == bank && records[u].state == REC_GRANTED
+          && records[u].urgent_from >= 0 && records[u].urgent_from <= cycle && !records[written].marked)
+        fail($sformatf("bank %0d wrote line %h ahead of snoop-hit line %h", bank, records[written].line,
+                       records[u].line));
+    end
+    urgent_q = keep;
+  endtask
+
+  task automatic l2_write();
+    line_t line;
+    int r;
+    int diff;
+    int bank;
+    data_t expected;
+    data_t base;
+    line = l2_wr_line;
+    total_writes++;
+    last_progress = cycle;
+    if ($isunknown({l2_wr_line, l2_wr_be})) begin
+      fail("l2_wr_ fields unknown with l2_wr_valid");
+      return;
+    end
+    if (wr_out >= WR_CREDITS)
+      fail($sformatf("write-out credit overdrawn at line %h", line));
+    wr_out++;
+    if (l2_wr_credit)
+      wr_credit_meet++;
+    if (wr_out == WR_CREDITS)
+      wr_exhausted++;
+    wr_credit_due.push_back(cycle + wr_credit_delay);
+
+    if (!line_q.exists(line)) begin
+      fail($sformatf("write-out of line %h that has no request", line));
+      return;
+    end
+    r = line_q[line][0];
+    if (records[r].state != REC_GRANTED) begin
+      fail($sformatf("write-out of line %h before its grant (state %0d)", line, records[r].state));
+      return;
+    end
+    if (l2_wr_be !== records[r].be)
+      fail($sformatf("line %h of string %0d: byte enables %h, expected %h", line, records[r].string_index,
+                     l2_wr_be, records[r].be));
+    expected = merge_be(records[r].mask, records[r].data, records[r].gnt_data);
+    diff = first_difference(l2_wr_data, expected, records[r].be);
+    if (diff >= 0)
+      fail($sformatf("line %h of string %0d: byte %0d is %h, expected %h (%s)", line, records[r].string_index,
+                     diff, l2_wr_data[8*diff +: 8], expected[8*diff +: 8],
+                     records[r].mask[diff] ? "string byte" : "merged byte"));
+    for (int b = 0; b < BYTES; b++)
+      if (l2_wr_be[b] && $isunknown(l2_wr_data[8*b +: 8])) begin
+        fail($sformatf("line %h: byte %0d unknown under its byte enable", line, b));
+        break;
+      end
+
+    // Merge into the L2 copy and end the line's ownership
+    if (shadow.exists(line))
+      base = shadow[line];
+    else
+      base = memory_line(line);
+    mem[line]   = merge_be(l2_wr_be, l2_wr_data, base);
+    owned[line] = 1'b0;
+    shadow.delete(line);
+    last_write[line] = cycle;
+    records[r].state    = REC_WRITTEN;
+    records[r].wr_cycle = cycle;
+    void'(line_q[line].pop_front());
+    if (line_q[line].size() == 0)
+      line_q.delete(line);
+    if (tag_busy.exists(records[r].tag))
+      tag_busy.delete(records[r].tag);
+    bank = int'(bank_of(line));
+    outstanding_by_bank[bank]--;
+    check_urgent(r, bank);
+    recent_writes.push_back(line);
+    if (recent_writes.size() > 32)
+      void'(recent_writes.pop_front());
+
+    // A write-out received after the snoop ends the wait
+    for (int i = waits.size() - 1; i >= 0; i--) begin
+      if (waits[i].line == line && waits[i].since < cycle) begin
+        if (is_owned(line))
+          fail($sformatf("read after snoop wait found line %h still owned", line));
+        waits_done++;
+        waits.delete(i);
+      end
+    end
+  endtask
+
+  task automatic l2_snoop_response();
+    snoop_t s;
+    if (snoop_due.size() == 0 || snoop_due[0].cycle + SNOOP_LATENCY != cycle) begin
+      if (snp_rsp_valid === 1'b1)
+        fail("snoop response with no snoop four cycles before");
+      return;
+    end
+    s = snoop_due.pop_front();
+    if (snp_rsp_valid !== 1'b1) begin
+      fail($sformatf("no snoop response four cycles after the snoop of line %h", s.line));
+      return;
+    end
+    if ($isunknown(snp_rsp_hit)) begin
+      fail("snp_rsp_hit unknown");
+      return;
+    end
+    if (s.outcome == EXPECT_HIT && !snp_rsp_hit)
+      fail($sformatf("snoop of line %h missed while its request was out without write-out", s.line));
+    if (s.outcome == EXPECT_MISS && snp_rsp_hit)
+      fail($sformatf("snoop of line %h hit, but the engine holds no such line", s.line));
+    if (snp_rsp_hit) begin
+      int label;
+      label = s.label;
+      if (s.record >= 0 && records[s.record].wr_cycle > s.cycle && records[s.record].wr_cycle <= s.cycle + 4)
+        label = LABEL_DRAINING;
+      hits_by_label[label]++;
+      if (s.outcome == EXPECT_HIT)
+        hits_by_bank[int'(bank_of(s.line))]++;
+      if (line_q.exists(s.line)) begin
+        for (int i = 0; i < line_q[s.line].size(); i++) begin
+          int r;
+          r = line_q[s.line][i];
+          records[r].marked = 1'b1;
+          if (i == 0 && s.record == r && s.outcome == EXPECT_HIT && records[r].urgent_from == -1) begin
+            if (records[r].state == REC_GRANTED) begin
+              records[r].urgent_from = (records[r].gnt_cycle > s.cycle ? records[r].gnt_cycle : s.cycle) + 20;
+              urgent_q.push_back(r);
+            end else begin
+              records[r].urgent_from = -2;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Expectation of a snoop in the cycle the engine takes it
+  task automatic l2_snoop_taken(input logic [ADDR_BITS-1:0] addr);
+    snoop_t s;
+    int r;
+    s.cycle  = cycle;
+    s.line   = addr[ADDR_BITS-1:6];
+    s.outcome = EXPECT_EITHER;
+    s.label  = LABEL_NONE;
+    s.record = -1;
+    total_snoops++;
+    if (line_q.exists(s.line)) begin
+      r = line_q[s.line][0];
+      s.record = r;
+      if (records[r].state == REC_REQUESTED || records[r].state == REC_GRANTED) begin
+        s.outcome = EXPECT_HIT;
+        s.label  = records[r].state == REC_GRANTED ? LABEL_OWNED : LABEL_REQUESTED;
+        if (line_q[s.line].size() > 1)
+          s.label = LABEL_HELD;
+      end else begin
+        s.label = LABEL_WAITING;
+      end
+      if (records[r].state == REC_GRANTED) begin
+        waits.push_back('{line: s.line, since: cycle, credit_cycles: 0});
+        if (records[r].gnt_cycle == cycle)
+          same_cycle_race_seen++;
+        else if (records[r].gnt_cycle >= cycle - 4)
+          race_grant_snoop_seen++;
+      end
+    end else if (!written_recently(s.line)) begin
+      // A line written out in the last 16 cycles may still hold its entry
+      s.outcome = EXPECT_MISS;
+    end
+    if (s.outcome == EXPECT_HIT)
+      must_hits++;
+    if (s.outcome == EXPECT_MISS)
+      must_misses++;
+    snoop_due.push_back(s);
+  endtask
+
+  task automatic l2_sample();
+    if (l2_ignore || !rst_n || l2_link_ready !== 1'b1)
+      return;
+    if (l2_req_valid === 1'b1)
+      l2_request();
+    if (l2_wr_valid === 1'b1)
+      l2_write();
+    if (l2_req_credit)
+      req_out--;
+    if (l2_wr_credit)
+      wr_out--;
+
+    // Grant credits come back within two cycles of each grant
+    if (l2_gnt_credit === 1'b1) begin
+      gnt_credits_back++;
+      if (gnt_edges.size() == 0)
+        fail("grant credit returned with no grant taken");
+      else
+        void'(gnt_edges.pop_front());
+      gnt_return_q.push_back(cycle + gnt_credit_lag);
+    end
+    if (gnt_edges.size() != 0 && gnt_edges[0] <= cycle - 2)
+      fail($sformatf("grant credit of the grant at cycle %0d not returned within two cycles", gnt_edges[0]));
+    if (l2_gnt_valid)
+      gnt_edges.push_back(cycle);
+
+    l2_snoop_response();
+    if (snp_valid === 1'b1 && l2_link_ready === 1'b1)
+      l2_snoop_taken(snp_addr);
+
+    // Snoop waits end only on a write-out
+    foreach (waits[i]) begin
+      if (wr_out < WR_CREDITS)
+        waits[i].credit_cycles++;
+      if (waits[i].credit_cycles == 600)
+        fail($sformatf("L2 still waiting on line %h, snooped at cycle %0d", waits[i].line, waits[i].since));
+    end
+  endtask
+
+  // ==========================================================================
+  // L2 model: grants, credits and snoops driven for the next cycle
+  // ==========================================================================
+
+  function automatic int pick_grant();
+    int chosen;
+    int best;
+    chosen = -1;
+    best   = 0;
+    for (int i = 0; i < gnt_pool.size(); i++) begin
+      if (gnt_pool[i].ready > cycle + 1)
+        continue;
+      case (gnt_order)
+        ORDER_OLDEST: begin
+          if (chosen < 0 || gnt_pool[i].ready < best) begin
+            chosen = i;
+            best   = gnt_pool[i].ready;
+          end
+        end
+        ORDER_NEWEST: begin
+          if (chosen < 0 || gnt_pool[i].request_cycle >= best) begin
+            chosen = i;
+            best   = gnt_pool[i].request_cycle;
+          end
+        end
+        default: begin
+          if (chosen < 0 || chance(40))
+            chosen = i;
+        end
+      endcase
+    end
+    if (gnt_order != ORDER_BURST || chosen < 0)
+      return chosen;
+
+    // Grants to one bank in consecutive cycles
+    chosen = -1;
+    for (int i = 0; i < gnt_pool.size(); i++) begin
+      int bank;
+      if (gnt_pool[i].ready > cycle + 1)
+        continue;
+      bank = int'(gnt_pool[i].tag[7:5]);
+      if (last_gnt_cycle == cycle && bank == last_gnt_bank)
+        return i;
+      if (gnt_pool[i].ready + burst_timeout <= cycle)
+        chosen = i;
+      for (int j = 0; j < gnt_pool.size(); j++)
+        if (j != i && gnt_pool[j].ready <= cycle + 1 && int'(gnt_pool[j].tag[7:5]) == bank && chosen < 0)
+          chosen = i;
+    end
+    return chosen;
+  endfunction
+
+  task automatic l2_drive_grant();
+    int i;
+    int r;
+    line_t line;
+    l2_gnt_valid_next <= 1'b0;
+    while (gnt_return_q.size() != 0 && gnt_return_q[0] <= cycle) begin
+      void'(gnt_return_q.pop_front());
+      gnt_credits++;
+    end
+    if (gnt_credits == 0) begin
+      foreach (gnt_pool[k])
+        if (gnt_pool[k].ready <= cycle + 1) begin
+          gnt_exhausted++;
+          break;
+        end
+      return;
+    end
+    i = pick_grant();
+    if (i < 0)
+      return;
+    r    = gnt_pool[i].record;
+    line = records[r].line;
+
+    // The reverse race: snoop first, grant a few cycles later
+    if (!gnt_pool[i].snooped && race_snoop_grant > 0 && chance(race_snoop_grant)) begin
+      gnt_pool[i].snooped = 1'b1;
+      gnt_pool[i].ready   = cycle + 1 + random_range(1, 4);
+      race_q.push_back('{cycle: cycle + 1, addr: {line, 6'(random_range(0, 63))}});
+      race_snoop_grant_seen++;
+      return;
+    end
+
+    gnt_pool.delete(i);
+    gnt_credits--;
+    grants_taken++;
+    total_grants++;
+    if (last_gnt_cycle == cycle && last_gnt_bank == int'(records[r].tag[7:5]) && last_gnt_rfo && records[r].rfo)
+      rfo_pairs++;
+    last_gnt_cycle = cycle + 1;
+    last_gnt_bank  = int'(records[r].tag[7:5]);
+    last_gnt_rfo   = records[r].rfo;
+    if (is_owned(line))
+      fail($sformatf("bench: line %h granted twice", line));
+    records[r].state     = REC_GRANTED;
+    records[r].gnt_cycle = cycle + 1;
+    records[r].gnt_data  = records[r].rfo ? memory_line(line) : ~initial_line(line);
+    if (records[r].urgent_from == -2) begin
+      records[r].urgent_from = cycle + 21;
+      urgent_q.push_back(r);
+    end
+    l2_gnt_valid_next <= 1'b1;
+    l2_gnt_tag_next   <= records[r].tag;
+    l2_gnt_data_next  <= records[r].gnt_data;
+
+    // The L2 gives its copy up: poison it, keep a shadow for partial merges
+    shadow[line] = memory_line(line);
+    mem[line]    = {16{32'hdeadbeef}};
+    owned[line]  = 1'b1;
+
+    // The race of a grant followed by a snoop
+    if (race_grant_snoop > 0 && chance(race_grant_snoop))
+      race_q.push_back('{cycle: cycle + 1 + random_range(0, 4), addr: {line, 6'(random_range(0, 63))}});
+  endtask
+
+  function automatic logic [ADDR_BITS-1:0] random_snoop_address();
+    line_t line;
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 45 && recent_requests.size() != 0)
+      line = recent_requests[random_range(0, recent_requests.size() - 1)];
+    else if (pick < 65 && recent_accepts.size() != 0)
+      line = recent_accepts[random_range(0, recent_accepts.size() - 1)] + line_t'(random_range(0, 20));
+    else if (pick < 80 && recent_writes.size() != 0)
+      line = recent_writes[random_range(0, recent_writes.size() - 1)];
+    else
+      line = {28'hfff_0000 | 28'(random_range(0, 255)), 6'(random_range(0, 63))};
+    return {line, 6'(random_range(0, 63))};
+  endfunction
+
+  task automatic l2_drive_snoop();
+    logic [ADDR_BITS-1:0] addr;
+    bit found;
+    snoop_valid_q_next <= 1'b0;
+    found = 1'b0;
+    for (int i = 0; i < race_q.size(); i++) begin
+      if (race_q[i].cycle <= cycle + 1) begin
+        addr  = race_q[i].addr;
+        found = 1'b1;
+        race_q.delete(i);
+        break;
+      end
+    end
+    if (!found && snoop_plan.size() != 0 && snoop_plan[0].cycle <= cycle + 1) begin
+      addr  = snoop_plan[0].addr;
+      found = 1'b1;
+      void'(snoop_plan.pop_front());
+    end
+    if (!found && snoop_rate > 0 && chance(snoop_rate)) begin
+      addr  = random_snoop_address();
+      found = 1'b1;
+    end
+    if (found) begin
+      snoop_valid_q_next <= 1'b1;
+      snoop_addr_q_next  <= addr;
+    end
+  endtask
+
+  task automatic l2_reset();
+    gnt_pool.delete();
+    req_credit_due.delete();
+    wr_credit_due.delete();
+    gnt_return_q.delete();
+    gnt_edges.delete();
+    snoop_due.delete();
+    race_q.delete();
+    snoop_plan.delete();
+    waits.delete();
+    tag_busy.delete();
+    urgent_q.delete();
+    req_out     = 0;
+    wr_out      = 0;
+    gnt_credits = GNT_CREDITS;
+    foreach (outstanding_by_bank[b])
+      outstanding_by_bank[b] = 0;
+
+    // Lines the engine owned return to the L2 unchanged
+    foreach (owned[line]) begin
+      if (is_owned(line) && shadow.exists(line)) begin
+        mem[line] = shadow[line];
+        owned[line] = 1'b0;
+      end
+    end
+    shadow.delete();
+  endtask
+
+  task automatic l2_drive();
+    l2_req_credit_next <= 1'b0;
+    l2_wr_credit_next  <= 1'b0;
+    l2_gnt_valid_next  <= 1'b0;
+    snoop_valid_q_next <= 1'b0;
+    if (reset_request || !rst_n || l2_ignore || l2_link_ready !== 1'b1)
+      return;
+    if (!req_credit_hold && req_credit_due.size() != 0 && req_credit_due[0] <= cycle + 1) begin
+      void'(req_credit_due.pop_front());
+      l2_req_credit_next <= 1'b1;
+    end
+    if (!wr_credit_hold && wr_credit_due.size() != 0 && wr_credit_due[0] <= cycle + 1) begin
+      void'(wr_credit_due.pop_front());
+      l2_wr_credit_next <= 1'b1;
+    end
+    l2_drive_grant();
+    l2_drive_snoop();
+  endtask
+
+  // The first cycle of the link: the L2 snoops as soon as l2_link_ready is high
+  always @(negedge clk) begin
+    snoop_first_valid <= 1'b0;
+    if (first_snoop_armed && rst_n && l2_link_ready === 1'b1 && !link_seen) begin
+      first_snoop_armed = 1'b0;
+      snoop_first_valid <= 1'b1;
+      snoop_first_addr  <= {recent_accepts.size() != 0 ? recent_accepts[0] : line_t'(34'h155), 6'd8};
+      first_cycle_snoop++;
+    end
+  end
+
+  // ==========================================================================
+  // Core model: packets, store data, responses and the interrupt
+  // ==========================================================================
+
+  task automatic accept_packet();
+    string_t s;
+    op_t op;
+    op = presented_op;
+    presenting = 1'b0;
+    void'(program_q.pop_front());
+    last_progress = cycle;
+    if (op.kind == REQ_CONFIG) begin
+      if (op.cfg_addr == CFG_CTRL) begin
+        cfg.enable  = op.cfg_data[0];
+        cfg.partial = op.cfg_data[1];
+      end else if (op.cfg_addr == CFG_SHORT_LEN) begin
+        cfg.short_len = int'(op.cfg_data[12:0]);
+      end
+      return;
+    end
+    s.op           = op;
+    s.cfg          = cfg;
+    s.accept_cycle = cycle;
+    s.beat_end     = presented_beat_end;
+    s.id           = presented_id;
+    s.reason       = fallback_reason(op, cfg);
+    if (s.reason == FB_NONE) begin
+      for (int i = next_answer; i < strings.size(); i++)
+        if (strings[i].reason != FB_NONE)
+          s.reason = FB_ORDER;
+    end
+    s.first_record = records.size();
+    s.records      = 0;
+    if (s.reason == FB_NONE) begin
+      s.records = lines_of(op);
+      for (int j = 0; j < s.records; j++) begin
+        record_t record;
+        record = make_record(op, cfg, strings.size(), j);
+        records.push_back(record);
+        line_q[record.line].push_back(records.size() - 1);
+      end
+      recent_accepts.push_back(first_line(op));
+      if (recent_accepts.size() > 8)
+        void'(recent_accepts.pop_front());
+    end else begin
+      fallbacks_open++;
+    end
+    strings.push_back(s);
+  endtask
+
+  // Ordinary stores of the core: into the L2 copy and the reference, in program order
+  task automatic ordinary_stores(input op_t op);
+    line_t line;
+    for (int j = 0; j < lines_of(op); j++) begin
+      line = first_line(op) + line_t'(j);
+      if (is_owned(line))
+        fail($sformatf("ordinary store to line %h while the engine still owns it", line));
+      mem[line]     = store_bytes(op, op.length, line, memory_line(line));
+      ref_mem[line] = store_bytes(op, op.length, line, reference_line(line));
+    end
+  endtask
+
+  task automatic commit_reference(input op_t op, input int bytes);
+    line_t line;
+    for (int j = 0; j < lines_for_bytes(op, bytes); j++) begin
+      line = first_line(op) + line_t'(j);
+      ref_mem[line] = store_bytes(op, bytes, line, reference_line(line));
+    end
+  endtask
+
+  task automatic check_response();
+    string_t s;
+    int sent;
+    bit stop_allowed;
+    int bytes;
+    total_responses++;
+    last_progress = cycle;
+    if ($isunknown({rsp_id, rsp_status, rsp_reason, rsp_bytes})) begin
+      fail("rsp_ fields unknown with rsp_valid");
+      return;
+    end
+    if (next_answer >= strings.size()) begin
+      fail($sformatf("response id %0d with no string waiting for one", rsp_id));
+      return;
+    end
+    s = strings[next_answer];
+    next_answer++;
+    if (s.reason != FB_NONE)
+      fallbacks_open--;
+    status_seen[rsp_status]++;
+    bytes = int'(rsp_bytes);
+    if (rsp_id !== s.id)
+      fail($sformatf("response id %0d, expected %0d (string %0d)", rsp_id, s.id, next_answer - 1));
+    stop_allowed = intr_high_edges > 0 && s.accept_cycle < cycle;
+
+    // Stopped string
+    if (rsp_status == RSP_STOPPED) begin
+      if (!stop_allowed) begin
+        fail($sformatf("string %0d answered stopped with no interrupt", next_answer - 1));
+        return;
+      end
+      if (rsp_reason != 0)
+        fail("stopped response with a nonzero reason");
+      if (s.reason != FB_NONE && bytes != 0)
+        fail($sformatf("string %0d waiting for a fallback stopped with %0d bytes", next_answer - 1, bytes));
+      if (bytes > s.op.length || (bytes != 0 && bytes != s.op.length && (s.op.offset + bytes) % BYTES != 0))
+        fail($sformatf("string %0d stopped at %0d bytes, not at a line end (offset %0d length %0d)",
+                       next_answer - 1, bytes, s.op.offset, s.op.length));
+      if (episode_stops != 0 && bytes != 0)
+        fail($sformatf("string %0d stopped with %0d bytes after an older stopped string", next_answer - 1, bytes));
+      if (episode_stops == 0)
+        episode_first_bytes = bytes;
+      episode_stops++;
+      if (bytes != 0 && bytes != s.op.length)
+        stopped_partial++;
+      sent = lines_for_bytes(s.op, bytes);
+      for (int j = 0; j < s.records; j++) begin
+        int r;
+        r = s.first_record + j;
+        if (j < sent && records[r].state != REC_WRITTEN)
+          fail($sformatf("string %0d stopped at %0d bytes, line %h not written out", next_answer - 1, bytes,
+                         records[r].line));
+        if (j >= sent) begin
+          if (records[r].state != REC_PENDING)
+            fail($sformatf("string %0d stopped at %0d bytes, but line %h beyond it was requested",
+                           next_answer - 1, bytes, records[r].line));
+          records[r].state = REC_DROPPED;
+          if (line_q.exists(records[r].line)) begin
+            for (int k = 0; k < line_q[records[r].line].size(); k++)
+              if (line_q[records[r].line][k] == r) begin
+                line_q[records[r].line].delete(k);
+                break;
+              end
+            if (line_q[records[r].line].size() == 0)
+              line_q.delete(records[r].line);
+          end
+        end
+      end
+      commit_reference(s.op, bytes);
+      if (bytes < s.op.length && s.op.kind != REQ_RESERVED)
+        restart_q.push_back(advance(s.op, bytes));
+      return;
+    end
+
+    // Fallback
+    if (s.reason != FB_NONE) begin
+      reason_seen[s.reason]++;
+      if (rsp_status != RSP_FALLBACK || rsp_reason != 3'(s.reason) || bytes != 0) begin
+        fail($sformatf("string %0d: response status %0d reason %0d bytes %0d, expected fallback reason %0d",
+                       next_answer - 1, rsp_status, rsp_reason, bytes, s.reason));
+        return;
+      end
+      if (s.op.kind == REQ_RESERVED)
+        return;
+      if (s.reason == FB_ORDER && s.op.resend)
+        resend_q.push_back(s.op);
+      else
+        ordinary_stores(s.op);
+      return;
+    end
+
+    // Done
+    if (rsp_status != RSP_DONE || rsp_reason != 0 || bytes != s.op.length) begin
+      fail($sformatf("string %0d: response status %0d reason %0d bytes %0d, expected done with %0d bytes",
+                     next_answer - 1, rsp_status, rsp_reason, bytes, s.op.length));
+      return;
+    end
+    for (int j = 0; j < s.records; j++)
+      if (records[s.first_record + j].state != REC_WRITTEN)
+        fail($sformatf("string %0d answered done before line %h was written out", next_answer - 1,
+                       records[s.first_record + j].line));
+    if (s.op.kind == REQ_COPY && beats_taken < s.beat_end)
+      fail($sformatf("copy string %0d done before its beats were taken", next_answer - 1));
+    commit_reference(s.op, s.op.length);
+  endtask
+
+  task automatic check_interrupt();
+    if (intr_req === 1'b1)
+      intr_high_edges++;
+
+    // No transfer from the cycle after intr_req is seen until it falls
+    if (intr_prev) begin
+      if (req_ready !== 1'b0 || sd_ready !== 1'b0)
+        fail($sformatf("req_ready %b sd_ready %b while intr_req is high", req_ready, sd_ready));
+    end
+    if (intr_ack === 1'b1) begin
+      if (intr_high_edges == 0 && intr_low_count > 2)
+        fail("intr_ack high without intr_req");
+      if (intr_state == 1) begin
+        if (next_answer != strings.size())
+          fail($sformatf("intr_ack with %0d strings unanswered", strings.size() - next_answer));
+        if (int'(intr_bytes) != (episode_stops != 0 ? episode_first_bytes : 0))
+          fail($sformatf("intr_bytes %0d, expected %0d", intr_bytes, episode_stops != 0 ? episode_first_bytes : 0));
+        episode_ack_bytes = int'(intr_bytes);
+        intr_state = 2;
+        intr_hold_count = 0;
+      end else if (intr_state == 2 && int'(intr_bytes) != episode_ack_bytes) begin
+        fail("intr_bytes changed while intr_ack is high");
+      end
+    end else if (intr_state == 2 && intr_req === 1'b1) begin
+      fail("intr_ack fell while intr_req is high");
+    end
+    if (intr_state == 1 && intr_high_edges > 6000)
+      fail("intr_ack did not rise within 6000 cycles");
+  endtask
+
+  task automatic core_sample();
+    if (!rst_n || rst_low_edges != 0)
+      return;
+    check_interrupt();
+    if (rsp_valid === 1'b1)
+      check_response();
+    if (req_valid && req_ready === 1'b1)
+      accept_packet();
+    if (sd_valid && sd_ready === 1'b1) begin
+      void'(beat_q.pop_front());
+      beats_taken++;
+      last_progress = cycle;
+    end
+  endtask
+
+  task automatic present_next();
+    op_t op;
+    op = program_q[0];
+    presented_op = op;
+    presenting   = 1'b1;
+    if (op.kind != REQ_CONFIG) begin
+      presented_id = next_id;
+      next_id++;
+    end
+    for (int k = 0; k < beats_of(op); k++)
+      beat_q.push_back(copy_beat(op, k));
+    beats_pushed += beats_of(op);
+    presented_beat_end = beats_pushed;
+    req_type_next        <= op.kind;
+    req_id_next          <= presented_id;
+    req_page_next        <= op.page;
+    req_offset_next      <= 12'(op.offset);
+    req_length_next      <= 13'(op.length);
+    req_memtype_next     <= op.memtype;
+    req_fault_next       <= op.fault;
+    req_pattern_next     <= op.pattern;
+    req_pattern_len_next <= op.pattern_len;
+    req_src_offset_next  <= 6'(op.src_start % BYTES);
+    req_cfg_addr_next    <= op.cfg_addr;
+    req_cfg_data_next    <= op.cfg_data;
+  endtask
+
+  task automatic core_drive();
+    bit may_present;
+    req_valid_next <= 1'b0;
+    sd_valid_next  <= 1'b0;
+    if (reset_request) begin
+      intr_req_next <= 1'b0;
+      return;
+    end
+
+    // Interrupt: raise, hold until ack, drop, then restart the stopped strings
+    case (intr_state)
+      0: begin
+        if ((intr_at_cycle >= 0 && cycle + 1 >= intr_at_cycle)
+            || (intr_at_requests >= 0 && total_requests >= intr_at_requests)) begin
+          intr_at_cycle    = -1;
+          intr_at_requests = -1;
+          intr_state       = 1;
+          intr_req_next        <= 1'b1;
+          presenting       = 1'b0;
+          beat_q.delete();
+          beats_pushed        = beats_taken;
+          episode_stops       = 0;
+          episode_first_bytes = 0;
+          episodes++;
+          return;
+        end
+      end
+      1: begin
+        intr_req_next <= 1'b1;
+        return;
+      end
+      2: begin
+        intr_hold_count++;
+        if (intr_hold_count < intr_hold) begin
+          intr_req_next <= 1'b1;
+          return;
+        end
+        intr_req_next   <= 1'b0;
+        intr_state  = 0;
+        for (int i = restart_q.size() - 1; i >= 0; i--)
+          program_q.push_front(restart_q[i]);
+        restart_q.delete();
+        return;
+      end
+      default: ;
+    endcase
+
+    // Packets. New packets wait while a fallback is open, so that reason 7 arises only where a
+    // test clears wait_fallback and the order of acceptance and response is never in doubt.
+    if (presenting) begin
+      req_valid_next <= 1'b1;
+    end else if (program_q.size() != 0) begin
+      may_present = !(wait_fallback && fallbacks_open != 0) && chance(req_rate);
+      if (may_present) begin
+        present_next();
+        req_valid_next <= 1'b1;
+      end
+    end
+
+    // Store data: hold a beat until it is taken
+    if (beat_q.size() != 0) begin
+      if (sd_valid && sd_ready !== 1'b1 && rst_n) begin
+        sd_valid_next <= 1'b1;
+      end else if (chance(sd_rate) || !rst_n) begin
+        sd_valid_next <= 1'b1;
+        sd_data_next  <= beat_q[0];
+        if (!rst_n)
+          first_cycle_sd++;
+      end
+    end
+    if (!rst_n && presenting)
+      first_cycle_req++;
+  endtask
+
+  // ==========================================================================
+  // Cycle
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle++;
+    if (trace)
+      trace_ports();
+    check_reset_rules();
+    l2_sample();
+    core_sample();
+    intr_prev = rst_n && intr_req === 1'b1;
+    if (!rst_n || intr_req !== 1'b1) begin
+      intr_low_count++;
+      intr_high_edges = 0;
+    end else begin
+      intr_low_count = 0;
+    end
+
+    // Reset: every model drops its side with the engine
+    rst_n_next <= !reset_request;
+    if (reset_request && rst_n) begin
+      ever_reset  = 1'b1;
+      l2_ignore   = 1'b1;
+      presenting  = 1'b0;
+      beat_q.delete();
+      beats_pushed = beats_taken;
+      strings.delete();
+      records.delete();
+      line_q.delete();
+      restart_q.delete();
+      resend_q.delete();
+      next_answer    = 0;
+      fallbacks_open = 0;
+      intr_state     = 0;
+      cfg = reset_config();
+      l2_reset();
+      ref_mem = mem;
+    end
+    link_seen = (l2_link_ready === 1'b1);
+
+    core_drive();
+    l2_drive();
+
+    if (measure_window && window_start >= 0 && cycle >= window_start && cycle < window_start + 2048) begin
+      if (req_valid && req_ready !== 1'b1)
+        window_blocked++;
+      window_strings += strings.size() - next_answer;
+      if (strings.size() - next_answer > window_strings_max)
+        window_strings_max = strings.size() - next_answer;
+    end
+    if (measure_window && !window_done && window_start < 0 && first_request_cycle >= 0)
+      window_start = first_request_cycle + 8 * LINES_PER_BANK + 64;
+    if (measure_window && !window_done && window_start >= 0 && cycle == window_start + 2048) begin
+      window_done = 1'b1;
+      if (program_q.size() == 0 && !presenting) begin
+        bit waiting_lines;
+        waiting_lines = 1'b0;
+        foreach (line_q[line])
+          if (records[line_q[line][0]].state == REC_PENDING)
+            waiting_lines = 1'b1;
+        if (!waiting_lines)
+          fail("the workload ran dry inside the measuring window");
+      end
+    end
+
+    if (cycle >= max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (work_pending() && cycle - last_progress > 5000 && rst_n) begin
+      fail("watchdog: no transfer on any port for 5000 cycles");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Test control
+  // ==========================================================================
+
+  task automatic set_defaults();
+    req_rate          = 100;
+    sd_rate           = 100;
+    wait_fallback     = 1'b1;
+    lat_min           = 20;
+    lat_max           = 60;
+    gnt_order         = ORDER_OLDEST;
+    burst_timeout     = 40;
+    req_credit_delay  = 1;
+    wr_credit_delay   = 1;
+    req_credit_hold   = 1'b0;
+    wr_credit_hold    = 1'b0;
+    gnt_credit_lag    = 0;
+    race_grant_snoop  = 0;
+    race_snoop_grant  = 0;
+    snoop_rate        = 0;
+    intr_hold         = 3;
+  endtask
+
+  task automatic send(input op_t op);
+    program_q.push_back(op);
+  endtask
+
+  task automatic configure(input bit enable, input bit partial, input int short_len);
+    send(config_op(CFG_CTRL, {30'd0, partial, enable}));
+    send(config_op(CFG_SHORT_LEN, 32'(short_len)));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int start;
+    start = cycle;
+    while (work_pending() && cycle - start < limit)
+      @(negedge clk);
+    if (work_pending())
+      fail($sformatf("traffic not drained after %0d cycles (%0d packets, %0d strings unanswered, %0d lines)",
+                     limit, program_q.size(), strings.size() - next_answer, line_q.num()));
+    wait_cycles(20);
+  endtask
+
+  task automatic interrupt_at(input int requests);
+    intr_at_requests = total_requests + requests;
+  endtask
+
+  task automatic check_memory();
+    int compared;
+    compared = 0;
+    foreach (owned[line])
+      if (is_owned(line))
+        fail($sformatf("line %h still owned by the engine at the end", line));
+    foreach (ref_mem[line]) begin
+      data_t seen;
+      int diff;
+      seen = memory_line(line);
+      diff = first_difference(seen, ref_mem[line], '1);
+      compared++;
+      if (diff >= 0)
+        fail($sformatf("final memory: line %h byte %0d is %h, program order gives %h", line, diff,
+                       seen[8*diff +: 8], ref_mem[line][8*diff +: 8]));
+    end
+    foreach (mem[line]) begin
+      if (!ref_mem.exists(line) && memory_line(line) !== initial_line(line))
+        fail($sformatf("final memory: line %h written but no string covers it", line));
+    end
+    $display("final memory: %0d lines compared", compared);
+  endtask
+
+  task automatic require(input bit condition, input string what);
+    if (!condition)
+      fail($sformatf("not exercised: %s", what));
+  endtask
+
+  task automatic finish_run();
+    $display("summary: %0d cycles, %0d requests, %0d grants, %0d write-outs, %0d responses, %0d snoops",
+             cycle, total_requests, total_grants, total_writes, total_responses, total_snoops);
+    $display("summary: snoops must-hit %0d must-miss %0d; hits owned %0d requested %0d waiting %0d held %0d draining %0d",
+             must_hits, must_misses, hits_by_label[LABEL_OWNED], hits_by_label[LABEL_REQUESTED],
+             hits_by_label[LABEL_WAITING], hits_by_label[LABEL_HELD], hits_by_label[LABEL_DRAINING]);
+    $display("summary: status done %0d fallback %0d stopped %0d; reasons %0d %0d %0d %0d %0d %0d %0d",
+             status_seen[0], status_seen[1], status_seen[2], reason_seen[1], reason_seen[2], reason_seen[3],
+             reason_seen[4], reason_seen[5], reason_seen[6], reason_seen[7]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+      $error("fse_tb: %0d checks failed", errors);
+    end
+    $finish;
+  endtask
+
+  `include "fse_tb_tests.svh"
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    req_valid = 1'b0;
+    sd_valid  = 1'b0;
+    intr_req  = 1'b0;
+    l2_req_credit = 1'b0;
+    l2_wr_credit  = 1'b0;
+    l2_gnt_valid  = 1'b0;
+    snoop_valid_q = 1'b0;
+    snoop_first_valid = 1'b0;
+    snoop_addr_q  = '0;
+    snoop_first_addr = '0;
+    req_type = '0; req_id = '0; req_page = '0; req_offset = '0; req_length = '0; req_memtype = '0;
+    req_fault = '0; req_pattern = '0; req_pattern_len = '0; req_src_offset = '0; req_cfg_addr = '0;
+    req_cfg_data = '0; sd_data = '0; l2_gnt_tag = '0; l2_gnt_data = '0;
+    rst_n_next = '0;
+    req_valid_next = '0;
+    req_type_next = '0;
+    req_id_next = '0;
+    req_page_next = '0;
+    req_offset_next = '0;
+    req_length_next = '0;
+    req_memtype_next = '0;
+    req_fault_next = '0;
+    req_pattern_next = '0;
+    req_pattern_len_next = '0;
+    req_src_offset_next = '0;
+    req_cfg_addr_next = '0;
+    req_cfg_data_next = '0;
+    sd_valid_next = '0;
+    sd_data_next = '0;
+    intr_req_next = '0;
+    l2_req_credit_next = '0;
+    l2_wr_credit_next = '0;
+    l2_gnt_valid_next = '0;
+    l2_gnt_tag_next = '0;
+    l2_gnt_data_next = '0;
+    snoop_valid_q_next = '0;
+    snoop_addr_q_next = '0;
+    next_id = '0;
+    presented_id = '0;
+    cycle = 0;
+    errors = 0;
+    max_cycles = 200000;
+    last_progress = 0;
+    intr_state = 0;
+    intr_at_cycle = -1;
+    intr_at_requests = -1;
+    first_request_cycle = -1;
+    window_start = -1;
+    last_gnt_cycle = -10;
+    reset_request = 1'b1;
+    cfg = reset_config();
+    gnt_credits = GNT_CREDITS;
+    set_defaults();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
+    void'(random32());
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // Power-on reset
+    wait_cycles(30);
+    reset_request = 1'b0;
+    wait_cycles(30);
+    run_test(test_name);
+    wait_quiet(20000);
+    check_memory();
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,684 @@
+// ============================================================================
+// fse_tb_tests.svh : directed and random test sequences
+// ============================================================================
+
+  // ==========================================================================
+  // Packet builders
+  // ==========================================================================
+
+  function automatic logic [63:0] random_pattern();
+    return {random32(), random32()};
+  endfunction
+
+  function automatic op_t random_fill(input logic [27:0] page, input int offset, input int length);
+    return fill_op(page, offset, length, random_pattern(), random_range(1, 8));
+  endfunction
+
+  function automatic op_t random_copy(input logic [27:0] page, input int offset, input int length);
+    return copy_op(page, offset, length, random_range(0, 63), int'(random32() & 32'h7fffffff));
+  endfunction
+
+  function automatic op_t random_string(input logic [27:0] page, input int offset, input int length);
+    if (chance(50))
+      return random_fill(page, offset, length);
+    return random_copy(page, offset, length);
+  endfunction
+
+  // Back-to-back strings that cover a page; neighbours share their boundary line
+  task automatic send_page(input logic [27:0] page, input int start, input int min_length,
+                           input int max_length, input bit copies);
+    int offset;
+    int length;
+    offset = start;
+    while (offset < 4096) begin
+      length = random_range(min_length, max_length);
+      if (offset + length > 4096 || 4096 - offset - length < min_length)
+        length = 4096 - offset;
+      send(copies ? random_string(page, offset, length) : random_fill(page, offset, length));
+      offset += length;
+    end
+  endtask
+
+  // Line offsets inside a page that map to one bank
+  function automatic int bank_line(input logic [27:0] page, input int bank, input int n);
+    int count;
+    count = 0;
+    for (int j = 0; j < 64; j++) begin
+      if (int'(bank_of({page, 6'(j)})) == bank) begin
+        if (count == n)
+          return j;
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // workload: sustained throughput
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [27:0] page;
+    lat_min          = 7 * LINES_PER_BANK;
+    lat_max          = 7 * LINES_PER_BANK;
+    req_credit_delay = 1;
+    wr_credit_delay  = 1;
+    measure_window   = 1'b1;
+    page = 28'h0010000;
+
+    // Unaligned fills of 1,000 bytes and more, contiguous across pages
+    for (int p = 0; p < 20; p++) begin
+      send_page(page, p == 0 ? 37 : 0, 1000, 3000, 1'b0);
+      page++;
+    end
+
+    // Long copies
+    for (int p = 0; p < 4; p++) begin
+      send(copy_op(page, 0, 4096, 0, 1000 + p));
+      page++;
+    end
+
+    // Short strings at a 4 KB pitch
+    for (int p = 0; p < 40; p++) begin
+      send(random_fill(page, 0, 12 * BYTES));
+      page++;
+    end
+
+    for (int p = 0; p < 16; p++) begin
+      send_page(page, random_range(1, 63), 1000, 3000, 1'b0);
+      page++;
+    end
+
+    wait_quiet(40000);
+    if (!window_done)
+      fail("the measuring window of 2,048 cycles was not completed");
+    else
+      $display("FIGURE lines_per_cycle %0.6f", real'(window_requests) / 2048.0);
+    $display("window: cycles %0d to %0d, %0d lines requested", window_start, window_start + 2047, window_requests);
+    $display("window: a packet waited on req_ready in %0d cycles, strings in flight %0.1f on average, %0d at most",
+             window_blocked, real'(window_strings) / 2048.0, window_strings_max);
+  endtask
+
+  // ==========================================================================
+  // fill: every pattern length, offsets, partial lines and configuration
+  // ==========================================================================
+
+  task automatic test_fill();
+    int offsets[6] = '{0, 1, 31, 63, 100, 3990};
+    int lengths[7] = '{1, 3, 8, 64, 65, 129, 300};
+    logic [27:0] page;
+    int length;
+    lat_min    = 5;
+    lat_max    = 100;
+    snoop_rate = 10;
+    configure(1'b1, 1'b0, 1);
+    for (int partial = 0; partial < 2; partial++) begin
+      if (partial == 1)
+        configure(1'b1, 1'b1, 1);
+      for (int pattern_len = 1; pattern_len <= 8; pattern_len++) begin
+        foreach (offsets[i]) begin
+          for (int k = 0; k < 2; k++) begin
+            page   = 28'h0020000 + 28'(random_range(0, 4));
+            length = lengths[random_range(0, 6)];
+            if (offsets[i] + length > 4096)
+              length = 4096 - offsets[i];
+            send(fill_op(page, offsets[i], length, random_pattern(), pattern_len));
+          end
+        end
+        if (partial == 1 && pattern_len == 2)
+          break;
+      end
+    end
+    wait_quiet(20000);
+
+    // SHORT_LEN takes effect in request order
+    configure(1'b1, 1'b0, 200);
+    send(random_fill(28'h0021000, 10, 199));
+    send(random_fill(28'h0021000, 300, 200));
+
+    // ENABLE off: every string falls back, reserved packets too
+    send(config_op(CFG_CTRL, 32'h0000_0000));
+    send(random_fill(28'h0021001, 0, 1000));
+    begin
+      op_t reserved;
+      reserved = random_fill(28'h0021001, 0, 500);
+      reserved.kind = REQ_RESERVED;
+      send(reserved);
+    end
+    send(random_copy(28'h0021001, 1000, 400));
+
+    // An unused register number is ignored
+    send(config_op(CFG_CTRL, 32'h0000_0001));
+    send(config_op(4'd5, 32'hffff_ffff));
+    send(config_op(4'd15, 32'h0000_0000));
+    send(random_fill(28'h0021002, 7, 700));
+
+    // SHORT_LEN 0 still sends a zero-length string back
+    send(config_op(CFG_SHORT_LEN, 32'd0));
+    send(random_fill(28'h0021002, 900, 0));
+    send(random_fill(28'h0021002, 1000, 1));
+
+    // PARTIAL changes between strings in flight
+    for (int i = 0; i < 6; i++) begin
+      send(config_op(CFG_CTRL, {30'd0, 1'(i % 2), 1'b1}));
+      send(random_fill(28'h0021003, 100 + 333 * i, 301));
+    end
+    configure(1'b1, 1'b0, 128);
+    wait_quiet(20000);
+    require(reason_seen[FB_SHORT] >= 2, "short fallback from SHORT_LEN");
+    require(reason_seen[FB_DISABLED] >= 3, "disabled fallback");
+  endtask
+
+  // ==========================================================================
+  // copy: source and destination alignment, slow store data, page ends
+  // ==========================================================================
+
+  task automatic test_copy();
+    int offsets[5] = '{0, 5, 33, 62, 63};
+    int lengths[8] = '{1, 60, 64, 65, 127, 200, 700, 1500};
+    logic [27:0] page;
+    int length;
+    lat_min    = 10;
+    lat_max    = 80;
+    snoop_rate = 10;
+    configure(1'b1, 1'b0, 1);
+    foreach (offsets[d]) begin
+      foreach (offsets[s]) begin
+        page   = 28'h0030000 + 28'(random_range(0, 3));
+        length = lengths[random_range(0, 7)];
+        send(copy_op(page, offsets[d] + 64 * random_range(0, 20), length, offsets[s],
+                     int'(random32() & 32'h7fffffff)));
+      end
+    end
+
+    // Page ends
+    send(copy_op(28'h0030010, 4095, 1, 40, 77));
+    send(copy_op(28'h0030011, 3000, 1096, 63, 78));
+    send(copy_op(28'h0030012, 0, 4096, 1, 79));
+    send(copy_op(28'h0030013, 1, 4095, 0, 80));
+    wait_quiet(20000);
+
+    // Slow store data with fast grants
+    lat_min = 1;
+    lat_max = 3;
+    sd_rate = 20;
+    for (int i = 0; i < 12; i++)
+      send(random_copy(28'h0030020 + 28'(i % 3), random_range(0, 2000), random_range(100, 2000)));
+    wait_quiet(30000);
+
+    // Gaps between packets, partial lines
+    sd_rate  = 70;
+    req_rate = 40;
+    lat_min  = 5;
+    lat_max  = 60;
+    configure(1'b1, 1'b1, 1);
+    for (int i = 0; i < 10; i++)
+      send(random_copy(28'h0030030, random_range(0, 3000), random_range(1, 1000)));
+    configure(1'b1, 1'b0, 128);
+    wait_quiet(20000);
+  endtask
+
+  // ==========================================================================
+  // fallback: every reason, ordering of fallbacks and older strings
+  // ==========================================================================
+
+  task automatic test_fallback();
+    op_t op;
+    lat_min = 20;
+    lat_max = 120;
+
+    // Reasons 1 to 6, and their order
+    send(config_op(CFG_CTRL, 32'h0));
+    op = random_fill(28'h0040000, 0, 100);
+    op.memtype = 3'd0;
+    send(op);
+    send(config_op(CFG_CTRL, 32'h1));
+    op = random_fill(28'h0040000, 0, 300);
+    op.kind = REQ_RESERVED;
+    send(op);
+    send(fill_op(28'h0040000, 0, 300, 64'h1122334455667788, 0));
+    send(fill_op(28'h0040000, 0, 300, 64'h1122334455667788, 9));
+    op = fill_op(28'h0040000, 0, 300, 64'h1122334455667788, 15);
+    op.memtype = 3'd0;
+    send(op);
+    for (int memtype = 0; memtype < 8; memtype++) begin
+      if (memtype == 6)
+        continue;
+      op = random_string(28'h0040001, 64 * memtype, 300);
+      op.memtype = 3'(memtype);
+      op.fault   = memtype[0];
+      send(op);
+    end
+    op = random_copy(28'h0040002, 10, 400);
+    op.fault = 1'b1;
+    send(op);
+    op = random_fill(28'h0040002, 10, 10);
+    op.fault = 1'b1;
+    send(op);
+    send(random_fill(28'h0040003, 0, 127));
+    send(random_copy(28'h0040003, 200, 127));
+    send(random_fill(28'h0040003, 400, 0));
+    send(random_fill(28'h0040003, 4000, 60));
+    send(random_fill(28'h0040004, 4000, 97));
+    send(random_copy(28'h0040004, 4095, 200));
+    send(random_fill(28'h0040004, 3968, 128));
+    send(random_fill(28'h0040005, 0, 4096));
+    wait_quiet(20000);
+
+    // A fallback behind an older string on the same lines, then strings behind it
+    wait_fallback = 1'b0;
+    for (int round = 0; round < 3; round++) begin
+      logic [27:0] page;
+      page = 28'h0040010 + 28'(round);
+      send(random_string(page, 5, 3000));
+      op = random_fill(page, 2000 + 7 * round, 500);
+      op.fault = 1'b1;
+      send(op);
+      op = random_string(page, 2100, 600);
+      op.resend = 1'b1;
+      send(op);
+      op = random_fill(page, 2200, 300);
+      op.fault = 1'b1;
+      send(op);
+      send(random_string(page, 2300, 400));
+      wait_quiet(20000);
+      while (resend_q.size() != 0)
+        send(resend_q.pop_front());
+      wait_quiet(20000);
+    end
+    wait_fallback = 1'b1;
+    for (int reason = FB_DISABLED; reason <= FB_ORDER; reason++)
+      require(reason_seen[reason] != 0, $sformatf("fallback reason %0d", reason));
+  endtask
+
+  // ==========================================================================
+  // snoop: every bank and entry state, both races
+  // ==========================================================================
+
+  task automatic test_snoop();
+    logic [27:0] page;
+    lat_min          = 40;
+    lat_max          = 120;
+    snoop_rate       = 60;
+    race_grant_snoop = 20;
+    race_snoop_grant = 15;
+    page = 28'h0050000;
+    for (int p = 0; p < 3; p++) begin
+      send_page(page, random_range(1, 63), 200, 1500, 1'b1);
+      page++;
+    end
+    wait_cycles(400);
+
+    // Lines waiting for request credits
+    req_credit_hold = 1'b1;
+    send_page(page, 3, 300, 1200, 1'b0);
+    page++;
+    wait_cycles(300);
+    req_credit_hold = 1'b0;
+    wait_cycles(200);
+
+    // Owned lines waiting for write-out credits
+    wr_credit_hold = 1'b1;
+    send_page(page, 9, 300, 1200, 1'b1);
+    page++;
+    wait_cycles(400);
+    wr_credit_hold = 1'b0;
+
+    // Grants in the same cycle as the snoop, and short strings sharing lines
+    lat_min = 2;
+    lat_max = 30;
+    race_grant_snoop = 50;
+    configure(1'b1, 1'b0, 1);
+    for (int i = 0; i < 40; i++)
+      send(random_string(page, 40 * i, random_range(30, 90)));
+    page++;
+    send_page(page, 0, 100, 600, 1'b1);
+    wait_quiet(30000);
+
+    require(hits_by_label[LABEL_OWNED] != 0, "snoop hit on an owned line");
+    require(hits_by_label[LABEL_REQUESTED] != 0, "snoop hit on a requested line");
+    require(hits_by_label[LABEL_WAITING] != 0, "snoop hit on a line waiting for its request");
+    require(hits_by_label[LABEL_HELD] != 0, "snoop hit on a line with a held entry");
+    require(hits_by_label[LABEL_DRAINING] != 0, "snoop hit on a draining line");
+    for (int b = 0; b < BANKS; b++)
+      require(hits_by_bank[b] != 0, $sformatf("required snoop hit in bank %0d", b));
+    require(must_misses != 0, "snoop of a line never sent");
+    require(race_grant_snoop_seen != 0, "grant then snoop within four cycles");
+    require(same_cycle_race_seen != 0, "grant and snoop in one cycle");
+    require(race_snoop_grant_seen != 0, "snoop then grant");
+    require(waits_done != 0, "L2 wait ended by a write-out");
+  endtask
+
+  // ==========================================================================
+  // credits: every credited channel exhausted and returned
+  // ==========================================================================
+
+  task automatic test_credits();
+    logic [27:0] page;
+    lat_min = 5;
+    lat_max = 30;
+    page = 28'h0060000;
+
+    req_credit_hold = 1'b1;
+    send_page(page, 17, 500, 1500, 1'b0);
+    page++;
+    wait_cycles(300);
+    req_credit_hold = 1'b0;
+    wait_quiet(20000);
+
+    wr_credit_hold = 1'b1;
+    send_page(page, 0, 500, 1500, 1'b1);
+    page++;
+    wait_cycles(300);
+    wr_credit_hold = 1'b0;
+    wait_quiet(20000);
+
+    // The L2 uses returned grant credits late, so it runs out of them
+    gnt_credit_lag = 25;
+    lat_min = 1;
+    lat_max = 4;
+    send_page(page, 5, 500, 1500, 1'b1);
+    page++;
+    wait_quiet(20000);
+    gnt_credit_lag = 0;
+
+    // Credits returned in the cycles the engine uses them
+    req_credit_delay = 0;
+    wr_credit_delay  = 0;
+    lat_min = 0;
+    lat_max = 2;
+    send_page(page, 0, 1000, 3000, 1'b0);
+    wait_quiet(20000);
+
+    require(req_exhausted != 0, "request credits exhausted");
+    require(wr_exhausted != 0, "write-out credits exhausted");
+    require(gnt_exhausted != 0, "grant credits exhausted at the L2");
+    require(req_credit_meet != 0, "request credit returned in the cycle of a request");
+    require(wr_credit_meet != 0, "write-out credit returned in the cycle of a write-out");
+  endtask
+
+  // ==========================================================================
+  // shared: lines shared between strings, full bank, RFO grants to one bank
+  // ==========================================================================
+
+  task automatic test_shared();
+    logic [27:0] page;
+    line_t line;
+    configure(1'b1, 1'b0, 1);
+    page = 28'h0070000;
+
+    // Head and tail lines shared, oldest and newest grant first
+    for (int order = 0; order < 2; order++) begin
+      gnt_order = order == 0 ? ORDER_OLDEST : ORDER_NEWEST;
+      lat_min = 30;
+      lat_max = 150;
+      send_page(page, random_range(1, 63), 70, 400, 1'b1);
+      page++;
+      send_page(page, random_range(1, 63), 1000, 1500, 1'b1);
+      page++;
+      wait_quiet(20000);
+    end
+    gnt_order = ORDER_OLDEST;
+
+    // Three and more strings in one line
+    lat_min = 10;
+    lat_max = 80;
+    for (int i = 0; i < 8; i++) begin
+      int base;
+      base = 64 * random_range(0, 63);
+      send(random_string(page, base, 10));
+      send(random_string(page, base + 10, 20));
+      send(random_string(page, base + 30, 34));
+      if (i % 2 == 1) begin
+        send(random_string(page, base + 1, 1));
+        send(random_string(page, base + 2, 62));
+      end
+    end
+    send(random_string(page + 1, 50, 20));
+    send(random_string(page + 1, 70, 100));
+    send(random_string(page + 1, 170, 30));
+    page += 2;
+    wait_quiet(20000);
+
+    // Every entry full, with slow store data and fast grants
+    lat_min = 1;
+    lat_max = 3;
+    sd_rate = 30;
+    wr_credit_hold = 1'b1;
+    for (int p = 0; p < 5; p++) begin
+      send(copy_op(page, 0, 4096, random_range(0, 63), 5000 + p));
+      page++;
+    end
+    begin
+      int start;
+      start = cycle;
+      while (outstanding_by_bank[0] < LINES_PER_BANK && cycle - start < 4000)
+        wait_cycles(1);
+    end
+    wait_cycles(20);
+    foreach (line_q[l]) begin
+      if (records[line_q[l][0]].state == REC_GRANTED && bank_of(l) == 3'd0 && snoop_plan.size() < 4)
+        snoop_plan.push_back('{cycle: cycle + 2 + 3 * snoop_plan.size(), addr: {l, 6'd0}});
+    end
+    wait_cycles(60);
+    wr_credit_hold = 1'b0;
+    sd_rate = 100;
+    wait_quiet(20000);
+
+    // Read-for-ownership grants to one bank in consecutive cycles
+    gnt_order = ORDER_BURST;
+    lat_min = 10;
+    lat_max = 30;
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 8; n++)
+        send(random_string(page, 64 * bank_line(page, p % 2, n) + random_range(1, 40), random_range(3, 20)));
+      page++;
+    end
+    wait_quiet(20000);
+    gnt_order = ORDER_OLDEST;
+    configure(1'b1, 1'b0, 128);
+    wait_quiet(1000);
+
+    require(bank_full_seen != 0, "every entry of one bank in flight");
+    require(rfo_pairs != 0, "read-for-ownership grants to one bank in consecutive cycles");
+    require(hits_by_label[LABEL_OWNED] != 0, "snoop hit on an owned line of a full bank");
+  endtask
+
+  // ==========================================================================
+  // interrupt: stop, committed progress and restart
+  // ==========================================================================
+
+  task automatic test_interrupt();
+    op_t op;
+    lat_min = 30;
+    lat_max = 90;
+
+    // A long fill, cut after ten requests
+    send(random_fill(28'h0080000, 33, 4000));
+    interrupt_at(10);
+    wait_quiet(20000);
+
+    // A copy with slow store data, cut after five requests
+    sd_rate = 25;
+    send(copy_op(28'h0080001, 40, 3000, 17, 4242));
+    interrupt_at(5);
+    wait_quiet(20000);
+    sd_rate = 100;
+
+    // Strings not yet started are stopped with no bytes
+    send(random_fill(28'h0080002, 100, 1500));
+    send(random_copy(28'h0080002, 1600, 1500));
+    send(random_fill(28'h0080003, 0, 1500));
+    interrupt_at(8);
+    wait_quiet(20000);
+
+    // A string waiting for its fallback
+    wait_fallback = 1'b0;
+    send(random_fill(28'h0080004, 0, 3000));
+    op = random_fill(28'h0080004, 3100, 500);
+    op.fault = 1'b1;
+    send(op);
+    send(random_fill(28'h0080005, 0, 500));
+    interrupt_at(30);
+    wait_quiet(20000);
+    wait_fallback = 1'b1;
+
+    // Nothing in flight
+    intr_at_cycle = cycle + 3;
+    wait_quiet(2000);
+
+    // Cuts at random points, with slow store data and held credits
+    for (int i = 0; i < 5; i++) begin
+      sd_rate = random_range(20, 100);
+      intr_hold = random_range(1, 20);
+      for (int k = 0; k < 3; k++)
+        send(random_string(28'h0080010 + 28'(i), random_range(0, 1000), random_range(200, 3000)));
+      if (i == 4)
+        wr_credit_hold = 1'b1;
+      interrupt_at(random_range(1, 60));
+      wait_cycles(300);
+      wr_credit_hold = 1'b0;
+      wait_quiet(20000);
+    end
+    require(stopped_partial != 0, "a string stopped part of the way");
+    require(episodes >= 9, "every interrupt raised");
+  endtask
+
+  // ==========================================================================
+  // reset: mid-traffic reset and the first cycle after it
+  // ==========================================================================
+
+  task automatic release_reset_with_traffic();
+    // The core presents a copy and its first beat, and the L2 snoops, in the first cycles
+    program_q.push_front(copy_op(28'h0090100, 64, 500, 3, 9999));
+    first_snoop_armed = 1'b1;
+    reset_request = 1'b0;
+  endtask
+
+  task automatic test_reset();
+    lat_min          = 20;
+    lat_max          = 80;
+    snoop_rate       = 30;
+    race_grant_snoop = 10;
+    race_snoop_grant = 10;
+    for (int p = 0; p < 3; p++)
+      send_page(28'h0090000 + 28'(p), random_range(0, 63), 200, 1200, 1'b1);
+    wait_cycles(400);
+
+    // Reset in mid-traffic; grants and credits at the first chance after it
+    reset_request = 1'b1;
+    wait_cycles(12);
+    lat_min = 0;
+    lat_max = 0;
+    req_credit_delay = 0;
+    wr_credit_delay  = 0;
+    release_reset_with_traffic();
+    wait_cycles(300);
+    lat_min = 20;
+    lat_max = 80;
+    wait_quiet(20000);
+
+    // Reset while an interrupt waits for its answer
+    send(random_fill(28'h0090010, 7, 4000));
+    interrupt_at(6);
+    wait_cycles(40);
+    reset_request = 1'b1;
+    wait_cycles(6);
+    release_reset_with_traffic();
+    wait_quiet(20000);
+
+    // Reset while the engine holds no credits
+    req_credit_hold = 1'b1;
+    wr_credit_hold  = 1'b1;
+    for (int p = 0; p < 2; p++)
+      send_page(28'h0090020 + 28'(p), 0, 500, 1500, 1'b1);
+    wait_cycles(300);
+    reset_request = 1'b1;
+    wait_cycles(20);
+    req_credit_hold = 1'b0;
+    wr_credit_hold  = 1'b0;
+    release_reset_with_traffic();
+    wait_quiet(20000);
+
+    require(first_cycle_req >= 3, "a packet in the first cycle after reset");
+    require(first_cycle_sd >= 3, "a beat in the first cycle after reset");
+    require(first_cycle_snoop >= 3, "a snoop in the first cycle of the link");
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic from the seed
+  // ==========================================================================
+
+  task automatic test_random();
+    logic [27:0] pages[6];
+    foreach (pages[i])
+      pages[i] = 28'h00a0000 + 28'(random_range(0, 4095));
+    lat_min          = random_range(0, 60);
+    lat_max          = lat_min + random_range(0, 250);
+    gnt_order        = random_range(0, 3);
+    snoop_rate       = random_range(0, 50);
+    race_grant_snoop = random_range(0, 20);
+    race_snoop_grant = random_range(0, 20);
+    req_credit_delay = random_range(0, 8);
+    wr_credit_delay  = random_range(0, 8);
+    for (int i = 0; i < 300; i++) begin
+      int kind;
+      int offset;
+      int length;
+      op_t op;
+      kind = random_range(0, 99);
+      if (kind < 6) begin
+        send(config_op(CFG_CTRL, {30'd0, 1'(random_range(0, 1)), 1'(random_range(0, 9) != 0)}));
+        continue;
+      end
+      if (kind < 10) begin
+        send(config_op(CFG_SHORT_LEN, 32'(random_range(0, 300))));
+        continue;
+      end
+      offset = random_range(0, 4095);
+      length = chance(30) ? random_range(0, 130) : random_range(1, 4096 - offset);
+      if (chance(3))
+        length = random_range(4097 - offset, 4100 - offset + 200);
+      op = random_string(pages[random_range(0, 5)], offset, length);
+      if (op.kind == REQ_COPY && length == 0)
+        op.length = 1;
+      if (chance(3))
+        op.memtype = 3'(random_range(0, 7));
+      if (chance(3))
+        op.fault = 1'b1;
+      if (op.kind == REQ_FILL && chance(3))
+        op.pattern_len = 4'(random_range(0, 15));
+      if (chance(2))
+        op.kind = REQ_RESERVED;
+      send(op);
+      if (chance(4))
+        interrupt_at(random_range(0, 40));
+      if (i % 40 == 39) begin
+        sd_rate  = random_range(20, 100);
+        req_rate = random_range(30, 100);
+        req_credit_hold = chance(20);
+        wr_credit_hold  = chance(20);
+        wait_cycles(random_range(0, 400));
+        req_credit_hold = 1'b0;
+        wr_credit_hold  = 1'b0;
+      end
+    end
+    send(config_op(CFG_CTRL, 32'h1));
+    wait_quiet(40000);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":  test_workload();
+      "fill":      test_fill();
+      "copy":      test_copy();
+      "fallback":  test_fallback();
+      "snoop":     test_snoop();
+      "credits":   test_credits();
+      "shared":    test_shared();
+      "interrupt": test_interrupt();
+      "reset":     test_reset();
+      "random":    test_random();
+      default:     fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
