@@ -23,19 +23,19 @@ RTL and the testbench.
 
 .. table:: Design constants
 
-   ====================  ========  ==========================================
-   Constant              Value     Meaning
-   ====================  ========  ==========================================
-   ``LINES_PER_BANK``    32        entries in each bank, set after synthesis
-   ``BANKS``             8         banks, one per partition
-   ``STRING_SLOTS``      8         strings in flight inside the engine
-   ``REQ_CREDITS``       16        ``l2_req_`` credits held at reset
-   ``WR_CREDITS``        16        ``l2_wr_`` credits held at reset
-   ``GNT_CREDITS``       4         ``l2_gnt_`` credits the L2 holds at reset
-   ``RFO_BUFFERS``       2         grant buffers in each bank
-   ``SCAN_CHAINS_BANK``  4         scan chains in each partition
-   ``SCAN_CHAINS_TOP``   4         scan chains of the top's own registers
-   ====================  ========  ==========================================
+   ====================  =====  =========================================
+   Constant              Value  Meaning
+   ====================  =====  =========================================
+   ``LINES_PER_BANK``    32     entries in each bank, set after synthesis
+   ``BANKS``             8      banks, one per partition
+   ``STRING_SLOTS``      8      strings in flight inside the engine
+   ``REQ_CREDITS``       16     ``l2_req_`` credits held at reset
+   ``WR_CREDITS``        16     ``l2_wr_`` credits held at reset
+   ``GNT_CREDITS``       4      ``l2_gnt_`` credits the L2 holds at reset
+   ``RFO_BUFFERS``       2      grant buffers in each bank
+   ``SCAN_CHAINS_BANK``  4      scan chains in each partition
+   ``SCAN_CHAINS_TOP``   4      scan chains of the top's own registers
+   ====================  =====  =========================================
 
 2 Top-level ports
 =================
@@ -47,63 +47,63 @@ The operation and configuration packets arrive on ``req_``.
 
 .. table:: Request port
 
-   ======================  ===  =====  ==================================================
-   Port                    Dir  Width  Description
-   ======================  ===  =====  ==================================================
-   ``req_valid``           in   1      packet valid
-   ``req_ready``           out  1      engine takes the packet
-   ``req_type``            in   2      0 fill, 1 copy, 2 configuration, 3 reserved
-   ``req_id``              in   4      returned unchanged with the response
-   ``req_page``            in   28     destination page base, address bits [39:12]
-   ``req_offset``          in   12     destination start, byte offset in the page
-   ``req_length``          in   13     string length in bytes, 0 to 4096
-   ``req_memtype``         in   3      memory type of the page (6 is write-back)
-   ``req_fault``           in   1      the translation faulted
-   ``req_pattern``         in   64     fill pattern, byte 0 in bits [7:0]
-   ``req_pattern_len``     in   4      fill pattern length in bytes, 1 to 8
-   ``req_src_offset``      in   6      copy source start, byte offset in its line
-   ``req_cfg_addr``        in   4      configuration register number
-   ``req_cfg_data``        in   32     configuration register value
-   ======================  ===  =====  ==================================================
+   ===================  ===  =====  ===========================================
+   Port                 Dir  Width  Description
+   ===================  ===  =====  ===========================================
+   ``req_valid``        in   1      packet valid
+   ``req_ready``        out  1      engine takes the packet
+   ``req_type``         in   2      0 fill, 1 copy, 2 configuration, 3 reserved
+   ``req_id``           in   4      returned unchanged with the response
+   ``req_page``         in   28     destination page base, address bits [39:12]
+   ``req_offset``       in   12     destination start, byte offset in the page
+   ``req_length``       in   13     string length in bytes, 0 to 4096
+   ``req_memtype``      in   3      memory type of the page (6 is write-back)
+   ``req_fault``        in   1      the translation faulted
+   ``req_pattern``      in   64     fill pattern, byte 0 in bits [7:0]
+   ``req_pattern_len``  in   4      fill pattern length in bytes, 1 to 8
+   ``req_src_offset``   in   6      copy source start, byte offset in its line
+   ``req_cfg_addr``     in   4      configuration register number
+   ``req_cfg_data``     in   32     configuration register value
+   ===================  ===  =====  ===========================================
 
 The store data of a copy arrives on ``sd_``.
 
 .. table:: Store data port
 
-   ================  ===  =====  ===============================================
-   Port              Dir  Width  Description
-   ================  ===  =====  ===============================================
-   ``sd_valid``      in   1      beat valid
-   ``sd_ready``      out  1      engine takes the beat
-   ``sd_data``       in   512    one source line, byte 0 at the line's first byte
-   ================  ===  =====  ===============================================
+   ============  ===  =====  ================================================
+   Port          Dir  Width  Description
+   ============  ===  =====  ================================================
+   ``sd_valid``  in   1      beat valid
+   ``sd_ready``  out  1      engine takes the beat
+   ``sd_data``   in   512    one source line, byte 0 at the line's first byte
+   ============  ===  =====  ================================================
 
 Every fill and copy request receives exactly one response on ``rsp_``, in
 request order. The port has no back-pressure.
 
 .. table:: Response port
 
-   ================  ===  =====  ====================================================
-   Port              Dir  Width  Description
-   ================  ===  =====  ====================================================
-   ``rsp_valid``     out  1      response pulse
-   ``rsp_id``        out  4      ``req_id`` of the string
-   ``rsp_status``    out  2      0 done, 1 fallback, 2 stopped
-   ``rsp_reason``    out  3      fallback reason (table below), 0 otherwise
-   ``rsp_bytes``     out  13     bytes written by the engine
-   ================  ===  =====  ====================================================
+   ==============  ===  =====  ==========================================
+   Port            Dir  Width  Description
+   ==============  ===  =====  ==========================================
+   ``rsp_valid``   out  1      response pulse
+   ``rsp_id``      out  4      ``req_id`` of the string
+   ``rsp_status``  out  2      0 done, 1 fallback, 2 stopped
+   ``rsp_reason``  out  3      fallback reason (table below), 0 otherwise
+   ``rsp_bytes``   out  13     bytes written by the engine
+   ==============  ===  =====  ==========================================
 
 The interrupt port stops the engine and returns the restart point.
 
 .. table:: Interrupt port
 
-   ================  ===  =====  ========================================================
-   Port              Dir  Width  Description
-   ================  ===  =====  ========================================================
-   ``intr_req``      in   1      level, raised by the core to stop the engine
-   ``intr_ack``      out  1      level, the engine has stopped and answered every string
-   ``intr_bytes``    out  13     committed bytes of the stopped string, valid with ack
-   ================  ===  =====  ========================================================
+   ==============  ===  =====  =======================================================
+   Port            Dir  Width  Description
+   ==============  ===  =====  =======================================================
+   ``intr_req``    in   1      level, raised by the core to stop the engine
+   ``intr_ack``    out  1      level, the engine has stopped and answered every string
+   ``intr_bytes``  out  13     committed bytes of the stopped string, valid with ack
+   ==============  ===  =====  =======================================================
 
 2.2 L2 side, east edge
 ----------------------
@@ -113,75 +113,75 @@ credits and sends a request only with a credit in hand.
 
 .. table:: L2 request port
 
-   ===================  ===  =====  =====================================================
-   Port                 Dir  Width  Description
-   ===================  ===  =====  =====================================================
-   ``l2_req_valid``     out  1      request pulse
-   ``l2_req_kind``      out  1      0 ownership only, 1 read for ownership
-   ``l2_req_tag``       out  8      bank and entry
-   ``l2_req_line``      out  34     line address
-   ``l2_req_credit``    in   1      the L2 returns one request credit
-   ===================  ===  =====  =====================================================
+   =================  ===  =====  ======================================
+   Port               Dir  Width  Description
+   =================  ===  =====  ======================================
+   ``l2_req_valid``   out  1      request pulse
+   ``l2_req_kind``    out  1      0 ownership only, 1 read for ownership
+   ``l2_req_tag``     out  8      bank and entry
+   ``l2_req_line``    out  34     line address
+   ``l2_req_credit``  in   1      the L2 returns one request credit
+   =================  ===  =====  ======================================
 
 The grant returns on ``l2_gnt_``. The L2 holds these credits, and the engine
 returns one for each grant it has taken.
 
 .. table:: L2 grant port
 
-   ===================  ===  =====  ======================================================
-   Port                 Dir  Width  Description
-   ===================  ===  =====  ======================================================
-   ``l2_gnt_valid``     in   1      grant pulse
-   ``l2_gnt_tag``       in   8      tag of the request
-   ``l2_gnt_data``      in   512    the line's data, for a read for ownership
-   ``l2_gnt_credit``    out  1      the engine returns one grant credit
-   ===================  ===  =====  ======================================================
+   =================  ===  =====  =========================================
+   Port               Dir  Width  Description
+   =================  ===  =====  =========================================
+   ``l2_gnt_valid``   in   1      grant pulse
+   ``l2_gnt_tag``     in   8      tag of the request
+   ``l2_gnt_data``    in   512    the line's data, for a read for ownership
+   ``l2_gnt_credit``  out  1      the engine returns one grant credit
+   =================  ===  =====  =========================================
 
 Owned lines are written out on ``l2_wr_``. The engine holds the credits.
 
 .. table:: L2 write-out port
 
-   ===================  ===  =====  ======================================================
-   Port                 Dir  Width  Description
-   ===================  ===  =====  ======================================================
-   ``l2_wr_valid``      out  1      write-out pulse
-   ``l2_wr_line``       out  34     line address
-   ``l2_wr_data``       out  512    line data
-   ``l2_wr_be``         out  64     byte enables
-   ``l2_wr_credit``     in   1      the L2 returns one write-out credit
-   ===================  ===  =====  ======================================================
+   ================  ===  =====  ===================================
+   Port              Dir  Width  Description
+   ================  ===  =====  ===================================
+   ``l2_wr_valid``   out  1      write-out pulse
+   ``l2_wr_line``    out  34     line address
+   ``l2_wr_data``    out  512    line data
+   ``l2_wr_be``      out  64     byte enables
+   ``l2_wr_credit``  in   1      the L2 returns one write-out credit
+   ================  ===  =====  ===================================
 
 Snoops arrive on ``snp_`` and are answered exactly four cycles later, one
 response for each snoop, with no back-pressure.
 
 .. table:: Snoop port and link state
 
-   ===================  ===  =====  ======================================================
-   Port                 Dir  Width  Description
-   ===================  ===  =====  ======================================================
-   ``snp_valid``        in   1      snoop pulse
-   ``snp_addr``         in   40     snooped byte address
-   ``snp_rsp_valid``    out  1      response pulse, four cycles after ``snp_valid``
-   ``snp_rsp_hit``      out  1      the engine holds the line
-   ``l2_link_ready``    out  1      the engine's L2 side is out of reset
-   ===================  ===  =====  ======================================================
+   =================  ===  =====  ===============================================
+   Port               Dir  Width  Description
+   =================  ===  =====  ===============================================
+   ``snp_valid``      in   1      snoop pulse
+   ``snp_addr``       in   40     snooped byte address
+   ``snp_rsp_valid``  out  1      response pulse, four cycles after ``snp_valid``
+   ``snp_rsp_hit``    out  1      the engine holds the line
+   ``l2_link_ready``  out  1      the engine's L2 side is out of reset
+   =================  ===  =====  ===============================================
 
 2.3 Clock, reset and test, west edge
 ------------------------------------
 
 .. table:: Clock, reset and test ports
 
-   ================  ===  =====  ============================================================
-   Port              Dir  Width  Description
-   ================  ===  =====  ============================================================
-   ``clk``           in   1      core clock, 1.0 GHz
-   ``rst_n``         in   1      reset, active low, synchronous to ``clk``
-   ``tclk``          in   1      test clock, 100 MHz
-   ``test_mode``     in   1      selects ``tclk`` for every register
-   ``scan_en``       in   1      scan shift enable, also the clock gates' test enable
-   ``scan_in``       in   36     chain inputs: 0 to 31 the banks (four each), 32 to 35 the top
-   ``scan_out``      out  36    chain outputs, numbered as the inputs
-   ================  ===  =====  ============================================================
+   =============  ===  =====  =============================================================
+   Port           Dir  Width  Description
+   =============  ===  =====  =============================================================
+   ``clk``        in   1      core clock, 1.0 GHz
+   ``rst_n``      in   1      reset, active low, synchronous to ``clk``
+   ``tclk``       in   1      test clock, 100 MHz
+   ``test_mode``  in   1      selects ``tclk`` for every register
+   ``scan_en``    in   1      scan shift enable, also the clock gates' test enable
+   ``scan_in``    in   36     chain inputs: 0 to 31 the banks (four each), 32 to 35 the top
+   ``scan_out``   out  36     chain outputs, numbered as the inputs
+   =============  ===  =====  =============================================================
 
 3 Configuration registers
 =========================
@@ -193,14 +193,14 @@ registers are written only by packets and cannot be read.
 
 .. table:: Configuration registers
 
-   ======  ============  ======  =======  ==============================================================
-   Number  Name          Bits    Reset    Description
-   ======  ============  ======  =======  ==============================================================
-   0       ``CTRL``      0       1        ``ENABLE``: when 0 every string falls back
-   0       ``CTRL``      1       0        ``PARTIAL``: ragged lines are requested ownership only and
-                                          written out with their own byte enables, merged by the L2
-   1       ``SHORT_LEN`` 12:0    128      strings shorter than this many bytes fall back
-   ======  ============  ======  =======  ==============================================================
+   ======  ==================  ====  =====  ==========================================================
+   Number  Name                Bits  Reset  Description
+   ======  ==================  ====  =====  ==========================================================
+   0       ``CTRL``            0     1      ``ENABLE``: when 0 every string falls back
+   0       ``CTRL``            1     0      ``PARTIAL``: ragged lines are requested ownership only and
+                                            written out with their own byte enables, merged by the L2
+   1       ``SHORT_LEN`` 12:0        128    strings shorter than this many bytes fall back
+   ======  ==================  ====  =====  ==========================================================
 
 4 Strings, lines and responses
 ==============================
@@ -233,18 +233,18 @@ then writes nothing, and the core performs it with ordinary stores.
 
 .. table:: Fallback reasons, checked in this order
 
-   ======  ==========  ===============================================================
-   Reason  Name        Condition
-   ======  ==========  ===============================================================
-   1       disabled    ``CTRL.ENABLE`` is 0
-   2       illegal     ``req_type`` 3, or a fill with ``req_pattern_len`` 0 or over 8
-   3       memtype     ``req_memtype`` is not 6 (write-back)
-   4       fault       ``req_fault`` is set
-   5       short       ``req_length`` is below ``SHORT_LEN``, or is 0
-   6       page        ``req_offset + req_length`` is over 4096
-   7       order       the string was accepted while an older string was waiting to be
-                       answered with a fallback
-   ======  ==========  ===============================================================
+   ======  ========  ===============================================================
+   Reason  Name      Condition
+   ======  ========  ===============================================================
+   1       disabled  ``CTRL.ENABLE`` is 0
+   2       illegal   ``req_type`` 3, or a fill with ``req_pattern_len`` 0 or over 8
+   3       memtype   ``req_memtype`` is not 6 (write-back)
+   4       fault     ``req_fault`` is set
+   5       short     ``req_length`` is below ``SHORT_LEN``, or is 0
+   6       page      ``req_offset + req_length`` is over 4096
+   7       order     the string was accepted while an older string was waiting to be
+                     answered with a fallback
+   ======  ========  ===============================================================
 
 A fallback response is sent only after every line of every older string has
 left the ``l2_wr_`` port. The L2 orders those write-outs before every store
@@ -332,31 +332,31 @@ address or resource.
 
 .. table:: Meeting points
 
-   ==================================================  ==============================================================
-   Meeting                                             Outcome
-   ==================================================  ==============================================================
-   Two strings share a line (tail of one, head of      Both get entries. The younger entry's request waits until the
-   the next)                                           older write-out has left ``l2_wr_``.
-   Three or more strings share a line                  Each waits for the one before it, in string order.
-   Snoop and owned line                                Hit. The line is written out next in its bank.
-   Snoop and line waiting for its grant                Hit. The entry is marked, and written out next after the grant.
-   Snoop and line whose request is held                Hit. The entry is marked as above.
-   Grant and snoop to one line in one cycle            Hit, and the line is written out next after the grant.
-   Snoop and write-out leaving the port                Hit or miss. The L2 rule of section 5.2 decides the wait.
-   Snoop and a line allocated in the same cycle        Hit or miss. Its request has not left, so the L2 does not wait.
-   New line and a bank's SRAM while it is read         The tracker spaces a bank's SRAM operations two cycles apart,
-                                                       and a new line goes first.
-   Write-outs of eight banks                           One beat a cycle, chosen by the tracker, marked lines first.
-   Requests of eight banks                             One a cycle, chosen by the tracker. The order is free.
-   Grants to one bank in consecutive cycles            Taken. Each read for ownership reserves a grant buffer in its
-                                                       bank when its request is sent, so every grant has room.
-   Credit returned in the cycle a credit is used       Both count.
-   Configuration packet and strings                    In request order. A string uses every earlier packet.
-   Interrupt and a string being cut                    Lines already sent complete. The string is answered stopped.
-   Interrupt and a string waiting for a fallback       It is answered stopped with 0 bytes.
-   Fallback and older strings                          The fallback response waits until their lines have left.
-   Reset and any transfer                              No port takes a transfer in reset. See section 7.
-   ==================================================  ==============================================================
+   ==============================================  ===============================================================
+   Meeting                                         Outcome
+   ==============================================  ===============================================================
+   Two strings share a line (tail of one, head of  Both get entries. The younger entry's request waits until the
+   the next)                                       older write-out has left ``l2_wr_``.
+   Three or more strings share a line              Each waits for the one before it, in string order.
+   Snoop and owned line                            Hit. The line is written out next in its bank.
+   Snoop and line waiting for its grant            Hit. The entry is marked, and written out next after the grant.
+   Snoop and line whose request is held            Hit. The entry is marked as above.
+   Grant and snoop to one line in one cycle        Hit, and the line is written out next after the grant.
+   Snoop and write-out leaving the port            Hit or miss. The L2 rule of section 5.2 decides the wait.
+   Snoop and a line allocated in the same cycle    Hit or miss. Its request has not left, so the L2 does not wait.
+   New line and a bank's SRAM while it is read     The tracker spaces a bank's SRAM operations two cycles apart,
+                                                   and a new line goes first.
+   Write-outs of eight banks                       One beat a cycle, chosen by the tracker, marked lines first.
+   Requests of eight banks                         One a cycle, chosen by the tracker. The order is free.
+   Grants to one bank in consecutive cycles        Taken. Each read for ownership reserves a grant buffer in its
+                                                   bank when its request is sent, so every grant has room.
+   Credit returned in the cycle a credit is used   Both count.
+   Configuration packet and strings                In request order. A string uses every earlier packet.
+   Interrupt and a string being cut                Lines already sent complete. The string is answered stopped.
+   Interrupt and a string waiting for a fallback   It is answered stopped with 0 bytes.
+   Fallback and older strings                      The fallback response waits until their lines have left.
+   Reset and any transfer                          No port takes a transfer in reset. See section 7.
+   ==============================================  ===============================================================
 
 7 Reset
 =======
@@ -381,45 +381,45 @@ driving them, so that the spine can OR the eight banks together.
 
 .. table:: Ports of ``fse_bank``
 
-   ======================  ===  =====  =======================================================
-   Port                    Dir  Width  Description
-   ======================  ===  =====  =======================================================
-   ``clk``                 in   1      core clock, or ``tclk`` in the shift modes
-   ``rst_n``               in   1      reset from the spine's reset pipeline
-   ``scan_en``             in   1      scan shift enable
-   ``scan_in``             in   4      chain inputs
-   ``scan_out``            out  4      chain outputs
-   ``in_valid``            in   1      a new line for this bank
-   ``in_line``             in   34     shared: line address
-   ``in_kind``             in   1      shared: 0 ownership only, 1 read for ownership
-   ``in_first``            in   6      shared: first byte of the string in the line
-   ``in_last``             in   6      shared: last byte of the string in the line
-   ``in_string``           in   3      shared: string slot
-   ``in_data``             in   512    shared: line data, destination aligned
-   ``rq_pend_own``         out  1      an ownership-only request is waiting
-   ``rq_pend_rfo``         out  1      a read-for-ownership request is waiting
-   ``rq_grant``            in   1      send one request of the kind given
-   ``rq_grant_rfo``        in   1      shared: the kind granted
-   ``rq_valid``            out  1      gated: a request on the request chain
-   ``rq_kind``             out  1      gated: its kind
-   ``rq_entry``            out  5      gated: its entry
-   ``rq_line``             out  34     gated: its line address
-   ``gnt_valid``           in   1      a grant for this bank
-   ``gnt_entry``           in   5      shared: entry of the grant
-   ``gnt_data``            in   512    shared: grant data
-   ``slot_req``            out  1      a line is ready for write-out
-   ``slot_urgent``         out  1      the ready line was hit by a snoop
-   ``slot_grant``          in   1      write the ready line out
-   ``wo_valid``            out  1      gated: a beat on the write-out chain
-   ``wo_entry``            out  5      gated: its entry
-   ``wo_rfo``              out  1      gated: it frees a grant buffer
-   ``wo_string``           out  3      gated: its string slot
-   ``wo_line``             out  34     gated: line address
-   ``wo_data``             out  512    gated: line data
-   ``wo_be``               out  64     gated: byte enables
-   ``rel_valid``           in   1      release an entry of this bank
-   ``rel_entry``           in   5      shared: the entry released
-   ``snp_valid``           in   1      shared: a snoop
-   ``snp_line``            in   34     shared: its line address
-   ``snp_hit``             out  1      registered hit, two cycles after the snoop input
-   ======================  ===  =====  =======================================================
+   ================  ===  =====  ================================================
+   Port              Dir  Width  Description
+   ================  ===  =====  ================================================
+   ``clk``           in   1      core clock, or ``tclk`` in the shift modes
+   ``rst_n``         in   1      reset from the spine's reset pipeline
+   ``scan_en``       in   1      scan shift enable
+   ``scan_in``       in   4      chain inputs
+   ``scan_out``      out  4      chain outputs
+   ``in_valid``      in   1      a new line for this bank
+   ``in_line``       in   34     shared: line address
+   ``in_kind``       in   1      shared: 0 ownership only, 1 read for ownership
+   ``in_first``      in   6      shared: first byte of the string in the line
+   ``in_last``       in   6      shared: last byte of the string in the line
+   ``in_string``     in   3      shared: string slot
+   ``in_data``       in   512    shared: line data, destination aligned
+   ``rq_pend_own``   out  1      an ownership-only request is waiting
+   ``rq_pend_rfo``   out  1      a read-for-ownership request is waiting
+   ``rq_grant``      in   1      send one request of the kind given
+   ``rq_grant_rfo``  in   1      shared: the kind granted
+   ``rq_valid``      out  1      gated: a request on the request chain
+   ``rq_kind``       out  1      gated: its kind
+   ``rq_entry``      out  5      gated: its entry
+   ``rq_line``       out  34     gated: its line address
+   ``gnt_valid``     in   1      a grant for this bank
+   ``gnt_entry``     in   5      shared: entry of the grant
+   ``gnt_data``      in   512    shared: grant data
+   ``slot_req``      out  1      a line is ready for write-out
+   ``slot_urgent``   out  1      the ready line was hit by a snoop
+   ``slot_grant``    in   1      write the ready line out
+   ``wo_valid``      out  1      gated: a beat on the write-out chain
+   ``wo_entry``      out  5      gated: its entry
+   ``wo_rfo``        out  1      gated: it frees a grant buffer
+   ``wo_string``     out  3      gated: its string slot
+   ``wo_line``       out  34     gated: line address
+   ``wo_data``       out  512    gated: line data
+   ``wo_be``         out  64     gated: byte enables
+   ``rel_valid``     in   1      release an entry of this bank
+   ``rel_entry``     in   5      shared: the entry released
+   ``snp_valid``     in   1      shared: a snoop
+   ``snp_line``      in   34     shared: its line address
+   ``snp_hit``       out  1      registered hit, two cycles after the snoop input
+   ================  ===  =====  ================================================

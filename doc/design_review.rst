@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their coverage
+.. ===========================================================================
+
+=========================
+Banteng-FSE design review
+=========================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. Each finding below gives the failing case,
+its severity, the fix that the specification carries, and the test or run
+that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``).
+
+.. table:: Findings of the plan review
+
+   ===  ========  ======================================================  =====================================================  =============================================
+   Id   Severity  Failing case                                            Fix                                                    Covered by
+   ===  ========  ======================================================  =====================================================  =============================================
+   R1   high      String A's tail and string B's head share line X.       Same-line compare in the bank at allocation, in the    message model; bench ``shared``, both grant
+                  B's request leaves before the bank's compare answers,   same cycle that the entry is written, so no line in    orders
+                  so two read-for-ownership requests for X are out and    flight escapes it. The younger entry is held until
+                  one write-out overwrites the other's bytes.             the older one has left the write-out port.
+   R2   high      Back-to-back 1,000-byte fills share a line at seven     The matching line gets its own entry with its request  bench ``workload`` (back-to-back unaligned
+                  of eight boundaries. Stalling the splitter costs        held. The splitter carries on.                         strings), goal ``bench_lines_per_cycle``
+                  about 240 cycles per string.
+   R3   high      A hit OR chain with a register in every column takes    The eight registered bank hits are ORed along the      bench assertion on every snoop; ``snoop``
+                  seven cycles from column 1 to the response.             spine into the response register in one cycle.         hits in each bank
+   R4   high      Write-out OR stages pipelined per column let beats      No registers between the bank write-out registers and  bench scoreboard of every beat at full
+                  granted in consecutive cycles reach the port together.  the port register. Equal latency in every bank.        rate; RTL assertion of one driver a cycle
+   R5   medium    Bank from line bits [8:6] alone: 12-line strings at     Bank is bits [8:6] with bit 2 inverted on odd page     bench ``workload`` (strided case)
+                  4 KB pitch give banks 0 to 3 two lines each, about      parity (specification section 4.2), which also keeps
+                  0.86 lines a cycle.                                     continuous strings at one bank every eight cycles.
+   R6   high      The L2 grants X and snoops it a cycle later. The        A hit on a requested entry marks it, and a grant on a  pipeline model; bench ``snoop`` (grant then
+                  snoop reaches the bank first and misses, or hits with   marked entry is handled as a hit on an owned line.     snoop within the grant-bus depth)
+                  nothing given up.
+   R7   high      A reset of the engine alone mid-traffic leaves stale    The L2's side resets with the engine. Transfers are    bench ``reset`` (mid-traffic reset, access on
+                  grants and credits, and drops a snoop in the first      gated by the reset stages and ``l2_link_ready``.       every port in the first cycle after it)
+                  cycle after reset.
+   R8   high      All entries owned with no data. A snoop gives up        A line is sent to its bank only with its data, so an   message model; bench ``credits`` (slow store
+                  line 0, its entry is reused by line 256, and the        owned line can always be written out whole and no      data, fast grants, full banks)
+                  engine deadlocks.                                       give-up exists.
+   R9   medium    At SS in ``func_aged`` the SRAM is derated only by      Grade row for the SRAM: late 1.166 at SS in the aged   grade script; aged timing report of a path
+                  the typical-view 10%.                                   modes, 1.10 elsewhere, early 0.90.                     from the SRAM
+   R10  high      Registers in every column on the buses put the top at   Buses cross the spine in one cycle with no registers.  first synthesis of the top; placed timing
+                  21,000 to 23,000 cells.                                                                                        of the spine crossings
+   R11  medium    Beside the keep-out an 88 um spine has too few          Spine 104 um, M6 straps kept out of the bus band.      top global route at the keep-out
+                  tracks for 1,800 bus wires.
+   R12  medium    Partition flops lag the top's by their insertion        Top tree balanced against each partition's insertion   flat timing, hold at FF in ``func_aged``
+                  delay, and about 1,100 inputs a bank fail hold.         delay from its timing view at each corner.
+   R13  medium    A 120 x 92 um partition is at 53% before taps, tree     Partition 126 x 94 um from the expected final area,    utilization script on the final layout
+                  and repair.                                             resized after trial synthesis.
+   ===  ========  ======================================================  =====================================================  =============================================
+
+2 Second review
+===============
+
+A second review read the plan and the requirements again and worked six more
+cases through them. Each held against the plan. The table gives each case, its
+severity, the change in the specification, and the test that shows it.
+
+.. table:: Findings of the second review
+
+   ==  ========  =====================================================  =====================================================  =========================================
+   Id  Severity  Failing case                                           Fix                                                    Covered by
+   ==  ========  =====================================================  =====================================================  =========================================
+   S1  high      An ownership-only line is granted before its store     A line is sent to its bank only with its data, so it   bench ``snoop`` with an L2 model that
+                 data arrives. A snoop makes the engine give it up      is requested only once the data is in the bank.        invalidates its own copy while the engine
+                 with no byte enabled, and the line's old contents      A hit on an owned line writes the whole line out.      owns a line
+                 are lost.
+   S2  high      A short string falls back while an older string's      A fallback is answered only after every older line     bench ``fallback``
+                 line waits for its grant. The core's ordinary store    has left the write-out port, and younger strings
+                 is then overwritten by the older string's write-out.   accepted meanwhile fall back with reason ``order``.
+   S3  high      An interrupted copy has lines allocated ahead of the   No line is allocated ahead of its data, so every line  bench ``interrupt``
+                 data. The core sends no more data and the interrupt    sent completes. Unused store data is discarded.
+                 hangs.
+   S4  high      A snoop hit on a line without a grant makes the L2     The L2 waits on a hit only if it granted the line      bench ``snoop`` (L2 model with the wait
+                 wait for a write-out that needs the grant. A hit       before sending the snoop and has not received the      rule, both races)
+                 racing a leaving write-out makes it wait for a second  write-out since.
+                 one.
+   S5  high      The exclusive OR bank order sends lines 31 and 32 of   Bank order of R5, which visits each bank every eight   bench ``workload``
+                 a page to one bank in consecutive cycles and shortens  cycles inside a page and at most four cycles off at
+                 entry reuse to 249 cycles.                             a page end.
+   S6  high      Two read-for-ownership grants reach one bank in        Two grant buffers in each bank. A read for ownership   bench ``rfo`` (back-to-back grants to one
+                 consecutive cycles. The bank has nowhere to keep the   is requested only with a free buffer, reserved until   bank)
+                 second line's grant data.                              its line has left the write-out port.
+   ==  ========  =====================================================  =====================================================  =========================================
