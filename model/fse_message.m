@@ -1,0 +1,654 @@
+-- =============================================================================
+-- fse_message.m : ownership protocol between engine and L2
+-- =============================================================================
+
+-- =============================================================================
+-- Sizes
+-- =============================================================================
+
+const
+  ENTRY_COUNT  : 3;
+  LINE_COUNT   : 2;
+  GROUP_COUNT  : 2;
+  STRING_COUNT : 3;
+  SHAPE_COUNT  : 10;
+  RFO_BUFFERS  : 1;
+  REQ_CREDITS  : 2;
+  GNT_CREDITS  : 2;
+  OTHER_TAKES  : 2;
+  SETUP_COUNT  : 4;
+
+-- =============================================================================
+-- Types
+-- =============================================================================
+
+type
+  Entry       : 0..ENTRY_COUNT-1;
+  EntryLimit  : 2..ENTRY_COUNT;
+  Line        : 0..LINE_COUNT-1;
+  Group       : 0..GROUP_COUNT-1;
+  StringIndex : 1..STRING_COUNT;
+  Sequence    : 0..STRING_COUNT;
+  Shape       : 0..SHAPE_COUNT-1;
+  Buffer      : 0..RFO_BUFFERS-1;
+  Setup       : 1..SETUP_COUNT;
+
+  GroupFlags  : array [Group] of boolean;
+  GroupOrder  : array [Group] of Sequence;
+
+  Mask        : enum { MASK_LOW, MASK_HIGH, MASK_FULL };
+
+  EntryState  : enum { FREE, HELD, WAITING, REQUESTED, OWNED, DRAINING };
+
+  EntryRecord : record
+    state     : EntryState;
+    line      : Line;
+    mask      : Mask;
+    rfo       : boolean;
+    owner     : StringIndex;
+    mark      : boolean;
+    successor : Entry;
+    buffer    : Buffer;
+  end;
+
+  GrantRecord : record
+    tag   : Entry;
+    fresh : GroupFlags;
+  end;
+
+  RequestRecord : record
+    valid : boolean;
+    line  : Line;
+    rfo   : boolean;
+  end;
+
+  Holder      : enum { HOME, ENGINE };
+  SplitPhase  : enum { IDLE, CUTTING, FALLBACK_WAIT, CORE_STORES };
+  SnoopPhase  : enum { SNOOP_IDLE, SNOOP_SENT, SNOOP_WAIT };
+
+-- =============================================================================
+-- State
+-- =============================================================================
+
+var
+  -- set-up
+  partial_mode   : boolean;
+  entry_limit    : EntryLimit;
+  blocking_l2    : boolean;
+
+  -- core, splitter and checkpoint
+  taken          : Sequence;
+  split_phase    : SplitPhase;
+  covered        : array [Line] of boolean;
+  masks          : array [Line] of Mask;
+  cut_line       : Line;
+  lines_left     : array [StringIndex] of 0..LINE_COUNT;
+
+  -- engine
+  entries        : array [Entry] of EntryRecord;
+  buffer_busy    : array [Buffer] of boolean;
+  buffer_fresh   : array [Buffer] of GroupFlags;
+  req_credits    : 0..REQ_CREDITS;
+
+  -- grant channel, oldest first
+  grant_count    : 0..GNT_CREDITS;
+  grants         : array [0..GNT_CREDITS-1] of GrantRecord;
+
+  -- L2
+  requests       : array [Entry] of RequestRecord;
+  holder         : array [Line] of Holder;
+  copy_valid     : array [Line] of boolean;
+  gnt_credits    : 0..GNT_CREDITS;
+
+  -- other core and its snoop
+  other_takes    : 0..OTHER_TAKES;
+  snoop_phase    : SnoopPhase;
+  snoop_line     : Line;
+  granted_before : boolean;
+  writeout_since : boolean;
+
+  -- reference, by string index
+  latest         : array [Line] of GroupOrder;
+  applied        : array [Line] of GroupOrder;
+  last_writer    : array [Line] of Sequence;
+
+-- =============================================================================
+-- Functions
+-- =============================================================================
+
+function covers(mask : Mask; group : Group) : boolean;
+begin
+  return mask = MASK_FULL
+       | (mask = MASK_LOW & group = 0)
+       | (mask = MASK_HIGH & group = 1);
+end;
+
+function free_entry_exists() : boolean;
+begin
+  return exists e : Entry do e < entry_limit & entries[e].state = FREE end;
+end;
+
+function free_buffer_exists() : boolean;
+begin
+  return exists b : Buffer do !buffer_busy[b] end;
+end;
+
+function marked_owned_exists() : boolean;
+begin
+  return exists e : Entry do entries[e].state = OWNED & entries[e].mark end;
+end;
+
+procedure clear_entry(e : Entry);
+begin
+  entries[e].state := FREE;
+  undefine entries[e].line;
+  undefine entries[e].mask;
+  undefine entries[e].rfo;
+  undefine entries[e].owner;
+  undefine entries[e].mark;
+  undefine entries[e].successor;
+  undefine entries[e].buffer;
+end;
+
+procedure clear_request(tag : Entry);
+begin
+  requests[tag].valid := false;
+  undefine requests[tag].line;
+  undefine requests[tag].rfo;
+end;
+
+procedure end_snoop();
+begin
+  snoop_phase := SNOOP_IDLE;
+  undefine snoop_line;
+  undefine granted_before;
+  undefine writeout_since;
+end;
+
+procedure end_string();
+begin
+  split_phase := IDLE;
+  undefine covered;
+  undefine masks;
+  undefine cut_line;
+end;
+
+-- Lines are X (0) and Y (1), in address order, and a line has a low and a
+-- high group of bytes. A string covers X, Y or both, ragged only at its ends.
+procedure set_shape(shape : Shape);
+begin
+  covered[0] := shape <= 2 | shape >= 6;
+  covered[1] := shape >= 3;
+  switch shape
+    case 0: masks[0] := MASK_LOW;
+    case 1: masks[0] := MASK_HIGH;
+    case 2: masks[0] := MASK_FULL;
+    case 3: masks[1] := MASK_LOW;
+    case 4: masks[1] := MASK_HIGH;
+    case 5: masks[1] := MASK_FULL;
+    case 6: masks[0] := MASK_HIGH; masks[1] := MASK_LOW;
+    case 7: masks[0] := MASK_HIGH; masks[1] := MASK_FULL;
+    case 8: masks[0] := MASK_FULL; masks[1] := MASK_LOW;
+    case 9: masks[0] := MASK_FULL; masks[1] := MASK_FULL;
+  endswitch;
+  if covered[0] then cut_line := 0; else cut_line := 1; end;
+end;
+
+-- next line of the string
+procedure advance_cut();
+begin
+  if cut_line = 0 & covered[1] then
+    cut_line := 1;
+  else
+    end_string();
+  end;
+end;
+
+-- Data is tracked as freshness. A store to a group makes every copy of it in
+-- a grant or a grant buffer stale.
+procedure store_group(l : Line; g : Group);
+begin
+  for e : Entry do
+    if entries[e].state = OWNED & entries[e].rfo & entries[e].line = l then
+      buffer_fresh[entries[e].buffer][g] := false;
+    end;
+  end;
+  for position : 0..GNT_CREDITS-1 do
+    if position < grant_count & !isundefined(grants[position].fresh[g])
+       & entries[grants[position].tag].line = l then
+      grants[position].fresh[g] := false;
+    end;
+  end;
+end;
+
+-- The other core takes the line, stores over all of it and gives it back.
+-- Holding it longer only delays grants, which the L2 may do anyway.
+procedure give_to_other(l : Line);
+begin
+  assert holder[l] != ENGINE "line handed to the other core while the engine owns it";
+  assert copy_valid[l] "the other core read a line whose data is with the engine";
+  for g : Group do
+    store_group(l, g);
+  end;
+end;
+
+-- =============================================================================
+-- Start state
+-- =============================================================================
+
+-- Set-ups are plain, an L2 that sends no grant while it waits on a hit, two
+-- usable entries, and ragged lines requested ownership only.
+ruleset setup : Setup do
+startstate "set-up"
+begin
+  partial_mode := setup = 4;
+  if setup = 3 then entry_limit := 2; else entry_limit := ENTRY_COUNT; end;
+  blocking_l2 := setup = 2;
+
+  taken := 0;
+  end_string();
+  for s : StringIndex do
+    lines_left[s] := 0;
+  end;
+
+  for e : Entry do
+    clear_entry(e);
+    clear_request(e);
+  end;
+  for b : Buffer do
+    buffer_busy[b] := false;
+    undefine buffer_fresh[b];
+  end;
+  req_credits := REQ_CREDITS;
+  gnt_credits := GNT_CREDITS;
+  grant_count := 0;
+  undefine grants;
+
+  for l : Line do
+    holder[l] := HOME;
+    copy_valid[l] := true;
+    last_writer[l] := 0;
+    for g : Group do
+      latest[l][g] := 0;
+      applied[l][g] := 0;
+    end;
+  end;
+
+  other_takes := 0;
+  end_snoop();
+end;
+end;
+
+-- =============================================================================
+-- Core, splitter and checkpoint
+-- =============================================================================
+
+-- Strings reach the splitter in request order. A fallback string stands for
+-- one that falls back for any reason, the order reason included.
+ruleset shape : Shape; falls_back : boolean do
+rule "string arrives"
+  split_phase = IDLE & taken < STRING_COUNT
+  & (taken < STRING_COUNT-1 | shape <= 2 & !falls_back)
+==>
+begin
+  taken := taken + 1;
+  set_shape(shape);
+  for l : Line do
+    for g : Group do
+      if covered[l] & covers(masks[l], g) then
+        latest[l][g] := taken;
+      end;
+    end;
+  end;
+  if falls_back then
+    split_phase := FALLBACK_WAIT;
+  else
+    split_phase := CUTTING;
+  end;
+end;
+end;
+
+-- lowest free entry, held behind its line's youngest
+rule "line to entry"
+  split_phase = CUTTING & free_entry_exists()
+==>
+var target : Entry;
+var youngest : Entry;
+begin
+  undefine target;
+  undefine youngest;
+  for e : Entry do
+    if e < entry_limit & entries[e].state = FREE & isundefined(target) then
+      target := e;
+    end;
+  end;
+  for e : Entry do
+    if entries[e].state != FREE & entries[e].line = cut_line
+       & isundefined(entries[e].successor) then
+      assert isundefined(youngest) "two entries of one line without a successor";
+      youngest := e;
+    end;
+  end;
+
+  entries[target].line := cut_line;
+  entries[target].mask := masks[cut_line];
+  entries[target].rfo := masks[cut_line] != MASK_FULL & !partial_mode;
+  entries[target].owner := taken;
+  entries[target].mark := false;
+  if isundefined(youngest) then
+    entries[target].state := WAITING;
+  else
+    entries[target].state := HELD;
+    entries[youngest].successor := target;
+  end;
+  lines_left[taken] := lines_left[taken] + 1;
+  advance_cut();
+end;
+
+-- fallback after older write-outs
+rule "fallback response"
+  split_phase = FALLBACK_WAIT
+  & forall s : StringIndex do s >= taken | lines_left[s] = 0 end
+==>
+begin
+  split_phase := CORE_STORES;
+end;
+
+-- core stores after the response
+rule "core store"
+  split_phase = CORE_STORES
+  & holder[cut_line] = HOME
+  & !(snoop_phase != SNOOP_IDLE & snoop_line = cut_line)
+==>
+begin
+  assert copy_valid[cut_line] "core store into a line without valid data";
+  assert last_writer[cut_line] < taken "core store overtook an older write-out";
+  for g : Group do
+    if covers(masks[cut_line], g) then
+      store_group(cut_line, g);
+      applied[cut_line][g] := taken;
+    end;
+  end;
+  last_writer[cut_line] := taken;
+  advance_cut();
+end;
+
+-- =============================================================================
+-- Engine
+-- =============================================================================
+
+-- request with a credit
+ruleset e : Entry do
+rule "request"
+  entries[e].state = WAITING & req_credits > 0
+  & (!entries[e].rfo | free_buffer_exists())
+==>
+var line : Line;
+var reserved : Buffer;
+begin
+  undefine reserved;
+  line := entries[e].line;
+  if entries[e].rfo then
+    for b : Buffer do
+      if !buffer_busy[b] & isundefined(reserved) then
+        reserved := b;
+      end;
+    end;
+    buffer_busy[reserved] := true;
+    entries[e].buffer := reserved;
+  end;
+  entries[e].state := REQUESTED;
+  req_credits := req_credits - 1;
+
+  -- the L2 takes the request
+  assert holder[line] != ENGINE "request for a line the engine already owns";
+  assert forall t : Entry do !requests[t].valid | requests[t].line != line end
+    "two requests outstanding for one line";
+  assert !requests[e].valid "request on a tag already in use";
+  requests[e].valid := true;
+  requests[e].line := line;
+  requests[e].rfo := entries[e].rfo;
+end;
+end;
+
+-- The grant is always taken, because its buffer was reserved with the request.
+rule "grant arrives"
+  grant_count > 0
+==>
+var tag : Entry;
+begin
+  tag := grants[0].tag;
+  assert entries[tag].state = REQUESTED "grant for an entry that has no request out";
+  entries[tag].state := OWNED;
+  if entries[tag].rfo then
+    buffer_fresh[entries[tag].buffer] := grants[0].fresh;
+  end;
+  for position : 0..GNT_CREDITS-2 do
+    grants[position] := grants[position+1];
+  end;
+  undefine grants[GNT_CREDITS-1];
+  grant_count := grant_count - 1;
+  gnt_credits := gnt_credits + 1;
+end;
+
+-- A marked owned line goes ahead of every unmarked one. The L2 takes the beat
+-- at once, so write-out credits never run out here.
+ruleset e : Entry do
+rule "write-out"
+  entries[e].state = OWNED
+  & (entries[e].mark | !marked_owned_exists())
+==>
+var line : Line;
+begin
+  line := entries[e].line;
+  for g : Group do
+    if !covers(entries[e].mask, g) then
+      if entries[e].rfo then
+        assert buffer_fresh[entries[e].buffer][g] "write-out carries stale bytes";
+      else
+        assert partial_mode "ownership-only line without every byte";
+      end;
+    end;
+  end;
+  if entries[e].rfo then
+    buffer_busy[entries[e].buffer] := false;
+    undefine buffer_fresh[entries[e].buffer];
+    undefine entries[e].buffer;
+  end;
+  entries[e].state := DRAINING;
+  lines_left[entries[e].owner] := lines_left[entries[e].owner] - 1;
+
+  -- the L2 takes the write-out
+  assert holder[line] = ENGINE "write-out of a line the L2 did not grant";
+  assert last_writer[line] < entries[e].owner "write-outs of one line out of string order";
+  for g : Group do
+    if covers(entries[e].mask, g) then
+      store_group(line, g);
+      applied[line][g] := entries[e].owner;
+    end;
+  end;
+  last_writer[line] := entries[e].owner;
+  holder[line] := HOME;
+  copy_valid[line] := true;
+  if snoop_phase != SNOOP_IDLE & snoop_line = line then
+    writeout_since := true;
+  end;
+end;
+end;
+
+-- release after the write-out
+ruleset e : Entry do
+rule "release"
+  entries[e].state = DRAINING
+==>
+begin
+  if !isundefined(entries[e].successor) then
+    assert entries[entries[e].successor].state = HELD "successor of a released entry is not held";
+    entries[entries[e].successor].state := WAITING;
+  end;
+  clear_entry(e);
+end;
+end;
+
+-- The response is taken at once. A write-out that would pass it is seen by
+-- the L2 as one received after the snoop, which has the same outcome.
+rule "snoop"
+  snoop_phase = SNOOP_SENT
+==>
+var hit : boolean;
+begin
+  hit := false;
+  for e : Entry do
+    if entries[e].state != FREE & entries[e].line = snoop_line then
+      hit := true;
+      entries[e].mark := true;
+    end;
+  end;
+  if hit & granted_before & !writeout_since then
+    snoop_phase := SNOOP_WAIT;
+  else
+    give_to_other(snoop_line);
+    end_snoop();
+  end;
+end;
+
+-- =============================================================================
+-- L2
+-- =============================================================================
+
+-- Grants go in any order, but never for a line being snooped. A blocking L2
+-- also sends no grant while it waits on a hit.
+ruleset t : Entry do
+rule "grant"
+  requests[t].valid & holder[requests[t].line] = HOME & gnt_credits > 0
+  & !(snoop_phase != SNOOP_IDLE & snoop_line = requests[t].line)
+  & !(blocking_l2 & snoop_phase = SNOOP_WAIT)
+==>
+var line : Line;
+begin
+  line := requests[t].line;
+  grants[grant_count].tag := t;
+  if requests[t].rfo then
+    assert copy_valid[line] "grant data read from a line the engine owns";
+    for g : Group do
+      grants[grant_count].fresh[g] := true;
+    end;
+  end;
+  grant_count := grant_count + 1;
+  gnt_credits := gnt_credits - 1;
+  holder[line] := ENGINE;
+  copy_valid[line] := false;
+  clear_request(t);
+  req_credits := req_credits + 1;
+end;
+end;
+
+-- other core asks for a line
+ruleset l : Line do
+rule "other core asks"
+  snoop_phase = SNOOP_IDLE & other_takes < OTHER_TAKES
+==>
+begin
+  other_takes := other_takes + 1;
+  snoop_phase := SNOOP_SENT;
+  snoop_line := l;
+  granted_before := holder[l] = ENGINE;
+  writeout_since := false;
+end;
+end;
+
+rule "wait ends"
+  snoop_phase = SNOOP_WAIT & writeout_since
+==>
+begin
+  give_to_other(snoop_line);
+  end_snoop();
+end;
+
+-- =============================================================================
+-- Completion
+-- =============================================================================
+
+function finished() : boolean;
+begin
+  return taken = STRING_COUNT & split_phase = IDLE
+       & (forall e : Entry do entries[e].state = FREE end)
+       & (forall l : Line do holder[l] = HOME end)
+       & snoop_phase = SNOOP_IDLE
+       & grant_count = 0
+       & req_credits = REQ_CREDITS
+       & gnt_credits = GNT_CREDITS;
+end;
+
+-- Keeps the finished state from counting as stuck.
+rule "idle"
+  finished()
+==>
+begin
+end;
+
+-- =============================================================================
+-- Properties
+-- =============================================================================
+
+invariant "final memory follows program order"
+  finished() ->
+    forall l : Line do
+      copy_valid[l]
+      & forall g : Group do applied[l][g] = latest[l][g] end
+    end;
+
+invariant "engine owns only lines the L2 granted"
+  forall e : Entry do
+    entries[e].state = OWNED -> holder[entries[e].line] = ENGINE
+  end;
+
+invariant "one entry per line past held"
+  forall e : Entry do forall f : Entry do
+    e = f
+    | entries[e].state = FREE | entries[f].state = FREE
+    | entries[e].line != entries[f].line
+    | entries[e].state = HELD | entries[f].state = HELD
+  end end;
+
+invariant "held entries wait on a valid entry of their line"
+  forall e : Entry do
+    entries[e].state = HELD ->
+      exists f : Entry do
+        entries[f].state != FREE & !isundefined(entries[f].successor)
+        & entries[f].successor = e & entries[f].line = entries[e].line
+      end
+  end;
+
+-- cases to reach
+cover "two strings share a line"
+  exists e : Entry do entries[e].state = HELD end;
+
+cover "three strings share a line"
+  exists e : Entry do exists f : Entry do
+    entries[e].state = HELD & entries[f].state = HELD & e != f
+  end end;
+
+cover "snoop between grant and owned entry"
+  snoop_phase = SNOOP_WAIT
+  & exists position : 0..GNT_CREDITS-1 do
+      position < grant_count & entries[grants[position].tag].mark
+    end;
+
+cover "every usable entry owned and a snoop waits"
+  snoop_phase = SNOOP_WAIT & split_phase = CUTTING
+  & forall e : Entry do e >= entry_limit | entries[e].state = OWNED end;
+
+cover "snoop to a held line"
+  exists e : Entry do entries[e].state = HELD & entries[e].mark end;
+
+cover "write-out between snoop and compare"
+  snoop_phase = SNOOP_SENT & writeout_since;
+
+cover "fallback waits on an older line"
+  split_phase = FALLBACK_WAIT & exists s : StringIndex do lines_left[s] > 0 end;
+
+cover "partial write-out"
+  partial_mode & exists e : Entry do
+    entries[e].state = DRAINING & entries[e].mask != MASK_FULL
+  end;

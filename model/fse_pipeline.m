@@ -1,0 +1,829 @@
+-- =============================================================================
+-- fse_pipeline.m : bank entry-state pipeline, cycle by cycle
+-- =============================================================================
+
+-- =============================================================================
+-- Sizes
+-- =============================================================================
+
+const
+  ENTRY_COUNT : 2;
+  LINE_COUNT  : 2;
+  LINE_LIMIT  : 3;
+  RFO_BUFFERS : 1;
+  REQ_CREDITS : 2;
+  WR_CREDITS  : 1;
+  GNT_CREDITS : 2;
+
+  -- cycles from a decision to the next one of its kind for the bank
+  LOCKOUT     : 3;
+
+-- =============================================================================
+-- Types
+-- =============================================================================
+
+type
+  Entry      : 0..ENTRY_COUNT-1;
+  Line       : 0..LINE_COUNT-1;
+  Count      : 0..LINE_LIMIT;
+  Buffer     : 0..RFO_BUFFERS-1;
+
+  EntryState : enum { FREE, HELD, WAITING, REQUESTED, OWNED, DRAINING };
+
+  EntryRecord : record
+    state     : EntryState;
+    line      : Line;
+    rfo       : boolean;
+    ahead     : 0..ENTRY_COUNT-1;
+    mark      : boolean;
+    successor : Entry;
+    words     : 0..2;
+    buffer    : Buffer;
+  end;
+
+  -- a line on the intake bus or at the splitter head
+  LineRecord : record
+    valid : boolean;
+    line  : Line;
+    rfo   : boolean;
+  end;
+
+  -- a request or a beat, by entry
+  EntryBus : record
+    valid : boolean;
+    entry : Entry;
+  end;
+
+  KindBus : record
+    valid : boolean;
+    rfo   : boolean;
+  end;
+
+  RequestBus : record
+    valid : boolean;
+    entry : Entry;
+    line  : Line;
+  end;
+
+  BeatBus : record
+    valid : boolean;
+    entry : Entry;
+    line  : Line;
+    rfo   : boolean;
+  end;
+
+  L2LineState : enum { L2_IDLE, L2_REQUESTED, L2_GRANTED };
+
+  SnoopRecord : record
+    stage          : 0..4;
+    line           : Line;
+    hit            : boolean;
+    must_hit       : boolean;
+    must_miss      : boolean;
+    granted_before : boolean;
+    writeout_since : boolean;
+  end;
+
+  Machine : record
+    -- splitter
+    head          : LineRecord;
+    arrived       : Count;
+    sent          : array [Line] of boolean;
+
+    -- tracker
+    free_count    : 0..ENTRY_COUNT;
+    buffer_count  : 0..RFO_BUFFERS;
+    req_credits   : 0..REQ_CREDITS;
+    wr_credits    : 0..WR_CREDITS;
+    req_lockout   : 0..LOCKOUT;
+    slot_lockout  : 0..LOCKOUT;
+    decided_last  : boolean;
+    pend_own_seen : boolean;
+    pend_rfo_seen : boolean;
+    slot_seen     : boolean;
+    release_sent  : EntryBus;
+    gnt_route     : EntryBus;
+    wr_credit_in  : boolean;
+    req_credit_in : boolean;
+
+    -- bank inputs
+    in_bus        : LineRecord;
+    rq_grant      : KindBus;
+    gnt_bus       : EntryBus;
+    slot_grant    : boolean;
+    rel_bus       : EntryBus;
+
+    -- bank
+    entries       : array [Entry] of EntryRecord;
+    buffer_owner  : array [Buffer] of Entry;
+    buffer_filled : array [Buffer] of boolean;
+    second_word   : EntryBus;
+    drain_read    : EntryBus;
+    drain_merge   : EntryBus;
+
+    -- bank outputs
+    pend_own      : boolean;
+    pend_rfo      : boolean;
+    slot_req      : boolean;
+    rq_chain      : RequestBus;
+    wo_chain      : BeatBus;
+
+    -- east edge ports
+    l2_req_port   : RequestBus;
+    l2_gnt_port   : EntryBus;
+    l2_wr_port    : BeatBus;
+
+    -- L2
+    l2_line       : array [Line] of L2LineState;
+    l2_tag        : array [Line] of Entry;
+    in_flight     : array [Line] of 0..ENTRY_COUNT;
+    gnt_credits   : 0..GNT_CREDITS;
+    gnt_credit_in : boolean;
+    waiting_on    : Line;
+    snoop         : SnoopRecord;
+  end;
+
+-- =============================================================================
+-- State
+-- =============================================================================
+
+var
+  s : Machine;
+
+-- =============================================================================
+-- Functions
+-- =============================================================================
+
+procedure clear_entry(var entry : EntryRecord);
+begin
+  entry.state := FREE;
+  undefine entry.line;
+  undefine entry.rfo;
+  undefine entry.ahead;
+  undefine entry.mark;
+  undefine entry.successor;
+  undefine entry.words;
+  undefine entry.buffer;
+end;
+
+procedure clear_line(var bus : LineRecord);
+begin
+  bus.valid := false;
+  undefine bus.line;
+  undefine bus.rfo;
+end;
+
+procedure clear_entry_bus(var bus : EntryBus);
+begin
+  bus.valid := false;
+  undefine bus.entry;
+end;
+
+procedure clear_request_bus(var bus : RequestBus);
+begin
+  bus.valid := false;
+  undefine bus.entry;
+  undefine bus.line;
+end;
+
+procedure clear_beat(var bus : BeatBus);
+begin
+  bus.valid := false;
+  undefine bus.entry;
+  undefine bus.line;
+  undefine bus.rfo;
+end;
+
+procedure clear_snoop(var snoop : SnoopRecord);
+begin
+  snoop.stage := 0;
+  undefine snoop.line;
+  undefine snoop.hit;
+  undefine snoop.must_hit;
+  undefine snoop.must_miss;
+  undefine snoop.granted_before;
+  undefine snoop.writeout_since;
+end;
+
+-- =============================================================================
+-- Tracker decisions
+-- =============================================================================
+
+-- lines first, one decision in two cycles
+function dispatch_now(m : Machine) : boolean;
+begin
+  return m.head.valid & m.free_count > 0 & !m.decided_last;
+end;
+
+-- The tracker looks one cycle ahead and keeps the SRAM free for the next
+-- line of the bank. It does so only for a line that has a free entry to go
+-- to, because holding slots back from a full bank deadlocks it.
+function line_next_cycle(m : Machine; arriving : boolean) : boolean;
+begin
+  return ((m.head.valid & !dispatch_now(m)) | arriving) & m.free_count > 0;
+end;
+
+function slot_now(m : Machine; arriving : boolean) : boolean;
+begin
+  return m.slot_seen & m.wr_credits > 0 & m.slot_lockout = 0
+       & !m.decided_last & !dispatch_now(m)
+       & !line_next_cycle(m, arriving);
+end;
+
+function request_own_now(m : Machine) : boolean;
+begin
+  return m.pend_own_seen & m.req_credits > 0 & m.req_lockout = 0;
+end;
+
+function request_rfo_now(m : Machine) : boolean;
+begin
+  return m.pend_rfo_seen & m.req_credits > 0 & m.req_lockout = 0
+       & m.buffer_count > 0;
+end;
+
+-- =============================================================================
+-- Bank selections
+-- =============================================================================
+
+function lowest_free(m : Machine) : Entry;
+var found : Entry;
+begin
+  undefine found;
+  for e : Entry do
+    if m.entries[e].state = FREE & isundefined(found) then
+      found := e;
+    end;
+  end;
+  assert !isundefined(found) "line sent to a bank with no free entry";
+  return found;
+end;
+
+function offered_request(m : Machine; rfo : boolean) : Entry;
+var found : Entry;
+begin
+  undefine found;
+  for e : Entry do
+    if m.entries[e].state = WAITING & m.entries[e].rfo = rfo & isundefined(found) then
+      found := e;
+    end;
+  end;
+  assert !isundefined(found) "request grant with no request of its kind waiting";
+  return found;
+end;
+
+-- marked owned lines first
+function offered_slot(m : Machine) : Entry;
+var found : Entry;
+begin
+  undefine found;
+  for e : Entry do
+    if m.entries[e].state = OWNED & m.entries[e].mark & isundefined(found) then
+      found := e;
+    end;
+  end;
+  for e : Entry do
+    if m.entries[e].state = OWNED & isundefined(found) then
+      found := e;
+    end;
+  end;
+  assert !isundefined(found) "slot grant with no owned line";
+  return found;
+end;
+
+-- =============================================================================
+-- Start state
+-- =============================================================================
+
+startstate "reset"
+begin
+  clear_line(s.head);
+  s.arrived := 0;
+  for l : Line do
+    s.sent[l] := false;
+    s.l2_line[l] := L2_IDLE;
+    undefine s.l2_tag[l];
+    s.in_flight[l] := 0;
+  end;
+
+  s.free_count := ENTRY_COUNT;
+  s.buffer_count := RFO_BUFFERS;
+  s.req_credits := REQ_CREDITS;
+  s.wr_credits := WR_CREDITS;
+  s.req_lockout := 0;
+  s.slot_lockout := 0;
+  s.decided_last := false;
+  s.pend_own_seen := false;
+  s.pend_rfo_seen := false;
+  s.slot_seen := false;
+  clear_entry_bus(s.release_sent);
+  clear_entry_bus(s.gnt_route);
+  s.wr_credit_in := false;
+  s.req_credit_in := false;
+
+  clear_line(s.in_bus);
+  s.rq_grant.valid := false;
+  undefine s.rq_grant.rfo;
+  clear_entry_bus(s.gnt_bus);
+  s.slot_grant := false;
+  clear_entry_bus(s.rel_bus);
+
+  for e : Entry do
+    clear_entry(s.entries[e]);
+  end;
+  for b : Buffer do
+    undefine s.buffer_owner[b];
+    undefine s.buffer_filled[b];
+  end;
+  clear_entry_bus(s.second_word);
+  clear_entry_bus(s.drain_read);
+  clear_entry_bus(s.drain_merge);
+
+  s.pend_own := false;
+  s.pend_rfo := false;
+  s.slot_req := false;
+  clear_request_bus(s.rq_chain);
+  clear_beat(s.wo_chain);
+
+  clear_request_bus(s.l2_req_port);
+  clear_entry_bus(s.l2_gnt_port);
+  clear_beat(s.l2_wr_port);
+
+  s.gnt_credits := GNT_CREDITS;
+  s.gnt_credit_in := false;
+  undefine s.waiting_on;
+  clear_snoop(s.snoop);
+end;
+
+-- =============================================================================
+-- One clock cycle
+-- =============================================================================
+
+-- Inputs of the cycle:
+--   arrival    0 no line, else the next line at the splitter (line, kind)
+--   grant      0 no grant, else the L2 grants the line's request
+--   snoop      0 no snoop, else the L2 presents a snoop to the line
+--   prefer_rfo the tracker's choice when both kinds of request wait
+ruleset arrival : 0..2*LINE_COUNT; grant : 0..LINE_COUNT; snoop : 0..LINE_COUNT;
+        prefer_rfo : boolean do
+rule "cycle"
+  -- next line into an empty head
+  (arrival = 0 | s.arrived < LINE_LIMIT & (!s.head.valid | dispatch_now(s)))
+  -- L2 grant, never to a line it snoops or waits on
+  & (grant = 0
+     | s.l2_line[grant-1] = L2_REQUESTED & s.gnt_credits > 0
+       & !(s.snoop.stage > 0 & s.snoop.line = grant-1)
+       & (isundefined(s.waiting_on) | s.waiting_on != grant-1))
+  -- one snoop at a time
+  & (snoop = 0
+     | s.snoop.stage = 0 & (isundefined(s.waiting_on) | s.waiting_on != snoop-1))
+  -- kind choice only when both can go
+  & (!prefer_rfo | request_own_now(s) & request_rfo_now(s))
+==>
+var now        : Machine;
+var arriving   : boolean;
+var dispatch   : boolean;
+var slot       : boolean;
+var request    : boolean;
+var request_rfo : boolean;
+var target     : Entry;
+var youngest   : Entry;
+var chosen     : Entry;
+var line       : Line;
+var hit        : boolean;
+var since      : boolean;
+var sram_uses  : 0..4;
+begin
+  now := s;
+  arriving := arrival > 0;
+  sram_uses := 0;
+
+  ---------------------------------------------------------------------------
+  -- tracker decisions
+  ---------------------------------------------------------------------------
+
+  dispatch := dispatch_now(now);
+  slot := slot_now(now, arriving);
+  request := request_own_now(now) | request_rfo_now(now);
+  request_rfo := request_rfo_now(now) & (prefer_rfo | !request_own_now(now));
+
+  -- splitter and intake bus
+  if dispatch then
+    s.in_bus := now.head;
+    s.free_count := s.free_count - 1;
+    clear_line(s.head);
+  else
+    clear_line(s.in_bus);
+  end;
+  if arriving then
+    line := (arrival - 1) / 2;
+    s.head.valid := true;
+    s.head.line := line;
+    s.head.rfo := (arrival - 1) % 2 = 1;
+    s.arrived := s.arrived + 1;
+    s.sent[line] := true;
+  end;
+
+  -- request grant
+  if request then
+    s.rq_grant.valid := true;
+    s.rq_grant.rfo := request_rfo;
+    s.req_credits := s.req_credits - 1;
+    s.req_lockout := LOCKOUT;
+    if request_rfo then
+      s.buffer_count := s.buffer_count - 1;
+    end;
+  else
+    s.rq_grant.valid := false;
+    undefine s.rq_grant.rfo;
+    if now.req_lockout > 0 then s.req_lockout := now.req_lockout - 1; end;
+  end;
+
+  -- slot grant
+  s.slot_grant := slot;
+  if slot then
+    s.wr_credits := s.wr_credits - 1;
+    s.slot_lockout := LOCKOUT;
+  elsif now.slot_lockout > 0 then
+    s.slot_lockout := now.slot_lockout - 1;
+  end;
+  s.decided_last := dispatch | slot;
+
+  -- bank outputs registered again
+  s.pend_own_seen := now.pend_own;
+  s.pend_rfo_seen := now.pend_rfo;
+  s.slot_seen := now.slot_req;
+
+  -- release and free count
+  s.rel_bus := now.release_sent;
+  if now.l2_wr_port.valid then
+    s.release_sent.valid := true;
+    s.release_sent.entry := now.l2_wr_port.entry;
+  else
+    clear_entry_bus(s.release_sent);
+  end;
+  if now.rel_bus.valid then
+    s.free_count := s.free_count + 1;
+  end;
+
+  -- grant buffer count
+  if now.wo_chain.valid & now.wo_chain.rfo then
+    s.buffer_count := s.buffer_count + 1;
+  end;
+
+  -- write-out credit
+  s.wr_credit_in := now.l2_wr_port.valid;
+  if now.wr_credit_in then
+    s.wr_credits := s.wr_credits + 1;
+  end;
+
+  -- request credit with each grant
+  s.req_credit_in := grant > 0;
+  if now.req_credit_in then
+    s.req_credits := s.req_credits + 1;
+  end;
+
+  -- grant routing and credit
+  s.gnt_route := now.l2_gnt_port;
+  s.gnt_bus := now.gnt_route;
+  s.gnt_credit_in := now.gnt_route.valid;
+
+  ---------------------------------------------------------------------------
+  -- bank
+  ---------------------------------------------------------------------------
+
+  -- new line into the lowest free entry
+  -- An entry released in this cycle is left out of the compare. It would
+  -- record the new line as its successor as it is freed, and nothing would
+  -- ever wake the new line.
+  if now.in_bus.valid then
+    target := lowest_free(now);
+    undefine youngest;
+    for e : Entry do
+      if now.entries[e].state != FREE & now.entries[e].line = now.in_bus.line
+         & isundefined(now.entries[e].successor)
+         & !(now.rel_bus.valid & now.rel_bus.entry = e) then
+        assert isundefined(youngest) "two youngest entries of one line";
+        youngest := e;
+      end;
+    end;
+    s.entries[target].line := now.in_bus.line;
+    s.entries[target].rfo := now.in_bus.rfo;
+    s.entries[target].ahead := now.in_flight[now.in_bus.line];
+    if now.l2_wr_port.valid & now.l2_wr_port.line = now.in_bus.line then
+      s.entries[target].ahead := now.in_flight[now.in_bus.line] - 1;
+    end;
+    s.in_flight[now.in_bus.line] := now.in_flight[now.in_bus.line] + 1;
+    s.entries[target].mark := false;
+    s.entries[target].words := 1;
+    if isundefined(youngest) then
+      s.entries[target].state := WAITING;
+    else
+      s.entries[target].state := HELD;
+      s.entries[youngest].successor := target;
+    end;
+    s.second_word.valid := true;
+    s.second_word.entry := target;
+    sram_uses := sram_uses + 1;
+  else
+    clear_entry_bus(s.second_word);
+  end;
+  if now.second_word.valid then
+    s.entries[now.second_word.entry].words := 2;
+    sram_uses := sram_uses + 1;
+  end;
+
+  -- request grant
+  if now.rq_grant.valid then
+    chosen := offered_request(now, now.rq_grant.rfo);
+    s.entries[chosen].state := REQUESTED;
+    if now.rq_grant.rfo then
+      assert exists b : Buffer do isundefined(now.buffer_owner[b]) end
+        "read for ownership with no free grant buffer";
+      for b : Buffer do
+        if isundefined(now.buffer_owner[b]) & isundefined(s.entries[chosen].buffer) then
+          s.entries[chosen].buffer := b;
+          s.buffer_owner[b] := chosen;
+          s.buffer_filled[b] := false;
+        end;
+      end;
+    end;
+    s.rq_chain.valid := true;
+    s.rq_chain.entry := chosen;
+    s.rq_chain.line := now.entries[chosen].line;
+  else
+    clear_request_bus(s.rq_chain);
+  end;
+
+  -- grant
+  if now.gnt_bus.valid then
+    chosen := now.gnt_bus.entry;
+    assert now.entries[chosen].state = REQUESTED "grant for an entry with no request out";
+    s.entries[chosen].state := OWNED;
+    if now.entries[chosen].rfo then
+      s.buffer_filled[now.entries[chosen].buffer] := true;
+    end;
+  end;
+
+  -- slot grant, SRAM reads and merge
+  if now.slot_grant then
+    chosen := offered_slot(now);
+    s.entries[chosen].state := DRAINING;
+    assert now.entries[chosen].words >= 1 "first word read before it was written";
+    s.drain_read.valid := true;
+    s.drain_read.entry := chosen;
+    sram_uses := sram_uses + 1;
+  else
+    clear_entry_bus(s.drain_read);
+  end;
+  if now.drain_read.valid then
+    assert now.entries[now.drain_read.entry].words = 2 "second word read before it was written";
+    sram_uses := sram_uses + 1;
+  end;
+  s.drain_merge := now.drain_read;
+  if now.drain_merge.valid then
+    chosen := now.drain_merge.entry;
+    if now.entries[chosen].rfo then
+      assert now.buffer_owner[now.entries[chosen].buffer] = chosen
+             & now.buffer_filled[now.entries[chosen].buffer]
+        "merge without the entry's grant data";
+      undefine s.buffer_owner[now.entries[chosen].buffer];
+      undefine s.buffer_filled[now.entries[chosen].buffer];
+    end;
+    s.wo_chain.valid := true;
+    s.wo_chain.entry := chosen;
+    s.wo_chain.line := now.entries[chosen].line;
+    s.wo_chain.rfo := now.entries[chosen].rfo;
+  else
+    clear_beat(s.wo_chain);
+  end;
+  assert sram_uses <= 1 "two SRAM operations in one cycle";
+
+  -- release
+  if now.rel_bus.valid then
+    chosen := now.rel_bus.entry;
+    assert now.entries[chosen].state = DRAINING "release of an entry that is not draining";
+    if !isundefined(now.entries[chosen].successor) then
+      assert now.entries[now.entries[chosen].successor].state = HELD
+        "successor of a released entry is not held";
+      s.entries[now.entries[chosen].successor].state := WAITING;
+    end;
+    clear_entry(s.entries[chosen]);
+  end;
+
+  -- snoop compare and marks
+  if now.snoop.stage = 2 then
+    hit := false;
+    for e : Entry do
+      if now.entries[e].state != FREE & now.entries[e].line = now.snoop.line then
+        hit := true;
+        if s.entries[e].state != FREE then
+          s.entries[e].mark := true;
+        end;
+      end;
+    end;
+    s.snoop.hit := hit;
+  end;
+
+  -- registered outputs
+  s.pend_own := exists e : Entry do now.entries[e].state = WAITING & !now.entries[e].rfo end;
+  s.pend_rfo := exists e : Entry do now.entries[e].state = WAITING & now.entries[e].rfo end;
+  s.slot_req := exists e : Entry do now.entries[e].state = OWNED end;
+
+  ---------------------------------------------------------------------------
+  -- east edge and L2
+  ---------------------------------------------------------------------------
+
+  s.l2_req_port := now.rq_chain;
+  s.l2_wr_port := now.wo_chain;
+
+  -- L2 takes the request
+  if now.l2_req_port.valid then
+    line := now.l2_req_port.line;
+    assert now.l2_line[line] = L2_IDLE "second request outstanding for one line";
+    s.l2_line[line] := L2_REQUESTED;
+    s.l2_tag[line] := now.l2_req_port.entry;
+  end;
+
+  -- L2 takes the beat
+  if now.l2_wr_port.valid then
+    line := now.l2_wr_port.line;
+    assert now.l2_line[line] = L2_GRANTED & now.l2_tag[line] = now.l2_wr_port.entry
+      "write-out of a line the L2 did not grant";
+    assert now.entries[now.l2_wr_port.entry].ahead = 0 "write-outs of one line out of order";
+    s.in_flight[line] := s.in_flight[line] - 1;
+    for e : Entry do
+      if now.entries[e].state != FREE & now.entries[e].line = line
+         & now.entries[e].ahead > 0 then
+        s.entries[e].ahead := now.entries[e].ahead - 1;
+      end;
+    end;
+    s.l2_line[line] := L2_IDLE;
+    undefine s.l2_tag[line];
+    if now.snoop.stage > 0 & now.snoop.line = line then
+      s.snoop.writeout_since := true;
+    end;
+  end;
+
+  -- L2 grant
+  if now.gnt_credit_in then
+    s.gnt_credits := s.gnt_credits + 1;
+  end;
+  if grant > 0 then
+    line := grant - 1;
+    s.l2_gnt_port.valid := true;
+    s.l2_gnt_port.entry := now.l2_tag[line];
+    s.l2_line[line] := L2_GRANTED;
+    s.gnt_credits := s.gnt_credits - 1;
+  else
+    clear_entry_bus(s.l2_gnt_port);
+  end;
+
+  -- snoop stages and response
+  if now.snoop.stage > 0 & now.snoop.stage < 4 then
+    s.snoop.stage := now.snoop.stage + 1;
+  end;
+  if now.snoop.stage = 4 then
+    line := now.snoop.line;
+    if now.snoop.must_hit then
+      assert now.snoop.hit "snoop missed a line with its request out";
+    end;
+    if now.snoop.must_miss then
+      assert !now.snoop.hit "snoop hit a line never sent to the engine";
+    end;
+    since := now.snoop.writeout_since
+             | now.l2_wr_port.valid & now.l2_wr_port.line = line;
+    if now.snoop.hit & now.snoop.granted_before & !since then
+      s.waiting_on := line;
+    else
+      assert s.l2_line[line] != L2_GRANTED
+        "line handed to the other core while the engine owns it";
+    end;
+    clear_snoop(s.snoop);
+  end;
+  if !isundefined(now.waiting_on)
+     & now.l2_wr_port.valid & now.l2_wr_port.line = now.waiting_on then
+    undefine s.waiting_on;
+  end;
+
+  -- A grant presented with the snoop counts as granted before it, and a beat
+  -- that the L2 takes at the end of that cycle as received after it.
+  if snoop > 0 then
+    line := snoop - 1;
+    s.snoop.stage := 1;
+    s.snoop.line := line;
+    s.snoop.must_hit := now.l2_line[line] != L2_IDLE;
+    s.snoop.must_miss := !now.sent[line];
+    s.snoop.granted_before := now.l2_line[line] = L2_GRANTED | grant = snoop;
+    s.snoop.writeout_since := now.l2_wr_port.valid & now.l2_wr_port.line = line;
+  end;
+end;
+end;
+
+-- =============================================================================
+-- Properties
+-- =============================================================================
+
+function finished() : boolean;
+begin
+  return s.arrived = LINE_LIMIT & !s.head.valid
+       & (forall e : Entry do s.entries[e].state = FREE end)
+       & !s.in_bus.valid & !s.release_sent.valid & !s.rel_bus.valid
+       & !s.wr_credit_in & !s.req_credit_in & !s.l2_wr_port.valid
+       & s.free_count = ENTRY_COUNT & s.req_credits = REQ_CREDITS
+       & s.wr_credits = WR_CREDITS & s.buffer_count = RFO_BUFFERS
+       & s.gnt_credits = GNT_CREDITS & isundefined(s.waiting_on)
+       & forall l : Line do s.l2_line[l] = L2_IDLE end;
+end;
+
+function free_entries() : 0..ENTRY_COUNT;
+var count : 0..ENTRY_COUNT;
+begin
+  count := 0;
+  for e : Entry do
+    if s.entries[e].state = FREE then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function free_buffers() : 0..RFO_BUFFERS;
+var count : 0..RFO_BUFFERS;
+begin
+  count := 0;
+  for b : Buffer do
+    if isundefined(s.buffer_owner[b]) then count := count + 1; end;
+  end;
+  return count;
+end;
+
+invariant "tracker counts no more free entries than the bank has"
+  s.free_count + (s.in_bus.valid ? 1 : 0) <= free_entries();
+
+invariant "tracker counts no more free grant buffers than the bank has"
+  s.buffer_count + (s.rq_grant.valid & s.rq_grant.rfo ? 1 : 0) <= free_buffers();
+
+invariant "held entries wait on a valid entry of their line"
+  forall e : Entry do
+    s.entries[e].state = HELD ->
+      exists f : Entry do
+        s.entries[f].state != FREE & !isundefined(s.entries[f].successor)
+        & s.entries[f].successor = e & s.entries[f].line = s.entries[e].line
+      end
+  end;
+
+liveness "every line written out"
+  finished();
+
+-- =============================================================================
+-- Cases to reach
+-- =============================================================================
+
+cover "line reaches its bank as the older entry of its line is released"
+  s.in_bus.valid & s.rel_bus.valid
+  & s.entries[s.rel_bus.entry].line = s.in_bus.line;
+
+-- Reached only with more lines than entries, and three-deep chains only with
+-- three entries.
+cover "every entry owned and the next line waits"
+  LINE_LIMIT <= ENTRY_COUNT
+  | s.head.valid & forall e : Entry do s.entries[e].state = OWNED end;
+
+cover "snoop to an owned line with every entry owned"
+  LINE_LIMIT <= ENTRY_COUNT
+  | s.snoop.stage = 2
+  & (forall e : Entry do s.entries[e].state = OWNED end)
+  & exists e : Entry do s.entries[e].line = s.snoop.line end;
+
+cover "snoop reaches a requested entry that the L2 has granted"
+  s.snoop.stage = 2 & s.l2_line[s.snoop.line] = L2_GRANTED
+  & exists e : Entry do
+      s.entries[e].state = REQUESTED & s.entries[e].line = s.snoop.line
+    end;
+
+cover "grant and snoop reach the bank in one cycle"
+  s.snoop.stage = 2 & s.gnt_bus.valid
+  & s.entries[s.gnt_bus.entry].line = s.snoop.line;
+
+cover "snoop to a held line"
+  s.snoop.stage = 2
+  & exists e : Entry do
+      s.entries[e].state = HELD & s.entries[e].line = s.snoop.line
+    end;
+
+cover "snoop compared as its entry is released"
+  s.snoop.stage = 2 & s.rel_bus.valid
+  & s.entries[s.rel_bus.entry].line = s.snoop.line;
+
+cover "snoop presented as the beat of its line is taken"
+  s.snoop.stage = 1 & s.snoop.writeout_since & s.snoop.must_hit;
+
+cover "read for ownership waits for a grant buffer"
+  s.pend_rfo_seen & s.buffer_count = 0 & s.req_credits > 0;
+
+cover "grants to the bank in consecutive cycles"
+  s.gnt_bus.valid & s.gnt_route.valid;
+
+cover "three entries of one line"
+  ENTRY_COUNT < 3
+  | exists e : Entry do exists f : Entry do
+      e != f & s.entries[e].state = HELD & s.entries[f].state = HELD
+    end end;

@@ -1,0 +1,75 @@
+# =============================================================================
+# model.mk : protocol model checks
+# =============================================================================
+
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 2
+MODEL_SECONDS ?= 300
+RUMUR         ?= rumur
+MODEL_CC      ?= gcc
+MODEL_CFLAGS  ?= -O2 -mcx16
+
+# The message model moves forward on every rule but the final idle one, so a
+# stuck state is a deadlock. The pipeline model idles legally while it waits
+# on the L2, so it relies on its liveness property instead.
+MODEL_DEADLOCK_fse_message       := stuck
+MODEL_DEADLOCK_fse_pipeline      := off
+MODEL_DEADLOCK_fse_pipeline_deep := off
+
+MODEL_RUNS := fse_message fse_pipeline fse_pipeline_deep
+
+.PHONY: model model-mutants $(MODEL_RUNS:%=model-%)
+
+model: $(MODEL_RUNS:%=model-%)
+
+# -----------------------------------------------------------------------------
+# Checker
+# -----------------------------------------------------------------------------
+
+$(MODEL_BUILD)/rumur.version:
+	mkdir -p $(MODEL_BUILD)
+	command -v $(RUMUR) > /dev/null || apt-get install -y rumur
+	$(RUMUR) --version > $@
+
+# -----------------------------------------------------------------------------
+# Models
+# -----------------------------------------------------------------------------
+
+$(MODEL_BUILD)/fse_message.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
+	cp $< $@
+
+$(MODEL_BUILD)/fse_pipeline.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
+	cp $< $@
+
+# Three entries and two grant buffers: chains three deep and back-to-back
+# read-for-ownership grants, but never a full bank with a line waiting.
+$(MODEL_BUILD)/fse_pipeline_deep.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
+	sed -e 's/^  ENTRY_COUNT : 2;/  ENTRY_COUNT : 3;/' \
+	    -e 's/^  RFO_BUFFERS : 1;/  RFO_BUFFERS : 2;/' $< > $@
+	grep -q '^  ENTRY_COUNT : 3;' $@
+	grep -q '^  RFO_BUFFERS : 2;' $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) \
+	    --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# The verifier exits non-zero on any error, deadlock, liveness failure or
+# case not reached, and a run past the time limit fails.
+$(MODEL_RUNS:%=model-%): model-%: $(MODEL_BUILD)/%.bin
+	timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 \
+	    || { tail -n 60 $(MODEL_BUILD)/$*.log; echo "model $* FAILED"; exit 1; }
+	grep -q 'No error found' $(MODEL_BUILD)/$*.log
+	grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | sed 's/^/model $*: /'
+
+model-mutants: $(MODEL_BUILD)/rumur.version
+	bash model/mutants.sh $(MODEL_BUILD)
+
+.SECONDARY: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.m) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) \
+            $(MODEL_RUNS:%=$(MODEL_BUILD)/%.bin)

@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# =============================================================================
+# mutants.sh : faulted copies of the models must fail
+# =============================================================================
+
+set -u
+
+build=${1:-build/model}
+threads=${MODEL_THREADS:-2}
+limit=${MODEL_SECONDS:-300}
+passed=0
+failed=0
+mkdir -p "$build/mutants"
+
+# mutant MODEL NAME EXPECTED SED-EXPRESSION
+# Each copy carries one fault and must stop with the expected message.
+mutant() {
+  local model=$1 name=$2 expected=$3 edit=$4
+  local copy=$build/mutants/${model}_$name
+  local deadlock=off
+  [ "$model" = fse_message ] && deadlock=stuck
+
+  sed -e "$edit" "model/$model.m" > "$copy.m"
+  if cmp -s "$copy.m" "model/$model.m"; then
+    echo "mutant $name: edit matched nothing"
+    failed=$((failed + 1))
+    return
+  fi
+
+  rumur --threads "$threads" --deadlock-detection "$deadlock" \
+      --output "$copy.c" "$copy.m" > "$copy.build.log" 2>&1 \
+    && gcc -O2 -mcx16 -o "$copy.bin" "$copy.c" -lpthread >> "$copy.build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    echo "mutant $name: does not build, see $copy.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+
+  timeout "$limit" "$copy.bin" > "$copy.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && [ $status -ne 124 ] && grep -qE "$expected" "$copy.log"; then
+    echo "mutant $name: caught ($expected)"
+    passed=$((passed + 1))
+  else
+    echo "mutant $name: NOT caught, exit $status, see $copy.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# -----------------------------------------------------------------------------
+# Message model
+# -----------------------------------------------------------------------------
+
+mutant fse_message hold_missing 'one entry per line past held' \
+  's/^  if isundefined(youngest) then$/  if true then/'
+
+mutant fse_message snoop_owned_only 'handed to the other core while the engine owns it' \
+  's/^    if entries\[e\].state != FREE & entries\[e\].line = snoop_line then$/    if (entries[e].state = OWNED | entries[e].state = DRAINING) \& entries[e].line = snoop_line then/'
+
+mutant fse_message wait_on_every_hit 'deadlock' \
+  's/^  if hit & granted_before & !writeout_since then$/  if hit \& !writeout_since then/'
+
+mutant fse_message fallback_early 'out of string order|overtook an older write-out' \
+  's/^  & forall s : StringIndex do s >= taken | lines_left\[s\] = 0 end$/  \& true/'
+
+mutant fse_message grant_during_snoop 'handed to the other core while the engine owns it' \
+  's/^  & !(snoop_phase != SNOOP_IDLE & snoop_line = requests\[t\].line)$/  \& !(snoop_phase = SNOOP_WAIT \& snoop_line = requests[t].line)/'
+
+# -----------------------------------------------------------------------------
+# Pipeline model
+# -----------------------------------------------------------------------------
+
+mutant fse_pipeline release_in_compare 'held entries wait on a valid entry' \
+  '/^         & !(now.rel_bus.valid & now.rel_bus.entry = e) then$/s/.*/         then/'
+
+mutant fse_pipeline lookahead_any_line 'liveness property .* violated' \
+  's/^  return ((m.head.valid & !dispatch_now(m)) | arriving) & m.free_count > 0;$/  return (m.head.valid \& !dispatch_now(m)) | arriving;/'
+
+mutant fse_pipeline grant_with_snoop 'handed to the other core while the engine owns it' \
+  's/^    s.snoop.granted_before := now.l2_line\[line\] = L2_GRANTED | grant = snoop;$/    s.snoop.granted_before := now.l2_line[line] = L2_GRANTED;/'
+
+mutant fse_pipeline wait_on_every_hit 'liveness property .* violated' \
+  's/^    if now.snoop.hit & now.snoop.granted_before & !since then$/    if now.snoop.hit \& !since then/'
+
+mutant fse_pipeline release_early 'snoop missed a line with its request out' \
+  '/^  s.rel_bus := now.release_sent;$/,/clear_entry_bus(s.release_sent)/s/l2_wr_port/wo_chain/'
+
+mutant fse_pipeline lockout_short 'request grant with no request of its kind waiting' \
+  's/^  LOCKOUT     : 3;$/  LOCKOUT     : 1;/'
+
+mutant fse_pipeline buffer_counted_early 'free grant buffers' \
+  's/^  if now.wo_chain.valid & now.wo_chain.rfo then$/  if now.drain_read.valid \& now.entries[now.drain_read.entry].rfo then/'
+
+mutant fse_pipeline spacing_ignored 'two SRAM operations in one cycle' \
+  's/^  return m.head.valid & m.free_count > 0 & !m.decided_last;$/  return m.head.valid \& m.free_count > 0;/'
+
+mutant fse_pipeline snoop_owned_only 'snoop missed a line with its request out' \
+  's/^      if now.entries\[e\].state != FREE & now.entries\[e\].line = now.snoop.line then$/      if (now.entries[e].state = OWNED | now.entries[e].state = DRAINING) \& now.entries[e].line = now.snoop.line then/'
+
+echo "mutants: $passed passed, $failed failed"
+[ $failed -eq 0 ]
