@@ -28,7 +28,7 @@ RTL and the testbench.
    ====================  =====  =========================================
    ``LINES_PER_BANK``    32     entries in each bank, set after synthesis
    ``BANKS``             8      banks, one per partition
-   ``STRING_SLOTS``      8      strings in flight inside the engine
+   ``STRING_SLOTS``      32     strings in flight inside the engine
    ``REQ_CREDITS``       16     ``l2_req_`` credits held at reset
    ``WR_CREDITS``        16     ``l2_wr_`` credits held at reset
    ``GNT_CREDITS``       4      ``l2_gnt_`` credits the L2 holds at reset
@@ -315,13 +315,22 @@ snoop and has not yet received the line's write-out. A write-out that it
 receives after it sent the snoop ends the wait. Any other hit is only a
 notice, and the L2 goes on.
 
+The L2 presents no grant for a line from the cycle after it presents a snoop
+to that line until it has the response, or, when it waits, until the wait
+ends. A grant presented in the same cycle as the snoop counts as granted
+before it. A write-out that the L2 takes at the end of the cycle in which it
+presents a snoop counts as received after the snoop. The L2 takes requests
+and write-outs in the order in which they leave the engine's ports.
+
 5.3 Credits and link state
 --------------------------
 
 All credit counts restart from their reset values in the first cycle after the
-engine's reset. ``l2_link_ready`` is low while any part of the engine is in
-reset. While it is low, the L2 sends no grant, no credit and no snoop, and it
-resets its own side of the three credited channels. The engine returns a grant
+engine's reset. ``l2_link_ready`` is low while any stage of the engine's
+reset pipeline is in reset, from the third cycle after ``rst_n`` falls at the
+latest (section 7). While it is low, and while its own reset is asserted, the
+L2 sends no grant, no credit and no snoop, and it resets its own side of the
+three credited channels. The engine returns a grant
 credit within two cycles of each grant.
 
 6 Where requests meet
@@ -355,6 +364,12 @@ address or resource.
    Interrupt and a string being cut                Lines already sent complete. The string is answered stopped.
    Interrupt and a string waiting for a fallback   It is answered stopped with 0 bytes.
    Fallback and older strings                      The fallback response waits until their lines have left.
+   New line and the release of an older entry of   The new line is not held, and its request may leave at once,
+   its address in one cycle                        because the older beat has already left ``l2_wr_``.
+   Next line for a full bank and a write-out slot  The slot is granted. A line holds a slot back only when it can
+                                                   be sent in the next cycle.
+   Grant and snoop to one line presented by the    Hit. The L2 counts the grant as made before the snoop and waits
+   L2 in one cycle                                 for the write-out.
    Reset and any transfer                          No port takes a transfer in reset. See section 7.
    ==============================================  ===============================================================
 
@@ -363,14 +378,18 @@ address or resource.
 
 ``rst_n`` is registered at the west edge and reaches the banks and the east
 edge through a pipeline of fixed depth, so every part of the engine leaves
-reset within a few cycles of the others. ``req_ready`` and ``sd_ready`` stay
-low until the west-edge reset stage has released. ``l2_link_ready`` rises when
-the east-edge stage has released, and from then on the L2 may send grants,
-credits and snoops. A reset in mid-traffic drops every string, entry, credit
-and snoop in flight, and sends no response for them. The core and the L2
-reset their own side with the engine. There is one functional clock domain, so
-no reset of one domain alone exists. The test clock ``tclk`` is used only for
-scan shift, and scan state has no function.
+reset within a few cycles of the others. ``rst_n`` must be held low for at
+least eight cycles, so that every stage is in reset together. ``req_ready``
+and ``sd_ready`` are low from the cycle after ``rst_n`` is first seen low
+until the west-edge reset stage has released. ``l2_link_ready`` falls no later
+than the third cycle after ``rst_n`` is first seen low and rises once every
+stage has released. While it is low, ``l2_req_valid``, ``l2_wr_valid`` and
+``l2_gnt_credit`` are low, and from its rise the L2 may send grants, credits
+and snoops. A reset in mid-traffic drops every string, entry, credit and snoop
+in flight, and sends no response for them. The core and the L2 share the
+reset, and reset their own side with the engine. There is one functional clock
+domain, so no reset of one domain alone exists. The test clock ``tclk`` is used
+only for scan shift, and scan state has no function.
 
 8 Partition ports
 =================
@@ -394,7 +413,7 @@ driving them, so that the spine can OR the eight banks together.
    ``in_kind``       in   1      shared: 0 ownership only, 1 read for ownership
    ``in_first``      in   6      shared: first byte of the string in the line
    ``in_last``       in   6      shared: last byte of the string in the line
-   ``in_string``     in   3      shared: string slot
+   ``in_string``     in   5      shared: string slot
    ``in_data``       in   512    shared: line data, destination aligned
    ``rq_pend_own``   out  1      an ownership-only request is waiting
    ``rq_pend_rfo``   out  1      a read-for-ownership request is waiting
@@ -413,7 +432,7 @@ driving them, so that the spine can OR the eight banks together.
    ``wo_valid``      out  1      gated: a beat on the write-out chain
    ``wo_entry``      out  5      gated: its entry
    ``wo_rfo``        out  1      gated: it frees a grant buffer
-   ``wo_string``     out  3      gated: its string slot
+   ``wo_string``     out  5      gated: its string slot
    ``wo_line``       out  34     gated: line address
    ``wo_data``       out  512    gated: line data
    ``wo_be``         out  64     gated: byte enables

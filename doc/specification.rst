@@ -214,7 +214,7 @@ returns the string's count once the beat is in the port register.
 ----------------
 
 Each entry holds the state below, the line address (34 bits), the byte-valid
-mask, its kind, its string slot (3 bits), a snoop mark, a flag that a younger
+mask, its kind, its string slot (5 bits), a snoop mark, a flag that a younger
 entry waits on it with that entry's number, and the grant buffer it uses. The
 bytes of a string are contiguous inside a line, so the mask is held as the
 first and last valid byte (12 bits) and decoded to 64 bits at the drain. A
@@ -260,7 +260,7 @@ and one inside the bound of five.
 4.7 Strings and the checkpoint
 ------------------------------
 
-Each string in flight holds one of eight string slots from its first line
+Each string in flight holds one of 32 string slots from its first line
 until its response. A slot counts the string's lines that have been sent to a
 bank and have not yet left ``l2_wr_``. Responses leave in request order. The
 committed progress of a stopped string is the end of its last line sent, since
@@ -296,6 +296,14 @@ At 32 lines a bank the budget is 32 - 4 = 28 cycles against 18. At 24 it is
 waits a further ownership latency, so short back-to-back strings that share
 lines lower the rate. This is accepted, and the throughput run uses strings
 of at least 1,000 bytes.
+
+A string holds its slot from its first line until its last line has left
+``l2_wr_``, which is its length in lines plus about 242 cycles, or 484 when
+its head line waits on an older string's tail. At one line a cycle,
+12-line strings need 254 / 12, about 21 slots, and 16-line strings whose
+heads wait need 500 / 16, about 31. The engine therefore has 32 slots. With
+eight, a string of 31 lines that shares its head line held the rate near
+0.49 lines a cycle.
 
 A copy whose source covers one line more than its destination needs one beat
 more than it writes lines, so the store data port limits such a string to
@@ -380,6 +388,33 @@ its register and 350 ps from a register to its output pin. Inputs are driven by
 ``BUFx4_ASAP7_75t_R``, and each output is loaded with 7 fF, the first 20 um of
 spine wire and a repeater's input. In the shift modes every port has 4.0 ns,
 as at the top.
+
+4.11 Protocol models
+--------------------
+
+The ownership protocol is checked by two Murphi models with ``make model``.
+The first model covers the messages between the engine and an L2 that also
+serves one other core. The second follows one bank and the tracker's
+decisions for it, cycle by cycle. The protocol models' own description gives
+their sizes, their checks and what they leave out. The rules below were
+settled by them.
+
+A line whose ``in_valid`` reaches its bank in the cycle in which
+``rel_valid`` releases an older entry of its address is not compared with
+that entry. It waits to send its request from the next cycle. The older beat
+has then left ``l2_wr_`` two cycles before, so write-outs of the address stay
+in string order. If it were compared, the released entry would record it as
+its successor as it is freed, and nothing would wake it.
+
+The tracker holds a slot back for the bank of the next line only when that
+line can be sent in the next cycle, with a free entry counted in its bank and
+a slot for its string. A bank full of owned lines would otherwise never get a
+slot, and the splitter would stop on its next line.
+
+A grant buffer is counted free in the cycle in which the beat with ``wo_rfo``
+is in the ``l2_wr_`` port register. The bank offers its lowest waiting entry
+of each kind, and for a slot its lowest marked owned entry, or else its
+lowest owned entry.
 
 5 Memories
 ==========
