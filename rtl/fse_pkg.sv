@@ -76,4 +76,27 @@ package fse_pkg;
     return {line[2] ^ parity, line[1:0]};
   endfunction
 
+  // Top-level fields
+  localparam int OFFSET_BITS      = 12;
+  localparam int INDEX_BITS       = 6;
+  localparam int PATTERN_BITS     = 64;
+  localparam int PAGE_BYTES       = 4096;
+  localparam int BEAT_SLOTS       = 3;
+
+  // Fill pattern rotated within its length. Byte k of the result is byte
+  // (k + amount) mod (last + 1) of the pattern, for k up to last.
+  function automatic logic [PATTERN_BITS-1:0] rotate_pattern(input logic [PATTERN_BITS-1:0] pattern,
+                                                             input logic [2:0]              amount,
+                                                             input logic [2:0]              last);
+    logic [PATTERN_BITS-1:0] result;
+    logic [3:0]              index;
+    for (int k = 0; k < 8; k++) begin
+      index = 4'(k) + {1'b0, amount};
+      if (index > {1'b0, last})
+        index = index - {1'b0, last} - 4'd1;
+      result[k*8 +: 8] = pattern[index[2:0]*8 +: 8];
+    end
+    return result;
+  endfunction
+
 endpackage

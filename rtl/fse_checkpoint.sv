@@ -1,0 +1,205 @@
+// ============================================================================
+// fse_checkpoint.sv : string slots, responses, interrupt and restart point
+// ============================================================================
+
+module fse_checkpoint
+  import fse_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Lines sent to the banks
+  input  logic                   go,
+  input  logic [SLOT_BITS-1:0]   line_string,
+  input  logic                   line_final,
+  input  logic                   line_opens,
+  input  logic [ID_BITS-1:0]     string_id,
+  input  logic [LENGTH_BITS-1:0] string_length,
+
+  // Lines that have left the write-out port
+  input  logic                   written_valid,
+  input  logic [SLOT_BITS-1:0]   written_string,
+
+  // String stopped by an interrupt
+  input  logic                   stop,
+  input  logic [SLOT_BITS-1:0]   stop_slot,
+  input  logic [LENGTH_BITS-1:0] stop_bytes,
+
+  // Answers from the head of the splitter
+  input  logic                   answer_valid,
+  input  logic [1:0]             answer_status,
+  input  logic [2:0]             answer_reason,
+  input  logic [ID_BITS-1:0]     answer_id,
+
+  // Slot state
+  output logic [SLOT_BITS-1:0]   slot_free_index,
+  output logic                   slots_full,
+  output logic                   slots_empty,
+
+  // Interrupt port
+  input  logic                   intr_req,
+  output logic                   intr_ack,
+  output logic [LENGTH_BITS-1:0] intr_bytes,
+  output logic                   interrupt,
+  input  logic                   engine_busy,
+
+  // Response port
+  output logic                   rsp_valid,
+  output logic [ID_BITS-1:0]     rsp_id,
+  output logic [1:0]             rsp_status,
+  output logic [2:0]             rsp_reason,
+  output logic [LENGTH_BITS-1:0] rsp_bytes
+);
+
+  // ==========================================================================
+  // String slots
+  // ==========================================================================
+
+  logic [STRING_SLOTS-1:0][6:0]             line_count;
+  logic [STRING_SLOTS-1:0]                  cut_done;
+  logic [STRING_SLOTS-1:0]                  finished;
+  logic [STRING_SLOTS-1:0]                  stopped;
+  logic [STRING_SLOTS-1:0][ID_BITS-1:0]     slot_id;
+  logic [STRING_SLOTS-1:0][LENGTH_BITS-1:0] slot_bytes;
+  logic [SLOT_BITS-1:0]                     head_index;
+  logic [SLOT_BITS-1:0]                     tail_index;
+  logic [SLOT_BITS:0]                       occupied;
+  logic                                     opening;
+  logic                                     head_ready;
+
+  assign opening         = go & line_opens;
+  assign head_ready      = ~slots_empty & finished[head_index];
+  assign slot_free_index = tail_index;
+  assign slots_full      = occupied == (SLOT_BITS+1)'(STRING_SLOTS);
+  assign slots_empty     = occupied == '0;
+
+  for (genvar slot = 0; slot < STRING_SLOTS; slot++) begin : g_slot
+    logic       sent;
+    logic       written;
+    logic       opened;
+    logic       stopping;
+    logic [6:0] count_next;
+    logic       cut_next;
+
+    assign sent     = go && line_string == SLOT_BITS'(slot);
+    assign written  = written_valid && written_string == SLOT_BITS'(slot);
+    assign opened   = opening && tail_index == SLOT_BITS'(slot);
+    assign stopping = stop && stop_slot == SLOT_BITS'(slot);
+
+    // Lines sent and not yet written out
+    assign count_next = line_count[slot] + 7'(sent) - 7'(written);
+
+    always_comb begin
+      if (opened)
+        cut_next = line_final;
+      else if (stopping || (sent && line_final))
+        cut_next = 1'b1;
+      else
+        cut_next = cut_done[slot];
+    end
+
+    // A slot is finished once cut and written out, which the response
+    // logic reads from a register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        line_count[slot] <= 7'd0;
+        cut_done[slot]   <= 1'b0;
+        finished[slot]   <= 1'b0;
+      end else begin
+        line_count[slot] <= count_next;
+        cut_done[slot]   <= cut_next;
+        finished[slot]   <= cut_next && count_next == 7'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        stopped[slot] <= 1'b0;
+      else if (opened)
+        stopped[slot] <= 1'b0;
+      else if (stopping)
+        stopped[slot] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (opened)
+        slot_id[slot] <= string_id;
+    end
+
+    always_ff @(posedge clk) begin
+      if (opened)
+        slot_bytes[slot] <= string_length;
+      else if (stopping)
+        slot_bytes[slot] <= stop_bytes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_index <= '0;
+      tail_index <= '0;
+      occupied   <= '0;
+    end else begin
+      head_index <= head_index + SLOT_BITS'(head_ready);
+      tail_index <= tail_index + SLOT_BITS'(opening);
+      occupied   <= occupied + (SLOT_BITS+1)'(opening) - (SLOT_BITS+1)'(head_ready);
+    end
+  end
+
+  // ==========================================================================
+  // Response port
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rsp_valid <= 1'b0;
+    else
+      rsp_valid <= head_ready | answer_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_ready) begin
+      rsp_id     <= slot_id[head_index];
+      rsp_status <= stopped[head_index] ? RSP_STOPPED : RSP_DONE;
+      rsp_reason <= FB_NONE;
+      rsp_bytes  <= slot_bytes[head_index];
+    end else begin
+      rsp_id     <= answer_id;
+      rsp_status <= answer_status;
+      rsp_reason <= answer_reason;
+      rsp_bytes  <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Interrupt port
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interrupt <= 1'b0;
+      intr_ack  <= 1'b0;
+    end else begin
+      interrupt <= intr_req;
+      intr_ack  <= intr_req & interrupt & slots_empty & ~engine_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!interrupt)
+      intr_bytes <= '0;
+    else if (stop)
+      intr_bytes <= stop_bytes;
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_one_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(head_ready && answer_valid));
+
+  a_slot_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    opening |-> !slots_full);
+
+endmodule

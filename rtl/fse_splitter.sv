@@ -1,0 +1,266 @@
+// ============================================================================
+// fse_splitter.sv : cuts strings into lines, head and tail marking
+// ============================================================================
+
+module fse_splitter
+  import fse_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // Head of the request queue
+  input  logic                         head_valid,
+  output logic                         head_pop,
+  input  logic [ID_BITS-1:0]           head_id,
+  input  logic                         head_copy,
+  input  logic [2:0]                   head_reason,
+  input  logic [PAGE_BITS-1:0]         head_page,
+  input  logic [OFFSET_BITS-1:0]       head_start,
+  input  logic [OFFSET_BITS-1:0]       head_end,
+  input  logic [LENGTH_BITS-1:0]       head_length,
+  input  logic                         head_partial,
+  input  logic [2:0]                   head_bank,
+  input  logic                         head_spans,
+  input  logic                         head_final_spans,
+  input  logic                         head_source_ahead,
+  input  logic [7:0]                   head_beats,
+  input  logic [2:0]                   head_pattern_last,
+
+  // Beat buffer
+  input  logic [1:0]                   beat_count,
+  output logic [1:0]                   beat_pop,
+  output logic                         beat_flush,
+
+  // Aligner control
+  output logic                         low_absent,
+  output logic                         copy,
+  output logic                         string_load,
+  output logic                         pattern_advance,
+  output logic [2:0]                   pattern_last,
+
+  // String slots and interrupt
+  input  logic [SLOT_BITS-1:0]         slot_free_index,
+  input  logic                         slots_full,
+  input  logic                         slots_empty,
+  input  logic                         interrupt,
+
+  // Line offered for dispatch
+  output logic                         line_offered,
+  output logic                         line_ready,
+  output logic [2:0]                   line_bank,
+  output logic [LINE_BITS-1:0]         line_address,
+  output logic                         line_kind,
+  output logic [5:0]                   line_first,
+  output logic [5:0]                   line_last,
+  output logic [SLOT_BITS-1:0]         line_string,
+  output logic                         line_final,
+  output logic                         line_opens,
+  output logic                         next_valid,
+  output logic [2:0]                   next_bank,
+  input  logic                         go,
+
+  // String being cut
+  output logic [ID_BITS-1:0]           string_id,
+  output logic [LENGTH_BITS-1:0]       string_length,
+  output logic                         stop,
+  output logic [SLOT_BITS-1:0]         stop_slot,
+  output logic [LENGTH_BITS-1:0]       stop_bytes,
+
+  // Answers from the head of the splitter
+  output logic                         answer_valid,
+  output logic [1:0]                   answer_status,
+  output logic [2:0]                   answer_reason,
+  output logic [ID_BITS-1:0]           answer_id,
+  output logic                         fallback_answered,
+  output logic                         busy
+);
+
+  // ==========================================================================
+  // Current string
+  // ==========================================================================
+
+  logic                   take;
+  logic                   string_clk;
+  logic                   current_valid;
+  logic                   current_started;
+  logic [7:0]             current_beats;
+  logic [INDEX_BITS-1:0]  current_line;
+  logic                   current_first;
+  logic                   current_final;
+  logic                   current_low_absent;
+  logic [SLOT_BITS-1:0]   current_slot;
+  logic [ID_BITS-1:0]     current_id;
+  logic                   current_copy;
+  logic [2:0]             current_reason;
+  logic [PAGE_BITS-1:0]   current_page;
+  logic [OFFSET_BITS-1:0] current_start;
+  logic [OFFSET_BITS-1:0] current_end;
+  logic [LENGTH_BITS-1:0] current_length;
+  logic                   current_partial;
+  logic                   current_parity;
+  logic                   current_spans;
+  logic                   current_final_spans;
+  logic [2:0]             current_pattern_last;
+
+  assign head_pop = take & head_valid;
+
+  fse_clock_gate u_string_gate (
+    .clk_in      (clk),
+    .enable      (head_pop),
+    .test_enable (scan_en),
+    .clk_out     (string_clk)
+  );
+
+  always_ff @(posedge string_clk) begin
+    current_id           <= head_id;
+    current_copy         <= head_copy;
+    current_reason       <= head_reason;
+    current_page         <= head_page;
+    current_start        <= head_start;
+    current_end          <= head_end;
+    current_length       <= head_length;
+    current_partial      <= head_partial;
+    current_parity       <= ^head_page;
+    current_spans        <= head_spans;
+    current_final_spans  <= head_final_spans;
+    current_pattern_last <= head_pattern_last;
+  end
+
+  // ==========================================================================
+  // Line of the current string
+  // ==========================================================================
+
+  logic                  normal;
+  logic [INDEX_BITS-1:0] following_line;
+  logic                  high_needed;
+  logic [1:0]            beats_needed;
+  logic [1:0]            beats_used;
+
+  assign normal     = current_valid && current_reason == FB_NONE;
+  assign line_final = current_final;
+  assign line_first = current_first ? current_start[5:0] : 6'd0;
+  assign line_last  = current_final ? current_end[5:0] : 6'd63;
+
+  // Ragged lines are read for ownership unless PARTIAL is set
+  assign line_kind    = (line_first != 6'd0 || line_last != 6'd63) && !current_partial;
+  assign line_address = {current_page, current_line};
+
+  // The page parity is kept with the string, so the bank follows from the
+  // line index alone
+  assign line_bank    = {current_line[2] ^ current_parity, current_line[1:0]};
+  assign line_opens   = ~current_started;
+  assign line_string  = current_started ? current_slot : slot_free_index;
+
+  // Source beats. Every line reads its low beat but a head line that has
+  // none, and reads the high beat only where its last byte reaches it.
+  assign low_absent   = current_low_absent;
+  assign high_needed  = current_copy & (current_final ? current_final_spans : current_spans);
+  assign beats_needed = 2'(current_copy && !low_absent) + 2'(high_needed);
+  assign beats_used   = 2'(current_copy && !low_absent) + 2'(line_final && high_needed);
+
+  assign line_offered = normal & ~interrupt & (current_started | ~slots_full);
+  assign line_ready   = line_offered & (beat_count >= beats_needed);
+
+  // Bank of the line after this one, for the slot look-ahead
+  assign following_line = current_line + INDEX_BITS'(1);
+  assign next_bank      = line_final ? head_bank : {following_line[2] ^ current_parity, following_line[1:0]};
+  assign next_valid     = normal & (~line_final | (head_valid && head_reason == FB_NONE));
+
+  // ==========================================================================
+  // Fallback, stop and answers
+  // ==========================================================================
+
+  logic fallback;
+  logic discard;
+  logic answer_fallback;
+  logic answer_stopped;
+  logic finish;
+
+  assign fallback        = current_valid && current_reason != FB_NONE && !interrupt;
+  assign discard         = fallback && current_beats != 8'd0 && beat_count != 2'd0;
+  assign answer_fallback = fallback && current_beats == 8'd0 && slots_empty;
+  assign answer_stopped  = current_valid & interrupt & ~current_started & slots_empty;
+  assign stop            = current_valid & interrupt & current_started;
+
+  assign answer_valid      = answer_fallback | answer_stopped;
+  assign answer_status     = answer_stopped ? RSP_STOPPED : RSP_FALLBACK;
+  assign answer_reason     = answer_stopped ? FB_NONE : current_reason;
+  assign answer_id         = current_id;
+  assign fallback_answered = answer_valid && current_reason != FB_NONE;
+
+  // Committed bytes run to the end of the last line sent
+  assign stop_slot  = current_slot;
+  assign stop_bytes = {1'b0, current_line, 6'd0} - {1'b0, current_start};
+
+  assign finish = (go & line_final) | stop | answer_valid;
+  assign take   = ~current_valid | finish;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid   <= 1'b0;
+      current_started <= 1'b0;
+      current_beats   <= 8'd0;
+    end else if (take) begin
+      current_valid   <= head_valid;
+      current_started <= 1'b0;
+      current_beats   <= head_beats;
+    end else begin
+      if (go)
+        current_started <= 1'b1;
+      if (discard)
+        current_beats <= current_beats - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      current_line       <= head_start[OFFSET_BITS-1:6];
+      current_first      <= 1'b1;
+      current_final      <= head_start[OFFSET_BITS-1:6] == head_end[OFFSET_BITS-1:6];
+      current_low_absent <= head_copy & ~head_source_ahead;
+    end else if (go) begin
+      current_line       <= following_line;
+      current_first      <= 1'b0;
+      current_final      <= following_line == current_end[OFFSET_BITS-1:6];
+      current_low_absent <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go)
+      current_slot <= line_string;
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign beat_pop        = go ? beats_used : 2'(discard);
+  assign beat_flush      = interrupt;
+  assign copy            = current_copy;
+  assign string_load     = head_pop;
+  assign pattern_advance = go & ~current_copy;
+  assign pattern_last    = current_pattern_last;
+  assign string_id       = current_id;
+  assign string_length   = current_length;
+  assign busy            = current_valid;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_go_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    go |-> line_ready);
+
+  a_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    normal |-> line_bank == bank_of(line_address));
+
+  a_one_answer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(go && answer_valid));
+
+endmodule
