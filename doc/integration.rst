@@ -22,8 +22,8 @@ the monitor is placed there at chip level.
 
 ``clk`` runs at 1.0 GHz and ``tclk`` at 100 MHz. They are asynchronous, and
 ``test_mode`` chooses between them at the block's west edge, so it must be
-static while either clock runs. ``rst_n`` is synchronous to ``clk`` and must
-be held low for at least eight cycles. The core and the L2 must reset their
+static while either clock runs. ``rst_n`` is synchronous to ``clk``, and a
+pulse of one cycle resets the whole engine. The core and the L2 must reset their
 side of the interfaces with the engine.
 
 3 Obligations of the core

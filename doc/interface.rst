@@ -378,8 +378,9 @@ address or resource.
 
 ``rst_n`` is registered at the west edge and reaches the banks and the east
 edge through a pipeline of fixed depth, so every part of the engine leaves
-reset within a few cycles of the others. ``rst_n`` must be held low for at
-least eight cycles, so that every stage is in reset together. ``req_ready``
+reset within a few cycles of the others. The west-edge stage holds reset for
+at least six cycles, so a pulse of one cycle resets every stage together.
+``req_ready``
 and ``sd_ready`` are low from the cycle after ``rst_n`` is first seen low
 until the west-edge reset stage has released. ``l2_link_ready`` falls no later
 than the third cycle after ``rst_n`` is first seen low and rises once every

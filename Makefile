@@ -1,0 +1,51 @@
+# =============================================================================
+# Makefile : build, test and sign-off of Banteng-FSE
+# =============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/grade/grade.mk
+include tools/tools.mk
+include tools/layout.mk
+include tools/layout_top.mk
+-include model/model.mk
+
+.PHONY: help lint bench ci ci-function ci-top clean
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make bench       the testbench runs of design.json, through sign-off"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make synth       synthesis of both levels"
+	@echo "make bank-place  the partition through global placement"
+	@echo "make top-groute  the top through global route"
+
+# ---- Function ---------------------------------------------------------------
+
+LINT_FILES := rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv)) \
+              sim/fakeram7_64x256.sv sim/ICGx2_ASAP7_75t_R.sv $(filter-out sim/ICGx2% sim/fakeram%,$(wildcard sim/*.sv))
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module fse_top $(LINT_FILES)
+
+bench:
+	signoff run signoff/fse_top.toml --only lock,design,bench
+
+# ---- Continuous integration -------------------------------------------------
+
+ci-function:
+	signoff run signoff/fse_top.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/fse_bank.toml --only lock,design,bench -j 8
+
+ci-top: synth-fse_top
+	signoff run signoff/fse_top.toml --early build/synth/fse_top/synth.v
+
+CI_STEPS := ci-function grade-test bank-place eqcheck-fse_bank bank-floorplan-check \
+            bank-floorplan-check-test bank-early ci-top
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+clean:
+	rm -rf build/*
