@@ -62,8 +62,10 @@ foreach case $cases {
     continue
   }
   lassign [run_check $broken] failed output
-  if {$failed && [regexp -line "^$expected\\s+FAIL" $output]} {
-    puts "pass  $name fails on $expected"
+  set items [lmap {line item} [regexp -all -inline -line {^(\S+)\s+FAIL\s} $output] { set item }]
+  if {$failed && $expected in $items} {
+    set others [lsearch -all -inline -not -exact $items $expected]
+    puts "pass  $name fails on $expected[expr {[llength $others] ? ", also on [join $others {, }]" : ""}]"
   } else {
     puts "FAIL  $name: expected $expected to fail"
     puts $output

@@ -196,10 +196,11 @@ proc scan_free_output {port_net} {
   }
 }
 
-proc scan_stitch_chains {chains in_port out_port buffer} {
+# Chains take the port bits from the first given on, 0 unless told.
+proc scan_stitch_chains {chains in_port out_port buffer {first 0}} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
-  set index 0
+  set index $first
   foreach chain $chains {
     set previous [scan_port_net "$in_port\[$index\]"]
     foreach inst $chain {
@@ -218,9 +219,9 @@ proc scan_stitch_chains {chains in_port out_port buffer} {
   }
 }
 
-proc scan_write_chains {chains file} {
+proc scan_write_chains {chains file {first 0}} {
   set out [open $file w]
-  set index 0
+  set index $first
   foreach chain $chains {
     puts $out "chain $index flops [llength $chain]"
     foreach inst $chain { puts $out "  [$inst getName]" }

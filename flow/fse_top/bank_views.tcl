@@ -24,6 +24,10 @@ rename view_set_driving_cell set_driving_cell
 kit_wire_values
 estimate_parasitics -placement
 
-write_timing_model -library_name [file rootname [file tail $bank_lib]] \
-  -cell_name $bank_master $bank_lib
-write_abstract_lef -bloat_occupied_layers $bank_lef
+set view [bank_view $corner]
+write_timing_model -library_name [file rootname [file tail $view]] -cell_name $bank_master $view
+
+# The abstract is the same at every corner.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $bank_lef
+}

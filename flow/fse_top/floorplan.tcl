@@ -1,10 +1,11 @@
 # =============================================================================
-# floorplan.tcl : fse_top outline, partitions, keep-out, taps, grid and pins
+# floorplan.tcl : fse_top outline, partitions, keep-out, grid, pins, scan swap
 # =============================================================================
 
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $project_dir/flow/common/stage.tcl
 source $project_dir/flow/common/checks.tcl
+source $project_dir/flow/common/scan.tcl
 
 file mkdir $results_dir $reports_dir
 file delete -force $results_dir/stage_times.txt
@@ -311,4 +312,15 @@ write_report 2_floorplan.txt [join $lines \n]
 puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um" \
   $die_width $die_height $bank_width $bank_height]
 
-save_stage 2_floorplan
+save_stage 2_1_floorplan
+
+# =============================================================================
+# Scan swap
+# =============================================================================
+
+scan_check_gates scan_en
+scan_swap_flops scan_en
+global_connect
+check_supplies 1
+
+save_stage 2_2_scan_swap

@@ -1,10 +1,12 @@
 # =============================================================================
-# place.tcl : fse_top placement, repair and placed timing
+# place.tcl : fse_top placement, scan chains, repair and placed timing
 # =============================================================================
 
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $project_dir/flow/common/stage.tcl
 source $project_dir/flow/common/checks.tcl
+source $project_dir/flow/common/scan.tcl
+source $flow_dir/scan.tcl
 
 file mkdir $reports_dir
 set_thread_count $threads
@@ -16,7 +18,7 @@ stage_start
 
 kit_read_liberty $corner $flavours $liberty_macros
 read_liberty $bank_lib
-read_db $results_dir/2_floorplan.odb
+read_db $results_dir/2_2_scan_swap.odb
 read_constraints $sdc_files
 set_dont_use $kit_dont_use
 kit_wire_values
@@ -33,9 +35,60 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 save_stage 3_1_place_pins
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Wire length only. It gives the flops the places that the chains follow.
+global_placement -routability_driven -density $place_density
 
-save_stage 3_2_global_place
+save_stage 3_2_first_place
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+set chains [scan_order_loops $scan_chains $scan_column]
+scan_stitch_chains $chains scan_in scan_out $scan_out_buffer $scan_first_chain
+scan_write_chains $chains $reports_dir/scan_chains.txt $scan_first_chain
+
+# Partition chains keep the ports that the netlist gives them, each between
+# two retiming flops at the west edge.
+set bank_bits {}
+set bank_ports {}
+for {set bit 0} {$bit < $scan_first_chain} {incr bit} {
+  lappend bank_bits $bit
+  lappend bank_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set retimed [lmap port $bank_ports {
+  scan_retime_port $port u_bank $bank_scan_chains scan_en \
+    $scan_retime_flop $scan_retime_inverter $scan_retime_inset
+}]
+scan_write_partition_chains $bank_bits u_bank $bank_scan_chains $reports_dir/scan_chains.txt
+
+scan_enable_tree scan_en $scan_buffer $scan_fanout
+global_connect
+check_constraints
+
+# The top's enable tree spans the die, and its long branches broke the data
+# slew limit at the SE pins. It is left open to repair, which sees its slews
+# although the enable is a constant in every mode.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
+# The chain ends have moved, so the pins follow them.
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage 3_3_scan_chains
+
+# =============================================================================
+# Timing-driven placement
+# =============================================================================
+
+global_placement -timing_driven -routability_driven -incremental -density $place_density
+scan_retimed_to_ports $bank_ports $retimed $scan_retime_inset
+
+save_stage 3_4_global_place
 
 # =============================================================================
 # Repair and legalization

@@ -18,14 +18,22 @@ set threads      [setting NUM_CORES 4]
 
 # ---- Partition views --------------------------------------------------------
 
-# Abstract and timing view of the placed partition until its flow writes its
-# own. Figures that rest on them are estimates.
+# Abstract and timing views of the routed partition, one a corner, as its
+# back end writes them. Views of the placed partition can stand in for them
+# (VIEWS_DIR), but carry no clock tree, so figures that rest on them are
+# estimates.
 set bank_master    fse_bank
-set views_dir      [setting VIEWS_DIR $project_dir/build/flow_top/views]
+set views_dir      [file normalize [setting VIEWS_DIR $project_dir/build/flow/fse_bank/views]]
 set bank_lef       [setting BANK_LEF $views_dir/fse_bank.lef]
 set bank_lib       [setting BANK_LIB $views_dir/fse_bank_func_aged_SS.lib]
 set bank_database  [setting BANK_DB $project_dir/build/flow/fse_bank/3_place.odb]
 set bank_sdc_files [setting BANK_SDC $project_dir/constraints/fse_bank.sdc]
+
+# Timing view of one corner, named as the partition's back end names it
+proc bank_view {corner} {
+  global views_dir
+  return $views_dir/fse_bank_func_aged_$corner.lib
+}
 
 # ---- Mode and corner --------------------------------------------------------
 
@@ -107,6 +115,24 @@ set strap_m8_offset  6.250
 set strap_m9_width   1.600
 set strap_m9_pitch   25.000
 set strap_m9_offset  6.250
+
+# ---- Scan -------------------------------------------------------------------
+
+# The top's own chains take the port bits after the partitions' four each.
+set scan_chains      4
+set scan_first_chain 32
+set bank_scan_chains 4
+set scan_column      5.0
+set scan_buffer      BUFx4_ASAP7_75t_R
+set scan_fanout      16
+set scan_out_buffer  BUFx2_ASAP7_75t_R
+
+# Each partition chain starts and ends on a flop beside its ports at the
+# west edge. The chains of the east columns would otherwise cross 500 um of
+# spine inside the 400 ps port budgets of the functional modes.
+set scan_retime_flop     SDFHx1_ASAP7_75t_R
+set scan_retime_inverter INVx2_ASAP7_75t_R
+set scan_retime_inset    4.0
 
 # ---- Placement --------------------------------------------------------------
 

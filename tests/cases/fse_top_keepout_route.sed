@@ -1,0 +1,5 @@
+# =============================================================================
+# fse_top_keepout_route.sed : signal wire routed on M3 through the keep-out
+# =============================================================================
+# expect: keepout/wires
+s/^\(    - scan_in\[32\] .*\) + USE SIGNAL ;/\1 + USE SIGNAL\n      + ROUTED M3 ( 320004 170000 ) ( * 175000 ) ;/

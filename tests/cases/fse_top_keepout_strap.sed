@@ -1,0 +1,5 @@
+# =============================================================================
+# fse_top_keepout_strap.sed : M2 strap drawn through the keep-out
+# =============================================================================
+# expect: keepout/wires
+/^    - VDD ( PIN VDD ) ( \* VDD ) + USE POWER/a\      + ROUTED M2 18 + SHAPE STRIPE ( 316008 170010 ) ( 330000 170010 )
