@@ -16,7 +16,7 @@ module fse_bank
   input  logic                    in_kind,
   input  logic [5:0]              in_first,
   input  logic [5:0]              in_last,
-  input  logic [2:0]              in_string,
+  input  logic [SLOT_BITS-1:0]    in_string,
   input  logic [511:0]            in_data,
 
   output logic                    rq_pend_own,
@@ -38,7 +38,7 @@ module fse_bank
   output logic                    wo_valid,
   output logic [4:0]              wo_entry,
   output logic                    wo_rfo,
-  output logic [2:0]              wo_string,
+  output logic [SLOT_BITS-1:0]    wo_string,
   output logic [33:0]             wo_line,
   output logic [511:0]            wo_data,
   output logic [63:0]             wo_be,

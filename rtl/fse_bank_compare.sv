@@ -58,8 +58,18 @@ module fse_bank_compare
     end
   end
 
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // Only the youngest entry of an address can take a new link
-  a_new_match_onehot: assert property (@(posedge clk) disable iff (reset)
+  a_new_match_onehot: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot0(new_match));
+`endif
 
 endmodule

@@ -221,10 +221,20 @@ module fse_bank_drain
   // Tracker rules
   // --------------------------------------------------------------------------
 
-  a_buffer_free: assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  a_buffer_free: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     reserve |-> |buffer_free_q);
 
-  a_slot_spacing: assert property (@(posedge clk) disable iff (reset)
+  a_slot_spacing: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     slot_grant |-> !read_high_q);
+`endif
 
 endmodule

@@ -75,6 +75,14 @@ module fse_bank_entries
     end
   endfunction
 
+  // Round robin: the lowest set bit at or above start, else the lowest
+  function automatic logic [ENTRY_BITS-1:0] first_from(input logic [LINES_PER_BANK-1:0] bits,
+                                                       input logic [ENTRY_BITS-1:0]     start);
+    logic [LINES_PER_BANK-1:0] upper;
+    upper = bits & ~((LINES_PER_BANK'(1) << start) - LINES_PER_BANK'(1));
+    return (upper != '0) ? lowest(upper) : lowest(bits);
+  endfunction
+
   entry_state_t                  state_q     [LINES_PER_BANK];
   logic                          held_q      [LINES_PER_BANK];
   logic                          mark_q      [LINES_PER_BANK];
@@ -83,6 +91,7 @@ module fse_bank_entries
   logic [BUFFER_BITS-1:0]        buffer_q    [LINES_PER_BANK];
 
   logic [LINES_PER_BANK-1:0]     free;
+  logic [LINES_PER_BANK-1:0]     free_first;
   logic [LINES_PER_BANK-1:0]     waiting_own;
   logic [LINES_PER_BANK-1:0]     waiting_rfo;
   logic [LINES_PER_BANK-1:0]     owned;
@@ -105,6 +114,9 @@ module fse_bank_entries
   logic [ENTRY_BITS-1:0]         rfo_offered_q;
   logic [ENTRY_BITS-1:0]         slot_offered_q;
   logic [ENTRY_BITS-1:0]         request_entry;
+  logic [ENTRY_BITS-1:0]         own_pointer_q;
+  logic [ENTRY_BITS-1:0]         rfo_pointer_q;
+  logic [ENTRY_BITS-1:0]         slot_pointer_q;
 
   // --------------------------------------------------------------------------
   // State views
@@ -131,6 +143,7 @@ module fse_bank_entries
   assign request_entry = rq_grant_rfo ? rfo_offered_q : own_offered_q;
   assign slot_entry    = slot_offered_q;
   assign new_entry     = lowest(free);
+  assign free_first    = free & (~free + LINES_PER_BANK'(1));
   assign new_held      = |new_match;
 
   // A release lets the entry that waits on it send its request
@@ -139,7 +152,7 @@ module fse_bank_entries
 
   always_comb begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
-      allocate[e] = in_valid && new_entry == ENTRY_BITS'(e);
+      allocate[e] = in_valid && free_first[e];
       request[e]  = rq_grant && request_entry == ENTRY_BITS'(e);
       grant[e]    = gnt_valid && gnt_entry == ENTRY_BITS'(e);
       drain[e]    = slot_grant && slot_entry == ENTRY_BITS'(e);
@@ -281,10 +294,35 @@ module fse_bank_entries
     end
   end
 
+  // Each offer starts after the entry last taken of its kind, so that every
+  // waiting entry is offered within one turn of the others
   always_ff @(posedge clk) begin
-    own_offer_q    <= lowest(waiting_own);
-    rfo_offer_q    <= lowest(waiting_rfo);
-    slot_offer_q   <= lowest(|urgent ? urgent : owned);
+    if (reset) begin
+      own_pointer_q  <= '0;
+      rfo_pointer_q  <= '0;
+      slot_pointer_q <= '0;
+    end else begin
+      if (rq_grant && !rq_grant_rfo)
+        own_pointer_q <= request_entry + ENTRY_BITS'(1);
+      if (rq_grant && rq_grant_rfo)
+        rfo_pointer_q <= request_entry + ENTRY_BITS'(1);
+      if (slot_grant)
+        slot_pointer_q <= slot_entry + ENTRY_BITS'(1);
+    end
+  end
+
+  // Both slot candidates are chosen before the urgent select, to keep the
+  // select off the priority encoder's path
+  logic [ENTRY_BITS-1:0] urgent_offer;
+  logic [ENTRY_BITS-1:0] owned_offer;
+
+  assign urgent_offer = first_from(urgent, slot_pointer_q);
+  assign owned_offer  = first_from(owned, slot_pointer_q);
+
+  always_ff @(posedge clk) begin
+    own_offer_q    <= first_from(waiting_own, own_pointer_q);
+    rfo_offer_q    <= first_from(waiting_rfo, rfo_pointer_q);
+    slot_offer_q   <= |urgent ? urgent_offer : owned_offer;
     own_offered_q  <= own_offer_q;
     rfo_offered_q  <= rfo_offer_q;
     slot_offered_q <= slot_offer_q;
@@ -312,21 +350,31 @@ module fse_bank_entries
   // Tracker rules
   // --------------------------------------------------------------------------
 
-  a_line_has_entry: assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  a_line_has_entry: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     in_valid |-> |free);
 
-  a_request_waits: assert property (@(posedge clk) disable iff (reset)
+  a_request_waits: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     rq_grant |-> state_q[request_entry] == WAITING
               && !held_q[request_entry]
               && entry_kind[request_entry] == rq_grant_rfo);
 
-  a_grant_requested: assert property (@(posedge clk) disable iff (reset)
+  a_grant_requested: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     gnt_valid |-> state_q[gnt_entry] == REQUESTED);
 
-  a_slot_owned: assert property (@(posedge clk) disable iff (reset)
+  a_slot_owned: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     slot_grant |-> state_q[slot_entry] == OWNED);
 
-  a_release_drained: assert property (@(posedge clk) disable iff (reset)
+  a_release_drained: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     rel_valid |-> state_q[rel_entry] == DRAINING);
+`endif
 
 endmodule

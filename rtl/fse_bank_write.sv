@@ -58,10 +58,20 @@ module fse_bank_write
     end
   end
 
-  a_line_spacing: assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  a_line_spacing: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     second_q |-> !in_valid);
 
-  a_port_free: assert property (@(posedge clk) disable iff (reset)
+  a_port_free: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     read_enable |-> !in_valid && !second_q);
+`endif
 
 endmodule

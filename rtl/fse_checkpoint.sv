@@ -196,10 +196,20 @@ module fse_checkpoint
   // Assertions
   // ==========================================================================
 
-  a_one_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_one_response : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(head_ready && answer_valid));
 
-  a_slot_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_slot_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     opening |-> !slots_full);
+`endif
 
 endmodule

@@ -208,20 +208,19 @@ module fse_intake
       beats = source_lines + 8'd1;
   end
 
-  // Fill phase: the pattern byte that falls on byte 0 of the first line
+  // Fill phase: the pattern byte that falls on byte 0 of the first line. It
+  // is written as a table over start and length, because the remainders by
+  // 3, 5, 6 and 7 are too deep for one cycle.
   function automatic logic [2:0] first_phase(input logic [5:0] start, input logic [3:0] length);
-    logic [2:0] remainder;
-    case (length)
-      4'd3:    remainder = 3'(start % 6'd3);
-      4'd5:    remainder = 3'(start % 6'd5);
-      4'd6:    remainder = 3'(start % 6'd6);
-      4'd7:    remainder = 3'(start % 6'd7);
-      default: remainder = start[2:0] & 3'(length - 4'd1);
-    endcase
-    if (remainder == 3'd0)
-      return 3'd0;
-    else
-      return 3'(length - 4'(remainder));
+    logic [2:0] phase;
+    phase = '0;
+    for (int size = 1; size <= 8; size++) begin
+      for (int value = 0; value < 64; value++) begin
+        if (length == 4'(size) && start == 6'(value))
+          phase = 3'((size - value % size) % size);
+      end
+    end
+    return phase;
   endfunction
 
   assign pattern_last = 3'(port_pattern_len - 4'd1);
@@ -468,19 +467,29 @@ module fse_intake
   // Assertions
   // ==========================================================================
 
-  a_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_queue_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     push |-> (queue_count < 2'(QUEUE_DEPTH) || head_pop));
 
-  a_beat_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_beat_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     beat_push |-> beat_count < 2'(BEAT_SLOTS));
 
-  a_beat_pointers : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_beat_pointers : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $onehot(beat_oldest) && $onehot(beat_write) && beat_second == {beat_oldest[BEAT_SLOTS-2:0], beat_oldest[BEAT_SLOTS-1]});
 
-  a_beat_pop : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_beat_pop : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     beat_pop <= beat_count);
 
-  a_flush_quiet : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_flush_quiet : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     beat_flush |-> !beat_push && beat_pop == 2'd0);
+`endif
 
 endmodule

@@ -10,8 +10,8 @@ package fse_pkg;
   localparam int COLUMNS          = 4;
   localparam int ENTRY_BITS       = 5;
   localparam int TAG_BITS         = 8;
-  localparam int STRING_SLOTS     = 8;
-  localparam int SLOT_BITS        = 3;
+  localparam int STRING_SLOTS     = 32;
+  localparam int SLOT_BITS        = 5;
   localparam int RFO_BUFFERS      = 2;
 
   // Credits

@@ -10,7 +10,8 @@ module fse_reset_pipe
   output logic               west_rst_n,
   output logic               west_live_next,
   output logic [COLUMNS-1:0] column_rst_n,
-  output logic               east_rst_n
+  output logic               east_rst_n,
+  output logic               link_ready
 );
 
   // The west stage stays in reset until the east stage has entered it, so
@@ -32,7 +33,9 @@ module fse_reset_pipe
       hold <= hold - 3'd1;
   end
 
-  assign west_live_next = sampled_n & (hold == 3'd0);
+  // The port itself takes the west stage down, so that the core ports are
+  // quiet from the cycle after rst_n is first seen low
+  assign west_live_next = rst_n & sampled_n & (hold == 3'd0);
 
   always_ff @(posedge clk) begin
     west_rst_n <= west_live_next;
@@ -43,9 +46,17 @@ module fse_reset_pipe
     column_rst_n <= {column_rst_n[COLUMNS-2:0], west_rst_n};
   end
 
-  // East edge
+  // East edge. The west stage crosses the spine in one cycle, so the east
+  // edge enters reset one cycle after the west and leaves it after the last
+  // column.
   always_ff @(posedge clk) begin
-    east_rst_n <= column_rst_n[COLUMNS-1];
+    east_rst_n <= west_rst_n & column_rst_n[COLUMNS-1];
+  end
+
+  // Link state, one cycle behind the east stage so that the L2 ports are
+  // already quiet in its first low cycle
+  always_ff @(posedge clk) begin
+    link_ready <= east_rst_n;
   end
 
 endmodule

@@ -254,13 +254,23 @@ module fse_splitter
   // Assertions
   // ==========================================================================
 
-  a_go_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_go_ready : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     go |-> line_ready);
 
-  a_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_bank : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     normal |-> line_bank == bank_of(line_address));
 
-  a_one_answer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_answer : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(go && answer_valid));
+`endif
 
 endmodule

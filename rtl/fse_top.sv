@@ -84,6 +84,7 @@ module fse_top
   logic               west_live_next;
   logic [COLUMNS-1:0] column_rst_n;
   logic               east_rst_n;
+  logic               link_ready;
 
   fse_clock_mux u_clock_mux (
     .clk       (clk),
@@ -98,10 +99,11 @@ module fse_top
     .west_rst_n     (west_rst_n),
     .west_live_next (west_live_next),
     .column_rst_n   (column_rst_n),
-    .east_rst_n     (east_rst_n)
+    .east_rst_n     (east_rst_n),
+    .link_ready     (link_ready)
   );
 
-  assign l2_link_ready = east_rst_n;
+  assign l2_link_ready = link_ready;
 
   // ==========================================================================
   // Intake
@@ -1241,24 +1243,33 @@ module fse_top
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
   logic [BANKS-1:0] bank_wo_valid_flat;
   logic [BANKS-1:0] bank_rq_valid_flat;
+  bit               reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk_core) begin
+    if (east_rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
 
   assign bank_wo_valid_flat = {bank_wo_valid[3][1], bank_wo_valid[2][1], bank_wo_valid[1][1], bank_wo_valid[0][1],
                                bank_wo_valid[3][0], bank_wo_valid[2][0], bank_wo_valid[1][0], bank_wo_valid[0][0]};
   assign bank_rq_valid_flat = {bank_rq_valid[3][1], bank_rq_valid[2][1], bank_rq_valid[1][1], bank_rq_valid[0][1],
                                bank_rq_valid[3][0], bank_rq_valid[2][0], bank_rq_valid[1][0], bank_rq_valid[0][0]};
 
-  a_one_beat : assert property (@(posedge clk_core) disable iff (east_rst_n !== 1'b1)
+  a_one_beat : assert property (@(posedge clk_core) disable iff (!reset_seen || east_rst_n !== 1'b1)
     $onehot0(bank_wo_valid_flat));
 
-  a_one_request : assert property (@(posedge clk_core) disable iff (east_rst_n !== 1'b1)
+  a_one_request : assert property (@(posedge clk_core) disable iff (!reset_seen || east_rst_n !== 1'b1)
     $onehot0(bank_rq_valid_flat));
 
-  a_core_quiet_in_reset : assert property (@(posedge clk_core)
+  a_core_quiet_in_reset : assert property (@(posedge clk_core) disable iff (!reset_seen)
     !west_rst_n |-> !req_ready && !sd_ready);
 
-  a_l2_quiet_in_reset : assert property (@(posedge clk_core)
-    !east_rst_n && $past(!east_rst_n) |-> !l2_req_valid && !l2_wr_valid && !l2_gnt_credit && !snp_rsp_valid);
+  a_l2_quiet_in_reset : assert property (@(posedge clk_core) disable iff (!reset_seen)
+    !l2_link_ready |-> !l2_req_valid && !l2_wr_valid && !l2_gnt_credit && !snp_rsp_valid);
+`endif
 
 endmodule

@@ -235,8 +235,16 @@ module fse_tracker
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_owned
     logic [ENTRY_BITS:0] owned_next;
+    logic                backlog_kept;
+    logic                backlog_taken;
 
     assign owned_next = owned_count[bank] + (ENTRY_BITS+1)'(gnt_valid[bank]) - (ENTRY_BITS+1)'(slot_choice[bank]);
+
+    // Both outcomes are formed ahead of the slot choice, which arrives late
+    assign backlog_kept  = owned_count[bank] > (ENTRY_BITS+1)'(1)
+                        || (owned_count[bank] == (ENTRY_BITS+1)'(1) && gnt_valid[bank]);
+    assign backlog_taken = owned_count[bank] > (ENTRY_BITS+1)'(2)
+                        || (owned_count[bank] == (ENTRY_BITS+1)'(2) && gnt_valid[bank]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -244,7 +252,7 @@ module fse_tracker
         backlog[bank]     <= 1'b0;
       end else begin
         owned_count[bank] <= owned_next;
-        backlog[bank]     <= owned_next > (ENTRY_BITS+1)'(1);
+        backlog[bank]     <= slot_choice[bank] ? backlog_taken : backlog_kept;
       end
     end
   end
@@ -441,21 +449,31 @@ module fse_tracker
   // Assertions
   // ==========================================================================
 
-  a_sram_same_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  // Registers start unknown or random, so the checks wait for a reset
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_sram_same_cycle : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (in_valid & slot_grant) == '0);
 
-  a_sram_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_sram_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ((in_valid | slot_grant) & $past(in_valid | slot_grant)) == '0);
 
   // A bank that enters reset with a grant in flight drops its beat, so only
   // a beat without a grant is checked
-  a_beat_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_beat_expected : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     wo_valid |-> slot_stage_valid[4]);
 
-  a_request_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_request_expected : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     rq_valid |-> request_stage_valid[2]);
 
-  a_credits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credits : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     req_credits <= 5'(REQ_CREDITS) && wr_credits <= 5'(WR_CREDITS));
+`endif
 
 endmodule
