@@ -53,12 +53,17 @@ the 10 ns period outside the block.
 2.2 Reset
 ---------
 
-``rst_n`` is active low and synchronous to ``clk``. It is registered twice at
-the west edge and then passes a pipeline of fixed depth along the spine, one
-register a column, so that the banks of a column and the east edge leave
-reset in known cycles. The last stage at the east edge drives
-``l2_link_ready``. ``req_ready`` and ``sd_ready`` stay low until the
-west-edge stage has released. Every register that holds protocol state is
+``rst_n`` is active low and synchronous to ``clk``. It takes the west-edge
+reset stage down in the cycle in which it is first sampled low, and the west
+stage holds reset for at least six cycles, so a pulse of one cycle resets the
+whole engine. The reset then passes a pipeline of fixed depth along the
+spine, one register a column, and the east-edge stage follows the west stage
+across the spine and leaves reset after the last column. ``l2_link_ready`` is
+one register behind the east stage. For a one-cycle pulse first seen at edge
+``c`` the west stage is low from ``c + 1`` to ``c + 7``, the east stage from
+``c + 2`` to ``c + 12`` and ``l2_link_ready`` from ``c + 3`` to ``c + 13``.
+``req_ready`` and ``sd_ready`` stay low until the west-edge stage has
+released. Every register that holds protocol state is
 reset. Data registers (lines, grant buffers, SRAM contents) are not, because
 nothing reads them before they are written.
 
@@ -292,10 +297,17 @@ reference pipeline's time inside the engine.
    =============================================  ======
 
 At 32 lines a bank the budget is 32 - 4 = 28 cycles against 18. At 24 it is
-20 against 18. A line that shares its address with an older string's line
-waits a further ownership latency, so short back-to-back strings that share
-lines lower the rate. This is accepted, and the throughput run uses strings
-of at least 1,000 bytes.
+20 against 18. The RTL measures about 31 cycles: 7 from dispatch to the
+request, 13 from grant to the ``l2_wr_`` port (median, with arbitration) and
+the release. A line that shares its address with an older string's line is
+held for a further ownership latency, and this budget leaves held entries
+out. Back-to-back strings of about 31 lines that share every boundary line
+hold about one entry in each bank for a second 224 cycles, which costs about
+8 of the budget. The throughput run, which has such strings, therefore
+reaches about 0.96 lines a cycle at 32 lines a bank, and one line a cycle with
+shared boundary lines needs either more entries than ``LINES_PER_BANK``
+allows or a shorter time inside the engine. Strings that share no line run
+at one line a cycle.
 
 A string holds its slot from its first line until its last line has left
 ``l2_wr_``, which is its length in lines plus about 242 cycles, or 484 when
@@ -412,9 +424,17 @@ a slot for its string. A bank full of owned lines would otherwise never get a
 slot, and the splitter would stop on its next line.
 
 A grant buffer is counted free in the cycle in which the beat with ``wo_rfo``
-is in the ``l2_wr_`` port register. The bank offers its lowest waiting entry
-of each kind, and for a slot its lowest marked owned entry, or else its
-lowest owned entry.
+is in the ``l2_wr_`` port register.
+
+A bank offers its waiting entries of each kind in round-robin order. Each kind
+has a pointer to the entry after the one last taken for that kind, and the
+offer is the first waiting entry of that kind at or above the pointer,
+wrapping past the highest entry. A slot is offered in the same way from a
+pointer of its own: to the first marked owned entry if any owned entry is
+marked, or else to the first owned entry. The pointers are reset to entry 0.
+A waiting entry is therefore taken within ``LINES_PER_BANK - 1`` takes of its
+kind from its bank, and an owned entry within as many slot grants, plus one
+for each marked entry taken before it.
 
 5 Memories
 ==========
