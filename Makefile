@@ -11,7 +11,7 @@ include tools/layout.mk
 include tools/layout_top.mk
 -include model/model.mk
 
-.PHONY: help lint bench ci ci-function ci-top clean
+.PHONY: help lint bench ci ci-function ci-top ci-top-floorplan clean
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -39,10 +39,14 @@ ci-function:
 	signoff run signoff/fse_bank.toml --only lock,design,bench -j 8
 
 ci-top: synth-fse_top
-	signoff run signoff/fse_top.toml --early build/synth/fse_top/synth.v
+	signoff run signoff/fse_top.toml --early build/synth/fse_top/synth.v -j 4
+
+# The top's floorplan on the placed partition's views, held to its targets
+ci-top-floorplan:
+	$(MAKE) --no-print-directory top-floorplan-check TOP_VIEWS=$(TOP_PLACED_VIEWS)
 
 CI_STEPS := ci-function grade-test bank-place eqcheck-fse_bank bank-floorplan-check \
-            bank-floorplan-check-test bank-early ci-top
+            bank-floorplan-check-test bank-early ci-top ci-top-floorplan
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
