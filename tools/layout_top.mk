@@ -21,7 +21,13 @@ TOP_BANK_GDS     ?= build/flow/fse_bank/final.gds
 TOP_BANK_LEF     := $(TOP_VIEWS)/fse_bank.lef
 TOP_BANK_LIB     := $(TOP_VIEWS)/fse_bank_func_aged_SS.lib
 TOP_BANK_LIBS    := $(foreach corner,SS FF TT,$(TOP_VIEWS)/fse_bank_func_aged_$(corner).lib)
-TOP_STAGE        := VIEWS_DIR=$(TOP_VIEWS) $(TOP_PNR)
+
+# laypnr's repairs also buffer nets into and over the partitions against
+# crosstalk, which sign-off does not time and no limit asks for. On the
+# spine buses that took about 23,000 buffers at global route.
+TOP_LAYOUT_SETTINGS ?= set_signoff_parts -noise_cures 0
+
+TOP_STAGE        := VIEWS_DIR=$(TOP_VIEWS) LAYOUT_SETTINGS="$(TOP_LAYOUT_SETTINGS)" $(TOP_PNR)
 
 .PHONY: top-placed-views top-floorplan top-place top-groute top-cts top-route top-finish top-images
 .PHONY: top-floorplan-check top-place-check top-final-check top-floorplan-check-test
