@@ -38,6 +38,9 @@ top_define_scenes $repair_scenes
 set_dont_use $kit_dont_use
 kit_wire_values
 
+# Settings of the repairs beyond OpenROAD's come from the make rule.
+eval [setting LAYOUT_SETTINGS {}]
+
 # Clock nets that reach no register or macro, the trunk, keep to the trunk
 # layers.
 lassign $grade_trunk_layers($design) trunk_low trunk_high
@@ -88,12 +91,20 @@ set tree_slack [scene_slack_rows $repair_scenes]
 # =============================================================================
 
 # Slack is kept in hand for the routes to come, at both corners. The long
-# spine wires lost 80 ps of setup from placed to global routes.
+# spine wires lost 80 ps of setup from placed to global routes, and the port
+# registers 4 to 6 ps of hold. Hold is aimed further ahead here than at the
+# route, so that fewer of them take another delay cell there.
 set setup_margin 25
-set hold_margin  8
+set hold_margin  15
 
+# Setup is repaired with the large repeaters alone, and hold after it with
+# every size and the delay cells.
+set_dont_use $small_repeaters
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [concat $small_repeaters $hold_delay_cells]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -24,6 +24,9 @@ set_dont_use $kit_dont_use
 kit_wire_values
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Settings of the repairs beyond OpenROAD's come from the make rule.
+eval [setting LAYOUT_SETTINGS {}]
+
 # =============================================================================
 # Global placement
 # =============================================================================
@@ -85,6 +88,9 @@ save_stage 3_3_scan_chains
 # Timing-driven placement
 # =============================================================================
 
+# Placement's repairs take the large repeaters alone.
+set_dont_use $small_repeaters
+
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 scan_retimed_to_ports $bank_ports $retimed $scan_retime_inset
 
@@ -98,6 +104,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+unset_dont_use $small_repeaters
 detailed_placement
 check_placement -verbose
 

@@ -32,6 +32,9 @@ top_define_scenes $repair_scenes
 set_dont_use $kit_dont_use
 kit_wire_values
 
+# Settings of the repairs beyond OpenROAD's come from the make rule.
+eval [setting LAYOUT_SETTINGS {}]
+
 # Clock nets that reach no register or macro, the trunk, keep to the trunk
 # layers.
 lassign $grade_trunk_layers($design) trunk_low trunk_high
@@ -63,9 +66,15 @@ set groute_slack [scene_slack_rows $repair_scenes]
 set setup_margin 15
 set hold_margin  8
 
+# Setup is repaired with the large repeaters alone, and hold after it with
+# every size and the delay cells.
 global_route -start_incremental
+set_dont_use $small_repeaters
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [concat $small_repeaters $hold_delay_cells]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 file delete -force $congestion_file
 global_route -end_incremental

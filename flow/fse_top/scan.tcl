@@ -126,12 +126,17 @@ proc scan_beside_port {port cells inset} {
 }
 
 # Global placement draws a retiming flop toward its partition along its long
-# wire, so it is put back beside its port after each placement.
+# wire, so it is put back beside its port after each placement. Its repairs
+# may have merged the flop's inverter into the repeaters behind it.
 proc scan_retimed_to_ports {ports retimed inset} {
   set block [ord::get_db_block]
   foreach port $ports cell $retimed {
+    set cells [list $cell]
     set inverted [$block findInst "[$cell getName]_inverter"]
-    scan_beside_port $port [list $cell $inverted] $inset
+    if {$inverted ne "NULL"} {
+      lappend cells $inverted
+    }
+    scan_beside_port $port $cells $inset
   }
 }
 

@@ -146,3 +146,18 @@ source $grade_file
 lassign $grade_routing_layers($design) min_routing_layer max_routing_layer
 set routing_adjustment 0.25
 set keepout_window     10.0
+
+# ---- Repair -----------------------------------------------------------------
+
+# Repairs for slew and setup space repeaters of BUFx8 and up along the
+# buses, in place of chains of the smallest ones. Hold repair takes every
+# size, and the kit's RVT delay cells besides, which the kit's list of cells
+# to leave out otherwise bars. One HB4xp67 gives about 35 ps at FF, where
+# each port register needs 40 to 45 ps.
+set small_repeaters {}
+foreach flavour $flavours {
+  foreach base {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f INVx1 INVx2 INVx3 INVx4 INVx5 INVx6} {
+    lappend small_repeaters [kit_cell_name $base $flavour]
+  }
+}
+set hold_delay_cells [lmap base {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { kit_cell_name $base R }]
