@@ -229,6 +229,8 @@ module fse_tb;
     int    outcome;
     int    label;
     int    record;
+    bit    store;
+    data_t store_data;
   } snoop_t;
 
   typedef struct {
@@ -240,7 +242,17 @@ module fse_tb;
     line_t line;
     int    since;
     int    credit_cycles;
+    bit    store;
+    data_t store_data;
+    int    string_index;
   } wait_t;
+
+  // A store of the other core, final once the engine's string is answered
+  typedef struct {
+    int    string_index;
+    line_t line;
+    data_t data;
+  } late_store_t;
 
   localparam int EXPECT_EITHER = 0;
   localparam int EXPECT_HIT    = 1;
@@ -353,12 +365,27 @@ module fse_tb;
   bit          first_snoop_armed;
   bit          link_seen;
 
+  // Other core and directed checks
+  data_t       other_store[line_t];
+  late_store_t late_stores[$];
+  int          other_stores_done;
+  int          watch_bank;
+  int          watch_from;
+  line_t       watch_line;
+  bit          watch_seen;
+  int          last_request_cycle;
+  int          intr_after_accept;
+
   // Reset tracking
   int          rst_low_edges;
   int          rst_high_edges;
   bit          l2_ignore;
-  bit          ever_reset;
   bit          reset_settled;
+  bit          reset_acted;
+  int          reset_start;
+  int          ready_low_until;
+  int          shortest_reset;
+  bit          link_fell;
 
   // Counters and coverage
   int          total_requests;
@@ -507,6 +534,8 @@ module fse_tb;
   // ==========================================================================
 
   task automatic check_reset_rules();
+    if (rst_n && rst_low_edges != 0 && rst_low_edges < shortest_reset)
+      shortest_reset = rst_low_edges;
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
@@ -514,34 +543,63 @@ module fse_tb;
       rst_high_edges++;
       rst_low_edges = 0;
     end
-    if (rst_low_edges >= 4)
-      ever_reset = 1'b1;
     if (rst_low_edges >= 24)
       reset_settled = 1'b1;
 
-    // West edge in reset, and its first two cycles after release
-    if ((rst_low_edges >= 4) || (ever_reset && rst_high_edges >= 1 && rst_high_edges <= 2)) begin
+    // Reset episode: from rst_n first seen low until l2_link_ready rises
+    if (rst_n !== 1'b1) begin
+      if (reset_start < 0) begin
+        reset_start = cycle;
+        if (cycle + 6 > ready_low_until)
+          ready_low_until = cycle + 6;
+      end
+      if (cycle + 2 > ready_low_until)
+        ready_low_until = cycle + 2;
+    end
+    if (reset_start >= 0 && cycle == reset_start + 3)
+      reset_acted = 1'b1;
+
+    // West edge, from the cycle after rst_n is first seen low until its stage releases
+    if (reset_start >= 0 && cycle > reset_start && cycle <= ready_low_until) begin
       if (req_ready !== 1'b0 || sd_ready !== 1'b0)
-        fail($sformatf("req_ready %b sd_ready %b while the west edge is in reset", req_ready, sd_ready));
-      if (intr_ack !== 1'b0 && rst_low_edges >= 4)
+        fail($sformatf("req_ready %b sd_ready %b while the west edge is in reset (rst_n low at cycle %0d)",
+                       req_ready, sd_ready, reset_start));
+      if (cycle >= reset_start + 3 && rsp_valid === 1'b1)
+        fail("response in reset");
+      if (cycle >= reset_start + 3 && intr_ack !== 1'b0)
         fail("intr_ack high in reset");
     end
-    if (rst_low_edges >= 4 && rsp_valid === 1'b1)
-      fail("response in reset");
 
-    // East edge follows the reset within the pipeline depth
-    if (rst_low_edges >= 24 && l2_link_ready !== 1'b0)
-      fail("l2_link_ready high 24 cycles into reset");
-    if (ever_reset && rst_high_edges >= 1 && rst_high_edges <= 2 && l2_link_ready !== 1'b0)
-      fail("l2_link_ready high before the west edge released");
-    if (ever_reset && l2_link_ready === 1'b0) begin
+    // East edge: low by the third cycle, high only after every stage
+    if (reset_start >= 0 && cycle >= reset_start + 3) begin
+      if (cycle == reset_start + 3 && l2_link_ready !== 1'b0)
+        fail($sformatf("l2_link_ready %b three cycles after rst_n was seen low", l2_link_ready));
+      if (l2_link_ready === 1'b0)
+        link_fell = 1'b1;
+      if (l2_link_ready === 1'b1 && link_fell) begin
+        if (rst_n !== 1'b1 || cycle <= ready_low_until)
+          fail("l2_link_ready high before the west edge released");
+        reset_start = -1;
+        link_fell   = 1'b0;
+      end else if (cycle == ready_low_until + 64) begin
+        fail("l2_link_ready not back 64 cycles after the west edge released");
+        reset_start = -1;
+        link_fell   = 1'b0;
+      end
+    end
+    if (reset_start < 0 && link_seen && l2_link_ready !== 1'b1)
+      fail($sformatf("l2_link_ready %b with no reset", l2_link_ready));
+
+    if (reset_acted && l2_link_ready === 1'b0) begin
       if (l2_req_valid !== 1'b0)
         fail("l2_req_valid while l2_link_ready is low");
       if (l2_wr_valid !== 1'b0)
         fail("l2_wr_valid while l2_link_ready is low");
       if (l2_gnt_credit !== 1'b0)
         fail("l2_gnt_credit while l2_link_ready is low");
-      if (snp_rsp_valid !== 1'b0)
+
+      // A snoop presented before the reset may still be answered at the third cycle
+      if (snp_rsp_valid !== 1'b0 && (reset_start < 0 || cycle >= reset_start + 4))
         fail("snp_rsp_valid while l2_link_ready is low");
     end
 
@@ -568,6 +626,7 @@ module fse_tb;
     tag  = l2_req_tag;
     total_requests++;
     last_progress = cycle;
+    last_request_cycle = cycle;
     if (first_request_cycle < 0)
       first_request_cycle = cycle;
     if (measure_window && window_start >= 0 && cycle >= window_start && cycle < window_start + 2048)
@@ -702,6 +761,10 @@ module fse_tb;
       tag_busy.delete(records[r].tag);
     bank = int'(bank_of(line));
     outstanding_by_bank[bank]--;
+    if (bank == watch_bank && !watch_seen && cycle >= watch_from) begin
+      watch_seen = 1'b1;
+      watch_line = line;
+    end
     check_urgent(r, bank);
     recent_writes.push_back(line);
     if (recent_writes.size() > 32)
@@ -712,6 +775,11 @@ module fse_tb;
       if (waits[i].line == line && waits[i].since < cycle) begin
         if (is_owned(line))
           fail($sformatf("read after snoop wait found line %h still owned", line));
+        if (waits[i].store) begin
+          mem[line] = waits[i].store_data;
+          late_stores.push_back('{string_index: waits[i].string_index, line: line, data: waits[i].store_data});
+          other_stores_done++;
+        end
         waits_done++;
         waits.delete(i);
       end
@@ -738,6 +806,15 @@ module fse_tb;
       fail($sformatf("snoop of line %h missed while its request was out without write-out", s.line));
     if (s.outcome == EXPECT_MISS && snp_rsp_hit)
       fail($sformatf("snoop of line %h hit, but the engine holds no such line", s.line));
+
+    // The L2 does not wait, so the other core stores before any later grant
+    if (s.store) begin
+      if (is_owned(s.line))
+        fail($sformatf("other core stores to line %h while the engine owns it", s.line));
+      mem[s.line]     = s.store_data;
+      ref_mem[s.line] = s.store_data;
+      other_stores_done++;
+    end
     if (snp_rsp_hit) begin
       int label;
       label = s.label;
@@ -773,6 +850,13 @@ module fse_tb;
     s.outcome = EXPECT_EITHER;
     s.label  = LABEL_NONE;
     s.record = -1;
+    s.store  = 1'b0;
+    s.store_data = '0;
+    if (other_store.exists(s.line)) begin
+      s.store      = 1'b1;
+      s.store_data = other_store[s.line];
+      other_store.delete(s.line);
+    end
     total_snoops++;
     if (line_q.exists(s.line)) begin
       r = line_q[s.line][0];
@@ -786,7 +870,9 @@ module fse_tb;
         s.label = LABEL_WAITING;
       end
       if (records[r].state == REC_GRANTED) begin
-        waits.push_back('{line: s.line, since: cycle, credit_cycles: 0});
+        waits.push_back('{line: s.line, since: cycle, credit_cycles: 0, store: s.store,
+                          store_data: s.store_data, string_index: records[r].string_index});
+        s.store = 1'b0;
         if (records[r].gnt_cycle == cycle)
           same_cycle_race_seen++;
         else if (records[r].gnt_cycle >= cycle - 4)
@@ -801,6 +887,22 @@ module fse_tb;
     if (s.outcome == EXPECT_MISS)
       must_misses++;
     snoop_due.push_back(s);
+  endtask
+
+  // Bench L2: no grant from the cycle after a snoop to its line until the answer or the wait's end
+  task automatic check_grant_rule();
+    line_t line;
+    if (!tag_busy.exists(l2_gnt_tag))
+      return;
+    line = records[tag_busy[l2_gnt_tag]].line;
+    foreach (snoop_due[i])
+      if (snoop_due[i].line == line)
+        fail($sformatf("bench L2: grant for line %h while its snoop of cycle %0d is unanswered", line,
+                       snoop_due[i].cycle));
+    foreach (waits[i])
+      if (waits[i].line == line)
+        fail($sformatf("bench L2: grant for line %h while it waits on the snoop of cycle %0d", line,
+                       waits[i].since));
   endtask
 
   task automatic l2_sample();
@@ -826,9 +928,13 @@ module fse_tb;
     end
     if (gnt_edges.size() != 0 && gnt_edges[0] <= cycle - 2)
       fail($sformatf("grant credit of the grant at cycle %0d not returned within two cycles", gnt_edges[0]));
-    if (l2_gnt_valid)
+    if (l2_gnt_valid) begin
       gnt_edges.push_back(cycle);
+      check_grant_rule();
+    end
 
+    // A write-out taken in the snoop's own cycle counts as after the snoop, so it is taken first
+    // and ends the wait before the wait is made
     l2_snoop_response();
     if (snp_valid === 1'b1 && l2_link_ready === 1'b1)
       l2_snoop_taken(snp_addr);
@@ -846,13 +952,24 @@ module fse_tb;
   // L2 model: grants, credits and snoops driven for the next cycle
   // ==========================================================================
 
+  // A snoop to the line is unanswered, or the L2 waits on it
+  function automatic bit snoop_blocks(input line_t line);
+    foreach (snoop_due[i])
+      if (snoop_due[i].line == line)
+        return 1'b1;
+    foreach (waits[i])
+      if (waits[i].line == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic int pick_grant();
     int chosen;
     int best;
     chosen = -1;
     best   = 0;
     for (int i = 0; i < gnt_pool.size(); i++) begin
-      if (gnt_pool[i].ready > cycle + 1)
+      if (gnt_pool[i].ready > cycle + 1 || snoop_blocks(records[gnt_pool[i].record].line))
         continue;
       case (gnt_order)
         ORDER_OLDEST: begin
@@ -880,7 +997,7 @@ module fse_tb;
     chosen = -1;
     for (int i = 0; i < gnt_pool.size(); i++) begin
       int bank;
-      if (gnt_pool[i].ready > cycle + 1)
+      if (gnt_pool[i].ready > cycle + 1 || snoop_blocks(records[gnt_pool[i].record].line))
         continue;
       bank = int'(gnt_pool[i].tag[7:5]);
       if (last_gnt_cycle == cycle && bank == last_gnt_bank)
@@ -888,7 +1005,8 @@ module fse_tb;
       if (gnt_pool[i].ready + burst_timeout <= cycle)
         chosen = i;
       for (int j = 0; j < gnt_pool.size(); j++)
-        if (j != i && gnt_pool[j].ready <= cycle + 1 && int'(gnt_pool[j].tag[7:5]) == bank && chosen < 0)
+        if (j != i && gnt_pool[j].ready <= cycle + 1 && int'(gnt_pool[j].tag[7:5]) == bank && chosen < 0
+            && !snoop_blocks(records[gnt_pool[j].record].line))
           chosen = i;
     end
     return chosen;
@@ -917,7 +1035,7 @@ module fse_tb;
     r    = gnt_pool[i].record;
     line = records[r].line;
 
-    // The reverse race: snoop first, grant a few cycles later
+    // The reverse race: snoop first, grant once the answer is in
     if (!gnt_pool[i].snooped && race_snoop_grant > 0 && chance(race_snoop_grant)) begin
       gnt_pool[i].snooped = 1'b1;
       gnt_pool[i].ready   = cycle + 1 + random_range(1, 4);
@@ -1130,6 +1248,20 @@ module fse_tb;
   endtask
 
   task automatic check_response();
+    int answered;
+    late_store_t keep[$];
+    answered = next_answer;
+    check_response_fields();
+    foreach (late_stores[i]) begin
+      if (late_stores[i].string_index == answered)
+        ref_mem[late_stores[i].line] = late_stores[i].data;
+      else
+        keep.push_back(late_stores[i]);
+    end
+    late_stores = keep;
+  endtask
+
+  task automatic check_response_fields();
     string_t s;
     int sent;
     bit stop_allowed;
@@ -1266,13 +1398,18 @@ module fse_tb;
   endtask
 
   task automatic core_sample();
-    if (!rst_n || rst_low_edges != 0)
+    if (!rst_n || rst_low_edges != 0 || (reset_start >= 0 && cycle <= reset_start + 2))
       return;
     check_interrupt();
     if (rsp_valid === 1'b1)
       check_response();
-    if (req_valid && req_ready === 1'b1)
+    if (req_valid && req_ready === 1'b1) begin
       accept_packet();
+      if (intr_after_accept >= 0) begin
+        intr_at_cycle     = cycle + intr_after_accept;
+        intr_after_accept = -1;
+      end
+    end
     if (sd_valid && sd_ready === 1'b1) begin
       void'(beat_q.pop_front());
       beats_taken++;
@@ -1403,7 +1540,6 @@ module fse_tb;
     // Reset: every model drops its side with the engine
     rst_n_next <= !reset_request;
     if (reset_request && rst_n) begin
-      ever_reset  = 1'b1;
       l2_ignore   = 1'b1;
       presenting  = 1'b0;
       beat_q.delete();
@@ -1417,6 +1553,7 @@ module fse_tb;
       fallbacks_open = 0;
       intr_state     = 0;
       cfg = reset_config();
+      late_stores.delete();
       l2_reset();
       ref_mem = mem;
     end
@@ -1611,6 +1748,11 @@ module fse_tb;
     first_request_cycle = -1;
     window_start = -1;
     last_gnt_cycle = -10;
+    reset_start = -1;
+    ready_low_until = -1;
+    shortest_reset = 1000;
+    watch_bank = -1;
+    intr_after_accept = -1;
     reset_request = 1'b1;
     cfg = reset_config();
     gnt_credits = GNT_CREDITS;

@@ -54,6 +54,233 @@
   endfunction
 
   // ==========================================================================
+  // Directed cases from the protocol models
+  // ==========================================================================
+
+  function automatic data_t random_line();
+    data_t result;
+    for (int word = 0; word < 16; word++)
+      result[32*word +: 32] = random32();
+    return result;
+  endfunction
+
+  // Record of the oldest string's line at an address, once it is in the given state
+  task automatic wait_for_line(input line_t line, input int state, input int limit, output int record);
+    int start;
+    start  = cycle;
+    record = -1;
+    while (cycle - start < limit) begin
+      if (line_q.exists(line) && records[line_q[line][0]].state == state) begin
+        record = line_q[line][0];
+        return;
+      end
+      wait_cycles(1);
+    end
+    fail($sformatf("line %h did not reach state %0d within %0d cycles", line, state, limit));
+  endtask
+
+  // The L2 grants a line it is snooping, in the snoop's cycle or right after the answer.
+  // Owned lines of the same bank wait for write-out credits, so the snooped line must go first.
+  task automatic snoop_with_grant(input logic [27:0] page, input bit same_cycle);
+    line_t line;
+    int record;
+    int moment;
+    int expected;
+    int stores;
+    int bank;
+    line   = {page, 6'd0};
+    bank   = int'(bank_of(line));
+    stores = other_stores_done;
+    lat_min = 1;
+    lat_max = 3;
+    wr_credit_hold = 1'b1;
+    send(fill_op(page + 28'd1, 0, 4096, random_pattern(), random_range(1, 8)));
+    wait_cycles(400);
+
+    // Hold the line's request, then grant and snoop it at chosen cycles
+    lat_min = 5000;
+    lat_max = 5000;
+    send(fill_op(page, 16, 32, random_pattern(), random_range(1, 8)));
+    wait_for_line(line, REC_REQUESTED, 2000, record);
+    if (record < 0)
+      return;
+    moment = cycle + 3;
+    foreach (gnt_pool[i])
+      if (gnt_pool[i].record == record)
+        gnt_pool[i].ready = same_cycle ? moment : moment + 1;
+    other_store[line] = random_line();
+    snoop_plan.push_back('{cycle: moment, addr: {line, 6'(random_range(0, 63))}});
+    wait_for_line(line, REC_GRANTED, 40, record);
+    if (record < 0)
+      return;
+    expected = same_cycle ? moment : moment + SNOOP_LATENCY + 1;
+    if (records[record].gnt_cycle != expected)
+      fail($sformatf("bench L2: grant for line %h at cycle %0d, expected %0d", line,
+                     records[record].gnt_cycle, expected));
+    wait_cycles(8);
+
+    // Write-out credits back: the snooped line is the next beat of its bank
+    watch_bank = bank;
+    watch_from = cycle;
+    watch_seen = 1'b0;
+    wr_credit_hold = 1'b0;
+    lat_min = 5;
+    lat_max = 30;
+    wait_quiet(5000);
+    if (!watch_seen || watch_line != line)
+      fail($sformatf("snooped line %h was not the next beat of bank %0d (line %h went first)", line, bank,
+                     watch_line));
+    watch_bank = -1;
+    if (other_stores_done != stores + 1)
+      fail($sformatf("the other core's store to line %h was not made", line));
+  endtask
+
+  // Every entry of every bank requested, each snooped, and lines never sent snooped between them
+  task automatic snoop_every_entry(input logic [27:0] page);
+    int start;
+    int count;
+    lat_min = 5000;
+    lat_max = 5000;
+    for (int p = 0; p < 4; p++)
+      send(fill_op(page + 28'(p), 0, 4096, random_pattern(), random_range(1, 8)));
+    start = cycle;
+    last_request_cycle = cycle;
+    while (cycle - last_request_cycle < 64 && cycle - start < 4000)
+      wait_cycles(1);
+    count = 0;
+    foreach (line_q[line]) begin
+      if (records[line_q[line][0]].state != REC_REQUESTED)
+        continue;
+      snoop_plan.push_back('{cycle: cycle + 2 + 2 * count, addr: {line, 6'(random_range(0, 63))}});
+      snoop_plan.push_back('{cycle: cycle + 3 + 2 * count, addr: {28'hfff_f00 ^ line[33:6], line[5:0], 6'd0}});
+      count++;
+    end
+    if (count != BANKS * LINES_PER_BANK)
+      fail($sformatf("not exercised: %0d lines requested at once, expected every entry", count));
+    wait_cycles(2 * count + 20);
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle + random_range(1, 40);
+    lat_min = 5;
+    lat_max = 30;
+    wait_quiet(10000);
+  endtask
+
+  // An interrupt in the cycles right after a packet is taken
+  task automatic interrupt_after_accept();
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        op_t op;
+        op = kind == 1 ? random_copy(28'h0080020 + 28'(delay), 300 * kind, 500)
+                       : random_fill(28'h0080020 + 28'(delay), 300 * kind, kind == 2 ? 100 : 500);
+        if (kind == 2)
+          op.fault = 1'b1;
+        intr_after_accept = delay;
+        send(op);
+        wait_quiet(20000);
+      end
+    end
+    intr_after_accept = -1;
+  endtask
+
+  // A line reaches its bank as the older entry of its address is released
+  task automatic release_sweep(input logic [27:0] page);
+    int gap_min;
+    lat_min = 10;
+    lat_max = 10;
+    req_credit_delay = 0;
+    wr_credit_delay  = 0;
+    configure(1'b1, 1'b0, 1);
+    wait_quiet(2000);
+    gap_min = 1000;
+    for (int delay = 1; delay <= 48; delay++) begin
+      int first;
+      int older;
+      int younger;
+      first = strings.size();
+      send(fill_op(page, 64 * delay, 32, random_pattern(), random_range(1, 8)));
+      while (program_q.size() != 0)
+        wait_cycles(1);
+      wait_cycles(delay - 1);
+      send(fill_op(page, 64 * delay + 32, 32, random_pattern(), random_range(1, 8)));
+      wait_quiet(2000);
+      if (strings.size() != first + 2 || next_answer != strings.size()) begin
+        fail($sformatf("pair at delay %0d not answered", delay));
+        continue;
+      end
+      older   = strings[first].first_record;
+      younger = strings[first + 1].first_record;
+      if (records[younger].req_cycle <= records[older].wr_cycle || records[younger].wr_cycle <= records[older].wr_cycle)
+        fail($sformatf("delay %0d: line %h requested at %0d and written at %0d, older beat at %0d", delay,
+                       records[younger].line, records[younger].req_cycle, records[younger].wr_cycle,
+                       records[older].wr_cycle));
+      if (records[younger].req_cycle - records[older].wr_cycle < gap_min)
+        gap_min = records[younger].req_cycle - records[older].wr_cycle;
+    end
+    $display("release sweep: shortest gap from an older beat to the younger request %0d cycles", gap_min);
+  endtask
+
+  // Every entry of a bank in use, the next line for that bank, no write-out credits
+  task automatic full_bank_slot(input logic [27:0] page);
+    int start;
+    int head;
+    int snooped;
+    int bank;
+    lat_min = 1;
+    lat_max = 5;
+    req_credit_delay = 0;
+    wr_credit_delay  = 1;
+    wr_credit_hold   = 1'b1;
+    for (int p = 0; p < 5; p++)
+      send(fill_op(page + 28'(p), 0, 4096, random_pattern(), random_range(1, 8)));
+    start = cycle;
+    last_request_cycle = cycle;
+    while (cycle - last_request_cycle < 64 && cycle - start < 6000)
+      wait_cycles(1);
+
+    // The line at the splitter head is the oldest one not yet requested
+    head = -1;
+    foreach (records[r])
+      if (records[r].state == REC_PENDING) begin
+        head = r;
+        break;
+      end
+    if (head < 0) begin
+      fail("not exercised: a line waiting for a full bank");
+      wr_credit_hold = 1'b0;
+      return;
+    end
+    bank = int'(bank_of(records[head].line));
+    if (outstanding_by_bank[bank] != LINES_PER_BANK)
+      fail($sformatf("not exercised: bank %0d of the waiting line %h holds %0d lines", bank,
+                     records[head].line, outstanding_by_bank[bank]));
+    else
+      bank_full_seen++;
+    snooped = -1;
+    foreach (records[r])
+      if (records[r].state == REC_GRANTED && int'(bank_of(records[r].line)) == bank
+          && (snooped < 0 || records[r].tag[4:0] > records[snooped].tag[4:0]))
+        snooped = r;
+    if (snooped < 0) begin
+      fail($sformatf("no owned line in the full bank %0d", bank));
+      wr_credit_hold = 1'b0;
+      return;
+    end
+
+    // Snoop the owned line of the highest entry, then return one credit a cycle once the hit is in
+    snoop_plan.push_back('{cycle: cycle + 2, addr: {records[snooped].line, 6'd0}});
+    wait_cycles(2 + SNOOP_LATENCY + 2);
+    watch_bank = bank;
+    watch_from = cycle;
+    watch_seen = 1'b0;
+    wr_credit_hold = 1'b0;
+    wait_quiet(6000);
+    if (!watch_seen || watch_line != records[snooped].line)
+      fail($sformatf("snooped line %h of the full bank %0d was not its next beat (line %h went first)",
+                     records[snooped].line, bank, watch_line));
+    watch_bank = -1;
+  endtask
+
+  // ==========================================================================
   // workload: sustained throughput
   // ==========================================================================
 
@@ -334,6 +561,18 @@
     page++;
     send_page(page, 0, 100, 600, 1'b1);
     wait_quiet(30000);
+    page++;
+
+    // Grant and snoop to one line in one cycle, then a grant right after the answer
+    snoop_rate       = 0;
+    race_grant_snoop = 0;
+    race_snoop_grant = 0;
+    for (int round = 0; round < 2; round++) begin
+      snoop_with_grant(page, 1'b1);
+      snoop_with_grant(page + 28'd2, 1'b0);
+      page += 28'd4;
+    end
+    snoop_every_entry(page);
 
     require(hits_by_label[LABEL_OWNED] != 0, "snoop hit on an owned line");
     require(hits_by_label[LABEL_REQUESTED] != 0, "snoop hit on a requested line");
@@ -469,13 +708,18 @@
     gnt_order = ORDER_BURST;
     lat_min = 10;
     lat_max = 30;
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 2 * BANKS; p++) begin
       for (int n = 0; n < 8; n++)
-        send(random_string(page, 64 * bank_line(page, p % 2, n) + random_range(1, 40), random_range(3, 20)));
+        send(random_string(page, 64 * bank_line(page, p % BANKS, n) + random_range(1, 40), random_range(3, 20)));
       page++;
     end
     wait_quiet(20000);
     gnt_order = ORDER_OLDEST;
+    page++;
+
+    release_sweep(page);
+    page++;
+    full_bank_slot(page);
     configure(1'b1, 1'b0, 128);
     wait_quiet(1000);
 
@@ -523,6 +767,8 @@
     wait_quiet(20000);
     wait_fallback = 1'b1;
 
+    interrupt_after_accept();
+
     // Nothing in flight
     intr_at_cycle = cycle + 3;
     wait_quiet(2000);
@@ -556,6 +802,7 @@
   endtask
 
   task automatic test_reset();
+    int pulse_widths[3] = '{1, 2, 5};
     lat_min          = 20;
     lat_max          = 80;
     snoop_rate       = 30;
@@ -600,9 +847,24 @@
     release_reset_with_traffic();
     wait_quiet(20000);
 
-    require(first_cycle_req >= 3, "a packet in the first cycle after reset");
-    require(first_cycle_sd >= 3, "a beat in the first cycle after reset");
-    require(first_cycle_snoop >= 3, "a snoop in the first cycle of the link");
+    // Pulses of one, two and five cycles in mid-traffic
+    foreach (pulse_widths[i]) begin
+      send_page(28'h0090030 + 28'(i), random_range(0, 63), 200, 1200, 1'b1);
+      wait_cycles(150 + 37 * i);
+      reset_request = 1'b1;
+      lat_min = 0;
+      lat_max = 0;
+      wait_cycles(pulse_widths[i]);
+      release_reset_with_traffic();
+      wait_cycles(300);
+      lat_min = 20;
+      lat_max = 80;
+      wait_quiet(20000);
+    end
+    require(shortest_reset == 1, "a reset pulse of one cycle");
+    require(first_cycle_req >= 6, "a packet in the first cycle after reset");
+    require(first_cycle_sd >= 6, "a beat in the first cycle after reset");
+    require(first_cycle_snoop >= 6, "a snoop in the first cycle of the link");
   endtask
 
   // ==========================================================================
