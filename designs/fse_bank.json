@@ -44,7 +44,18 @@
   ],
   "instance": "dut.u_bank0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=fill",
+   "+test=copy",
+   "+test=fallback",
+   "+test=snoop",
+   "+test=credits",
+   "+test=shared",
+   "+test=interrupt",
+   "+test=reset",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3"
   ],
   "timescale": "1ns/1ps"
  },

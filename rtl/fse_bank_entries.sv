@@ -352,10 +352,16 @@ module fse_bank_entries
 
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
+  int reset_cycles = 0;
 
-  // Registers start unknown or random, so the checks wait for a reset
+  // Registers start unknown or random, and so does the reset pipeline, so
+  // the checks wait until this unit's reset has been held for eight cycles
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (reset !== 1'b1)
+      reset_cycles <= 0;
+    else if (reset_cycles < 8)
+      reset_cycles <= reset_cycles + 1;
+    if (reset_cycles >= 7 && reset === 1'b1)
       reset_seen <= 1'b1;
   end
 

@@ -32,7 +32,7 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fse_bank"
 lef  = "build/flow/fse_bank/views/fse_bank.lef"
 gds  = "build/flow/fse_bank/final.gds"
-lib  = { slow = "build/flow/fse_bank/views/fse_bank_SS.lib", fast = "build/flow/fse_bank/views/fse_bank_FF.lib" }
+lib  = { slow = "build/flow/fse_bank/views/fse_bank_func_aged_SS.lib", typical = "build/flow/fse_bank/views/fse_bank_func_aged_TT.lib", fast = "build/flow/fse_bank/views/fse_bank_func_aged_FF.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
