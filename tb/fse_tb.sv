@@ -428,6 +428,8 @@ module fse_tb;
   // Helpers
   // ==========================================================================
 
+  // Every draw is a statement of its own and never an operand of &&, || or ?:, because
+  // simulators order the calls in one expression differently and Verilator can evaluate both sides.
   function automatic logic [31:0] random32();
     rng_state = rng_state ^ (rng_state << 13);
     rng_state = rng_state ^ (rng_state >> 7);
@@ -985,7 +987,9 @@ module fse_tb;
           end
         end
         default: begin
-          if (chosen < 0 || chance(40))
+          if (chosen < 0)
+            chosen = i;
+          else if (chance(40))
             chosen = i;
         end
       endcase
@@ -1016,6 +1020,9 @@ module fse_tb;
     int i;
     int r;
     line_t line;
+    bit snoop_first;
+    int delay;
+    int offset;
     l2_gnt_valid_next <= 1'b0;
     while (gnt_return_q.size() != 0 && gnt_return_q[0] <= cycle) begin
       void'(gnt_return_q.pop_front());
@@ -1036,7 +1043,10 @@ module fse_tb;
     line = records[r].line;
 
     // The reverse race: snoop first, grant once the answer is in
-    if (!gnt_pool[i].snooped && race_snoop_grant > 0 && chance(race_snoop_grant)) begin
+    snoop_first = !gnt_pool[i].snooped && race_snoop_grant > 0;
+    if (snoop_first)
+      snoop_first = chance(race_snoop_grant);
+    if (snoop_first) begin
       gnt_pool[i].snooped = 1'b1;
       gnt_pool[i].ready   = cycle + 1 + random_range(1, 4);
       race_q.push_back('{cycle: cycle + 1, addr: {line, 6'(random_range(0, 63))}});
@@ -1072,23 +1082,40 @@ module fse_tb;
     owned[line]  = 1'b1;
 
     // The race of a grant followed by a snoop
-    if (race_grant_snoop > 0 && chance(race_grant_snoop))
-      race_q.push_back('{cycle: cycle + 1 + random_range(0, 4), addr: {line, 6'(random_range(0, 63))}});
+    if (race_grant_snoop > 0) begin
+      if (chance(race_grant_snoop)) begin
+        delay  = random_range(0, 4);
+        offset = random_range(0, 63);
+        race_q.push_back('{cycle: cycle + 1 + delay, addr: {line, 6'(offset)}});
+      end
+    end
   endtask
 
   function automatic logic [ADDR_BITS-1:0] random_snoop_address();
     line_t line;
     int pick;
+    int index;
+    int step;
+    int page;
+    int offset;
     pick = random_range(0, 99);
-    if (pick < 45 && recent_requests.size() != 0)
-      line = recent_requests[random_range(0, recent_requests.size() - 1)];
-    else if (pick < 65 && recent_accepts.size() != 0)
-      line = recent_accepts[random_range(0, recent_accepts.size() - 1)] + line_t'(random_range(0, 20));
-    else if (pick < 80 && recent_writes.size() != 0)
-      line = recent_writes[random_range(0, recent_writes.size() - 1)];
-    else
-      line = {28'hfff_0000 | 28'(random_range(0, 255)), 6'(random_range(0, 63))};
-    return {line, 6'(random_range(0, 63))};
+    if (pick < 45 && recent_requests.size() != 0) begin
+      index = random_range(0, recent_requests.size() - 1);
+      line  = recent_requests[index];
+    end else if (pick < 65 && recent_accepts.size() != 0) begin
+      index = random_range(0, recent_accepts.size() - 1);
+      step  = random_range(0, 20);
+      line  = recent_accepts[index] + line_t'(step);
+    end else if (pick < 80 && recent_writes.size() != 0) begin
+      index = random_range(0, recent_writes.size() - 1);
+      line  = recent_writes[index];
+    end else begin
+      page   = random_range(0, 255);
+      offset = random_range(0, 63);
+      line   = {28'hfff_0000 | 28'(page), 6'(offset)};
+    end
+    offset = random_range(0, 63);
+    return {line, 6'(offset)};
   endfunction
 
   task automatic l2_drive_snoop();
@@ -1109,9 +1136,10 @@ module fse_tb;
       found = 1'b1;
       void'(snoop_plan.pop_front());
     end
-    if (!found && snoop_rate > 0 && chance(snoop_rate)) begin
-      addr  = random_snoop_address();
-      found = 1'b1;
+    if (!found && snoop_rate > 0) begin
+      found = chance(snoop_rate);
+      if (found)
+        addr = random_snoop_address();
     end
     if (found) begin
       snoop_valid_q_next <= 1'b1;
@@ -1496,7 +1524,9 @@ module fse_tb;
     if (presenting) begin
       req_valid_next <= 1'b1;
     end else if (program_q.size() != 0) begin
-      may_present = !(wait_fallback && fallbacks_open != 0) && chance(req_rate);
+      may_present = !(wait_fallback && fallbacks_open != 0);
+      if (may_present)
+        may_present = chance(req_rate);
       if (may_present) begin
         present_next();
         req_valid_next <= 1'b1;

@@ -7,15 +7,27 @@
   // ==========================================================================
 
   function automatic logic [63:0] random_pattern();
-    return {random32(), random32()};
+    logic [31:0] high;
+    logic [31:0] low;
+    high = random32();
+    low  = random32();
+    return {high, low};
   endfunction
 
   function automatic op_t random_fill(input logic [27:0] page, input int offset, input int length);
-    return fill_op(page, offset, length, random_pattern(), random_range(1, 8));
+    logic [63:0] pattern;
+    int pattern_len;
+    pattern     = random_pattern();
+    pattern_len = random_range(1, 8);
+    return fill_op(page, offset, length, pattern, pattern_len);
   endfunction
 
   function automatic op_t random_copy(input logic [27:0] page, input int offset, input int length);
-    return copy_op(page, offset, length, random_range(0, 63), int'(random32() & 32'h7fffffff));
+    int src_offset;
+    int key;
+    src_offset = random_range(0, 63);
+    key        = int'(random32() & 32'h7fffffff);
+    return copy_op(page, offset, length, src_offset, key);
   endfunction
 
   function automatic op_t random_string(input logic [27:0] page, input int offset, input int length);
@@ -34,7 +46,10 @@
       length = random_range(min_length, max_length);
       if (offset + length > 4096 || 4096 - offset - length < min_length)
         length = 4096 - offset;
-      send(copies ? random_string(page, offset, length) : random_fill(page, offset, length));
+      if (copies)
+        send(random_string(page, offset, length));
+      else
+        send(random_fill(page, offset, length));
       offset += length;
     end
   endtask
@@ -94,13 +109,13 @@
     lat_min = 1;
     lat_max = 3;
     wr_credit_hold = 1'b1;
-    send(fill_op(page + 28'd1, 0, 4096, random_pattern(), random_range(1, 8)));
+    send(random_fill(page + 28'd1, 0, 4096));
     wait_cycles(400);
 
     // Hold the line's request, then grant and snoop it at chosen cycles
     lat_min = 5000;
     lat_max = 5000;
-    send(fill_op(page, 16, 32, random_pattern(), random_range(1, 8)));
+    send(random_fill(page, 16, 32));
     wait_for_line(line, REC_REQUESTED, 2000, record);
     if (record < 0)
       return;
@@ -142,7 +157,7 @@
     lat_min = 5000;
     lat_max = 5000;
     for (int p = 0; p < 4; p++)
-      send(fill_op(page + 28'(p), 0, 4096, random_pattern(), random_range(1, 8)));
+      send(random_fill(page + 28'(p), 0, 4096));
     start = cycle;
     last_request_cycle = cycle;
     while (cycle - last_request_cycle < 64 && cycle - start < 4000)
@@ -170,8 +185,10 @@
     for (int delay = 0; delay < 4; delay++) begin
       for (int kind = 0; kind < 3; kind++) begin
         op_t op;
-        op = kind == 1 ? random_copy(28'h0080020 + 28'(delay), 300 * kind, 500)
-                       : random_fill(28'h0080020 + 28'(delay), 300 * kind, kind == 2 ? 100 : 500);
+        if (kind == 1)
+          op = random_copy(28'h0080020 + 28'(delay), 300 * kind, 500);
+        else
+          op = random_fill(28'h0080020 + 28'(delay), 300 * kind, kind == 2 ? 100 : 500);
         if (kind == 2)
           op.fault = 1'b1;
         intr_after_accept = delay;
@@ -197,11 +214,11 @@
       int older;
       int younger;
       first = strings.size();
-      send(fill_op(page, 64 * delay, 32, random_pattern(), random_range(1, 8)));
+      send(random_fill(page, 64 * delay, 32));
       while (program_q.size() != 0)
         wait_cycles(1);
       wait_cycles(delay - 1);
-      send(fill_op(page, 64 * delay + 32, 32, random_pattern(), random_range(1, 8)));
+      send(random_fill(page, 64 * delay + 32, 32));
       wait_quiet(2000);
       if (strings.size() != first + 2 || next_answer != strings.size()) begin
         fail($sformatf("pair at delay %0d not answered", delay));
@@ -231,7 +248,7 @@
     wr_credit_delay  = 1;
     wr_credit_hold   = 1'b1;
     for (int p = 0; p < 5; p++)
-      send(fill_op(page + 28'(p), 0, 4096, random_pattern(), random_range(1, 8)));
+      send(random_fill(page + 28'(p), 0, 4096));
     start = cycle;
     last_request_cycle = cycle;
     while (cycle - last_request_cycle < 64 && cycle - start < 6000)
@@ -286,6 +303,7 @@
 
   task automatic test_workload();
     logic [27:0] page;
+    int start;
     lat_min          = 7 * LINES_PER_BANK;
     lat_max          = 7 * LINES_PER_BANK;
     req_credit_delay = 1;
@@ -312,7 +330,8 @@
     end
 
     for (int p = 0; p < 16; p++) begin
-      send_page(page, random_range(1, 63), 1000, 3000, 1'b0);
+      start = random_range(1, 63);
+      send_page(page, start, 1000, 3000, 1'b0);
       page++;
     end
 
@@ -405,6 +424,8 @@
     int lengths[8] = '{1, 60, 64, 65, 127, 200, 700, 1500};
     logic [27:0] page;
     int length;
+    int offset;
+    int key;
     lat_min    = 10;
     lat_max    = 80;
     snoop_rate = 10;
@@ -413,8 +434,9 @@
       foreach (offsets[s]) begin
         page   = 28'h0030000 + 28'(random_range(0, 3));
         length = lengths[random_range(0, 7)];
-        send(copy_op(page, offsets[d] + 64 * random_range(0, 20), length, offsets[s],
-                     int'(random32() & 32'h7fffffff)));
+        offset = offsets[d] + 64 * random_range(0, 20);
+        key    = int'(random32() & 32'h7fffffff);
+        send(copy_op(page, offset, length, offsets[s], key));
       end
     end
 
@@ -429,8 +451,11 @@
     lat_min = 1;
     lat_max = 3;
     sd_rate = 20;
-    for (int i = 0; i < 12; i++)
-      send(random_copy(28'h0030020 + 28'(i % 3), random_range(0, 2000), random_range(100, 2000)));
+    for (int i = 0; i < 12; i++) begin
+      offset = random_range(0, 2000);
+      length = random_range(100, 2000);
+      send(random_copy(28'h0030020 + 28'(i % 3), offset, length));
+    end
     wait_quiet(30000);
 
     // Gaps between packets, partial lines
@@ -439,8 +464,11 @@
     lat_min  = 5;
     lat_max  = 60;
     configure(1'b1, 1'b1, 1);
-    for (int i = 0; i < 10; i++)
-      send(random_copy(28'h0030030, random_range(0, 3000), random_range(1, 1000)));
+    for (int i = 0; i < 10; i++) begin
+      offset = random_range(0, 3000);
+      length = random_range(1, 1000);
+      send(random_copy(28'h0030030, offset, length));
+    end
     configure(1'b1, 1'b0, 128);
     wait_quiet(20000);
   endtask
@@ -524,6 +552,8 @@
 
   task automatic test_snoop();
     logic [27:0] page;
+    int start;
+    int length;
     lat_min          = 40;
     lat_max          = 120;
     snoop_rate       = 60;
@@ -531,7 +561,8 @@
     race_snoop_grant = 15;
     page = 28'h0050000;
     for (int p = 0; p < 3; p++) begin
-      send_page(page, random_range(1, 63), 200, 1500, 1'b1);
+      start = random_range(1, 63);
+      send_page(page, start, 200, 1500, 1'b1);
       page++;
     end
     wait_cycles(400);
@@ -556,8 +587,10 @@
     lat_max = 30;
     race_grant_snoop = 50;
     configure(1'b1, 1'b0, 1);
-    for (int i = 0; i < 40; i++)
-      send(random_string(page, 40 * i, random_range(30, 90)));
+    for (int i = 0; i < 40; i++) begin
+      length = random_range(30, 90);
+      send(random_string(page, 40 * i, length));
+    end
     page++;
     send_page(page, 0, 100, 600, 1'b1);
     wait_quiet(30000);
@@ -643,6 +676,9 @@
   task automatic test_shared();
     logic [27:0] page;
     line_t line;
+    int start;
+    int offset;
+    int length;
     configure(1'b1, 1'b0, 1);
     page = 28'h0070000;
 
@@ -651,9 +687,11 @@
       gnt_order = order == 0 ? ORDER_OLDEST : ORDER_NEWEST;
       lat_min = 30;
       lat_max = 150;
-      send_page(page, random_range(1, 63), 70, 400, 1'b1);
+      start = random_range(1, 63);
+      send_page(page, start, 70, 400, 1'b1);
       page++;
-      send_page(page, random_range(1, 63), 1000, 1500, 1'b1);
+      start = random_range(1, 63);
+      send_page(page, start, 1000, 1500, 1'b1);
       page++;
       wait_quiet(20000);
     end
@@ -709,8 +747,11 @@
     lat_min = 10;
     lat_max = 30;
     for (int p = 0; p < 2 * BANKS; p++) begin
-      for (int n = 0; n < 8; n++)
-        send(random_string(page, 64 * bank_line(page, p % BANKS, n) + random_range(1, 40), random_range(3, 20)));
+      for (int n = 0; n < 8; n++) begin
+        offset = 64 * bank_line(page, p % BANKS, n) + random_range(1, 40);
+        length = random_range(3, 20);
+        send(random_string(page, offset, length));
+      end
       page++;
     end
     wait_quiet(20000);
@@ -734,6 +775,8 @@
 
   task automatic test_interrupt();
     op_t op;
+    int offset;
+    int length;
     lat_min = 30;
     lat_max = 90;
 
@@ -777,8 +820,11 @@
     for (int i = 0; i < 5; i++) begin
       sd_rate = random_range(20, 100);
       intr_hold = random_range(1, 20);
-      for (int k = 0; k < 3; k++)
-        send(random_string(28'h0080010 + 28'(i), random_range(0, 1000), random_range(200, 3000)));
+      for (int k = 0; k < 3; k++) begin
+        offset = random_range(0, 1000);
+        length = random_range(200, 3000);
+        send(random_string(28'h0080010 + 28'(i), offset, length));
+      end
       if (i == 4)
         wr_credit_hold = 1'b1;
       interrupt_at(random_range(1, 60));
@@ -803,13 +849,16 @@
 
   task automatic test_reset();
     int pulse_widths[3] = '{1, 2, 5};
+    int start;
     lat_min          = 20;
     lat_max          = 80;
     snoop_rate       = 30;
     race_grant_snoop = 10;
     race_snoop_grant = 10;
-    for (int p = 0; p < 3; p++)
-      send_page(28'h0090000 + 28'(p), random_range(0, 63), 200, 1200, 1'b1);
+    for (int p = 0; p < 3; p++) begin
+      start = random_range(0, 63);
+      send_page(28'h0090000 + 28'(p), start, 200, 1200, 1'b1);
+    end
     wait_cycles(400);
 
     // Reset in mid-traffic; grants and credits at the first chance after it
@@ -849,7 +898,8 @@
 
     // Pulses of one, two and five cycles in mid-traffic
     foreach (pulse_widths[i]) begin
-      send_page(28'h0090030 + 28'(i), random_range(0, 63), 200, 1200, 1'b1);
+      start = random_range(0, 63);
+      send_page(28'h0090030 + 28'(i), start, 200, 1200, 1'b1);
       wait_cycles(150 + 37 * i);
       reset_request = 1'b1;
       lat_min = 0;
@@ -887,10 +937,15 @@
       int kind;
       int offset;
       int length;
+      int page_index;
+      bit partial;
+      bit enable;
       op_t op;
       kind = random_range(0, 99);
       if (kind < 6) begin
-        send(config_op(CFG_CTRL, {30'd0, 1'(random_range(0, 1)), 1'(random_range(0, 9) != 0)}));
+        partial = 1'(random_range(0, 1));
+        enable  = random_range(0, 9) != 0;
+        send(config_op(CFG_CTRL, {30'd0, partial, enable}));
         continue;
       end
       if (kind < 10) begin
@@ -898,18 +953,24 @@
         continue;
       end
       offset = random_range(0, 4095);
-      length = chance(30) ? random_range(0, 130) : random_range(1, 4096 - offset);
+      if (chance(30))
+        length = random_range(0, 130);
+      else
+        length = random_range(1, 4096 - offset);
       if (chance(3))
         length = random_range(4097 - offset, 4100 - offset + 200);
-      op = random_string(pages[random_range(0, 5)], offset, length);
+      page_index = random_range(0, 5);
+      op = random_string(pages[page_index], offset, length);
       if (op.kind == REQ_COPY && length == 0)
         op.length = 1;
       if (chance(3))
         op.memtype = 3'(random_range(0, 7));
       if (chance(3))
         op.fault = 1'b1;
-      if (op.kind == REQ_FILL && chance(3))
-        op.pattern_len = 4'(random_range(0, 15));
+      if (op.kind == REQ_FILL) begin
+        if (chance(3))
+          op.pattern_len = 4'(random_range(0, 15));
+      end
       if (chance(2))
         op.kind = REQ_RESERVED;
       send(op);
