@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/layout_top.mk
 -include model/model.mk
+include tools/layout_backend.mk
 
 .PHONY: help lint bench ci ci-function ci-top ci-top-floorplan clean
 
