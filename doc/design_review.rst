@@ -40,7 +40,7 @@ that covers it. Test names are runs of the top-level testbench
    R7   high      A reset of the engine alone mid-traffic leaves stale    The L2's side resets with the engine. Transfers are    bench ``reset`` (mid-traffic reset, access on
                   grants and credits, and drops a snoop in the first      gated by the reset stages and ``l2_link_ready``.       every port in the first cycle after it)
                   cycle after reset.
-   R8   high      All entries owned with no data. A snoop gives up        A line is sent to its bank only with its data, so an   message model; bench ``credits`` (slow store
+   R8   high      All entries owned with no data. A snoop gives up        A line is sent to its bank only with its data, so an   message model; bench ``shared`` (slow store
                   line 0, its entry is reused by line 256, and the        owned line can always be written out whole and no      data, fast grants, full banks)
                   engine deadlocks.                                       give-up exists.
    R9   medium    At SS in ``func_aged`` the SRAM is derated only by      Grade row for the SRAM: late 1.166 at SS in the aged   grade script; aged timing report of a path
@@ -84,7 +84,42 @@ severity, the change in the specification, and the test that shows it.
    S5  high      The exclusive OR bank order sends lines 31 and 32 of   Bank order of R5, which visits each bank every eight   bench ``workload``
                  a page to one bank in consecutive cycles and shortens  cycles inside a page and at most four cycles off at
                  entry reuse to 249 cycles.                             a page end.
-   S6  high      Two read-for-ownership grants reach one bank in        Two grant buffers in each bank. A read for ownership   bench ``rfo`` (back-to-back grants to one
+   S6  high      Two read-for-ownership grants reach one bank in        Two grant buffers in each bank. A read for ownership   bench ``shared`` (back-to-back grants to
                  consecutive cycles. The bank has nowhere to keep the   is requested only with a free buffer, reserved until   bank)
                  second line's grant data.                              its line has left the write-out port.
    ==  ========  =====================================================  =====================================================  =========================================
+
+3 State of the findings
+=======================
+
+The table below gives the state of each finding and the run that shows it.
+Run numbers refer to the run records.
+
+.. table:: State of the findings
+
+   ====  ======  ==========================================================================
+   Id    State   Evidence
+   ====  ======  ==========================================================================
+   R1    held    message model (run 05); bench ``shared`` passes in both simulators (run 06)
+   R2    open    the throughput run reaches 0.960 lines a cycle, not 1.0 (run 06)
+   R3    held    the snoop assertion holds on every snoop of every run; hits in all eight banks
+   R4    held    every beat scoreboarded at full rate; the RTL's one-driver assertion holds
+   R5    open    the strided case is part of the throughput run, whose figure is 0.960 (run 06);
+                 the strided part's own rate was not measured apart
+   R6    held    pipeline model (run 05); bench ``snoop`` grant-then-snoop cases pass
+   R7    held    bench ``reset`` passes with pulses of 1, 2 and 5 cycles in mid-traffic
+   R8    held    message model (run 05); bench ``shared`` full-bank case passes
+   R9    held    the aged SS report of a path from the SRAM shows 254.2 ps for 218.0 ps (1.166)
+   R10   open    no spine registers, but the top synthesizes to 21,678 cells against 17,000
+   R11   open    75 gcells over capacity after repair on the top's global route (run 07);
+                 detailed routing ends with no violation
+   R12   open    the tree keeps partition flops within 8 ps of the top's (run 07); flat
+                 timing across the hierarchy has not been run
+   R13   held    the partition's final layout measures 52.96% in sign-off's placement check
+   S1    held    bench ``snoop`` with the L2 model's poisoned copies passes
+   S2    held    bench ``fallback`` passes, reason 7 included
+   S3    held    bench ``interrupt`` passes with slow store data
+   S4    held    bench ``snoop`` with the wait rule passes both races
+   S5    open    see R5
+   S6    held    bench ``shared`` read-for-ownership bursts to every bank pass
+   ====  ======  ==========================================================================

@@ -1,0 +1,30 @@
+.. ===========================================================================
+.. README.rst : table of runs
+.. ===========================================================================
+
+================
+Banteng-FSE runs
+================
+
+Each row below is one run that decided something, with its record. Slack is
+the worst at SS in ``func_aged`` unless the row says otherwise, and hold the
+worst over SS and FF. A dash means that the run did not reach or measure it.
+
+.. table:: Runs
+
+   ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
+   Run  Record                          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area or cells
+   ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
+   01   ``01_trial_synthesis.rst``      synthesis, both     +1, +3    0         -          -         -    16,222 and 17,736 cells
+   02   ``02_partition_placement.rst``  partition placed    0         0         -          -         -    10,139 um2 die, 50.78%
+   03   ``03_top_placement.rst``        top global route    -59.2     -609.1    -          69        -    146,390 um2 die
+   04   ``04_first_bench.rst``          bench               -         -         -          -         -    0.557 lines a cycle
+   05   ``05_protocol_models.rst``      protocol models     -         -         -          -         -    8.4 M states
+   06   ``06_rtl_fixes.rst``            bench, synthesis    +5.9      0         -          -         -    16,873 and 21,678 cells
+   07   ``07_top_buffers.rst``          top GDS             +35.9     0         +13.6      75        0    62,236 cells
+   08   ``08_partition_back_end.rst``   partition GDS       +60.9     0         +8.6       -         0    53.80%, 27,770 cells
+   09   ``09_top_back_end.rst``         top GDS             +37.7     0         +13.5      81        0    65,664 cells
+   10   ``10_landing_checks.rst``       landing checks      -         -         -          -         -    9 of 9 checks pass
+   11   ``11_partition_signoff.rst``    partition sign-off  +71.8     0         +6.1       -         0    25 of 27 checks pass
+   12   ``12_top_coverage.rst``         coverage            -         -         -          -         -    99.5% lines, 99.4% branches
+   ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
