@@ -27,4 +27,5 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    10   ``10_landing_checks.rst``       landing checks      -         -         -          -         -    9 of 9 checks pass
    11   ``11_partition_signoff.rst``    partition sign-off  +71.8     0         +6.1       -         0    25 of 27 checks pass
    12   ``12_top_coverage.rst``         coverage            -         -         -          -         -    99.5% lines, 99.4% branches
+   13   ``13_top_signoff_partial.rst``  top sign-off, part  +49.4     0         +13.2      -         -    4 checks pass, 1 running
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
