@@ -47,6 +47,11 @@ eqcheck-fse_top: $(SYNTH_DIR)/fse_top/synth.v
 
 eqcheck: eqcheck-fse_bank eqcheck-fse_top
 
+# Tool-neutral names for the rest of the build
+.PHONY: equivalence-fse_bank equivalence-fse_top
+equivalence-fse_bank: eqcheck-fse_bank
+equivalence-fse_top: eqcheck-fse_top
+
 # =============================================================================
 # Timing checks of the grade
 # =============================================================================
