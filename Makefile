@@ -46,7 +46,7 @@ ci-top: synth-fse_top
 ci-top-floorplan:
 	$(MAKE) --no-print-directory top-floorplan-check TOP_VIEWS=$(TOP_PLACED_VIEWS)
 
-CI_STEPS := ci-function grade-test bank-place eqcheck-fse_bank bank-floorplan-check \
+CI_STEPS := ci-function grade-test bank-place equivalence-fse_bank bank-floorplan-check \
             bank-floorplan-check-test bank-early ci-top ci-top-floorplan
 
 ci:
