@@ -27,7 +27,8 @@ set kit_dont_use     {*x1p*_ASAP7* *xp*_ASAP7*}
 set kit_tap_pattern        TAPCELL*
 set kit_fill_patterns      {FILLER* DECAP*}
 set kit_clock_gate_pattern ICG*
-set kit_repeater_patterns  {BUF* HB* INV*}
+# Timing repair also puts CKINVDC inverters on data nets, chains included.
+set kit_repeater_patterns  {BUF* HB* INV* CKINVDC*}
 set kit_inverter_pattern   INV*
 set kit_tie_pattern        TIE*
 set kit_plain_register_patterns {DFF* DHL* DLL*}

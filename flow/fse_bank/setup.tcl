@@ -30,11 +30,11 @@ set macros   {fakeram7_64x256}
 
 # ---- Floorplan --------------------------------------------------------------
 
-# The scan netlist grows by this share before the final layout. The trial
-# placement took 12% for sizing and buffers, and the tree and the repairs
-# after it are allowed 8% more.
+# The scan netlist grows by this share before the final layout. The 32-slot
+# netlist grew 24.6% from the scan swap to the final layout (run 08), which
+# left the layout at 53.80% with 20% allowed, so 25% is allowed here.
 set target_utilization 53.0
-set growth             0.20
+set growth             0.25
 set outline_aspect     [expr {94.0 / 126.0}]
 set core_margin        0.54
 set port_buffer        BUFx2_ASAP7_75t_R
