@@ -11,8 +11,11 @@ include tools/layout.mk
 include tools/layout_top.mk
 -include model/model.mk
 include tools/layout_backend.mk
+include tools/gate_sim.mk
+include tools/flat_timing.mk
+include flow/checks/handoff.mk
 
-.PHONY: help lint bench ci ci-function ci-top ci-top-floorplan clean
+.PHONY: help lint bench ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top clean
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -21,6 +24,7 @@ help:
 	@echo "make synth       synthesis of both levels"
 	@echo "make bank-place  the partition through global placement"
 	@echo "make top-groute  the top through global route"
+	@echo "make signoff     both levels to GDS, the project's checks and sign-off"
 
 # ---- Function ---------------------------------------------------------------
 
@@ -36,7 +40,7 @@ bench:
 # ---- Continuous integration -------------------------------------------------
 
 ci-function:
-	signoff run signoff/fse_top.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/fse_top.toml --only lock,design,bench,mutants,coverage -j 8
 	signoff run signoff/fse_bank.toml --only lock,design,bench -j 8
 
 ci-top: synth-fse_top
@@ -51,6 +55,27 @@ CI_STEPS := ci-function grade-test bank-place equivalence-fse_bank bank-floorpla
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
+
+# ---- Sign-off ---------------------------------------------------------------
+
+# Both levels from the netlists to GDS, the project's own checks of the final
+# layouts with the tests that break them, then the sign-off of each level.
+# The partition's run must pass before the top's can.
+SIGNOFF_THREADS ?= 8
+
+signoff-fse_bank: bank-views
+	signoff run signoff/fse_bank.toml -j $(SIGNOFF_THREADS)
+
+signoff-fse_top: top-finish
+	signoff run signoff/fse_top.toml -j $(SIGNOFF_THREADS)
+
+SIGNOFF_STEPS := synth bank-views bank-final-image top-finish top-final-check \
+                 handoff handoff-test flat-timing flat-timing-test \
+                 scan-flush scan-flush-test reset-x reset-x-test \
+                 signoff-fse_bank signoff-fse_top
+
+signoff:
+	BANK_THREADS=$(SIGNOFF_THREADS) TOP_THREADS=$(SIGNOFF_THREADS) scripts/ci.sh $(SIGNOFF_STEPS)
 
 clean:
 	rm -rf build/*
