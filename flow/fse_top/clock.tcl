@@ -7,6 +7,7 @@ source $project_dir/flow/common/stage.tcl
 source $project_dir/flow/common/checks.tcl
 source $project_dir/flow/common/scenes.tcl
 source $project_dir/flow/common/tree.tcl
+source $project_dir/flow/common/names.tcl
 source $project_dir/flow/common/figures.tcl
 source $flow_dir/timing.tcl
 
@@ -34,6 +35,7 @@ set report_scenes {
 
 top_read_libraries [concat $repair_scenes $report_scenes]
 read_db $results_dir/3_place.odb
+rename_clashing_nets
 top_define_scenes $repair_scenes
 set_dont_use $kit_dont_use
 kit_wire_values
