@@ -39,3 +39,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_cfg_data[13]", "req_cfg_data[14]", "req_cfg_data[15]", "req_cfg_data[16]",
+          "req_cfg_data[17]", "req_cfg_data[18]", "req_cfg_data[19]", "req_cfg_data[20]",
+          "req_cfg_data[21]", "req_cfg_data[22]", "req_cfg_data[23]", "req_cfg_data[24]",
+          "req_cfg_data[25]", "req_cfg_data[26]", "req_cfg_data[27]", "req_cfg_data[28]",
+          "req_cfg_data[29]", "req_cfg_data[30]", "req_cfg_data[31]",
+          "snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]"]
+reason = "no configuration register has bits above 12, and a snoop names a whole line, so its byte offset is not read (interface description, sections 1, 3 and 5.2)"
