@@ -376,6 +376,13 @@ module fse_tb;
   int          last_request_cycle;
   int          intr_after_accept;
 
+  // Round-robin offers and entry contents seen on the request port
+  int          offer_pointer[BANKS][2];
+  int          pending_floor;
+  line_t       entry_line_seen[BANKS][LINES_PER_BANK];
+  bit          entry_line_known[BANKS][LINES_PER_BANK];
+  logic [LINES_PER_BANK-1:0] chain_entries[BANKS];
+
   // Reset tracking
   int          rst_low_edges;
   int          rst_high_edges;
@@ -477,6 +484,17 @@ module fse_tb;
     if (last_write.exists(line))
       return last_write[line] >= cycle - 16;
     return 1'b0;
+  endfunction
+
+  // No older line of its address in flight, and none written out lately enough to still hold it
+  function automatic bit line_unheld(input int r);
+    line_t line;
+    line = records[r].line;
+    if (!line_q.exists(line) || line_q[line][0] != r)
+      return 1'b0;
+    if (last_write.exists(line))
+      return last_write[line] < cycle - 20;
+    return 1'b1;
   endfunction
 
   function automatic data_t merge_be(input mask_t be, input data_t data, input data_t base);
@@ -667,6 +685,11 @@ module fse_tb;
     if (l2_req_kind !== records[r].rfo)
       fail($sformatf("request kind %0d for line %h of string %0d, expected %0d", l2_req_kind, line,
                      records[r].string_index, records[r].rfo));
+    check_offer_order(bank, int'(l2_req_kind), int'(tag[4:0]), r);
+    if (line_q[line].size() > 1)
+      chain_entries[bank][tag[4:0]] = 1'b1;
+    entry_line_seen[bank][tag[4:0]]  = line;
+    entry_line_known[bank][tag[4:0]] = 1'b1;
     records[r].state     = REC_REQUESTED;
     records[r].tag       = tag;
     records[r].req_cycle = cycle;
@@ -680,6 +703,29 @@ module fse_tb;
     recent_requests.push_back(line);
     if (recent_requests.size() > 48)
       void'(recent_requests.pop_front());
+  endtask
+
+  // Round-robin takes. Lines reach their banks in record order, so an older line of the same bank and
+  // kind that still waits for its request was already in an entry, which the take must not pass over.
+  task automatic check_offer_order(input int bank, input int kind, input int entry, input int r);
+    logic [LINES_PER_BANK-1:0] passed;
+    int e;
+    if (records[r].passed_over[entry])
+      fail($sformatf("bank %0d entry %0d: line %h taken after a round-robin offer passed over it", bank, entry,
+                     records[r].line));
+    passed = '0;
+    e = offer_pointer[bank][kind];
+    while (e != entry) begin
+      passed[e] = 1'b1;
+      e = (e + 1) % LINES_PER_BANK;
+    end
+    while (pending_floor < records.size() && records[pending_floor].state != REC_PENDING)
+      pending_floor++;
+    for (int s = pending_floor; s < r; s++)
+      if (records[s].state == REC_PENDING && int'(records[s].rfo) == kind
+          && int'(bank_of(records[s].line)) == bank && line_unheld(s))
+        records[s].passed_over |= passed;
+    offer_pointer[bank][kind] = (entry + 1) % LINES_PER_BANK;
   endtask
 
   task automatic check_urgent(input int written, input int bank);
@@ -1164,6 +1210,11 @@ module fse_tb;
     gnt_credits = GNT_CREDITS;
     foreach (outstanding_by_bank[b])
       outstanding_by_bank[b] = 0;
+    pending_floor = 0;
+    foreach (offer_pointer[b, k])
+      offer_pointer[b][k] = 0;
+    foreach (entry_line_known[b, e])
+      entry_line_known[b][e] = 1'b0;
 
     // Lines the engine owned return to the L2 unchanged
     foreach (owned[line]) begin

@@ -297,6 +297,77 @@
     watch_bank = -1;
   endtask
 
+  // One-line strings into an empty bank, two to a line from entry `shift` on. The lines after the
+  // first 32 refill the low entries while the high ones still wait for their requests.
+  task automatic bank_entry_chains(input logic [27:0] page, input int bank, input int shift);
+    int first;
+    int entry;
+    int offset;
+    int length;
+    logic [27:0] line_page;
+    int line_offset;
+    first = records.size();
+    lat_min = 5000;
+    lat_max = 5000;
+    entry = 0;
+    while (entry < LINES_PER_BANK + 24) begin
+      line_page   = page + 28'(entry / 8);
+      line_offset = 64 * bank_line(line_page, bank, entry % 8);
+      if (entry < LINES_PER_BANK - 1 && entry >= shift && (entry - shift) % 2 == 0) begin
+        offset = random_range(1, 16);
+        length = random_range(1, 15);
+        send(random_fill(line_page, line_offset + offset, length));
+        offset = random_range(32, 48);
+        length = random_range(1, 15);
+        send(random_fill(line_page, line_offset + offset, length));
+        entry += 2;
+      end else begin
+        offset = random_range(1, 40);
+        length = random_range(1, 20);
+        send(random_fill(line_page, line_offset + offset, length));
+        entry++;
+      end
+    end
+
+    // Grants held until every entry is in use
+    wait_cycles(200);
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle + random_range(1, 30);
+    lat_min = 5;
+    lat_max = 30;
+    wait_quiet(20000);
+
+    // Lowest free entry first
+    for (int k = 0; k < LINES_PER_BANK; k++)
+      if (records[first + k].tag !== {3'(bank), 5'(k)})
+        fail($sformatf("line %0d into the empty bank %0d has tag %h, expected entry %0d", k, bank,
+                       records[first + k].tag, k));
+  endtask
+
+  // Each line left in a free entry, sent again in entry order, lands at or below that entry, so the
+  // stale copy is still there to be compared and must not hold the new line
+  task automatic resend_entry_lines(input int bank);
+    line_t sent[$];
+    line_t line;
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      bit again;
+      if (!entry_line_known[bank][e]) begin
+        fail($sformatf("not exercised: entry %0d of bank %0d has held no line", e, bank));
+        continue;
+      end
+      line  = entry_line_seen[bank][e];
+      again = 1'b0;
+      foreach (sent[i])
+        if (sent[i] == line)
+          again = 1'b1;
+      if (again)
+        continue;
+      sent.push_back(line);
+      send(random_fill(line[LINE_BITS-1:6], 64 * int'(line[5:0]), 64));
+    end
+    wait_quiet(20000);
+  endtask
+
   // ==========================================================================
   // workload: sustained throughput
   // ==========================================================================
@@ -761,12 +832,25 @@
     release_sweep(page);
     page++;
     full_bank_slot(page);
+    page += 5;
+
+    // Address chains and grant buffers in every entry
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        bank_entry_chains(page, bank, shift);
+        page += 7;
+        resend_entry_lines(bank);
+      end
+    end
     configure(1'b1, 1'b0, 128);
     wait_quiet(1000);
 
     require(bank_full_seen != 0, "every entry of one bank in flight");
     require(rfo_pairs != 0, "read-for-ownership grants to one bank in consecutive cycles");
     require(hits_by_label[LABEL_OWNED] != 0, "snoop hit on an owned line of a full bank");
+    for (int bank = 0; bank < BANKS; bank++)
+      require(chain_entries[bank][LINES_PER_BANK-2:0] == '1,
+              $sformatf("a younger line waiting on every entry of bank %0d below the last", bank));
   endtask
 
   // ==========================================================================
