@@ -30,6 +30,13 @@ foreach flavour {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_verilog $netlist
 link_design $design
+
+# A final netlist comes with its parasitics and a built tree
+set spef [setting SPEF ""]
+if {$spef ne ""} {
+    set ::clock_tree_built 1
+    read_spef $spef
+}
 source constraints/$design.sdc
 
 # ---- Path from the SRAM -----------------------------------------------------
