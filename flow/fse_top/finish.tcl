@@ -33,7 +33,7 @@ set all_scenes [concat $repair_scenes $report_scenes]
 
 set ::clock_tree_built 1
 top_read_libraries $all_scenes
-read_db $results_dir/5_3_route.odb
+read_db $results_dir/5_4_eco.odb
 top_define_scenes $all_scenes
 kit_wire_values
 

@@ -1,0 +1,212 @@
+# =============================================================================
+# eco.tcl : fse_top slew ECO on the routed database
+# =============================================================================
+
+source [file dirname [file normalize [info script]]]/setup.tcl
+source $project_dir/flow/common/stage.tcl
+source $project_dir/flow/common/checks.tcl
+source $project_dir/flow/common/scenes.tcl
+source $project_dir/flow/common/routing.tcl
+source $project_dir/flow/common/figures.tcl
+source $flow_dir/timing.tcl
+
+file mkdir $reports_dir
+set_thread_count $threads
+stage_start
+
+# =============================================================================
+# Design
+# =============================================================================
+
+# Slews bind at the slow corner, and the fast scene keeps the hold check.
+set eco_scenes {
+  SS        func_aged   SS
+  FF        func_aged   FF
+}
+
+set ::clock_tree_built 1
+top_read_libraries $eco_scenes
+read_db $results_dir/5_3_route.odb
+top_define_scenes $eco_scenes
+kit_wire_values
+read_spef $results_dir/5_3_route.spef
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# =============================================================================
+# Slew misses
+# =============================================================================
+
+# Sign-off's extraction read two spine pins 1.1 and 0.2 ps over the 120 ps
+# limit where this flow's read them just under it, so every pin within 5% of
+# its limit is taken as a miss.
+set slew_margin 0.05
+
+proc slew_misses {scenes} {
+  set pins {}
+  foreach {scene mode corner} $scenes {
+    sta::redirect_string_begin
+    report_check_types -scenes $scene -max_slew -violators -digits 2
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[string match "*(VIOLATED)*" $line]} {
+        lappend pins [lindex $line 0]
+      }
+    }
+  }
+  lsort -unique $pins
+}
+
+proc tighten_slew_limits {scenes factor} {
+  global grade_data_transition
+  foreach {scene mode corner} $scenes {
+    set_mode [scene_mode $mode $corner]
+    set_max_transition [expr {$grade_data_transition * (1.0 - $factor)}] [current_design]
+  }
+}
+
+tighten_slew_limits $eco_scenes $slew_margin
+set near [slew_misses $eco_scenes]
+puts "eco: [llength $near] pins within [expr {round(100 * $slew_margin)}]% of their slew limit"
+
+# =============================================================================
+# Faster flavour for each driver
+# =============================================================================
+
+# R, L and SL cells share their footprint and pins, so a driver takes the
+# next faster flavour in place and the routed wires stay as they are.
+proc faster_flavour {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+set swapped {}
+set stuck {}
+foreach name $near {
+  set pin [get_pins $name]
+  set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    lappend stuck "$name (no single cell driver)"
+    continue
+  }
+  set inst_name [get_full_name [get_cells -of_objects $drivers]]
+  if {$inst_name in $swapped} continue
+  set inst [$block findInst $inst_name]
+  set master [[$inst getMaster] getName]
+  set faster [faster_flavour $master]
+  if {$faster eq "" || [$db findMaster $faster] eq "NULL"} {
+    lappend stuck "$name (driver $inst_name is $master)"
+    continue
+  }
+  $inst swapMaster [$db findMaster $faster]
+  lappend swapped $inst_name
+  puts "eco: $inst_name $master -> $faster for $name"
+}
+
+# =============================================================================
+# Buffers before the far loads
+# =============================================================================
+
+# A net whose driver is already the fastest flavour has a wire too long for
+# it. A buffer at the middle of its late loads drives them, and the net is
+# routed again. Only the new buffers may move in legalization.
+set eco_buffer [kit_cell_name BUFx4 L]
+set late_loads [dict create]
+foreach name $near {
+  set pin [get_pins $name]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1 && [get_full_name [get_cells -of_objects $driver]] in $swapped} continue
+  dict lappend late_loads $net $name
+}
+
+set buffers {}
+if {[dict size $late_loads]} {
+  set dbu [$block getDefUnits]
+  global_route -start_incremental
+
+  dict for {net_name loads} $late_loads {
+    set x 0.0
+    set y 0.0
+    foreach name $loads {
+      set box [[$block findITerm $name] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $loads]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $loads]}]
+    }
+    set index [llength $buffers]
+    set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $loads] \
+      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
+    lappend buffers [get_full_name $buffer]
+    puts "eco: [get_full_name $buffer] drives [llength $loads] loads of $net_name at [format {%.2f %.2f} $x $y]"
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net that a new buffer touches are routed again
+  foreach name $buffers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  check_placement -verbose
+
+  set drc_file $reports_dir/5_4_eco_drc.txt
+  file delete -force $drc_file
+  detailed_route \
+    -output_drc $drc_file \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -verbose 1
+  check_route_report $drc_file
+  extract_to_timer $kit_dir/rcx_patterns.rules $results_dir/5_4_eco.spef
+}
+
+# =============================================================================
+# Result
+# =============================================================================
+
+# The limits are read again as the constraints give them.
+reread_scene_constraints $eco_scenes $sdc_files
+set left [slew_misses $eco_scenes]
+tighten_slew_limits $eco_scenes $slew_margin
+set near_left [slew_misses $eco_scenes]
+reread_scene_constraints $eco_scenes $sdc_files
+
+check_placement -verbose
+save_stage 5_4_eco
+
+write_report 5_4_eco.txt [join [concat \
+  [list [format "%-36s %10d" "pins within [expr {round(100 * $slew_margin)}]% of the slew limit" [llength $near]]] \
+  [list [format "%-36s %10d" "drivers moved to a faster flavour" [llength $swapped]]] \
+  [list [format "%-36s %10d" "buffers inserted before late loads" [llength $buffers]]] \
+  [list [format "%-36s %10d" "pins still within the margin" [llength $near_left]]] \
+  [list [format "%-36s %10d" "pins over the limit" [llength $left]]] \
+  [list ""] [list "Timing after the ECO, on the route's parasitics"] [scene_slack_rows $eco_scenes] \
+  [list ""] [list "Drivers changed"] $swapped [list ""] [list "Buffers inserted"] $buffers \
+  [list ""] [list "Left to the buffers"] $stuck] "\n"]
+
+if {[llength $left]} {
+  error "eco: [llength $left] pins over their slew limit: [lrange $left 0 4]"
+}
+puts [format "eco: %d drivers faster, %d buffers, %d pins left within the margin, setup %.1f ps at SS, hold %.1f ps at FF" \
+  [llength $swapped] [llength $buffers] [llength $near_left] [scene_slack SS max] [scene_slack FF min]]
