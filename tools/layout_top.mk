@@ -29,7 +29,7 @@ TOP_LAYOUT_SETTINGS ?= set_signoff_parts -noise_cures 0
 
 TOP_STAGE        := VIEWS_DIR=$(TOP_VIEWS) LAYOUT_SETTINGS="$(TOP_LAYOUT_SETTINGS)" $(TOP_PNR)
 
-.PHONY: top-placed-views top-floorplan top-place top-groute top-cts top-route top-finish top-images
+.PHONY: top-placed-views top-floorplan top-place top-groute top-cts top-route top-eco top-finish top-images
 .PHONY: top-floorplan-check top-place-check top-final-check top-floorplan-check-test
 
 # ---- Partition views --------------------------------------------------------
@@ -77,8 +77,12 @@ $(TOP_FLOW)/4_cts.odb: $(TOP_FLOW)/3_place.odb flow/fse_top/clock.tcl flow/fse_t
 $(TOP_FLOW)/5_3_route.odb: $(TOP_FLOW)/4_cts.odb flow/fse_top/route.tcl
 	$(TOP_STAGE) -log $(TOP_FLOW)/route.log flow/fse_top/route.tcl
 
+# The last slew misses are mended on the routed database by flavour swaps.
+$(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_route.odb flow/fse_top/eco.tcl
+	$(TOP_STAGE) -log $(TOP_FLOW)/eco.log flow/fse_top/eco.tcl
+
 # The GDS takes in the partition's own layout.
-$(TOP_FLOW)/final.def: $(TOP_FLOW)/5_3_route.odb flow/fse_top/finish.tcl $(TOP_BANK_GDS)
+$(TOP_FLOW)/final.def: $(TOP_FLOW)/5_4_eco.odb flow/fse_top/finish.tcl $(TOP_BANK_GDS)
 	BANK_GDS=$(TOP_BANK_GDS) $(TOP_STAGE) -log $(TOP_FLOW)/finish.log flow/fse_top/finish.tcl
 
 $(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def
@@ -92,6 +96,8 @@ top-groute: $(TOP_FLOW)/5_1_groute.odb
 top-cts: $(TOP_FLOW)/4_cts.odb
 
 top-route: $(TOP_FLOW)/5_3_route.odb
+
+top-eco: $(TOP_FLOW)/5_4_eco.odb
 
 top-finish: $(TOP_FLOW)/final.def
 
