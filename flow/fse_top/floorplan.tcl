@@ -174,8 +174,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 
-# M6 straps below and above the spine's bus band. The middle of the spine is
-# fed from the bands over its M5 straps.
+# M6 straps at the full pitch below and above the spine's bus band, and at
+# twice the pitch across it
 set lower_straps [expr {int(($bank_height + $strap_m6_band - $strap_m6_offset) / $strap_m6_pitch) + 1}]
 set upper_start  [expr {$upper_y - $strap_m6_band}]
 set upper_straps [expr {int(ceil(($die_height - $upper_start) / $strap_m6_pitch))}]
@@ -184,6 +184,13 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_sp
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
   -pitch $strap_m6_pitch -offset [expr {$upper_start + $strap_m6_offset}] \
   -number_of_straps $upper_straps
+
+set band_pitch    [expr {2 * $strap_m6_pitch}]
+set band_start    [expr {$strap_m6_offset + ($lower_straps - 1) * $strap_m6_pitch + $band_pitch}]
+set band_straps   [expr {int(($upper_start + $strap_m6_offset - $band_start - $strap_m6_pitch / 2.0) / $band_pitch) + 1}]
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
+  -pitch $band_pitch -offset $band_start -number_of_straps $band_straps
+puts [format "grid: %d M6 straps across the bus band from %.3f um, %.1f um apart" $band_straps $band_start $band_pitch]
 
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch \
   -offset $strap_m7_offset

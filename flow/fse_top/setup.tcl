@@ -94,8 +94,9 @@ set pin_layer_vertical   M5
 # ---- Power grid -------------------------------------------------------------
 
 # Rails, M5 and M6 straps as in the partition. In the spine the M6 straps
-# keep to bands along the partition edges, which leaves the middle of the
-# spine's M6 to the buses.
+# stand at the full pitch in bands along the partition edges and at twice
+# the pitch between them, which leaves most of the middle's M6 to the buses.
+# With no M6 strap between the bands the middle dropped 3.8% (run 17).
 set rail_width       0.018
 set strap_m5_width   0.120
 set strap_m5_spacing 0.072
@@ -109,12 +110,16 @@ set strap_m6_band    10.8
 set strap_m7_width   0.544
 set strap_m7_pitch   10.800
 set strap_m7_offset  2.700
+
+# M8 and M9 carry the whole top from its bumps. At a 25 um pitch their
+# segments took up to 3.3 mA each, which with the spine's missing M6 left a
+# 3.8% drop (run 17), so they stand at half that pitch.
 set strap_m8_width   1.600
-set strap_m8_pitch   25.000
-set strap_m8_offset  6.250
+set strap_m8_pitch   12.500
+set strap_m8_offset  3.125
 set strap_m9_width   1.600
-set strap_m9_pitch   25.000
-set strap_m9_offset  6.250
+set strap_m9_pitch   12.500
+set strap_m9_offset  3.125
 
 # ---- Scan -------------------------------------------------------------------
 
