@@ -1,0 +1,14 @@
+name,figure,value
+fse_bank,bench_lines_per_cycle,0.959961
+fse_bank,cell_area_um2,3882.26
+fse_bank,core_area_um2,10380.7
+fse_bank,die_area_um2,10604.3
+fse_bank,excepted_endpoints,0
+fse_bank,exceptions,1
+fse_bank,hold_slack_ns,0.005749
+fse_bank,period_ns,1
+fse_bank,power_mw,14.0937
+fse_bank,setup_slack_ns,0.094216
+fse_bank,synth_cells,16872
+fse_bank,timed_endpoints,45368
+fse_bank,wire_length_um,201232
