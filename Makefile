@@ -69,7 +69,7 @@ signoff-fse_bank: bank-views
 signoff-fse_top: top-finish
 	signoff run signoff/fse_top.toml -j $(SIGNOFF_THREADS)
 
-SIGNOFF_STEPS := synth bank-views bank-final-image top-finish top-final-check \
+SIGNOFF_STEPS := synth bank-views bank-final-image top-finish top-final-check top-floorplan-check-test \
                  handoff handoff-test flat-timing flat-timing-test \
                  scan-flush scan-flush-test reset-x reset-x-test \
                  signoff-fse_bank signoff-fse_top
