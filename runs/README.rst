@@ -28,4 +28,12 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    11   ``11_partition_signoff.rst``    partition sign-off  +71.8     0         +6.1       -         0    25 of 27 checks pass
    12   ``12_top_coverage.rst``         coverage            -         -         -          -         -    99.5% lines, 99.4% branches
    13   ``13_top_signoff_partial.rst``  top sign-off, part  +49.4     0         +13.2      -         -    4 checks pass, 1 running
+   14   ``14_outline_resize.rst``       both levels GDS     +81.3     0         +5.5       219       0    52.73%, 10,604 um2 die
+   15   ``15_final_layout_checks.rst``  project checks      +47.3     0         +6.8       -         -    flat timing, all pass
+   16   ``16_bench_mutants.rst``        bench, mutants      -         -         -          -         -    29 of 30 and 27 of 30
+   17   ``17_top_signoff_trial.rst``    top trial, grid     +46.4     0         +6.8       133       0    64,972 cells
+   18   ``18_partition_signoff.rst``    partition sign-off  +94.2     0         +5.7       -         0    SIGNOFF PASS, 27 checks
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
+
+The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
+generated from the final DEF of runs 17 and 14 by ``flow/common/image.tcl``.
