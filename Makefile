@@ -15,7 +15,7 @@ include tools/gate_sim.mk
 include tools/flat_timing.mk
 include flow/checks/handoff.mk
 
-.PHONY: help lint bench ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top clean
+.PHONY: help lint bench ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -66,7 +66,11 @@ SIGNOFF_THREADS ?= 8
 signoff-fse_bank: bank-views
 	signoff run signoff/fse_bank.toml -j $(SIGNOFF_THREADS)
 
-signoff-fse_top: top-finish
+# The top's bump feed points follow its M9 straps in the final DEF.
+top-bumps: top-finish
+	python3 flow/fse_top/bumps.py build/flow/fse_top/final.def signoff/fse_top.bumps.toml
+
+signoff-fse_top: top-finish top-bumps
 	signoff run signoff/fse_top.toml -j $(SIGNOFF_THREADS)
 
 SIGNOFF_STEPS := synth bank-views bank-final-image top-finish top-final-check top-floorplan-check-test \

@@ -1,5 +1,5 @@
 # fse_top: sign-off configuration of the top level with eight partitions
-include = "signoff/fse_top.limits.toml"
+include = ["signoff/fse_top.limits.toml", "signoff/fse_top.bumps.toml"]
 design  = "design.json"
 
 [files]
