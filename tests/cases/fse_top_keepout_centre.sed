@@ -2,4 +2,4 @@
 # fse_top_keepout_centre.sed : keep-out moved onto the spine centre line
 # =============================================================================
 # expect: keepout/place
-/^BLOCKAGES/,/^END BLOCKAGES/s/( \([0-9]*\) 167380 ) ( \([0-9]*\) 187380 )/( \1 129320 ) ( \2 149320 )/
+/^BLOCKAGES/,/^END BLOCKAGES/s/( \([0-9]*\) 169270 ) ( \([0-9]*\) 189270 )/( \1 131210 ) ( \2 151210 )/
