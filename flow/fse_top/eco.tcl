@@ -66,7 +66,19 @@ proc tighten_slew_limits {scenes factor} {
   }
 }
 
+# The scan enable is a constant in every mode, so the timer gives its tree
+# no slew, while sign-off read 158 ps at SE pins on one layout. The tree is
+# timed as switching here.
+proc free_held_ports {scenes ports} {
+  foreach {scene mode corner} $scenes {
+    set_mode [scene_mode $mode $corner]
+    unset_case_analysis [get_ports $ports]
+  }
+}
+set held_ports {scan_en}
+
 tighten_slew_limits $eco_scenes $slew_margin
+free_held_ports $eco_scenes $held_ports
 set near [slew_misses $eco_scenes]
 puts "eco: [llength $near] pins within [expr {round(100 * $slew_margin)}]% of their slew limit"
 
@@ -96,7 +108,7 @@ foreach name $near {
   }
   set inst_name [get_full_name [get_cells -of_objects $drivers]]
   if {$inst_name in $swapped} continue
-  set inst [$block findInst $inst_name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
   set master [[$inst getMaster] getName]
   set faster [faster_flavour $master]
   if {$faster eq "" || [$db findMaster $faster] eq "NULL"} {
@@ -112,42 +124,125 @@ foreach name $near {
 # Buffers before the far loads
 # =============================================================================
 
-# A net whose driver is already the fastest flavour has a wire too long for
-# it. A buffer at the middle of its late loads drives them, and the net is
-# routed again. Only the new buffers may move in legalization.
+# Where a faster driver is not enough, a buffer at the middle of the late
+# loads drives them, and the nets it touches are routed again. Only the new
+# buffers may move in legalization.
 set eco_buffer [kit_cell_name BUFx4 L]
-set late_loads [dict create]
-foreach name $near {
-  set pin [get_pins $name]
-  set net [get_full_name [get_nets -of_objects $pin]]
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] == 1 && [get_full_name [get_cells -of_objects $driver]] in $swapped} continue
-  dict lappend late_loads $net $name
+
+# The misses are taken again after the swaps. A load pin joins its net's
+# buffer. Where the driver's own pin misses, the half of its loads farthest
+# from it goes behind the buffer.
+proc pin_xy {name} {
+  set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+proc late_loads {scenes} {
+  set late_loads [dict create]
+  foreach name [slew_misses $scenes] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend late_loads $net_name $name
+      continue
+    }
+    lassign [pin_xy $name] driver_x driver_y
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_xy [get_full_name $load]] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [get_full_name $load]]
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    foreach load [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]] {
+      dict lappend late_loads $net_name [lindex $load 1]
+    }
+  }
+  dict for {net_name loads} $late_loads {
+    dict set late_loads $net_name [lsort -unique $loads]
+  }
+  return $late_loads
+}
+
+proc load_centre {loads} {
+  set x 0.0
+  set y 0.0
+  foreach name $loads {
+    lassign [pin_xy $name] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $loads]}]
+    set y [expr {$y + $pin_y / [llength $loads]}]
+  }
+  list $x $y
+}
+
+# Late loads spread over a wide area are split into groups of nearby pins,
+# each behind a buffer of its own, by a few rounds of nearest-centre
+# assignment.
+proc load_groups {loads size} {
+  set count [expr {int(ceil([llength $loads] / double($size)))}]
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set places {}
+  foreach name $loads {
+    lassign [pin_xy $name] x y
+    lappend places [list $name $x $y]
+  }
+  set places [lsort -real -index 1 $places]
+  set centres {}
+  for {set group 0} {$group < $count} {incr group} {
+    set place [lindex $places [expr {int(($group + 0.5) * [llength $places] / $count)}]]
+    lappend centres [lrange $place 1 2]
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach place $places {
+      lassign $place name x y
+      set best 0
+      set best_distance inf
+      for {set group 0} {$group < $count} {incr group} {
+        lassign [lindex $centres $group] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $name]]
+    }
+    set centres [lmap group $groups { expr {[llength $group] ? [load_centre $group] : [list 0 0]} }]
+  }
+  lmap group $groups { expr {[llength $group] ? $group : [continue]} }
+}
+
+# Each round routes the touched nets again and takes the misses afresh from
+# the new extraction.
+set eco_group_size 4
 set buffers {}
-if {[dict size $late_loads]} {
-  set dbu [$block getDefUnits]
+set dbu [$block getDefUnits]
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set late_loads [late_loads $eco_scenes]
+  if {![dict size $late_loads]} break
+  set round_buffers {}
   global_route -start_incremental
 
   dict for {net_name loads} $late_loads {
-    set x 0.0
-    set y 0.0
-    foreach name $loads {
-      set box [[$block findITerm $name] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $loads]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $loads]}]
+    foreach group [load_groups $loads $eco_group_size] {
+      lassign [load_centre $group] x y
+      set index [llength $buffers]
+      set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $group] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
+      lappend buffers [get_full_name $buffer]
+      lappend round_buffers [get_full_name $buffer]
+      puts "eco: [get_full_name $buffer] drives [llength $group] loads of $net_name at [format {%.2f %.2f} [expr {$x / $dbu}] [expr {$y / $dbu}]]"
     }
-    set index [llength $buffers]
-    set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $loads] \
-      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
-    lappend buffers [get_full_name $buffer]
-    puts "eco: [get_full_name $buffer] drives [llength $loads] loads of $net_name at [format {%.2f %.2f} $x $y]"
   }
 
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $buffers} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $round_buffers} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -158,7 +253,7 @@ if {[dict size $late_loads]} {
   }
 
   # Wires of every net that a new buffer touches are routed again
-  foreach name $buffers {
+  foreach name $round_buffers {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -187,6 +282,7 @@ if {[dict size $late_loads]} {
 
 # The limits are read again as the constraints give them.
 reread_scene_constraints $eco_scenes $sdc_files
+free_held_ports $eco_scenes $held_ports
 set left [slew_misses $eco_scenes]
 tighten_slew_limits $eco_scenes $slew_margin
 set near_left [slew_misses $eco_scenes]
