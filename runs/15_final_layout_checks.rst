@@ -7,9 +7,9 @@ Run 15: the project's checks on final layouts
 ==============================================
 
 The project's own checks ran on the final layouts, the partition of run 14
-and the top rebuilt with its stronger grid (run 17, commit ``d283ce6``),
-through ``make handoff flat-timing scan-flush reset-x`` and the four test
-targets that break each check. Every check passed on the final layouts, and
+and the top rebuilt with its stronger grid and slew ECO (run 17, commit
+``e97c1cb``), through ``make handoff flat-timing scan-flush reset-x`` and the
+four test targets that break each check. Every check passed on the final layouts, and
 every test saw its check fail on each broken input. The same checks and
 tests had passed on the layouts of run 14 before the grid change.
 
@@ -26,7 +26,7 @@ The report reads both final DEFs, in 30 seconds.
    fse_bank  SLVT share           at most 32%             3.33% (966 of 28,971 cells)          pass
    fse_bank  utilization          53%, as a ceiling       52.73%                               pass
    fse_bank  trunk layers         at least 95% on M5-M6   96.76% of 3,742 um                   pass
-   fse_top   SLVT share           at most 32%             7.38% (4,793 of 64,972 cells)        pass
+   fse_top   SLVT share           at most 32%             7.38% (4,793 of 64,977 cells)        pass
    fse_top   channel width        at most 12 um           10.01 um, all six channels           pass
    fse_top   trunk layers         at least 95% on M6-M7   98.68% of 4,926 um                   pass
    ========  ===================  ======================  ===================================  ======

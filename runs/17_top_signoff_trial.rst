@@ -8,7 +8,8 @@ Run 17: top sign-off trial, net names and slew ECO
 
 ``signoff run signoff/fse_top.toml --only logic,layout,decks,timing,gatesim``
 ran on the top of run 14, on six cores beside other runs, to find every
-class of miss before the whole run. It found five.
+class of miss before the whole run. It found five, and a first whole run on
+the new grid a sixth.
 
 1 Net names
 ===========
@@ -140,7 +141,37 @@ timing and routed clean, with less overflow than before.
 
 The drop on the new grid is measured by the whole sign-off run (run 19).
 
-6 Passed
+6 Scan-enable slews
+===================
+
+The first whole run on the new grid was stopped after this:
+
+.. code-block:: text
+
+   FAIL  electrical   21 of 25 items passed, 1105 s
+           fail slew/func_aged/SS: 26 pins over; worst u_tracker.gnt_entry[2]$_DFF_P_/SE
+           0.1584 ns (at most 0.12), u_tracker.gnt_data[508]$_DFF_P_/SE 0.1583 ns (at most 0.12)
+
+The scan enable is held at 0 in every mode, so the timer gave its tree no
+slew and the ECO had looked only at switching nets. The ECO now lifts the
+case analysis on ``scan_en`` while it looks for misses, takes the misses
+again after the flavour swaps, and splits a net's late loads into groups of
+nearby pins with a buffer each, for up to three rounds (commit ``e97c1cb``).
+
+.. table:: Slew ECO on the final top
+
+   ==========================================  ========
+   Figure                                      Value
+   ==========================================  ========
+   pins within 5% of the 120 ps limit          27
+   drivers moved to a faster flavour           3
+   buffers inserted before late loads          5
+   pins left within the margin                 0
+   router violations after the ECO             0
+   setup at SS / hold at FF after the ECO      +46.4 / +6.8 ps
+   ==========================================  ========
+
+7 Passed
 ========
 
 ``size``, ``placement``, ``grid``, ``crossings``, ``macros``, ``parasitics``,
