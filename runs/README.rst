@@ -33,6 +33,7 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    16   ``16_bench_mutants.rst``        bench, mutants      -         -         -          -         -    29 of 30 and 27 of 30
    17   ``17_top_signoff_trial.rst``    top trial, grid     +46.4     0         +6.8       133       0    64,972 cells
    18   ``18_partition_signoff.rst``    partition sign-off  +94.2     0         +5.7       -         0    SIGNOFF PASS, 27 checks
+   19   ``19_top_signoff.rst``          top sign-off        +52.7     0         +8.9       -         0    FAIL on ir, 25 checks pass
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
