@@ -14,6 +14,7 @@ include tools/layout_backend.mk
 include tools/gate_sim.mk
 include tools/flat_timing.mk
 include flow/checks/handoff.mk
+include tools/handoff_views.mk
 
 .PHONY: help lint bench ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
 
