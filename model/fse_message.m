@@ -16,7 +16,10 @@ const
   REQ_CREDITS  : 2;
   GNT_CREDITS  : 2;
   OTHER_TAKES  : 2;
-  SETUP_COUNT  : 4;
+  SETUP_COUNT  : 3;
+
+  -- write-out waits for older strings
+  ORDER_RULE   : true;
 
 -- =============================================================================
 -- Types
@@ -74,7 +77,6 @@ var
   -- set-up
   partial_mode   : boolean;
   entry_limit    : EntryLimit;
-  blocking_l2    : boolean;
 
   -- core, splitter and checkpoint
   taken          : Sequence;
@@ -106,6 +108,7 @@ var
   snoop_line     : Line;
   granted_before : boolean;
   writeout_since : boolean;
+  reader_seen    : Sequence;
 
   -- reference, by string index
   latest         : array [Line] of GroupOrder;
@@ -133,9 +136,35 @@ begin
   return exists b : Buffer do !buffer_busy[b] end;
 end;
 
+function every_buffer_free() : boolean;
+begin
+  return forall b : Buffer do !buffer_busy[b] end;
+end;
+
+-- every line of every older string granted or gone
+function string_open(s : StringIndex) : boolean;
+begin
+  return !ORDER_RULE
+       | forall e : Entry do
+           entries[e].state = FREE | entries[e].owner >= s
+           | entries[e].state = OWNED | entries[e].state = DRAINING
+         end;
+end;
+
+-- A read for ownership of a string that is not open may take a buffer only
+-- while every other buffer stays free for the older strings. With one buffer
+-- it waits until its string is open.
+function buffer_allowed(e : Entry) : boolean;
+begin
+  return free_buffer_exists()
+       & (string_open(entries[e].owner) | RFO_BUFFERS > 1 & every_buffer_free());
+end;
+
 function marked_owned_exists() : boolean;
 begin
-  return exists e : Entry do entries[e].state = OWNED & entries[e].mark end;
+  return exists e : Entry do
+           entries[e].state = OWNED & entries[e].mark & string_open(entries[e].owner)
+         end;
 end;
 
 procedure clear_entry(e : Entry);
@@ -221,12 +250,25 @@ begin
   end;
 end;
 
--- The other core takes the line, stores over all of it and gives it back.
--- Holding it longer only delays grants, which the L2 may do anyway.
+-- The other core reads the line, stores over all of it and gives it back.
+-- Holding it longer only delays grants, which the L2 may do anyway. A load
+-- alone is covered, because the store only makes grant data stale.
 procedure give_to_other(l : Line);
 begin
   assert holder[l] != ENGINE "line handed to the other core while the engine owns it";
   assert copy_valid[l] "the other core read a line whose data is with the engine";
+
+  -- read and order check
+  for g : Group do
+    if applied[l][g] > reader_seen then
+      reader_seen := applied[l][g];
+    end;
+  end;
+  assert !exists e : Entry do
+      entries[e].state != FREE & entries[e].state != DRAINING
+      & entries[e].line = l & entries[e].owner < reader_seen
+    end "the other core read a line without an older string's store after a later one";
+
   for g : Group do
     store_group(l, g);
   end;
@@ -236,14 +278,13 @@ end;
 -- Start state
 -- =============================================================================
 
--- Set-ups are plain, an L2 that sends no grant while it waits on a hit, two
--- usable entries, and ragged lines requested ownership only.
+-- Set-ups are plain, two usable entries, and ragged lines requested
+-- ownership only.
 ruleset setup : Setup do
 startstate "set-up"
 begin
-  partial_mode := setup = 4;
-  if setup = 3 then entry_limit := 2; else entry_limit := ENTRY_COUNT; end;
-  blocking_l2 := setup = 2;
+  partial_mode := setup = 3;
+  if setup = 2 then entry_limit := 2; else entry_limit := ENTRY_COUNT; end;
 
   taken := 0;
   end_string();
@@ -275,6 +316,7 @@ begin
   end;
 
   other_takes := 0;
+  reader_seen := 0;
   end_snoop();
 end;
 end;
@@ -381,7 +423,7 @@ end;
 ruleset e : Entry do
 rule "request"
   entries[e].state = WAITING & req_credits > 0
-  & (!entries[e].rfo | free_buffer_exists())
+  & (!entries[e].rfo | buffer_allowed(e))
 ==>
 var line : Line;
 var reserved : Buffer;
@@ -431,11 +473,12 @@ begin
   gnt_credits := gnt_credits + 1;
 end;
 
--- A marked owned line goes ahead of every unmarked one. The L2 takes the beat
--- at once, so write-out credits never run out here.
+-- Only lines of open strings leave, and a marked one goes ahead of every
+-- unmarked one. The L2 takes the beat at once, so write-out credits never
+-- run out here.
 ruleset e : Entry do
 rule "write-out"
-  entries[e].state = OWNED
+  entries[e].state = OWNED & string_open(entries[e].owner)
   & (entries[e].mark | !marked_owned_exists())
 ==>
 var line : Line;
@@ -516,13 +559,13 @@ end;
 -- L2
 -- =============================================================================
 
--- Grants go in any order, but never for a line being snooped. A blocking L2
--- also sends no grant while it waits on a hit.
+-- Grants go in any order, but never for a line being snooped. The L2 goes on
+-- granting other lines while it waits on a hit, because the line it waits on
+-- can need an older string's grant first.
 ruleset t : Entry do
 rule "grant"
   requests[t].valid & holder[requests[t].line] = HOME & gnt_credits > 0
   & !(snoop_phase != SNOOP_IDLE & snoop_line = requests[t].line)
-  & !(blocking_l2 & snoop_phase = SNOOP_WAIT)
 ==>
 var line : Line;
 begin
@@ -647,6 +690,34 @@ cover "write-out between snoop and compare"
 
 cover "fallback waits on an older line"
   split_phase = FALLBACK_WAIT & exists s : StringIndex do lines_left[s] > 0 end;
+
+cover "later string owned while an older line waits for its grant"
+  exists e : Entry do exists f : Entry do
+    entries[e].state = OWNED
+    & (entries[f].state = HELD | entries[f].state = WAITING | entries[f].state = REQUESTED)
+    & entries[f].owner < entries[e].owner
+  end end;
+
+cover "snoop waits on a line of a string that is not open"
+  snoop_phase = SNOOP_WAIT
+  & exists e : Entry do
+      entries[e].state = OWNED & entries[e].line = snoop_line
+      & !string_open(entries[e].owner)
+    end;
+
+cover "later store read while an older line is with the engine"
+  exists e : Entry do
+    entries[e].state != FREE & entries[e].state != DRAINING
+    & entries[e].owner < reader_seen
+  end;
+
+-- reachable with two buffers only
+cover "read for ownership of a string that is not open holds a buffer"
+  RFO_BUFFERS = 1
+  | exists e : Entry do
+      (entries[e].state = REQUESTED | entries[e].state = OWNED)
+      & entries[e].rfo & !string_open(entries[e].owner)
+    end;
 
 cover "partial write-out"
   partial_mode & exists e : Entry do

@@ -12,11 +12,12 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 # The message model moves forward on every rule but the final idle one, so a
 # stuck state is a deadlock. The pipeline model idles legally while it waits
 # on the L2, so it relies on its liveness property instead.
-MODEL_DEADLOCK_fse_message       := stuck
-MODEL_DEADLOCK_fse_pipeline      := off
-MODEL_DEADLOCK_fse_pipeline_deep := off
+MODEL_DEADLOCK_fse_message         := stuck
+MODEL_DEADLOCK_fse_message_buffers := stuck
+MODEL_DEADLOCK_fse_pipeline        := off
+MODEL_DEADLOCK_fse_pipeline_deep   := off
 
-MODEL_RUNS := fse_message fse_pipeline fse_pipeline_deep
+MODEL_RUNS := fse_message fse_message_buffers fse_pipeline fse_pipeline_deep
 
 .PHONY: model model-mutants $(MODEL_RUNS:%=model-%)
 
@@ -37,6 +38,11 @@ $(MODEL_BUILD)/rumur.version:
 
 $(MODEL_BUILD)/fse_message.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
 	cp $< $@
+
+# Two grant buffers: a ragged line of a string that is not open may take one.
+$(MODEL_BUILD)/fse_message_buffers.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
+	sed -e 's/^  RFO_BUFFERS  : 1;/  RFO_BUFFERS  : 2;/' $< > $@
+	grep -q '^  RFO_BUFFERS  : 2;' $@
 
 $(MODEL_BUILD)/fse_pipeline.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
 	cp $< $@

@@ -60,11 +60,20 @@ mutant fse_message snoop_owned_only 'handed to the other core while the engine o
 mutant fse_message wait_on_every_hit 'deadlock' \
   's/^  if hit & granted_before & !writeout_since then$/  if hit \& !writeout_since then/'
 
-mutant fse_message fallback_early 'out of string order|overtook an older write-out' \
+mutant fse_message fallback_early 'out of string order|overtook an older write-out|without an older string.s store' \
   's/^  & forall s : StringIndex do s >= taken | lines_left\[s\] = 0 end$/  \& true/'
 
 mutant fse_message grant_during_snoop 'handed to the other core while the engine owns it' \
   's/^  & !(snoop_phase != SNOOP_IDLE & snoop_line = requests\[t\].line)$/  \& !(snoop_phase = SNOOP_WAIT \& snoop_line = requests[t].line)/'
+
+mutant fse_message no_string_order 'without an older string.s store after a later one' \
+  's/^  ORDER_RULE   : true;$/  ORDER_RULE   : false;/'
+
+mutant fse_message grants_stop_in_wait 'deadlock' \
+  's/^  & !(snoop_phase != SNOOP_IDLE & snoop_line = requests\[t\].line)$/& \& snoop_phase != SNOOP_WAIT/'
+
+mutant fse_message buffer_for_any_string 'deadlock' \
+  's/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/'
 
 # -----------------------------------------------------------------------------
 # Pipeline model
