@@ -89,7 +89,61 @@ severity, the change in the specification, and the test that shows it.
                  second line's grant data.                              its line has left the write-out port.
    ==  ========  =====================================================  =====================================================  =========================================
 
-3 State of the findings
+3 Review of the order between strings
+=====================================
+
+A fault was found by reasoning after the RTL freeze: a later string's line
+could be written out while an earlier string's line still waited for its
+grant, so that a reader on another core saw the later store and then the
+earlier line's old data. The requirements and the changed specification
+(section 4.12) and interface description (section 5.4) were then reviewed by
+a reviewer who had no part in the change, before the RTL. Its cases are below
+with the change that followed. The message model's reader and order check
+(specification, section 4.11) cover the fault itself.
+
+.. table:: Findings of the order review
+
+   ==  ========  =====================================================  =====================================================  =========================================
+   Id  Severity  Failing case                                           Fix                                                    Covered by
+   ==  ========  =====================================================  =====================================================  =========================================
+   O1  high      S2's line is granted and written out while S1's line   A beat leaves ``l2_wr_`` only when every line of       message model (reader, order check,
+                 waits for its grant. A reader sees S2's store, then    every older string is granted or has left. Open        faulted model without the rule); bench
+                 S1's line without its store.                           strings are sent to the banks on ``wo_open``.          order check on every beat, test ``order``
+   T1  high      Strings that share every boundary line. The held head  None in this change. The specification,                bench ``workload`` figure; listed as a
+                 of each string needs a second ownership latency, and   section 4.8, gives the rate. A coalesced               miss of the throughput goal
+                 the order rule makes the next string wait for it, so   line is a throughput attempt.
+                 31-line strings run near 0.26 lines a cycle.
+   T2  high      Lines of strings that are not open may hold only one   Three grant buffers in each bank, at most two held by  bench ``workload`` and ``shared``
+                 of two buffers, which halves the read-for-ownership    lines of strings that are not open.
+                 capacity (0.68 lines a cycle for 32-line strings).
+   T3  medium    A pick followed by the open filter deadlocks or lets   Offers filter first and pick after (specification      bench ``order``; RTL assertions of the
+                 a later line leave (an RFO entry behind the pointer;   section 4.11). ``slot_req`` and ``slot_urgent`` come   buffer limit and of open beats
+                 a marked line of a string that is not open).           from eligible entries alone.
+   T4  medium    The L2 waits on a hit of a string that is not open,    Integration condition in interface section 5.4: the    not testable in the engine; stated
+                 whose older string may need another agent that in      coherence protocol lets a snoop answer wait on the
+                 turn waits on this L2.                                 same L2's ownership requests.
+   T5  medium    The slot hold-back rule has no data condition. A copy  A slot is held back only for a line whose store data   bench ``interrupt`` and ``copy`` (slow
+                 whose source beat waits on a line owned in the held    is complete.                                           store data)
+                 bank never gets its data.
+   T6  medium    A load after a string store to a line not yet granted  Interface section 5.4: the core holds loads that       not testable in the engine; stated
+                 returns old data.                                      overlap a string in flight until its response.
+   T7  low       Rows of interface section 6 still wrote marked lines   Rows changed, and rows added for a reused slot and     review of the table
+                 out next regardless of order, and two meetings had no  for the last grant meeting a slot request.
+                 row.
+   T8  low       The models did not cover the new rules.                The message model has the reader, the order check,     ``make model``, ``make model-mutants``
+                                                                        the rule and faulted models (no rule, L2 that stops
+                                                                        granting, buffer for any string).
+   ==  ========  =====================================================  =====================================================  =========================================
+
+Cases that held under the review: a stale ``wo_open`` bit at slot reuse, the
+lag of ``wo_open``, a string still being cut, a reader that sees new then old,
+interrupts, fallbacks, all 32 slots in use, a bank full of later strings'
+entries, credits, reset, the release and allocation of one address in one
+cycle, the bank's pin count with the new ports (1,843) and the snoop
+response time.
+
+
+4 State of the findings
 =======================
 
 The table below gives the state of each finding and the run that shows it.

@@ -15,8 +15,8 @@ is one cycle long. Addresses are physical byte addresses of 40 bits, and a line
 address is bits [39:6] of a byte address (34 bits). Byte 0 of a 512-bit data
 word is bits [7:0]. The parameter ``LINES_PER_BANK`` (24 to 32) sets the
 entries in each bank, and the entry number of a bank is 5 bits wide at every
-setting. A tag is the bank number in bits [7:5] and the entry number in bits
-[4:0].
+setting. A tag is the string slot in bits [12:8], the bank number in bits
+[7:5] and the entry number in bits [4:0].
 
 The constants below are fixed in the package ``fse_pkg`` and are shared by the
 RTL and the testbench.
@@ -32,7 +32,7 @@ RTL and the testbench.
    ``REQ_CREDITS``       16     ``l2_req_`` credits held at reset
    ``WR_CREDITS``        16     ``l2_wr_`` credits held at reset
    ``GNT_CREDITS``       4      ``l2_gnt_`` credits the L2 holds at reset
-   ``RFO_BUFFERS``       2      grant buffers in each bank
+   ``RFO_BUFFERS``       3      grant buffers in each bank
    ``SCAN_CHAINS_BANK``  4      scan chains in each partition
    ``SCAN_CHAINS_TOP``   4      scan chains of the top's own registers
    ====================  =====  =========================================
@@ -118,7 +118,7 @@ credits and sends a request only with a credit in hand.
    =================  ===  =====  ======================================
    ``l2_req_valid``   out  1      request pulse
    ``l2_req_kind``    out  1      0 ownership only, 1 read for ownership
-   ``l2_req_tag``     out  8      bank and entry
+   ``l2_req_tag``     out  13     string slot, bank and entry
    ``l2_req_line``    out  34     line address
    ``l2_req_credit``  in   1      the L2 returns one request credit
    =================  ===  =====  ======================================
@@ -132,7 +132,7 @@ returns one for each grant it has taken.
    Port               Dir  Width  Description
    =================  ===  =====  =========================================
    ``l2_gnt_valid``   in   1      grant pulse
-   ``l2_gnt_tag``     in   8      tag of the request
+   ``l2_gnt_tag``     in   13     tag of the request
    ``l2_gnt_data``    in   512    the line's data, for a read for ownership
    ``l2_gnt_credit``  out  1      the engine returns one grant credit
    =================  ===  =====  =========================================
@@ -304,7 +304,8 @@ that the engine has never been sent must answer miss. Between those the answer
 is either.
 
 The engine never sends data with a snoop response. A hit on an owned line makes
-that line the next one that its bank writes out, ahead of ordinary lines. A hit
+that line the next one that its bank writes out, ahead of ordinary lines, once
+the order of section 5.4 allows it. A hit
 on a line whose grant has not arrived marks the entry, and the grant that lands
 on a marked entry is handled as a hit on an owned line. Because every entry
 holds its store data from allocation, an owned line can always be written out
@@ -333,6 +334,35 @@ L2 sends no grant, no credit and no snoop, and it resets its own side of the
 three credited channels. The engine returns a grant
 credit within two cycles of each grant.
 
+5.4 Order between strings
+-------------------------
+
+Stores of an earlier string become visible before any store of a later one,
+and lines of one string leave in any order. A beat leaves ``l2_wr_`` only when
+every line of every older string has been granted or has left ``l2_wr_``. A
+read of a line that was granted and not yet written out is held by the L2's
+wait of section 5.2, so a reader that has seen a later string's store also
+sees every earlier string's store. A line hit by a snoop waits for the same
+condition, and the L2 waits on it meanwhile.
+
+The L2, the core and the processor have duties of their own.
+
+- While the L2 waits on a hit, it goes on granting every other line, because
+  the line it waits on can need another line's grant first.
+- The processor's coherence protocol lets a snoop answer of the L2 wait on
+  the same L2's outstanding ownership requests for the engine. Before another
+  agent reads a line that the L2 has granted to the engine and not yet
+  received back, the L2 snoops the engine and applies the wait of section
+  5.2.
+- The core sends a string's request only after every older store of its own
+  has been taken by the L2, and it sends no younger store to the L2 before
+  that string's response. Strings among themselves need no such wait,
+  because the engine orders them.
+- The core holds every load that overlaps the destination of a string in
+  flight until that string's response, or every load if it does not compare
+  addresses, because the L2 returns a line's old data until the engine has
+  written it out. A copy's source beats come only from such loads.
+
 6 Where requests meet
 =====================
 
@@ -347,10 +377,13 @@ address or resource.
    Two strings share a line (tail of one, head of  Both get entries. The younger entry's request waits until the
    the next)                                       older write-out has left ``l2_wr_``.
    Three or more strings share a line              Each waits for the one before it, in string order.
-   Snoop and owned line                            Hit. The line is written out next in its bank.
-   Snoop and line waiting for its grant            Hit. The entry is marked, and written out next after the grant.
+   Snoop and owned line                            Hit. The line is written out next in its bank once its string
+                                                   is open (section 5.4).
+   Snoop and line waiting for its grant            Hit. The entry is marked, and written out next after the grant
+                                                   once its string is open.
    Snoop and line whose request is held            Hit. The entry is marked as above.
-   Grant and snoop to one line in one cycle        Hit, and the line is written out next after the grant.
+   Grant and snoop to one line in one cycle        Hit, and the line is written out next after the grant once its
+                                                   string is open.
    Snoop and write-out leaving the port            Hit or miss. The L2 rule of section 5.2 decides the wait.
    Snoop and a line allocated in the same cycle    Hit or miss. Its request has not left, so the L2 does not wait.
    New line and a bank's SRAM while it is read     The tracker spaces a bank's SRAM operations two cycles apart,
@@ -359,6 +392,16 @@ address or resource.
    Requests of eight banks                         One a cycle, chosen by the tracker. The order is free.
    Grants to one bank in consecutive cycles        Taken. Each read for ownership reserves a grant buffer in its
                                                    bank when its request is sent, so every grant has room.
+   A later string's line granted before an         The later line waits for write-out until every line of every
+   earlier string's line                           older string has been granted or has left.
+   Snoop and owned line of a string that must      Hit. The line is written out next once the older strings are
+   wait for older strings                          granted, and the L2 waits for it.
+   Ragged lines of later strings and a bank's      Lines of strings that must wait take at most two of the
+   grant buffers                                   bank's three buffers.
+   A string slot freed and taken by a new string   The slot's lines may leave only once every older string is
+                                                   granted through. Its first line cannot be owned before then.
+   The last grant of an older string and a         The younger line is offered for write-out a few cycles after
+   younger line's slot request in one cycle        that grant reaches the engine.
    Credit returned in the cycle a credit is used   Both count.
    Configuration packet and strings                In request order. A string uses every earlier packet.
    Interrupt and a string being cut                Lines already sent complete. The string is answered stopped.
@@ -367,7 +410,7 @@ address or resource.
    New line and the release of an older entry of   The new line is not held, and its request may leave at once,
    its address in one cycle                        because the older beat has already left ``l2_wr_``.
    Next line for a full bank and a write-out slot  The slot is granted. A line holds a slot back only when it can
-                                                   be sent in the next cycle.
+                                                   be sent in the next cycle, its store data complete.
    Grant and snoop to one line presented by the    Hit. The L2 counts the grant as made before the snoop and waits
    L2 in one cycle                                 for the write-out.
    Reset and any transfer                          No port takes a transfer in reset. See section 7.
@@ -424,12 +467,14 @@ driving them, so that the spine can OR the eight banks together.
    ``rq_kind``       out  1      gated: its kind
    ``rq_entry``      out  5      gated: its entry
    ``rq_line``       out  34     gated: its line address
+   ``rq_string``     out  5      gated: its string slot
    ``gnt_valid``     in   1      a grant for this bank
    ``gnt_entry``     in   5      shared: entry of the grant
    ``gnt_data``      in   512    shared: grant data
    ``slot_req``      out  1      a line is ready for write-out
    ``slot_urgent``   out  1      the ready line was hit by a snoop
    ``slot_grant``    in   1      write the ready line out
+   ``wo_open``       in   32     shared: string slots whose lines may be written out
    ``wo_valid``      out  1      gated: a beat on the write-out chain
    ``wo_entry``      out  5      gated: its entry
    ``wo_rfo``        out  1      gated: it frees a grant buffer

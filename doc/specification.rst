@@ -198,12 +198,14 @@ The bank offers one waiting request of each kind to the tracker. The tracker
 takes one request a cycle over all banks, in round-robin order, while it holds
 an ``l2_req_`` credit. A read-for-ownership request is taken only while its
 bank has a free grant buffer, which it then reserves until that line's beat
-has left ``l2_wr_``. The chosen bank drives the request on the request chain,
-and the tracker forms the tag from the bank it chose.
+has left ``l2_wr_``. The chosen bank drives the request on the request chain
+with its entry and string slot, and the tracker forms the tag from those and
+the bank it chose.
 
 The grant is routed by its tag's bank. An ownership-only grant makes the entry
 owned. A read-for-ownership grant also writes its data into the reserved
-buffer. An owned entry asks for a write-out slot. The tracker grants one slot
+buffer. An owned entry asks for a write-out slot once its string is open
+(section 4.12). The tracker grants one slot
 a cycle while it holds an ``l2_wr_`` credit, taking banks with a snoop-marked
 line first and round-robin otherwise, and never in a cycle that would break
 the SRAM spacing of section 4.5. The bank reads the line's two words, merges
@@ -239,7 +241,8 @@ released entry wakes the entry that its link names.
    =========  =========================================  =============================
 
 A snoop hit sets the mark on an entry in any state but free. An owned entry
-with the mark is urgent, so it is offered for a slot first.
+with the mark is urgent, so it is offered for a slot first once its string is
+open.
 
 4.5 SRAM spacing
 ----------------
@@ -303,11 +306,20 @@ the release. A line that shares its address with an older string's line is
 held for a further ownership latency, and this budget leaves held entries
 out. Back-to-back strings of about 31 lines that share every boundary line
 hold about one entry in each bank for a second 224 cycles, which costs about
-8 of the budget. The throughput run, which has such strings, therefore
-reaches about 0.96 lines a cycle at 32 lines a bank, and one line a cycle with
-shared boundary lines needs either more entries than ``LINES_PER_BANK``
-allows or a shorter time inside the engine. Strings that share no line run
-at one line a cycle.
+8 of the budget. Before the order rule of section 4.12 the throughput run,
+which has such strings, reached about 0.96 lines a cycle at 32 lines a bank.
+Strings that share no line run at one line a cycle.
+
+The order rule makes the held head line of a string a condition for every
+later string. String ``k`` is granted through only when its head, held behind
+string ``k - 1``'s tail, has had its own ownership latency, and string
+``k - 1``'s tail leaves only once string ``k - 2`` is granted through. Strings
+that share every boundary line therefore finish two at a time, about every
+``L + 20`` cycles for an ownership latency ``L``, which is about 0.26 lines a
+cycle for 31-line strings at ``L`` = 224. Strings that share no line are
+not slowed. One line a cycle with shared boundary lines needs the younger
+line to travel with the older one's ownership in place of a second request,
+which the held-entry scheme does not do.
 
 A string holds its slot from its first line until its last line has left
 ``l2_wr_``, which is its length in lines plus about 242 cycles, or 484 when
@@ -344,6 +356,10 @@ they are valid.
    ``rq_grant``      One offered entry of the kind ``rq_grant_rfo`` is on ``rq_`` in cycle ``n + 1``
                      exactly, for one cycle, and becomes requested. A read for ownership reserves a
                      free grant buffer of the bank.
+   ``wo_open``       Slots are offered from ``n + 2`` only for owned entries whose string slot has its
+                     bit set in ``wo_open`` as registered in ``n``. Each entry keeps its string's bit
+                     in a register of its own, which is taken as 0 in the cycle after the entry is
+                     written.
    ``gnt_valid``     The entry becomes owned from ``n + 1``. For a read for ownership the data is
                      written into the entry's reserved buffer at the end of ``n``.
    ``rel_valid``     The entry is freed at the end of ``n``, and an entry held on it waits to send its
@@ -406,7 +422,8 @@ as at the top.
 
 The ownership protocol is checked by two Murphi models with ``make model``.
 The first model covers the messages between the engine and an L2 that also
-serves one other core. The second follows one bank and the tracker's
+serves one other core, whose reads check the order between strings of
+section 4.12. The second follows one bank and the tracker's
 decisions for it, cycle by cycle. The protocol models' own description gives
 their sizes, their checks and what they leave out. The rules below were
 settled by them.
@@ -419,22 +436,96 @@ in string order. If it were compared, the released entry would record it as
 its successor as it is freed, and nothing would wake it.
 
 The tracker holds a slot back for the bank of the next line only when that
-line can be sent in the next cycle, with a free entry counted in its bank and
-a slot for its string. A bank full of owned lines would otherwise never get a
-slot, and the splitter would stop on its next line.
+line can be sent in the next cycle, with its store data complete, a free
+entry counted in its bank and a slot for its string. A bank full of owned
+lines would otherwise never get a slot, and the splitter would stop on its
+next line. Without the data condition a copy whose source beat waits on a
+line owned in that bank would never get it.
 
 A grant buffer is counted free in the cycle in which the beat with ``wo_rfo``
 is in the ``l2_wr_`` port register.
 
 A bank offers its waiting entries of each kind in round-robin order. Each kind
 has a pointer to the entry after the one last taken for that kind, and the
-offer is the first waiting entry of that kind at or above the pointer,
-wrapping past the highest entry. A slot is offered in the same way from a
-pointer of its own: to the first marked owned entry if any owned entry is
-marked, or else to the first owned entry. The pointers are reset to entry 0.
+offer is the first eligible waiting entry of that kind at or above the
+pointer, wrapping past the highest entry. Every ownership-only entry is
+eligible. A read-for-ownership entry is eligible when its string is open, or
+when its string is not open and fewer than two of the bank's grant buffers
+are held by lines whose strings were not open when they were requested
+(section 4.12). A slot is offered in the same way from a pointer of its own,
+among owned entries of open strings only: to the first marked one if any is
+marked, or else to the first one. ``slot_req`` and ``slot_urgent`` are formed
+from these entries alone. The entries are filtered first and picked after,
+so that a line that cannot go never blocks one that can. The pointers are
+reset to entry 0.
 A waiting entry is therefore taken within ``LINES_PER_BANK - 1`` takes of its
-kind from its bank, and an owned entry within as many slot grants, plus one
-for each marked entry taken before it.
+kind from its bank, and an owned entry of an open string within as many slot
+grants, plus one for each marked entry taken before it.
+
+4.12 Order between strings
+--------------------------
+
+Every store of an earlier string must be visible before any store of a later
+one, and string operations are not reordered with other stores (Intel 64 and
+IA-32 Architectures Software Developer's Manual, Volume 3A, section
+"Memory-Ordering Model for String Operations on Write-Back (WB) Memory").
+Lines of one string may become visible in any order. The L2 grants requests
+in any order, so a later string's line can be granted and written out while
+an earlier string's line still waits for its grant. A snoop that hits the
+ungranted line does not make the L2 wait (interface description, section
+5.2), and a reader on another core can then see the later line new and the
+earlier line old.
+
+The engine therefore writes a beat out only when every line of every older
+string has been granted or has left ``l2_wr_``. A reader that loads a later
+string's line and then an earlier string's line finds the earlier line
+granted, and its snoop makes the L2 wait for that line's write-out.
+
+The tag carries the string slot, so the tracker counts for each slot the
+lines sent to a bank and not yet granted. A slot is granted through once its
+string has been cut and that count is zero. A slot is open when it is
+occupied and every older occupied slot, counted from the head of the slot
+order, is granted through. The oldest slot is always open. The tracker
+registers the open slots and sends them to every bank on the shared bus
+``wo_open``, and a bank offers for a write-out slot only owned entries of open
+strings. A marked entry of a string that is not open waits like the others,
+and the L2 waits on it meanwhile. A slot's bit clears when the slot is freed.
+A reused slot's first line needs a request and a grant before it is owned,
+which takes far longer than the two cycles of the bus, so a stale bit is never
+used.
+
+Each bank has three grant buffers. Lines whose strings were not open when
+they were requested hold at most two of them, so one buffer is always free or
+held by a line of an open string. Otherwise later ragged lines could hold
+every buffer of a bank, owned and not open, while an earlier string's ragged
+line in that bank, held until then on a shared address, could never be
+requested. With two buffers and this limit at one, a bank could serve only
+one ragged line of the later strings at a time, which caps 32-line strings
+with ragged ends near 0.68 lines a cycle. A third buffer restores the read
+for ownership capacity that the engine had before the rule.
+
+With this rule the oldest string that is not granted through always gains.
+Each of its lines is held behind an older line of its address, which is open
+and leaves, or waits for a request, or waits for its grant. Its ownership-only
+requests need only credits. Its ragged lines find a buffer, because at least
+one buffer of the bank is free or held by an open line that will leave. Open
+owned lines are always offered for write-out, and the L2 grants every
+request.
+
+The argument needs the rest of the processor to complete the engine's
+ownership requests while the L2 waits on a snoop hit of the engine. A snoop
+hit on a granted line of a string that is not open holds the L2's answer
+until an older string is granted through, which can need another agent's
+line. The processor's coherence protocol must therefore let a snoop answer
+wait on the same L2's outstanding ownership requests. This is an integration
+condition of the engine (interface description, section 5.4).
+
+The rule costs a later string's owned lines the wait for the earlier string's
+last grant. With ownership after a fixed latency and no shared line, grants
+return nearly in request order and the wait is a few cycles. Grants in reverse
+string order hold every line of the later string until the earlier one is
+granted through. Strings that share boundary lines are slowed as section 4.8
+gives.
 
 5 Memories
 ==========
