@@ -27,6 +27,7 @@ module fse_bank
   output logic                    rq_kind,
   output logic [4:0]              rq_entry,
   output logic [33:0]             rq_line,
+  output logic [SLOT_BITS-1:0]    rq_string,
 
   input  logic                    gnt_valid,
   input  logic [4:0]              gnt_entry,
@@ -35,6 +36,7 @@ module fse_bank
   output logic                    slot_req,
   output logic                    slot_urgent,
   input  logic                    slot_grant,
+  input  logic [STRING_SLOTS-1:0] wo_open,
   output logic                    wo_valid,
   output logic [4:0]              wo_entry,
   output logic                    wo_rfo,
@@ -80,6 +82,7 @@ module fse_bank
   logic [DATA_BITS-1:0]          gnt_data_q;
 
   logic                          slot_grant_q;
+  logic [STRING_SLOTS-1:0]       wo_open_q;
   logic                          rel_valid_q;
   logic [ENTRY_BITS-1:0]         rel_entry_q;
   logic                          snp_valid_q;
@@ -104,6 +107,7 @@ module fse_bank
       slot_grant_q <= 1'b0;
       rel_valid_q  <= 1'b0;
       snp_valid_q  <= 1'b0;
+      wo_open_q    <= '0;
     end else begin
       in_valid_q   <= in_valid;
       rq_grant_q   <= rq_grant;
@@ -111,6 +115,7 @@ module fse_bank
       slot_grant_q <= slot_grant;
       rel_valid_q  <= rel_valid;
       snp_valid_q  <= snp_valid;
+      wo_open_q    <= wo_open;
     end
   end
 
@@ -168,6 +173,8 @@ module fse_bank
   logic [LINES_PER_BANK-1:0][SLOT_BITS-1:0]         entry_string;
   logic [LINES_PER_BANK-1:0][BUFFER_BITS-1:0]       entry_buffer;
   logic [BUFFER_BITS-1:0]                           free_buffer;
+  logic                                             closed_room;
+  logic                                             reserve_closed;
   logic [ENTRY_BITS-1:0]                            slot_entry;
 
   logic                                             read_enable;
@@ -199,16 +206,20 @@ module fse_bank
     .rq_grant       (rq_grant_q),
     .rq_grant_rfo   (rq_grant_rfo_q),
     .free_buffer    (free_buffer),
+    .closed_room    (closed_room),
+    .reserve_closed (reserve_closed),
     .rq_valid       (rq_valid),
     .rq_kind        (rq_kind),
     .rq_entry       (rq_entry),
     .rq_line        (rq_line),
+    .rq_string      (rq_string),
     .gnt_valid      (gnt_valid_q),
     .gnt_entry      (gnt_entry_q),
     .slot_req       (slot_req),
     .slot_urgent    (slot_urgent),
     .slot_grant     (slot_grant_q),
     .slot_entry     (slot_entry),
+    .wo_open        (wo_open_q),
     .rel_valid      (rel_valid_q),
     .rel_entry      (rel_entry_q),
     .entry_line     (entry_line),
@@ -253,7 +264,9 @@ module fse_bank
     .reset          (reset),
     .scan_en        (scan_en),
     .reserve        (rq_grant_q && rq_grant_rfo_q),
+    .reserve_closed (reserve_closed),
     .free_buffer    (free_buffer),
+    .closed_room    (closed_room),
     .gnt_valid      (gnt_valid_q),
     .gnt_entry      (gnt_entry_q),
     .gnt_data       (gnt_data_q),
@@ -265,6 +278,7 @@ module fse_bank
     .entry_buffer   (entry_buffer),
     .slot_grant     (slot_grant_q),
     .slot_entry     (slot_entry),
+    .wo_open        (wo_open_q),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .sram_read_data (sram_read_data),

@@ -11,7 +11,9 @@ module fse_bank_drain
 
   // Grant buffers
   input  logic                                         reserve,
+  input  logic                                         reserve_closed,
   output logic [$clog2(RFO_BUFFERS)-1:0]               free_buffer,
+  output logic                                         closed_room,
   input  logic                                         gnt_valid,
   input  logic [ENTRY_BITS-1:0]                        gnt_entry,
   input  logic [DATA_BITS-1:0]                         gnt_data,
@@ -27,6 +29,7 @@ module fse_bank_drain
   // Slot and SRAM read
   input  logic                                         slot_grant,
   input  logic [ENTRY_BITS-1:0]                        slot_entry,
+  input  logic [STRING_SLOTS-1:0]                      wo_open,
   output logic                                         read_enable,
   output logic [ENTRY_BITS:0]                          read_address,
   input  logic [DATA_BITS/2-1:0]                       sram_read_data,
@@ -46,6 +49,8 @@ module fse_bank_drain
   localparam int WORD_BYTES  = BYTES / 2;
 
   logic [RFO_BUFFERS-1:0]                  buffer_free_q;
+  logic [RFO_BUFFERS-1:0]                  buffer_closed_q;
+  logic [RFO_BUFFERS-1:0]                  buffer_release;
   logic [RFO_BUFFERS-1:0]                  buffer_load;
   logic [RFO_BUFFERS-1:0][DATA_BITS-1:0]   buffer_data;
 
@@ -56,6 +61,7 @@ module fse_bank_drain
   logic                                    drain_rfo;
   logic [BUFFER_BITS-1:0]                  drain_buffer;
   logic [BYTES-1:0]                        mask;
+  logic [DATA_BITS-1:0]                    buffer_line;
   logic [DATA_BITS-1:0]                    fill;
   logic [WORD_BITS-1:0]                    low_merged;
   logic [WORD_BITS-1:0]                    high_merged;
@@ -77,6 +83,12 @@ module fse_bank_drain
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < RFO_BUFFERS; b++) begin
+      buffer_release[b] = merge_high_q && drain_rfo && drain_buffer == BUFFER_BITS'(b);
+    end
+  end
+
   // Reserved with the request, freed once the merge has read it
   always_ff @(posedge clk) begin
     for (int b = 0; b < RFO_BUFFERS; b++) begin
@@ -84,11 +96,28 @@ module fse_bank_drain
         buffer_free_q[b] <= 1'b1;
       end else if (reserve && free_buffer == BUFFER_BITS'(b)) begin
         buffer_free_q[b] <= 1'b0;
-      end else if (merge_high_q && drain_rfo && drain_buffer == BUFFER_BITS'(b)) begin
+      end else if (buffer_release[b]) begin
         buffer_free_q[b] <= 1'b1;
       end
     end
   end
+
+  // Buffers held by lines whose strings were not open at the request. One
+  // buffer is kept free of them, so that an older string's ragged line can
+  // always be requested.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < RFO_BUFFERS; b++) begin
+      if (reset) begin
+        buffer_closed_q[b] <= 1'b0;
+      end else if (reserve && free_buffer == BUFFER_BITS'(b)) begin
+        buffer_closed_q[b] <= reserve_closed;
+      end else if (buffer_release[b]) begin
+        buffer_closed_q[b] <= 1'b0;
+      end
+    end
+  end
+
+  assign closed_room = $countones(buffer_closed_q) < RFO_BUFFERS - 1;
 
   always_comb begin
     for (int b = 0; b < RFO_BUFFERS; b++) begin
@@ -156,8 +185,18 @@ module fse_bank_drain
     end
   end
 
-  // Bytes outside the string come from the grant, or are zero
-  assign fill = drain_rfo ? buffer_data[drain_buffer] : '0;
+  // Bytes outside the string come from the grant, or are zero. The buffer
+  // is selected by compare, so that the unused fourth code reads zero.
+  always_comb begin
+    buffer_line = '0;
+    for (int b = 0; b < RFO_BUFFERS; b++) begin
+      if (drain_buffer == BUFFER_BITS'(b)) begin
+        buffer_line = buffer_data[b];
+      end
+    end
+  end
+
+  assign fill = drain_rfo ? buffer_line : '0;
 
   always_comb begin
     for (int i = 0; i < WORD_BYTES; i++) begin
@@ -239,8 +278,21 @@ module fse_bank_drain
   a_buffer_free: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     reserve |-> |buffer_free_q);
 
+  a_closed_room: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    reserve && reserve_closed |-> closed_room);
+
+  a_closed_limit: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    $countones(buffer_closed_q) <= RFO_BUFFERS - 1);
+
   a_slot_spacing: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     slot_grant |-> !read_high_q);
+
+  // The input register of wo_open is read here by the checks alone. A beat
+  // is checked against the register as it stood at its slot grant, three
+  // cycles before, because a reset clears the tracker's wo_open before it
+  // reaches the far banks, under beats already granted.
+  a_beat_open: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    wo_valid |-> $past(wo_open, 3)[wo_string]);
 `endif
 
 endmodule

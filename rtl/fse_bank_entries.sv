@@ -31,10 +31,13 @@ module fse_bank_entries
   input  logic                                         rq_grant,
   input  logic                                         rq_grant_rfo,
   input  logic [$clog2(RFO_BUFFERS)-1:0]               free_buffer,
+  input  logic                                         closed_room,
+  output logic                                         reserve_closed,
   output logic                                         rq_valid,
   output logic                                         rq_kind,
   output logic [ENTRY_BITS-1:0]                        rq_entry,
   output logic [LINE_BITS-1:0]                         rq_line,
+  output logic [SLOT_BITS-1:0]                         rq_string,
 
   // Grants, slots and releases
   input  logic                                         gnt_valid,
@@ -43,6 +46,7 @@ module fse_bank_entries
   output logic                                         slot_urgent,
   input  logic                                         slot_grant,
   output logic [ENTRY_BITS-1:0]                        slot_entry,
+  input  logic [STRING_SLOTS-1:0]                      wo_open,
   input  logic                                         rel_valid,
   input  logic [ENTRY_BITS-1:0]                        rel_entry,
 
@@ -66,13 +70,26 @@ module fse_bank_entries
     DRAINING  = 3'd4
   } entry_state_t;
 
+  // Lowest set bit, or 0 if none, as a tree of pairs to keep the offer
+  // paths short behind the open filter
   function automatic logic [ENTRY_BITS-1:0] lowest(input logic [LINES_PER_BANK-1:0] bits);
-    lowest = '0;
-    for (int e = LINES_PER_BANK - 1; e >= 0; e--) begin
-      if (bits[e]) begin
-        lowest = ENTRY_BITS'(e);
+    localparam int LEAVES = 2 ** ENTRY_BITS;
+    logic [LEAVES-1:0]                 found;
+    logic [LEAVES-1:0][ENTRY_BITS-1:0] index;
+    found = LEAVES'(bits);
+    index = '0;
+    for (int level = 0; level < ENTRY_BITS; level++) begin
+      for (int node = 0; node < LEAVES >> (level + 1); node++) begin
+        if (found[2*node])
+          index[node] = index[2*node];
+        else if (found[2*node+1])
+          index[node] = index[2*node+1] | ENTRY_BITS'(1 << level);
+        else
+          index[node] = '0;
+        found[node] = found[2*node] | found[2*node+1];
       end
     end
+    return index[0];
   endfunction
 
   // Round robin: the lowest set bit at or above start, else the lowest
@@ -92,9 +109,12 @@ module fse_bank_entries
 
   logic [LINES_PER_BANK-1:0]     free;
   logic [LINES_PER_BANK-1:0]     free_first;
+  logic [LINES_PER_BANK-1:0]     open;
+  logic [LINES_PER_BANK-1:0]     open_q;
+  logic [LINES_PER_BANK-1:0]     fresh_q;
   logic [LINES_PER_BANK-1:0]     waiting_own;
   logic [LINES_PER_BANK-1:0]     waiting_rfo;
-  logic [LINES_PER_BANK-1:0]     owned;
+  logic [LINES_PER_BANK-1:0]     ready;
   logic [LINES_PER_BANK-1:0]     urgent;
 
   logic [LINES_PER_BANK-1:0]     allocate;
@@ -112,6 +132,7 @@ module fse_bank_entries
   logic [ENTRY_BITS-1:0]         slot_offer_q;
   logic [ENTRY_BITS-1:0]         own_offered_q;
   logic [ENTRY_BITS-1:0]         rfo_offered_q;
+  logic                          rfo_offered_open_q;
   logic [ENTRY_BITS-1:0]         slot_offered_q;
   logic [ENTRY_BITS-1:0]         request_entry;
   logic [ENTRY_BITS-1:0]         own_pointer_q;
@@ -122,13 +143,19 @@ module fse_bank_entries
   // State views
   // --------------------------------------------------------------------------
 
+  // Offers are filtered by the order between strings before they are
+  // picked, so that a line that cannot go never hides one that can. A read
+  // for ownership of a string that is not open may take a buffer only while
+  // the drain has room for one more such line.
   always_comb begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
+      open[e]           = open_q[e] && !fresh_q[e];
       free[e]           = state_q[e] == FREE;
       waiting_own[e]    = state_q[e] == WAITING && !held_q[e] && entry_kind[e] == KIND_OWN;
-      waiting_rfo[e]    = state_q[e] == WAITING && !held_q[e] && entry_kind[e] == KIND_RFO;
-      owned[e]          = state_q[e] == OWNED;
-      urgent[e]         = owned[e] && mark_q[e];
+      waiting_rfo[e]    = state_q[e] == WAITING && !held_q[e] && entry_kind[e] == KIND_RFO
+                       && (open[e] || closed_room);
+      ready[e]          = state_q[e] == OWNED && open[e];
+      urgent[e]         = ready[e] && mark_q[e];
       entry_valid[e]    = !free[e];
       entry_youngest[e] = !younger_q[e];
       entry_freeing[e]  = rel_valid && rel_entry == ENTRY_BITS'(e);
@@ -140,11 +167,12 @@ module fse_bank_entries
   // --------------------------------------------------------------------------
 
   // A grant refers to the entry offered in the cycle before it arrives
-  assign request_entry = rq_grant_rfo ? rfo_offered_q : own_offered_q;
-  assign slot_entry    = slot_offered_q;
-  assign new_entry     = lowest(free);
-  assign free_first    = free & (~free + LINES_PER_BANK'(1));
-  assign new_held      = |new_match;
+  assign request_entry  = rq_grant_rfo ? rfo_offered_q : own_offered_q;
+  assign reserve_closed = !rfo_offered_open_q;
+  assign slot_entry     = slot_offered_q;
+  assign new_entry      = lowest(free);
+  assign free_first     = free & (~free + LINES_PER_BANK'(1));
+  assign new_held       = |new_match;
 
   // A release lets the entry that waits on it send its request
   assign unblock_valid = rel_valid && younger_q[rel_entry];
@@ -188,6 +216,22 @@ module fse_bank_entries
           default:
             state_q[e] <= FREE;
         endcase
+      end
+    end
+  end
+
+  // Each entry keeps the open bit of its own string, one cycle behind the
+  // input register, to take the slot select off the offer paths. In the
+  // cycle after an allocation the bit still belongs to the entry's previous
+  // string, so the entry counts as not open then.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (reset) begin
+        open_q[e]  <= 1'b0;
+        fresh_q[e] <= 1'b0;
+      end else begin
+        open_q[e]  <= wo_open[entry_string[e]];
+        fresh_q[e] <= allocate[e];
       end
     end
   end
@@ -289,7 +333,7 @@ module fse_bank_entries
     end else begin
       rq_pend_own <= |waiting_own;
       rq_pend_rfo <= |waiting_rfo;
-      slot_req    <= |owned;
+      slot_req    <= |ready;
       slot_urgent <= |urgent;
     end
   end
@@ -314,18 +358,26 @@ module fse_bank_entries
   // Both slot candidates are chosen before the urgent select, to keep the
   // select off the priority encoder's path
   logic [ENTRY_BITS-1:0] urgent_offer;
-  logic [ENTRY_BITS-1:0] owned_offer;
+  logic [ENTRY_BITS-1:0] ready_offer;
 
   assign urgent_offer = first_from(urgent, slot_pointer_q);
-  assign owned_offer  = first_from(owned, slot_pointer_q);
+  assign ready_offer  = first_from(ready, slot_pointer_q);
 
   always_ff @(posedge clk) begin
     own_offer_q    <= first_from(waiting_own, own_pointer_q);
     rfo_offer_q    <= first_from(waiting_rfo, rfo_pointer_q);
-    slot_offer_q   <= |urgent ? urgent_offer : owned_offer;
+    slot_offer_q   <= |urgent ? urgent_offer : ready_offer;
     own_offered_q  <= own_offer_q;
     rfo_offered_q  <= rfo_offer_q;
     slot_offered_q <= slot_offer_q;
+  end
+
+  // The buffer flag takes the open bit of the offered read for ownership one
+  // cycle before the reservation, to keep the entry select off its path. A
+  // string never closes while it holds lines, so an offer made on its open
+  // bit still finds it open.
+  always_ff @(posedge clk) begin
+    rfo_offered_open_q <= open[rfo_offer_q];
   end
 
   // --------------------------------------------------------------------------
@@ -341,9 +393,10 @@ module fse_bank_entries
   end
 
   always_ff @(posedge clk) begin
-    rq_kind  <= rq_grant && rq_grant_rfo;
-    rq_entry <= rq_grant ? request_entry : '0;
-    rq_line  <= rq_grant ? entry_line[request_entry] : '0;
+    rq_kind   <= rq_grant && rq_grant_rfo;
+    rq_entry  <= rq_grant ? request_entry : '0;
+    rq_line   <= rq_grant ? entry_line[request_entry] : '0;
+    rq_string <= rq_grant ? entry_string[request_entry] : '0;
   end
 
   // --------------------------------------------------------------------------

@@ -5,50 +5,53 @@
 module fse_checkpoint
   import fse_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // Lines sent to the banks
-  input  logic                   go,
-  input  logic [SLOT_BITS-1:0]   line_string,
-  input  logic                   line_final,
-  input  logic                   line_opens,
-  input  logic [ID_BITS-1:0]     string_id,
-  input  logic [LENGTH_BITS-1:0] string_length,
+  input  logic                    go,
+  input  logic [SLOT_BITS-1:0]    line_string,
+  input  logic                    line_final,
+  input  logic                    line_opens,
+  input  logic [ID_BITS-1:0]      string_id,
+  input  logic [LENGTH_BITS-1:0]  string_length,
 
   // Lines that have left the write-out port
-  input  logic                   written_valid,
-  input  logic [SLOT_BITS-1:0]   written_string,
+  input  logic                    written_valid,
+  input  logic [SLOT_BITS-1:0]    written_string,
 
   // String stopped by an interrupt
-  input  logic                   stop,
-  input  logic [SLOT_BITS-1:0]   stop_slot,
-  input  logic [LENGTH_BITS-1:0] stop_bytes,
+  input  logic                    stop,
+  input  logic [SLOT_BITS-1:0]    stop_slot,
+  input  logic [LENGTH_BITS-1:0]  stop_bytes,
 
   // Answers from the head of the splitter
-  input  logic                   answer_valid,
-  input  logic [1:0]             answer_status,
-  input  logic [2:0]             answer_reason,
-  input  logic [ID_BITS-1:0]     answer_id,
+  input  logic                    answer_valid,
+  input  logic [1:0]              answer_status,
+  input  logic [2:0]              answer_reason,
+  input  logic [ID_BITS-1:0]      answer_id,
 
   // Slot state
-  output logic [SLOT_BITS-1:0]   slot_free_index,
-  output logic                   slots_full,
-  output logic                   slots_empty,
+  output logic [SLOT_BITS-1:0]    slot_free_index,
+  output logic                    slots_full,
+  output logic                    slots_empty,
+  output logic [STRING_SLOTS-1:0] slot_live,
+  output logic [STRING_SLOTS-1:0] slot_cut,
+  output logic [SLOT_BITS-1:0]    slot_head,
 
   // Interrupt port
-  input  logic                   intr_req,
-  output logic                   intr_ack,
-  output logic [LENGTH_BITS-1:0] intr_bytes,
-  output logic                   interrupt,
-  input  logic                   engine_busy,
+  input  logic                    intr_req,
+  output logic                    intr_ack,
+  output logic [LENGTH_BITS-1:0]  intr_bytes,
+  output logic                    interrupt,
+  input  logic                    engine_busy,
 
   // Response port
-  output logic                   rsp_valid,
-  output logic [ID_BITS-1:0]     rsp_id,
-  output logic [1:0]             rsp_status,
-  output logic [2:0]             rsp_reason,
-  output logic [LENGTH_BITS-1:0] rsp_bytes
+  output logic                    rsp_valid,
+  output logic [ID_BITS-1:0]      rsp_id,
+  output logic [1:0]              rsp_status,
+  output logic [2:0]              rsp_reason,
+  output logic [LENGTH_BITS-1:0]  rsp_bytes
 );
 
   // ==========================================================================
@@ -72,6 +75,8 @@ module fse_checkpoint
   assign slot_free_index = tail_index;
   assign slots_full      = occupied == (SLOT_BITS+1)'(STRING_SLOTS);
   assign slots_empty     = occupied == '0;
+  assign slot_cut        = cut_done;
+  assign slot_head       = head_index;
 
   for (genvar slot = 0; slot < STRING_SLOTS; slot++) begin : g_slot
     logic       sent;
@@ -110,6 +115,15 @@ module fse_checkpoint
         cut_done[slot]   <= cut_next;
         finished[slot]   <= cut_next && count_next == 7'd0;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        slot_live[slot] <= 1'b0;
+      else if (opened)
+        slot_live[slot] <= 1'b1;
+      else if (head_ready && head_index == SLOT_BITS'(slot))
+        slot_live[slot] <= 1'b0;
     end
 
     always_ff @(posedge clk) begin

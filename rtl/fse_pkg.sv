@@ -9,10 +9,11 @@ package fse_pkg;
   localparam int BANKS            = 8;
   localparam int COLUMNS          = 4;
   localparam int ENTRY_BITS       = 5;
-  localparam int TAG_BITS         = 8;
   localparam int STRING_SLOTS     = 32;
   localparam int SLOT_BITS        = 5;
-  localparam int RFO_BUFFERS      = 2;
+  localparam int BANK_BITS        = 3;
+  localparam int TAG_BITS         = SLOT_BITS + BANK_BITS + ENTRY_BITS;
+  localparam int RFO_BUFFERS      = 3;
 
   // Credits
   localparam int REQ_CREDITS      = 16;

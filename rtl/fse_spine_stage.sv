@@ -26,6 +26,7 @@ module fse_spine_stage
   input  logic [ENTRY_BITS-1:0]                  gnt_entry,
   input  logic [DATA_BITS-1:0]                   gnt_data,
   input  logic [1:0]                             slot_grant,
+  input  logic [STRING_SLOTS-1:0]                wo_open,
   input  logic [1:0]                             rel_valid,
   input  logic [ENTRY_BITS-1:0]                  rel_entry,
   input  logic                                   snp_valid,
@@ -42,10 +43,12 @@ module fse_spine_stage
   input  logic                                   rq_kind_west,
   input  logic [ENTRY_BITS-1:0]                  rq_entry_west,
   input  logic [LINE_BITS-1:0]                   rq_line_west,
+  input  logic [SLOT_BITS-1:0]                   rq_string_west,
   output logic                                   rq_valid_east,
   output logic                                   rq_kind_east,
   output logic [ENTRY_BITS-1:0]                  rq_entry_east,
   output logic [LINE_BITS-1:0]                   rq_line_east,
+  output logic [SLOT_BITS-1:0]                   rq_string_east,
 
   // Write-out chain
   input  logic                                   wo_valid_west,
@@ -85,6 +88,7 @@ module fse_spine_stage
   output logic [ENTRY_BITS-1:0]                  bank_gnt_entry,
   output logic [DATA_BITS-1:0]                   bank_gnt_data,
   output logic [1:0]                             bank_slot_grant,
+  output logic [STRING_SLOTS-1:0]                bank_wo_open,
   output logic [1:0]                             bank_rel_valid,
   output logic [ENTRY_BITS-1:0]                  bank_rel_entry,
   output logic                                   bank_snp_valid,
@@ -98,6 +102,7 @@ module fse_spine_stage
   input  logic [1:0]                             bank_rq_kind,
   input  logic [1:0][ENTRY_BITS-1:0]             bank_rq_entry,
   input  logic [1:0][LINE_BITS-1:0]              bank_rq_line,
+  input  logic [1:0][SLOT_BITS-1:0]              bank_rq_string,
   input  logic [1:0]                             bank_slot_req,
   input  logic [1:0]                             bank_slot_urgent,
   input  logic [1:0]                             bank_wo_valid,
@@ -133,6 +138,7 @@ module fse_spine_stage
   assign bank_gnt_entry    = gnt_entry;
   assign bank_gnt_data     = gnt_data;
   assign bank_slot_grant   = slot_grant;
+  assign bank_wo_open      = wo_open;
   assign bank_rel_valid    = rel_valid;
   assign bank_rel_entry    = rel_entry;
   assign bank_snp_valid    = snp_valid;
@@ -151,6 +157,7 @@ module fse_spine_stage
   assign rq_kind_east   = rq_kind_west   | bank_rq_kind[0]   | bank_rq_kind[1];
   assign rq_entry_east  = rq_entry_west  | bank_rq_entry[0]  | bank_rq_entry[1];
   assign rq_line_east   = rq_line_west   | bank_rq_line[0]   | bank_rq_line[1];
+  assign rq_string_east = rq_string_west | bank_rq_string[0] | bank_rq_string[1];
 
   assign wo_valid_east  = wo_valid_west  | bank_wo_valid[0]  | bank_wo_valid[1];
   assign wo_entry_east  = wo_entry_west  | bank_wo_entry[0]  | bank_wo_entry[1];

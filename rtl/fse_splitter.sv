@@ -46,7 +46,6 @@ module fse_splitter
   input  logic                         interrupt,
 
   // Line offered for dispatch
-  output logic                         line_offered,
   output logic                         line_ready,
   output logic [2:0]                   line_bank,
   output logic [LINE_BITS-1:0]         line_address,
@@ -132,6 +131,7 @@ module fse_splitter
   // ==========================================================================
 
   logic                  normal;
+  logic                  line_offered;
   logic [INDEX_BITS-1:0] following_line;
   logic                  high_needed;
   logic [1:0]            beats_needed;

@@ -202,7 +202,6 @@ module fse_top
   logic                   slots_full;
   logic                   slots_empty;
   logic                   interrupt;
-  logic                   line_offered;
   logic                   line_ready;
   logic [2:0]             line_bank;
   logic [LINE_BITS-1:0]   line_address;
@@ -259,7 +258,6 @@ module fse_top
     .slots_full        (slots_full),
     .slots_empty       (slots_empty),
     .interrupt         (interrupt),
-    .line_offered      (line_offered),
     .line_ready        (line_ready),
     .line_bank         (line_bank),
     .line_address      (line_address),
@@ -307,8 +305,11 @@ module fse_top
   // Checkpoint
   // ==========================================================================
 
-  logic                 written_valid;
-  logic [SLOT_BITS-1:0] written_string;
+  logic                    written_valid;
+  logic [SLOT_BITS-1:0]    written_string;
+  logic [STRING_SLOTS-1:0] slot_live;
+  logic [STRING_SLOTS-1:0] slot_cut;
+  logic [SLOT_BITS-1:0]    slot_head;
 
   fse_checkpoint u_checkpoint (
     .clk             (clk_core),
@@ -331,6 +332,9 @@ module fse_top
     .slot_free_index (slot_free_index),
     .slots_full      (slots_full),
     .slots_empty     (slots_empty),
+    .slot_live       (slot_live),
+    .slot_cut        (slot_cut),
+    .slot_head       (slot_head),
     .intr_req        (intr_req),
     .intr_ack        (intr_ack),
     .intr_bytes      (intr_bytes),
@@ -364,6 +368,7 @@ module fse_top
   logic [BANKS-1:0]                      slot_req;
   logic [BANKS-1:0]                      slot_urgent;
   logic [BANKS-1:0]                      slot_grant;
+  logic [STRING_SLOTS-1:0]               wo_open;
   logic [BANKS-1:0]                      rel_valid;
   logic [ENTRY_BITS-1:0]                 rel_entry;
 
@@ -372,6 +377,7 @@ module fse_top
   logic [COLUMNS:0]                      chain_rq_kind;
   logic [COLUMNS:0][ENTRY_BITS-1:0]      chain_rq_entry;
   logic [COLUMNS:0][LINE_BITS-1:0]       chain_rq_line;
+  logic [COLUMNS:0][SLOT_BITS-1:0]       chain_rq_string;
   logic [COLUMNS:0]                      chain_wo_valid;
   logic [COLUMNS:0][ENTRY_BITS-1:0]      chain_wo_entry;
   logic [COLUMNS:0]                      chain_wo_rfo;
@@ -385,6 +391,7 @@ module fse_top
   assign chain_rq_kind[0]   = 1'b0;
   assign chain_rq_entry[0]  = '0;
   assign chain_rq_line[0]   = '0;
+  assign chain_rq_string[0] = '0;
   assign chain_wo_valid[0]  = 1'b0;
   assign chain_wo_entry[0]  = '0;
   assign chain_wo_rfo[0]    = 1'b0;
@@ -398,7 +405,6 @@ module fse_top
     .clk            (clk_core),
     .rst_n          (east_rst_n),
     .scan_en        (scan_en),
-    .line_offered   (line_offered),
     .line_ready     (line_ready),
     .line_bank      (line_bank),
     .line_address   (line_address),
@@ -425,12 +431,17 @@ module fse_top
     .rq_kind        (chain_rq_kind[COLUMNS]),
     .rq_entry       (chain_rq_entry[COLUMNS]),
     .rq_line        (chain_rq_line[COLUMNS]),
+    .rq_string      (chain_rq_string[COLUMNS]),
     .gnt_valid      (gnt_valid),
     .gnt_entry      (gnt_entry),
     .gnt_data       (gnt_data),
     .slot_req       (slot_req),
     .slot_urgent    (slot_urgent),
     .slot_grant     (slot_grant),
+    .slot_live      (slot_live),
+    .slot_cut       (slot_cut),
+    .slot_head      (slot_head),
+    .wo_open        (wo_open),
     .wo_valid       (chain_wo_valid[COLUMNS]),
     .wo_entry       (chain_wo_entry[COLUMNS]),
     .wo_rfo         (chain_wo_rfo[COLUMNS]),
@@ -500,6 +511,7 @@ module fse_top
   logic [COLUMNS-1:0][ENTRY_BITS-1:0]                     column_gnt_entry;
   logic [COLUMNS-1:0][DATA_BITS-1:0]                      column_gnt_data;
   logic [COLUMNS-1:0][ENTRY_BITS-1:0]                     column_rel_entry;
+  logic [COLUMNS-1:0][STRING_SLOTS-1:0]                   column_wo_open;
   logic [COLUMNS-1:0]                                     column_snp_valid;
   logic [COLUMNS-1:0][LINE_BITS-1:0]                      column_snp_line;
   logic [COLUMNS-1:0][1:0][SCAN_CHAINS_BANK-1:0]          bank_scan_in;
@@ -512,6 +524,7 @@ module fse_top
   logic [COLUMNS-1:0][1:0]                                bank_rq_kind;
   logic [COLUMNS-1:0][1:0][ENTRY_BITS-1:0]                bank_rq_entry;
   logic [COLUMNS-1:0][1:0][LINE_BITS-1:0]                 bank_rq_line;
+  logic [COLUMNS-1:0][1:0][SLOT_BITS-1:0]                 bank_rq_string;
   logic [COLUMNS-1:0][1:0]                                bank_gnt_valid;
   logic [COLUMNS-1:0][1:0]                                bank_slot_req;
   logic [COLUMNS-1:0][1:0]                                bank_slot_urgent;
@@ -525,6 +538,7 @@ module fse_top
   logic [COLUMNS-1:0][1:0][BYTES-1:0]                     bank_wo_be;
   logic [COLUMNS-1:0][1:0]                                bank_rel_valid;
   logic [COLUMNS-1:0][1:0]                                bank_snp_hit;
+  logic [BANKS*SCAN_CHAINS_BANK-1:0]                      bank_chain_out;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     assign rq_pend_own[column]           = column_rq_pend_own[column][0];
@@ -536,19 +550,33 @@ module fse_top
     assign slot_urgent[column]           = column_slot_urgent[column][0];
     assign slot_urgent[column + COLUMNS] = column_slot_urgent[column][1];
 
-    assign scan_out[column*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]             = column_scan_out[column][0];
-    assign scan_out[(column + COLUMNS)*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK] = column_scan_out[column][1];
+    assign bank_chain_out[column*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]             = column_scan_out[column][0];
+    assign bank_chain_out[(column + COLUMNS)*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK] = column_scan_out[column][1];
   end
 
   // The top's own chains are stitched after placement. Until then they pass
   // straight through.
   assign scan_out[SCAN_CHAINS-1:BANKS*SCAN_CHAINS_BANK] = scan_in[SCAN_CHAINS-1:BANKS*SCAN_CHAINS_BANK];
 
+  // Partition chain stages at the west edge
+  // Each partition chain passes one register on its way in and one on its way
+  // out, so that the chain crosses the spine in a whole cycle of tclk and the
+  // ports see only a register. They carry no function and have no reset.
+  logic [BANKS*SCAN_CHAINS_BANK-1:0] scan_in_stage;
+  logic [BANKS*SCAN_CHAINS_BANK-1:0] scan_out_stage;
+
+  always_ff @(posedge clk_core) begin
+    scan_in_stage  <= scan_in[BANKS*SCAN_CHAINS_BANK-1:0];
+    scan_out_stage <= bank_chain_out;
+  end
+
+  assign scan_out[BANKS*SCAN_CHAINS_BANK-1:0] = scan_out_stage;
+
   fse_spine_stage u_spine0 (
     .clk               (clk_core),
     .rst_n             (column_rst_n[0]),
     .scan_en           (scan_en),
-    .scan_in           ({scan_in[4*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in[0*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
+    .scan_in           ({scan_in_stage[4*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in_stage[0*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
     .scan_out          (column_scan_out[0]),
     .in_valid          ({in_valid[4], in_valid[0]}),
     .in_line           (in_line),
@@ -563,6 +591,7 @@ module fse_top
     .gnt_entry         (gnt_entry),
     .gnt_data          (gnt_data),
     .slot_grant        ({slot_grant[4], slot_grant[0]}),
+    .wo_open           (wo_open),
     .rel_valid         ({rel_valid[4], rel_valid[0]}),
     .rel_entry         (rel_entry),
     .snp_valid         (snoop_valid),
@@ -575,10 +604,12 @@ module fse_top
     .rq_kind_west      (chain_rq_kind[0]),
     .rq_entry_west     (chain_rq_entry[0]),
     .rq_line_west      (chain_rq_line[0]),
+    .rq_string_west    (chain_rq_string[0]),
     .rq_valid_east     (chain_rq_valid[1]),
     .rq_kind_east      (chain_rq_kind[1]),
     .rq_entry_east     (chain_rq_entry[1]),
     .rq_line_east      (chain_rq_line[1]),
+    .rq_string_east    (chain_rq_string[1]),
     .wo_valid_west     (chain_wo_valid[0]),
     .wo_entry_west     (chain_wo_entry[0]),
     .wo_rfo_west       (chain_wo_rfo[0]),
@@ -615,12 +646,14 @@ module fse_top
     .bank_rq_kind      (bank_rq_kind[0]),
     .bank_rq_entry     (bank_rq_entry[0]),
     .bank_rq_line      (bank_rq_line[0]),
+    .bank_rq_string    (bank_rq_string[0]),
     .bank_gnt_valid    (bank_gnt_valid[0]),
     .bank_gnt_entry    (column_gnt_entry[0]),
     .bank_gnt_data     (column_gnt_data[0]),
     .bank_slot_req     (bank_slot_req[0]),
     .bank_slot_urgent  (bank_slot_urgent[0]),
     .bank_slot_grant   (bank_slot_grant[0]),
+    .bank_wo_open      (column_wo_open[0]),
     .bank_wo_valid     (bank_wo_valid[0]),
     .bank_wo_entry     (bank_wo_entry[0]),
     .bank_wo_rfo       (bank_wo_rfo[0]),
@@ -639,7 +672,7 @@ module fse_top
     .clk               (clk_core),
     .rst_n             (column_rst_n[1]),
     .scan_en           (scan_en),
-    .scan_in           ({scan_in[5*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in[1*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
+    .scan_in           ({scan_in_stage[5*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in_stage[1*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
     .scan_out          (column_scan_out[1]),
     .in_valid          ({in_valid[5], in_valid[1]}),
     .in_line           (in_line),
@@ -654,6 +687,7 @@ module fse_top
     .gnt_entry         (gnt_entry),
     .gnt_data          (gnt_data),
     .slot_grant        ({slot_grant[5], slot_grant[1]}),
+    .wo_open           (wo_open),
     .rel_valid         ({rel_valid[5], rel_valid[1]}),
     .rel_entry         (rel_entry),
     .snp_valid         (snoop_valid),
@@ -666,10 +700,12 @@ module fse_top
     .rq_kind_west      (chain_rq_kind[1]),
     .rq_entry_west     (chain_rq_entry[1]),
     .rq_line_west      (chain_rq_line[1]),
+    .rq_string_west    (chain_rq_string[1]),
     .rq_valid_east     (chain_rq_valid[2]),
     .rq_kind_east      (chain_rq_kind[2]),
     .rq_entry_east     (chain_rq_entry[2]),
     .rq_line_east      (chain_rq_line[2]),
+    .rq_string_east    (chain_rq_string[2]),
     .wo_valid_west     (chain_wo_valid[1]),
     .wo_entry_west     (chain_wo_entry[1]),
     .wo_rfo_west       (chain_wo_rfo[1]),
@@ -706,12 +742,14 @@ module fse_top
     .bank_rq_kind      (bank_rq_kind[1]),
     .bank_rq_entry     (bank_rq_entry[1]),
     .bank_rq_line      (bank_rq_line[1]),
+    .bank_rq_string    (bank_rq_string[1]),
     .bank_gnt_valid    (bank_gnt_valid[1]),
     .bank_gnt_entry    (column_gnt_entry[1]),
     .bank_gnt_data     (column_gnt_data[1]),
     .bank_slot_req     (bank_slot_req[1]),
     .bank_slot_urgent  (bank_slot_urgent[1]),
     .bank_slot_grant   (bank_slot_grant[1]),
+    .bank_wo_open      (column_wo_open[1]),
     .bank_wo_valid     (bank_wo_valid[1]),
     .bank_wo_entry     (bank_wo_entry[1]),
     .bank_wo_rfo       (bank_wo_rfo[1]),
@@ -730,7 +768,7 @@ module fse_top
     .clk               (clk_core),
     .rst_n             (column_rst_n[2]),
     .scan_en           (scan_en),
-    .scan_in           ({scan_in[6*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in[2*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
+    .scan_in           ({scan_in_stage[6*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in_stage[2*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
     .scan_out          (column_scan_out[2]),
     .in_valid          ({in_valid[6], in_valid[2]}),
     .in_line           (in_line),
@@ -745,6 +783,7 @@ module fse_top
     .gnt_entry         (gnt_entry),
     .gnt_data          (gnt_data),
     .slot_grant        ({slot_grant[6], slot_grant[2]}),
+    .wo_open           (wo_open),
     .rel_valid         ({rel_valid[6], rel_valid[2]}),
     .rel_entry         (rel_entry),
     .snp_valid         (snoop_valid),
@@ -757,10 +796,12 @@ module fse_top
     .rq_kind_west      (chain_rq_kind[2]),
     .rq_entry_west     (chain_rq_entry[2]),
     .rq_line_west      (chain_rq_line[2]),
+    .rq_string_west    (chain_rq_string[2]),
     .rq_valid_east     (chain_rq_valid[3]),
     .rq_kind_east      (chain_rq_kind[3]),
     .rq_entry_east     (chain_rq_entry[3]),
     .rq_line_east      (chain_rq_line[3]),
+    .rq_string_east    (chain_rq_string[3]),
     .wo_valid_west     (chain_wo_valid[2]),
     .wo_entry_west     (chain_wo_entry[2]),
     .wo_rfo_west       (chain_wo_rfo[2]),
@@ -797,12 +838,14 @@ module fse_top
     .bank_rq_kind      (bank_rq_kind[2]),
     .bank_rq_entry     (bank_rq_entry[2]),
     .bank_rq_line      (bank_rq_line[2]),
+    .bank_rq_string    (bank_rq_string[2]),
     .bank_gnt_valid    (bank_gnt_valid[2]),
     .bank_gnt_entry    (column_gnt_entry[2]),
     .bank_gnt_data     (column_gnt_data[2]),
     .bank_slot_req     (bank_slot_req[2]),
     .bank_slot_urgent  (bank_slot_urgent[2]),
     .bank_slot_grant   (bank_slot_grant[2]),
+    .bank_wo_open      (column_wo_open[2]),
     .bank_wo_valid     (bank_wo_valid[2]),
     .bank_wo_entry     (bank_wo_entry[2]),
     .bank_wo_rfo       (bank_wo_rfo[2]),
@@ -821,7 +864,7 @@ module fse_top
     .clk               (clk_core),
     .rst_n             (column_rst_n[3]),
     .scan_en           (scan_en),
-    .scan_in           ({scan_in[7*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in[3*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
+    .scan_in           ({scan_in_stage[7*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK], scan_in_stage[3*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]}),
     .scan_out          (column_scan_out[3]),
     .in_valid          ({in_valid[7], in_valid[3]}),
     .in_line           (in_line),
@@ -836,6 +879,7 @@ module fse_top
     .gnt_entry         (gnt_entry),
     .gnt_data          (gnt_data),
     .slot_grant        ({slot_grant[7], slot_grant[3]}),
+    .wo_open           (wo_open),
     .rel_valid         ({rel_valid[7], rel_valid[3]}),
     .rel_entry         (rel_entry),
     .snp_valid         (snoop_valid),
@@ -848,10 +892,12 @@ module fse_top
     .rq_kind_west      (chain_rq_kind[3]),
     .rq_entry_west     (chain_rq_entry[3]),
     .rq_line_west      (chain_rq_line[3]),
+    .rq_string_west    (chain_rq_string[3]),
     .rq_valid_east     (chain_rq_valid[4]),
     .rq_kind_east      (chain_rq_kind[4]),
     .rq_entry_east     (chain_rq_entry[4]),
     .rq_line_east      (chain_rq_line[4]),
+    .rq_string_east    (chain_rq_string[4]),
     .wo_valid_west     (chain_wo_valid[3]),
     .wo_entry_west     (chain_wo_entry[3]),
     .wo_rfo_west       (chain_wo_rfo[3]),
@@ -888,12 +934,14 @@ module fse_top
     .bank_rq_kind      (bank_rq_kind[3]),
     .bank_rq_entry     (bank_rq_entry[3]),
     .bank_rq_line      (bank_rq_line[3]),
+    .bank_rq_string    (bank_rq_string[3]),
     .bank_gnt_valid    (bank_gnt_valid[3]),
     .bank_gnt_entry    (column_gnt_entry[3]),
     .bank_gnt_data     (column_gnt_data[3]),
     .bank_slot_req     (bank_slot_req[3]),
     .bank_slot_urgent  (bank_slot_urgent[3]),
     .bank_slot_grant   (bank_slot_grant[3]),
+    .bank_wo_open      (column_wo_open[3]),
     .bank_wo_valid     (bank_wo_valid[3]),
     .bank_wo_entry     (bank_wo_entry[3]),
     .bank_wo_rfo       (bank_wo_rfo[3]),
@@ -932,12 +980,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[0][0]),
     .rq_entry     (bank_rq_entry[0][0]),
     .rq_line      (bank_rq_line[0][0]),
+    .rq_string    (bank_rq_string[0][0]),
     .gnt_valid    (bank_gnt_valid[0][0]),
     .gnt_entry    (column_gnt_entry[0]),
     .gnt_data     (column_gnt_data[0]),
     .slot_req     (bank_slot_req[0][0]),
     .slot_urgent  (bank_slot_urgent[0][0]),
     .slot_grant   (bank_slot_grant[0][0]),
+    .wo_open      (column_wo_open[0]),
     .wo_valid     (bank_wo_valid[0][0]),
     .wo_entry     (bank_wo_entry[0][0]),
     .wo_rfo       (bank_wo_rfo[0][0]),
@@ -973,12 +1023,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[1][0]),
     .rq_entry     (bank_rq_entry[1][0]),
     .rq_line      (bank_rq_line[1][0]),
+    .rq_string    (bank_rq_string[1][0]),
     .gnt_valid    (bank_gnt_valid[1][0]),
     .gnt_entry    (column_gnt_entry[1]),
     .gnt_data     (column_gnt_data[1]),
     .slot_req     (bank_slot_req[1][0]),
     .slot_urgent  (bank_slot_urgent[1][0]),
     .slot_grant   (bank_slot_grant[1][0]),
+    .wo_open      (column_wo_open[1]),
     .wo_valid     (bank_wo_valid[1][0]),
     .wo_entry     (bank_wo_entry[1][0]),
     .wo_rfo       (bank_wo_rfo[1][0]),
@@ -1014,12 +1066,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[2][0]),
     .rq_entry     (bank_rq_entry[2][0]),
     .rq_line      (bank_rq_line[2][0]),
+    .rq_string    (bank_rq_string[2][0]),
     .gnt_valid    (bank_gnt_valid[2][0]),
     .gnt_entry    (column_gnt_entry[2]),
     .gnt_data     (column_gnt_data[2]),
     .slot_req     (bank_slot_req[2][0]),
     .slot_urgent  (bank_slot_urgent[2][0]),
     .slot_grant   (bank_slot_grant[2][0]),
+    .wo_open      (column_wo_open[2]),
     .wo_valid     (bank_wo_valid[2][0]),
     .wo_entry     (bank_wo_entry[2][0]),
     .wo_rfo       (bank_wo_rfo[2][0]),
@@ -1055,12 +1109,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[3][0]),
     .rq_entry     (bank_rq_entry[3][0]),
     .rq_line      (bank_rq_line[3][0]),
+    .rq_string    (bank_rq_string[3][0]),
     .gnt_valid    (bank_gnt_valid[3][0]),
     .gnt_entry    (column_gnt_entry[3]),
     .gnt_data     (column_gnt_data[3]),
     .slot_req     (bank_slot_req[3][0]),
     .slot_urgent  (bank_slot_urgent[3][0]),
     .slot_grant   (bank_slot_grant[3][0]),
+    .wo_open      (column_wo_open[3]),
     .wo_valid     (bank_wo_valid[3][0]),
     .wo_entry     (bank_wo_entry[3][0]),
     .wo_rfo       (bank_wo_rfo[3][0]),
@@ -1096,12 +1152,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[0][1]),
     .rq_entry     (bank_rq_entry[0][1]),
     .rq_line      (bank_rq_line[0][1]),
+    .rq_string    (bank_rq_string[0][1]),
     .gnt_valid    (bank_gnt_valid[0][1]),
     .gnt_entry    (column_gnt_entry[0]),
     .gnt_data     (column_gnt_data[0]),
     .slot_req     (bank_slot_req[0][1]),
     .slot_urgent  (bank_slot_urgent[0][1]),
     .slot_grant   (bank_slot_grant[0][1]),
+    .wo_open      (column_wo_open[0]),
     .wo_valid     (bank_wo_valid[0][1]),
     .wo_entry     (bank_wo_entry[0][1]),
     .wo_rfo       (bank_wo_rfo[0][1]),
@@ -1137,12 +1195,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[1][1]),
     .rq_entry     (bank_rq_entry[1][1]),
     .rq_line      (bank_rq_line[1][1]),
+    .rq_string    (bank_rq_string[1][1]),
     .gnt_valid    (bank_gnt_valid[1][1]),
     .gnt_entry    (column_gnt_entry[1]),
     .gnt_data     (column_gnt_data[1]),
     .slot_req     (bank_slot_req[1][1]),
     .slot_urgent  (bank_slot_urgent[1][1]),
     .slot_grant   (bank_slot_grant[1][1]),
+    .wo_open      (column_wo_open[1]),
     .wo_valid     (bank_wo_valid[1][1]),
     .wo_entry     (bank_wo_entry[1][1]),
     .wo_rfo       (bank_wo_rfo[1][1]),
@@ -1178,12 +1238,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[2][1]),
     .rq_entry     (bank_rq_entry[2][1]),
     .rq_line      (bank_rq_line[2][1]),
+    .rq_string    (bank_rq_string[2][1]),
     .gnt_valid    (bank_gnt_valid[2][1]),
     .gnt_entry    (column_gnt_entry[2]),
     .gnt_data     (column_gnt_data[2]),
     .slot_req     (bank_slot_req[2][1]),
     .slot_urgent  (bank_slot_urgent[2][1]),
     .slot_grant   (bank_slot_grant[2][1]),
+    .wo_open      (column_wo_open[2]),
     .wo_valid     (bank_wo_valid[2][1]),
     .wo_entry     (bank_wo_entry[2][1]),
     .wo_rfo       (bank_wo_rfo[2][1]),
@@ -1219,12 +1281,14 @@ module fse_top
     .rq_kind      (bank_rq_kind[3][1]),
     .rq_entry     (bank_rq_entry[3][1]),
     .rq_line      (bank_rq_line[3][1]),
+    .rq_string    (bank_rq_string[3][1]),
     .gnt_valid    (bank_gnt_valid[3][1]),
     .gnt_entry    (column_gnt_entry[3]),
     .gnt_data     (column_gnt_data[3]),
     .slot_req     (bank_slot_req[3][1]),
     .slot_urgent  (bank_slot_urgent[3][1]),
     .slot_grant   (bank_slot_grant[3][1]),
+    .wo_open      (column_wo_open[3]),
     .wo_valid     (bank_wo_valid[3][1]),
     .wo_entry     (bank_wo_entry[3][1]),
     .wo_rfo       (bank_wo_rfo[3][1]),

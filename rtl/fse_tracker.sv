@@ -5,87 +5,93 @@
 module fse_tracker
   import fse_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Line offered by the splitter
-  input  logic                  line_offered,
-  input  logic                  line_ready,
-  input  logic [2:0]            line_bank,
-  input  logic [LINE_BITS-1:0]  line_address,
-  input  logic                  line_kind,
-  input  logic [5:0]            line_first,
-  input  logic [5:0]            line_last,
-  input  logic [SLOT_BITS-1:0]  line_string,
-  input  logic [DATA_BITS-1:0]  line_data,
-  input  logic                  next_valid,
-  input  logic [2:0]            next_bank,
-  output logic                  go,
+  input  logic                    line_ready,
+  input  logic [2:0]              line_bank,
+  input  logic [LINE_BITS-1:0]    line_address,
+  input  logic                    line_kind,
+  input  logic [5:0]              line_first,
+  input  logic [5:0]              line_last,
+  input  logic [SLOT_BITS-1:0]    line_string,
+  input  logic [DATA_BITS-1:0]    line_data,
+  input  logic                    next_valid,
+  input  logic [2:0]              next_bank,
+  output logic                    go,
 
   // Intake bus
-  output logic [BANKS-1:0]      in_valid,
-  output logic [LINE_BITS-1:0]  in_line,
-  output logic                  in_kind,
-  output logic [5:0]            in_first,
-  output logic [5:0]            in_last,
-  output logic [SLOT_BITS-1:0]  in_string,
-  output logic [DATA_BITS-1:0]  in_data,
+  output logic [BANKS-1:0]        in_valid,
+  output logic [LINE_BITS-1:0]    in_line,
+  output logic                    in_kind,
+  output logic [5:0]              in_first,
+  output logic [5:0]              in_last,
+  output logic [SLOT_BITS-1:0]    in_string,
+  output logic [DATA_BITS-1:0]    in_data,
 
   // Requests, and the request chain's east end
-  input  logic [BANKS-1:0]      rq_pend_own,
-  input  logic [BANKS-1:0]      rq_pend_rfo,
-  output logic [BANKS-1:0]      rq_grant,
-  output logic                  rq_grant_rfo,
-  input  logic                  rq_valid,
-  input  logic                  rq_kind,
-  input  logic [ENTRY_BITS-1:0] rq_entry,
-  input  logic [LINE_BITS-1:0]  rq_line,
+  input  logic [BANKS-1:0]        rq_pend_own,
+  input  logic [BANKS-1:0]        rq_pend_rfo,
+  output logic [BANKS-1:0]        rq_grant,
+  output logic                    rq_grant_rfo,
+  input  logic                    rq_valid,
+  input  logic                    rq_kind,
+  input  logic [ENTRY_BITS-1:0]   rq_entry,
+  input  logic [LINE_BITS-1:0]    rq_line,
+  input  logic [SLOT_BITS-1:0]    rq_string,
 
   // Grant bus
-  output logic [BANKS-1:0]      gnt_valid,
-  output logic [ENTRY_BITS-1:0] gnt_entry,
-  output logic [DATA_BITS-1:0]  gnt_data,
+  output logic [BANKS-1:0]        gnt_valid,
+  output logic [ENTRY_BITS-1:0]   gnt_entry,
+  output logic [DATA_BITS-1:0]    gnt_data,
 
   // Write-out slots, and the write-out chain's east end
-  input  logic [BANKS-1:0]      slot_req,
-  input  logic [BANKS-1:0]      slot_urgent,
-  output logic [BANKS-1:0]      slot_grant,
-  input  logic                  wo_valid,
-  input  logic [ENTRY_BITS-1:0] wo_entry,
-  input  logic                  wo_rfo,
-  input  logic [SLOT_BITS-1:0]  wo_string,
-  input  logic [LINE_BITS-1:0]  wo_line,
-  input  logic [DATA_BITS-1:0]  wo_data,
-  input  logic [BYTES-1:0]      wo_be,
+  input  logic [BANKS-1:0]        slot_req,
+  input  logic [BANKS-1:0]        slot_urgent,
+  output logic [BANKS-1:0]        slot_grant,
+  input  logic                    wo_valid,
+  input  logic [ENTRY_BITS-1:0]   wo_entry,
+  input  logic                    wo_rfo,
+  input  logic [SLOT_BITS-1:0]    wo_string,
+  input  logic [LINE_BITS-1:0]    wo_line,
+  input  logic [DATA_BITS-1:0]    wo_data,
+  input  logic [BYTES-1:0]        wo_be,
+
+  // String slots, and the order between them
+  input  logic [STRING_SLOTS-1:0] slot_live,
+  input  logic [STRING_SLOTS-1:0] slot_cut,
+  input  logic [SLOT_BITS-1:0]    slot_head,
+  output logic [STRING_SLOTS-1:0] wo_open,
 
   // Releases
-  output logic [BANKS-1:0]      rel_valid,
-  output logic [ENTRY_BITS-1:0] rel_entry,
+  output logic [BANKS-1:0]        rel_valid,
+  output logic [ENTRY_BITS-1:0]   rel_entry,
 
   // Lines written out
-  output logic                  written_valid,
-  output logic [SLOT_BITS-1:0]  written_string,
+  output logic                    written_valid,
+  output logic [SLOT_BITS-1:0]    written_string,
 
   // L2 request port
-  output logic                  l2_req_valid,
-  output logic                  l2_req_kind,
-  output logic [TAG_BITS-1:0]   l2_req_tag,
-  output logic [LINE_BITS-1:0]  l2_req_line,
-  input  logic                  l2_req_credit,
+  output logic                    l2_req_valid,
+  output logic                    l2_req_kind,
+  output logic [TAG_BITS-1:0]     l2_req_tag,
+  output logic [LINE_BITS-1:0]    l2_req_line,
+  input  logic                    l2_req_credit,
 
   // L2 grant port
-  input  logic                  l2_gnt_valid,
-  input  logic [TAG_BITS-1:0]   l2_gnt_tag,
-  input  logic [DATA_BITS-1:0]  l2_gnt_data,
-  output logic                  l2_gnt_credit,
+  input  logic                    l2_gnt_valid,
+  input  logic [TAG_BITS-1:0]     l2_gnt_tag,
+  input  logic [DATA_BITS-1:0]    l2_gnt_data,
+  output logic                    l2_gnt_credit,
 
   // L2 write-out port
-  output logic                  l2_wr_valid,
-  output logic [LINE_BITS-1:0]  l2_wr_line,
-  output logic [DATA_BITS-1:0]  l2_wr_data,
-  output logic [BYTES-1:0]      l2_wr_be,
-  input  logic                  l2_wr_credit
+  output logic                    l2_wr_valid,
+  output logic [LINE_BITS-1:0]    l2_wr_line,
+  output logic [DATA_BITS-1:0]    l2_wr_data,
+  output logic [BYTES-1:0]        l2_wr_be,
+  input  logic                    l2_wr_credit
 );
 
   // The bank offers feed the arbiters without a register of their own. An
@@ -163,8 +169,8 @@ module fse_tracker
   // A bank's SRAM takes one line or one slot in any two cycles
   assign busy          = in_valid | slot_grant;
   assign line_onehot   = BANKS'(1) << line_bank;
-  assign line_clear    = rst_n & line_ready & has_free[line_bank];
-  assign line_reserves = line_offered & has_free[line_bank];
+  assign line_reserves = line_ready & has_free[line_bank];
+  assign line_clear    = rst_n & line_reserves;
   assign go            = line_clear & ~busy[line_bank];
 
   always_ff @(posedge clk) begin
@@ -209,7 +215,9 @@ module fse_tracker
 
   // Slots keep off the banks of the line offered now and the line after it,
   // so that a slot grant never holds up a line. A line that waits on an
-  // entry or a string slot reserves nothing, to avoid a deadlock.
+  // entry, a string slot or its store data reserves nothing, to avoid a
+  // deadlock. A copy's missing source beat can itself wait on a line owned
+  // in the reserved bank.
   assign next_onehot = next_valid ? BANKS'(1) << next_bank : '0;
   assign reserved    = line_reserves ? line_onehot | next_onehot : '0;
 
@@ -340,19 +348,21 @@ module fse_tracker
   // Requests
   // ==========================================================================
 
-  logic [BANKS-1:0][1:0] rfo_free;
-  logic [BANKS-1:0]      rfo_open;
-  logic [BANKS-1:0]      request_open;
-  logic [BANKS-1:0]      request_choice;
-  logic                  request_choice_rfo;
-  logic [BANKS-1:0][2:0] request_hold;
-  logic [2:0]            request_pointer;
-  logic [4:0]            req_credits;
-  logic [2:0][2:0]       request_stage_bank;
-  logic [2:1]            request_stage_valid;
+  localparam int BUFFER_COUNT_BITS = $clog2(RFO_BUFFERS + 1);
+
+  logic [BANKS-1:0][BUFFER_COUNT_BITS-1:0] rfo_free;
+  logic [BANKS-1:0]                        rfo_open;
+  logic [BANKS-1:0]                        request_open;
+  logic [BANKS-1:0]                        request_choice;
+  logic                                    request_choice_rfo;
+  logic [BANKS-1:0][2:0]                   request_hold;
+  logic [2:0]                              request_pointer;
+  logic [4:0]                              req_credits;
+  logic [2:0][2:0]                         request_stage_bank;
+  logic [2:1]                              request_stage_valid;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_request
-    assign rfo_open[bank]     = rq_pend_rfo[bank] && rfo_free[bank] != 2'd0;
+    assign rfo_open[bank]     = rq_pend_rfo[bank] && rfo_free[bank] != '0;
     assign request_open[bank] = (rq_pend_own[bank] || rfo_open[bank]) && request_hold[bank] == 3'd0;
 
     always_ff @(posedge clk) begin
@@ -368,9 +378,11 @@ module fse_tracker
     // when the line's beat is in the write-out port register
     always_ff @(posedge clk) begin
       if (!rst_n)
-        rfo_free[bank] <= 2'(RFO_BUFFERS);
+        rfo_free[bank] <= BUFFER_COUNT_BITS'(RFO_BUFFERS);
       else
-        rfo_free[bank] <= rfo_free[bank] - 2'(request_choice[bank] & request_choice_rfo) + 2'(l2_wr_valid && written_rfo && written_bank == 3'(bank));
+        rfo_free[bank] <= rfo_free[bank]
+                        - BUFFER_COUNT_BITS'(request_choice[bank] & request_choice_rfo)
+                        + BUFFER_COUNT_BITS'(l2_wr_valid && written_rfo && written_bank == 3'(bank));
     end
   end
 
@@ -403,7 +415,8 @@ module fse_tracker
       request_stage_valid <= {request_stage_valid[1], rq_grant != '0};
   end
 
-  // Request port: the tag's bank is the one the tracker chose
+  // Request port: the tag's bank is the one the tracker chose, and its
+  // string slot and entry come from the bank
   always_ff @(posedge clk) begin
     if (!rst_n)
       l2_req_valid <= 1'b0;
@@ -413,7 +426,7 @@ module fse_tracker
 
   always_ff @(posedge clk) begin
     l2_req_kind <= rq_kind;
-    l2_req_tag  <= {request_stage_bank[2], rq_entry};
+    l2_req_tag  <= {rq_string, request_stage_bank[2], rq_entry};
     l2_req_line <= rq_line;
   end
 
@@ -421,7 +434,9 @@ module fse_tracker
   // Grant port
   // ==========================================================================
 
-  logic grant_clk;
+  logic                 grant_clk;
+  logic                 granted_valid;
+  logic [SLOT_BITS-1:0] granted_string;
 
   fse_clock_gate u_grant_gate (
     .clk_in      (clk),
@@ -433,16 +448,86 @@ module fse_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gnt_valid     <= '0;
+      granted_valid <= 1'b0;
       l2_gnt_credit <= 1'b0;
     end else begin
-      gnt_valid     <= l2_gnt_valid ? BANKS'(1) << l2_gnt_tag[TAG_BITS-1:ENTRY_BITS] : '0;
+      gnt_valid     <= l2_gnt_valid ? BANKS'(1) << l2_gnt_tag[ENTRY_BITS +: BANK_BITS] : '0;
+      granted_valid <= l2_gnt_valid;
       l2_gnt_credit <= l2_gnt_valid;
     end
   end
 
   always_ff @(posedge grant_clk) begin
-    gnt_entry <= l2_gnt_tag[ENTRY_BITS-1:0];
-    gnt_data  <= l2_gnt_data;
+    gnt_entry      <= l2_gnt_tag[ENTRY_BITS-1:0];
+    gnt_data       <= l2_gnt_data;
+    granted_string <= l2_gnt_tag[TAG_BITS-1 -: SLOT_BITS];
+  end
+
+  // ==========================================================================
+  // Order between strings
+  // ==========================================================================
+
+  logic [STRING_SLOTS-1:0][6:0] ungranted;
+  logic [STRING_SLOTS-1:0]      through;
+  logic [STRING_SLOTS-1:0]      blocked;
+  logic [STRING_SLOTS-1:0]      from_head;
+  logic [STRING_SLOTS-1:0]      blocked_from_head;
+  logic [STRING_SLOTS-1:0]      blocked_upto;
+  logic [STRING_SLOTS-1:0]      blocked_from_head_upto;
+  logic [STRING_SLOTS-1:0]      older_blocked;
+
+  // Inclusive OR of every lower bit, in log depth
+  function automatic logic [STRING_SLOTS-1:0] prefix_or(input logic [STRING_SLOTS-1:0] bits);
+    logic [STRING_SLOTS-1:0] result;
+    result = bits;
+    for (int step = 1; step < STRING_SLOTS; step = step * 2)
+      result = result | (result << step);
+    return result;
+  endfunction
+
+  // Lines sent to a bank and not yet granted, per string slot
+  for (genvar slot = 0; slot < STRING_SLOTS; slot++) begin : g_ungranted
+    logic sent;
+    logic granted;
+
+    assign sent    = go && line_string == SLOT_BITS'(slot);
+    assign granted = granted_valid && granted_string == SLOT_BITS'(slot);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        ungranted[slot] <= '0;
+      else
+        ungranted[slot] <= ungranted[slot] + 7'(sent) - 7'(granted);
+    end
+
+    assign through[slot] = slot_cut[slot] && ungranted[slot] == '0;
+  end
+
+  // A slot is open when every older occupied slot, from the head of the slot
+  // order, is granted through. Slots below the head are older than those at
+  // or above it only by wrapping.
+  assign blocked                = slot_live & ~through;
+  assign from_head              = ~((STRING_SLOTS'(1) << slot_head) - STRING_SLOTS'(1));
+  assign blocked_from_head      = blocked & from_head;
+  assign blocked_upto           = prefix_or(blocked);
+  assign blocked_from_head_upto = prefix_or(blocked_from_head);
+
+  always_comb begin
+    for (int slot = 0; slot < STRING_SLOTS; slot++) begin
+      if (slot == 0)
+        older_blocked[slot] = !from_head[slot] && blocked_from_head != '0;
+      else if (from_head[slot])
+        older_blocked[slot] = blocked_from_head_upto[slot - 1];
+      else
+        older_blocked[slot] = blocked_from_head != '0 || blocked_upto[slot - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wo_open <= '0;
+    else
+      wo_open <= slot_live & ~older_blocked;
   end
 
   // ==========================================================================
@@ -480,6 +565,12 @@ module fse_tracker
 
   a_credits : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     req_credits <= 5'(REQ_CREDITS) && wr_credits <= 5'(WR_CREDITS));
+
+  a_grant_sent : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    granted_valid |-> ungranted[granted_string] != '0);
+
+  a_head_open : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    slot_live[slot_head] |=> wo_open[$past(slot_head)]);
 `endif
 
 endmodule
