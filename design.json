@@ -55,7 +55,7 @@
    "+test=copy",
    "+test=fallback",
    "+test=snoop",
-   "+test=credits",
+   "+test=credits,order",
    "+test=shared",
    "+test=interrupt",
    "+test=reset",

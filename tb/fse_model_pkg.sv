@@ -54,6 +54,7 @@ package fse_model_pkg;
     data_t gnt_data;
     bit    marked;
     int    urgent_from;
+    bit    closed_request;
     logic [LINES_PER_BANK-1:0] passed_over;
   } record_t;
 

@@ -322,6 +322,13 @@ module fse_tb;
   data_t       ref_mem[line_t];
   int          urgent_q[$];
 
+  // Order between strings: every line of the strings below order_floor, and the first order_line
+  // lines of string order_floor, were granted. open_from[s] is the last of those grants for string s.
+  int          order_floor;
+  int          order_line;
+  int          order_last_grant;
+  int          open_from[$];
+
   // L2 model
   data_t       mem[line_t];
   data_t       shadow[line_t];
@@ -430,6 +437,11 @@ module fse_tb;
   int          first_cycle_sd;
   int          first_cycle_snoop;
   int          outstanding_by_bank[BANKS];
+  int          closed_rfo_by_bank[BANKS];
+  int          closed_rfo_seen;
+  int          grants_ahead;
+  int          held_writes;
+  int          wait_grants;
 
   // ==========================================================================
   // Helpers
@@ -495,6 +507,49 @@ module fse_tb;
     if (last_write.exists(line))
       return last_write[line] < cycle - 20;
     return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Order between strings
+  // ==========================================================================
+
+  // A grant presented in this cycle does not count yet, because the engine cannot have used it
+  function automatic bit granted_through(input int r);
+    if (records[r].state == REC_WRITTEN || records[r].state == REC_DROPPED)
+      return 1'b1;
+    return records[r].state == REC_GRANTED && records[r].gnt_cycle < cycle;
+  endfunction
+
+  task automatic advance_order();
+    int r;
+    while (order_floor < strings.size()) begin
+      while (order_line < strings[order_floor].records) begin
+        r = strings[order_floor].first_record + order_line;
+        if (!granted_through(r))
+          return;
+        if (records[r].gnt_cycle > order_last_grant)
+          order_last_grant = records[r].gnt_cycle;
+        order_line++;
+      end
+      order_floor++;
+      order_line = 0;
+      open_from.push_back(order_last_grant);
+    end
+  endtask
+
+  task automatic reset_order();
+    order_floor      = 0;
+    order_line       = 0;
+    order_last_grant = cycle;
+    open_from.delete();
+    open_from.push_back(cycle);
+  endtask
+
+  // Every older string granted through, at least `margin` cycles ago
+  function automatic bit open_for(input int string_index, input int margin);
+    if (string_index > order_floor)
+      return 1'b0;
+    return open_from[string_index] + margin <= cycle;
   endfunction
 
   function automatic data_t merge_be(input mask_t be, input data_t data, input data_t base);
@@ -693,6 +748,16 @@ module fse_tb;
     records[r].state     = REC_REQUESTED;
     records[r].tag       = tag;
     records[r].req_cycle = cycle;
+
+    // One grant buffer of each bank is kept free of lines whose strings are not open
+    if (records[r].rfo && records[r].string_index > order_floor) begin
+      records[r].closed_request = 1'b1;
+      closed_rfo_by_bank[bank]++;
+      closed_rfo_seen++;
+      if (closed_rfo_by_bank[bank] > RFO_BUFFERS - 1)
+        fail($sformatf("bank %0d: read for ownership of line %h makes %0d lines of strings not open in grant buffers",
+                       bank, line, closed_rfo_by_bank[bank]));
+    end
     tag_busy[tag] = r;
     outstanding_by_bank[bank]++;
     if (outstanding_by_bank[bank] >= LINES_PER_BANK)
@@ -737,7 +802,8 @@ module fse_tb;
         continue;
       keep.push_back(u);
       if (int'(bank_of(records[u].line)) == bank && records[u].state == REC_GRANTED
-          && records[u].urgent_from >= 0 && records[u].urgent_from <= cycle && !records[written].marked)
+          && records[u].urgent_from >= 0 && records[u].urgent_from <= cycle && !records[written].marked
+          && open_for(records[u].string_index, 20))
         fail($sformatf("bank %0d wrote line %h ahead of snoop-hit line %h", bank, records[written].line,
                        records[u].line));
     end
@@ -776,6 +842,14 @@ module fse_tb;
       fail($sformatf("write-out of line %h before its grant (state %0d)", line, records[r].state));
       return;
     end
+    if (records[r].string_index > order_floor) begin
+      int held;
+      held = strings[order_floor].first_record + order_line;
+      fail($sformatf("order: line %h of string %0d left l2_wr_ before line %h of older string %0d was granted",
+                     line, records[r].string_index, records[held].line, order_floor));
+    end else if (records[r].gnt_cycle < open_from[records[r].string_index]) begin
+      held_writes++;
+    end
     if (l2_wr_be !== records[r].be)
       fail($sformatf("line %h of string %0d: byte enables %h, expected %h", line, records[r].string_index,
                      l2_wr_be, records[r].be));
@@ -809,6 +883,8 @@ module fse_tb;
       tag_busy.delete(records[r].tag);
     bank = int'(bank_of(line));
     outstanding_by_bank[bank]--;
+    if (records[r].closed_request)
+      closed_rfo_by_bank[bank]--;
     if (bank == watch_bank && !watch_seen && cycle >= watch_from) begin
       watch_seen = 1'b1;
       watch_line = line;
@@ -956,6 +1032,7 @@ module fse_tb;
   task automatic l2_sample();
     if (l2_ignore || !rst_n || l2_link_ready !== 1'b1)
       return;
+    advance_order();
     if (l2_req_valid === 1'b1)
       l2_request();
     if (l2_wr_valid === 1'b1)
@@ -987,9 +1064,10 @@ module fse_tb;
     if (snp_valid === 1'b1 && l2_link_ready === 1'b1)
       l2_snoop_taken(snp_addr);
 
-    // Snoop waits end only on a write-out
+    // Snoop waits end only on a write-out. A line of a string behind an ungranted older line may
+    // not leave yet, so its wait is timed from the older string's last grant.
     foreach (waits[i]) begin
-      if (wr_out < WR_CREDITS)
+      if (wr_out < WR_CREDITS && open_for(waits[i].string_index, 0))
         waits[i].credit_cycles++;
       if (waits[i].credit_cycles == 600)
         fail($sformatf("L2 still waiting on line %h, snooped at cycle %0d", waits[i].line, waits[i].since));
@@ -1111,6 +1189,10 @@ module fse_tb;
     last_gnt_rfo   = records[r].rfo;
     if (is_owned(line))
       fail($sformatf("bench: line %h granted twice", line));
+    if (records[r].string_index > order_floor)
+      grants_ahead++;
+    if (waits.size() != 0)
+      wait_grants++;
     records[r].state     = REC_GRANTED;
     records[r].gnt_cycle = cycle + 1;
     records[r].gnt_data  = records[r].rfo ? memory_line(line) : ~initial_line(line);
@@ -1208,8 +1290,10 @@ module fse_tb;
     req_out     = 0;
     wr_out      = 0;
     gnt_credits = GNT_CREDITS;
-    foreach (outstanding_by_bank[b])
+    foreach (outstanding_by_bank[b]) begin
       outstanding_by_bank[b] = 0;
+      closed_rfo_by_bank[b]  = 0;
+    end
     pending_floor = 0;
     foreach (offer_pointer[b, k])
       offer_pointer[b][k] = 0;
@@ -1422,7 +1506,8 @@ module fse_tb;
                        next_answer - 1, rsp_status, rsp_reason, bytes, s.reason));
         return;
       end
-      if (s.op.kind == REQ_RESERVED)
+      // An illegal packet has no defined bytes, whatever its reason, so the core stores none of them
+      if (s.op.kind == REQ_RESERVED || (s.op.kind == REQ_FILL && (s.op.pattern_len == 0 || s.op.pattern_len > 8)))
         return;
       if (s.reason == FB_ORDER && s.op.resend)
         resend_q.push_back(s.op);
@@ -1628,6 +1713,7 @@ module fse_tb;
       strings.delete();
       records.delete();
       line_q.delete();
+      reset_order();
       restart_q.delete();
       resend_q.delete();
       next_answer    = 0;
@@ -1837,6 +1923,7 @@ module fse_tb;
     reset_request = 1'b1;
     cfg = reset_config();
     gnt_credits = GNT_CREDITS;
+    reset_order();
     set_defaults();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

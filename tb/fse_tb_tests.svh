@@ -339,7 +339,7 @@
 
     // Lowest free entry first
     for (int k = 0; k < LINES_PER_BANK; k++)
-      if (records[first + k].tag !== {3'(bank), 5'(k)})
+      if (records[first + k].tag[7:0] !== {3'(bank), 5'(k)})
         fail($sformatf("line %0d into the empty bank %0d has tag %h, expected entry %0d", k, bank,
                        records[first + k].tag, k));
   endtask
@@ -1074,7 +1074,357 @@
     wait_quiet(40000);
   endtask
 
-  task automatic run_test(input string name);
+  // ==========================================================================
+  // order: grants in reverse string order and the reader's snoops
+  // ==========================================================================
+
+  task automatic wait_requests_stop(input int limit);
+    int start;
+    start = cycle;
+    last_request_cycle = cycle;
+    while (cycle - last_request_cycle < 64 && cycle - start < limit)
+      wait_cycles(1);
+  endtask
+
+  // Held grants all become ready at once, and the newest request is granted first
+  task automatic grant_newest_first();
+    gnt_order = ORDER_NEWEST;
+    lat_min   = 1;
+    lat_max   = 4;
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle;
+  endtask
+
+  task automatic check_strings_done(input int first, input int done_before, input string what);
+    if (next_answer != strings.size())
+      fail($sformatf("%s: %0d strings unanswered", what, strings.size() - next_answer));
+    else if (status_seen[RSP_DONE] - done_before != strings.size() - first)
+      fail($sformatf("%s: %0d of %0d strings answered done", what, status_seen[RSP_DONE] - done_before,
+                     strings.size() - first));
+  endtask
+
+  // Requested line of a string, other than `skip`, in the given state
+  function automatic int string_line(input int string_index, input int state, input int skip);
+    for (int j = 0; j < strings[string_index].records; j++) begin
+      int r;
+      r = strings[string_index].first_record + j;
+      if (records[r].state == state && r != skip)
+        return r;
+    end
+    return -1;
+  endfunction
+
+  // Back-to-back strings sharing their boundary lines, every grant held until the requests stop
+  task automatic reverse_strings(input logic [27:0] page, input int count, input int min_length,
+                                 input int max_length);
+    int first;
+    int done_before;
+    int offset;
+    int length;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    offset  = random_range(1, 63);
+    for (int i = 0; i < count; i++) begin
+      length = random_range(min_length, max_length);
+      send(random_string(page, offset, length));
+      offset += length;
+    end
+    wait_requests_stop(4000);
+    grant_newest_first();
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "strings granted newest first");
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  // The reader loads a line of the later string, then a line of the earlier one. The later line is
+  // owned and snooped while the earlier string waits for grants, so the L2 waits on it and goes on
+  // granting the earlier string, whose lines must all be granted before the later line leaves.
+  task automatic reader_case(input logic [27:0] page);
+    int first;
+    int done_before;
+    int start;
+    int marked;
+    int later;
+    int earlier;
+    bit waiting;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    send(random_string(page, random_range(1, 63), random_range(500, 700)));
+    send(random_string(page, 64 * 12 + random_range(1, 63), random_range(700, 900)));
+    wait_requests_stop(4000);
+
+    // A line of the later string marked before its grant
+    marked = string_line(first + 1, REC_REQUESTED, -1);
+    if (marked < 0)
+      fail("not exercised: a requested line of the later string");
+    else
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {records[marked].line, 6'(random_range(0, 63))}});
+    wait_cycles(2 + SNOOP_LATENCY + 2);
+
+    // The later string granted alone
+    foreach (gnt_pool[i])
+      if (records[gnt_pool[i].record].string_index == first + 1)
+        gnt_pool[i].ready = cycle + random_range(1, 8);
+    start = cycle;
+    while (string_line(first + 1, REC_REQUESTED, -1) >= 0 && cycle - start < 400)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    // The reader's load of the later line makes the L2 wait on it, unless the line has left
+    later = string_line(first + 1, REC_GRANTED, marked);
+    if (later < 0)
+      later = string_line(first + 1, REC_WRITTEN, marked);
+    if (later >= 0) begin
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {records[later].line, 6'(random_range(0, 63))}});
+      wait_cycles(2 + SNOOP_LATENCY + 2);
+      waiting = 1'b0;
+      foreach (waits[i])
+        if (waits[i].line == records[later].line)
+          waiting = 1'b1;
+      if (!waiting && records[later].state == REC_GRANTED)
+        fail($sformatf("not exercised: L2 waiting on line %h of the later string", records[later].line));
+    end else begin
+      fail("not exercised: a granted line of the later string");
+    end
+
+    // A snoop to an ungranted line of the earlier string is only a notice
+    earlier = string_line(first, REC_REQUESTED, -1);
+    if (earlier >= 0)
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {records[earlier].line, 6'(random_range(0, 63))}});
+    wait_cycles(4);
+
+    // The earlier string granted newest first while the L2 waits
+    grant_newest_first();
+    if (later >= 0) begin
+      start = cycle;
+      while (records[later].state != REC_WRITTEN && cycle - start < 3000)
+        wait_cycles(1);
+      if (records[later].state != REC_WRITTEN) begin
+        fail($sformatf("line %h of the later string not written out within 3000 cycles", records[later].line));
+      end else begin
+        for (int j = 0; j < strings[first].records; j++) begin
+          int r;
+          r = strings[first].first_record + j;
+          if (records[r].gnt_cycle < 0 || records[r].gnt_cycle >= records[later].wr_cycle) begin
+            fail($sformatf("reader saw line %h of string %0d new, then line %h of string %0d before its grant",
+                           records[later].line, first + 1, records[r].line, first));
+            break;
+          end
+        end
+      end
+    end
+
+    // The reader's load of the earlier line
+    earlier = string_line(first, REC_GRANTED, -1);
+    if (earlier >= 0)
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {records[earlier].line, 6'(random_range(0, 63))}});
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "reader case");
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  // Ragged one-line strings of one bank, two of them on each odd line, granted newest first
+  task automatic reverse_ragged_bank(input logic [27:0] page, input int bank);
+    int first;
+    int done_before;
+    int line_offset;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    for (int n = 0; n < 8; n++) begin
+      line_offset = 64 * bank_line(page, bank, n);
+      send(random_string(page, line_offset + random_range(1, 20), random_range(8, 30)));
+      if (n % 2 == 1)
+        send(random_string(page, line_offset + random_range(40, 50), random_range(4, 12)));
+    end
+    wait_requests_stop(4000);
+    grant_newest_first();
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "ragged lines of one bank");
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  // A full page spends the write-out credits, which stay with the L2, and leaves its other lines owned
+  task automatic spend_write_credits(input logic [27:0] page);
+    lat_min = 1;
+    lat_max = 4;
+    wr_credit_hold = 1'b1;
+    send(random_fill(page, 0, 4096));
+    wait_requests_stop(4000);
+  endtask
+
+  // A later string's ragged lines take grant buffers of a bank while an earlier string's ragged line
+  // in that bank is held behind an owned line of its address. One buffer must stay for the held line.
+  task automatic ragged_behind_owned(input logic [27:0] page, input int bank);
+    int first;
+    int done_before;
+    int owner;
+    int closed;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    spend_write_credits(page);
+    owner = -1;
+    for (int j = 0; j < strings[first].records && owner < 0; j++)
+      if (records[strings[first].first_record + j].state == REC_GRANTED
+          && int'(bank_of(records[strings[first].first_record + j].line)) == bank)
+        owner = strings[first].first_record + j;
+    if (owner < 0) begin
+      fail($sformatf("not exercised: an owned line in bank %0d", bank));
+    end else begin
+      send(random_fill(page, 64 * int'(records[owner].line[5:0]) + random_range(1, 20), random_range(8, 30)));
+      for (int n = 0; n < 4; n++)
+        send(random_fill(page + 1, 64 * bank_line(page + 1, bank, n) + random_range(1, 20), random_range(8, 30)));
+      wait_requests_stop(2000);
+      closed = 0;
+      for (int s = first + 2; s < strings.size(); s++)
+        if (records[strings[s].first_record].state != REC_PENDING)
+          closed++;
+      if (closed == 0)
+        fail($sformatf("not exercised: a later string's ragged line requested in bank %0d", bank));
+    end
+    wr_credit_hold = 1'b0;
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "ragged line behind an owned line");
+  endtask
+
+  // Owned lines of an open string beside a marked owned line of a later string in one bank. With
+  // earlier_first clear, the open lines must be written out while the later line waits for the earlier
+  // string's last grant. With it set, that grant lands before the write-out credits come back, and
+  // the marked line must then be the next beat of its bank.
+  task automatic marked_beside_open(input logic [27:0] page, input int bank, input bit earlier_first);
+    int first;
+    int done_before;
+    int start;
+    int open_line;
+    int held;
+    int marked;
+    bit granting;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    spend_write_credits(page);
+    lat_min = 5000;
+    lat_max = 5000;
+    send(random_fill(page + 1, 64 * bank_line(page + 1, bank, 0), 9 * BYTES));
+    send(random_fill(page + 1, 64 * bank_line(page + 1, bank, 2), BYTES));
+    wait_requests_stop(2000);
+    open_line = strings[first + 1].first_record;
+    held      = open_line + 1;
+    marked    = strings[first + 2].first_record;
+    foreach (gnt_pool[i])
+      if (gnt_pool[i].record != held)
+        gnt_pool[i].ready = cycle + 1;
+    start    = cycle;
+    granting = 1'b1;
+    while (granting && cycle - start < 400) begin
+      wait_cycles(1);
+      granting = records[marked].state != REC_GRANTED;
+      for (int r = open_line; r < open_line + strings[first + 1].records; r++)
+        if (r != held && records[r].state != REC_GRANTED)
+          granting = 1'b1;
+    end
+    snoop_plan.push_back('{cycle: cycle + 2, addr: {records[marked].line, 6'(random_range(0, 63))}});
+    wait_cycles(2 + SNOOP_LATENCY + 2);
+    if (earlier_first) begin
+      foreach (gnt_pool[i])
+        gnt_pool[i].ready = cycle + 1;
+      wait_cycles(40);
+    end
+
+    // Credits back
+    wr_credit_hold = 1'b0;
+    start = cycle;
+    while (records[open_line].state != REC_WRITTEN && cycle - start < 2000)
+      wait_cycles(1);
+    if (records[open_line].state != REC_WRITTEN)
+      fail($sformatf("bank %0d: line %h of an open string not written out beside marked line %h of a later string",
+                     bank, records[open_line].line, records[marked].line));
+    lat_min = 1;
+    lat_max = 4;
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle + 1;
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "marked line beside an open line");
+  endtask
+
+  task automatic test_order();
+    logic [27:0] page;
+    page = 28'h00b0000;
+
+    for (int round = 0; round < 3; round++) begin
+      reverse_strings(page, 6, 300, 650);
+      page++;
+    end
+    reader_case(page);
+    page++;
+    reader_case(page);
+    page++;
+
+    // Short strings take every bank's grant buffers
+    configure(1'b1, 1'b0, 1);
+    reverse_strings(page, 24, 20, 150);
+    page++;
+    for (int bank = 0; bank < BANKS; bank += 3) begin
+      reverse_ragged_bank(page, bank);
+      page++;
+    end
+    for (int bank = 1; bank < BANKS; bank += 3) begin
+      ragged_behind_owned(page, bank);
+      page += 2;
+      marked_beside_open(page, bank, 1'b0);
+      page += 2;
+      marked_beside_open(page, bank, 1'b1);
+      page += 2;
+    end
+
+    // Every string slot in use, so that the slot order wraps inside a group
+    reverse_strings(page, STRING_SLOTS, 20, 120);
+    page++;
+    reverse_strings(page, STRING_SLOTS / 2, 20, 120);
+    page++;
+    reverse_strings(page, STRING_SLOTS, 20, 120);
+    page++;
+
+    // Random snoops and both races while grants run newest first
+    configure(1'b1, 1'b0, 128);
+    snoop_rate       = 30;
+    race_grant_snoop = 20;
+    race_snoop_grant = 10;
+    reverse_strings(page, 8, 150, 450);
+    page++;
+    snoop_rate       = 0;
+    race_grant_snoop = 0;
+    race_snoop_grant = 0;
+
+    require(grants_ahead != 0, "a later string's line granted before an earlier string's line");
+    require(held_writes != 0, "an owned line held until an older string was granted");
+    require(wait_grants != 0, "a grant while the L2 waits on a snoop hit");
+    require(waits_done != 0, "L2 wait ended by a write-out");
+    require(hits_by_label[LABEL_REQUESTED] != 0, "snoop hit on a requested line");
+    require(closed_rfo_seen != 0, "a read for ownership of a string that is not open");
+  endtask
+
+  // A run may name several tests, separated by commas, one after the other
+  task automatic run_test(input string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        if (start != 0) begin
+          wait_quiet(20000);
+          set_defaults();
+        end
+        run_one_test(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  task automatic run_one_test(input string name);
     case (name)
       "workload":  test_workload();
       "fill":      test_fill();
@@ -1086,6 +1436,7 @@
       "interrupt": test_interrupt();
       "reset":     test_reset();
       "random":    test_random();
+      "order":     test_order();
       default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
