@@ -38,7 +38,7 @@ lib  = { slow = "build/flow/fse_bank/views/fse_bank_func_aged_SS.lib", typical =
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and each partition chain is retimed by a flop beside the west edge on its way in and out"
+reason = "scan flops are swapped in after the floorplan and the top's own chains are stitched after global placement; the partition chains pass the RTL's stage registers at the west edge"
 
 [[allow]]
 what   = "unread_input"

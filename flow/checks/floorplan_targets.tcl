@@ -24,8 +24,8 @@ set clock_pin_offset    1.0
 set outer_edge_gap      1.0
 
 # The top's own figures. Its chains follow the partitions' 32 on the scan
-# ports, and each partition chain passes one retiming flop at the west edge
-# on its way in and one on its way out once the chains are stitched.
+# ports, and each partition chain passes one stage register on its way in and
+# one on its way out, which lie at the west edge once the chains are stitched.
 set top_aspect_window  {1.8 2.2}
 set top_columns        4
 set top_upper_orient   R0
@@ -472,13 +472,13 @@ set expected_partitions [expr {$design eq "fse_top" ? 2 * $top_columns : 0}]
 # ---- Partition chains -------------------------------------------------------
 
 # At the top, port bit 4b + i reaches pin i of bank b and returns from it,
-# directly on a floorplan, and through exactly one retiming flop beside the
-# west edge on each side once the chains are stitched.
+# through exactly one stage register of the RTL on each side, which lies
+# beside the west edge once the chains are stitched.
 if {$design eq "fse_top"} {
   set faults {}
   set far {}
   set retimed 0
-  set wanted [expr {$stitched ? 1 : 0}]
+  set wanted 1
 
   # Retiming flop on a net, if its loads are one scan flop and nothing else
   proc retiming_flop {net} {

@@ -47,22 +47,20 @@ save_stage 3_2_first_place
 # Scan chains
 # =============================================================================
 
-set chains [scan_order_loops $scan_chains $scan_column]
-scan_stitch_chains $chains scan_in scan_out $scan_out_buffer $scan_first_chain
-scan_write_chains $chains $reports_dir/scan_chains.txt $scan_first_chain
-
 # Partition chains keep the ports that the netlist gives them, each between
-# two retiming flops at the west edge.
+# two stage registers of the RTL at the west edge, which no top chain passes.
 set bank_bits {}
 set bank_ports {}
 for {set bit 0} {$bit < $scan_first_chain} {incr bit} {
   lappend bank_bits $bit
   lappend bank_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set retimed [lmap port $bank_ports {
-  scan_retime_port $port u_bank $bank_scan_chains scan_en \
-    $scan_retime_flop $scan_retime_inverter $scan_retime_inset
-}]
+set stages [scan_stage_flops $bank_ports]
+scan_stages_to_ports $bank_ports $stages $scan_stage_inset
+
+set chains [scan_order_loops $scan_chains $scan_column $stages]
+scan_stitch_chains $chains scan_in scan_out $scan_out_buffer $scan_first_chain
+scan_write_chains $chains $reports_dir/scan_chains.txt $scan_first_chain
 scan_write_partition_chains $bank_bits u_bank $bank_scan_chains $reports_dir/scan_chains.txt
 
 scan_enable_tree scan_en $scan_buffer $scan_fanout
@@ -92,7 +90,7 @@ save_stage 3_3_scan_chains
 set_dont_use $small_repeaters
 
 global_placement -timing_driven -routability_driven -incremental -density $place_density
-scan_retimed_to_ports $bank_ports $retimed $scan_retime_inset
+scan_stages_to_ports $bank_ports $stages $scan_stage_inset
 
 save_stage 3_4_global_place
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# scan.tcl : fse_top chain order and partition chain retiming
+# scan.tcl : fse_top chain order and partition chain stages
 # =============================================================================
 
 # ---- Chain order ------------------------------------------------------------
@@ -23,12 +23,12 @@ proc scan_order_leg {flops column direction} {
 # runs east through the lower half of its band and back west through the
 # upper half, so that both of its ends lie at the west edge beside the scan
 # ports, whose budgets in the functional modes allow no crossing of the die.
-proc scan_order_loops {count column_width} {
+proc scan_order_loops {count column_width skip} {
   set block  [ord::get_db_block]
   set column [$block micronsToDbu $column_width]
   set flops  {}
   foreach inst [$block getInsts] {
-    if {![scan_is_flop $inst]} continue
+    if {![scan_is_flop $inst] || $inst in $skip} continue
     if {![$inst isPlaced]} {
       error "scan: [$inst getName] is not placed"
     }
@@ -69,44 +69,33 @@ proc scan_partition_pin {port bank_prefix per_bank} {
   return $found
 }
 
-# Puts a flop beside a partition chain's port, clocked with the partition, so
-# that the chain crosses the spine in a whole cycle and the port sees only
-# the flop. D and SI take the same net, so that the flop is a pipeline stage
-# in every mode. An inverter after QN keeps the chain's polarity.
-proc scan_retime_port {port bank_prefix per_bank enable_port flop inverter inset} {
-  set db    [ord::get_db]
+# The stage registers of the partition chain ports, from the RTL, in the
+# order of the ports. Each one's scan input takes its D net, so that it is one
+# pipeline stage in every mode and no chain of the top passes it.
+proc scan_stage_flops {ports} {
   set block [ord::get_db_block]
-  set pin   [scan_partition_pin $port $bank_prefix $per_bank]
-  set port_net [$pin getNet]
-  set clock [[[$pin getInst] findITerm clk] getNet]
-  if {$clock eq "NULL"} {
-    error "scan: [[$pin getInst] getName] has no clock"
+  set stages [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^\\?scan_(in|out)_stage\\?\[(\d+)\\?\]} [$inst getName] -> side bit]} {
+      dict lappend stages "scan_$side\[$bit\]" $inst
+    }
   }
 
-  set name     [string map {[ _ ] {}} $port]_retime
-  set cell     [odb::dbInst_create $block [$db findMaster $flop] $name]
-  set inverted [odb::dbInst_create $block [$db findMaster $inverter] ${name}_inverter]
-  set between  [odb::dbNet_create $block ${name}_qn]
-  $pin disconnect
-  if {[[$block findBTerm $port] getIoType] eq "INPUT"} {
-    set input  $port_net
-    set output [odb::dbNet_create $block ${name}_q]
-    $pin connect $output
-  } else {
-    set input  [odb::dbNet_create $block ${name}_d]
-    set output $port_net
-    $pin connect $input
+  set flops {}
+  foreach port $ports {
+    set found [expr {[dict exists $stages $port] ? [dict get $stages $port] : {}}]
+    if {[llength $found] != 1 || ![scan_is_flop [lindex $found 0]]} {
+      error "scan: $port has [llength $found] stage registers, or no scan flop"
+    }
+    set flop [lindex $found 0]
+    set data [[$flop findITerm D] getNet]
+    if {$data eq "NULL"} {
+      error "scan: [$flop getName] has no D net"
+    }
+    [$flop findITerm SI] connect $data
+    lappend flops $flop
   }
-  [$cell findITerm D] connect $input
-  [$cell findITerm SI] connect $input
-  [$cell findITerm SE] connect [scan_port_net $enable_port]
-  [$cell findITerm CLK] connect $clock
-  [$cell findITerm QN] connect $between
-  [$inverted findITerm A] connect $between
-  [$inverted findITerm Y] connect $output
-
-  scan_beside_port $port [list $cell $inverted] $inset
-  return $cell
+  return $flops
 }
 
 # Puts cells at the west edge beside a placed port, to be legalized there.
@@ -125,18 +114,11 @@ proc scan_beside_port {port cells inset} {
   }
 }
 
-# Global placement draws a retiming flop toward its partition along its long
-# wire, so it is put back beside its port after each placement. Its repairs
-# may have merged the flop's inverter into the repeaters behind it.
-proc scan_retimed_to_ports {ports retimed inset} {
-  set block [ord::get_db_block]
-  foreach port $ports cell $retimed {
-    set cells [list $cell]
-    set inverted [$block findInst "[$cell getName]_inverter"]
-    if {$inverted ne "NULL"} {
-      lappend cells $inverted
-    }
-    scan_beside_port $port $cells $inset
+# Global placement draws a stage register toward its partition along its
+# long wire, so it is put back beside its port after each placement.
+proc scan_stages_to_ports {ports stages inset} {
+  foreach port $ports cell $stages {
+    scan_beside_port $port [list $cell] $inset
   }
 }
 
@@ -145,10 +127,10 @@ proc scan_write_partition_chains {bits bank_prefix per_bank file} {
   foreach bit $bits {
     set bank  $bank_prefix[expr {$bit / $per_bank}]
     set index [expr {$bit % $per_bank}]
-    puts $out "chain $bit partition $bank chain $index between 2 retiming flops"
-    puts $out "  scan_in_${bit}_retime"
+    puts $out "chain $bit partition $bank chain $index between 2 stage registers"
+    puts $out "  scan_in_stage\[$bit\]"
     puts $out "  $bank/scan_in\[$index\] to $bank/scan_out\[$index\]"
-    puts $out "  scan_out_${bit}_retime"
+    puts $out "  scan_out_stage\[$bit\]"
   }
   close $out
 }

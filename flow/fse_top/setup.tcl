@@ -111,6 +111,10 @@ set strap_m7_width   0.544
 set strap_m7_pitch   10.800
 set strap_m7_offset  2.700
 
+set strap_m7_bank_pitch   0
+set strap_m7_bank_spacing 0.256
+set strap_m7_bank_offset  0
+
 # M8 and M9 carry the whole top from its bumps. At a 25 um pitch their
 # segments took up to 3.3 mA each, which with the spine's missing M6 left a
 # 3.8% drop (run 17), so they stand at half that pitch.
@@ -135,9 +139,7 @@ set scan_out_buffer  BUFx2_ASAP7_75t_R
 # Each partition chain starts and ends on a flop beside its ports at the
 # west edge. The chains of the east columns would otherwise cross 500 um of
 # spine inside the 400 ps port budgets of the functional modes.
-set scan_retime_flop     SDFHx1_ASAP7_75t_R
-set scan_retime_inverter INVx2_ASAP7_75t_R
-set scan_retime_inset    4.0
+set scan_stage_inset     4.0
 
 # ---- Placement --------------------------------------------------------------
 
