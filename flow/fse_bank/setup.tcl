@@ -63,13 +63,13 @@ set pins_west {
   rst_n scan_en scan_in
   in_valid in_kind in_string in_first in_last in_line
   rel_valid rel_entry
-  rq_grant rq_grant_rfo rq_pend_own rq_pend_rfo rq_valid rq_kind rq_entry rq_line
+  rq_grant rq_grant_rfo rq_pend_own rq_pend_rfo rq_valid rq_kind rq_entry rq_string rq_line
 }
 set pins_slice_buses  {in_data gnt_data wo_data}
 set pins_slice_enable wo_be
 set pins_east {
   gnt_valid gnt_entry
-  slot_req slot_urgent slot_grant
+  slot_req slot_urgent slot_grant wo_open
   wo_valid wo_entry wo_rfo wo_string wo_line
   snp_valid snp_line snp_hit
   scan_out
