@@ -52,14 +52,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---- Partitions -------------------------------------------------------------
 
 # A partition's supply pins are its M6 straps. Over each partition M7 straps
-# of its own, at a finer pitch than the core's, land on every pin.
-define_pdn_grid -name bank -macro -cells $bank_master
-if {$strap_m7_bank_pitch > 0} {
-  add_pdn_stripe -grid bank -layer M7 -width $strap_m7_width -spacing $strap_m7_bank_spacing \
-    -pitch $strap_m7_bank_pitch -offset $strap_m7_bank_offset
-  add_pdn_connect -grid bank -layers {M7 M8}
-}
+# of its own, at half the core's pitch, land on every pin. A VDD strap lies on
+# the partition's centre line with its VSS strap beside it: the static drop
+# analysis draws each partition's current into its pins at that line.
+set bank_centre [expr {double([[[ord::get_db] findMaster $bank_master] getWidth]) / $dbu / 2.0}]
+set strap_m7_bank_offset [expr {fmod($bank_centre, $strap_m7_bank_pitch)}]
+define_pdn_grid -name bank -macro -cells $bank_master -starts_with POWER
+add_pdn_stripe -grid bank -layer M7 -width $strap_m7_width -spacing $strap_m7_bank_spacing \
+  -pitch $strap_m7_bank_pitch -offset $strap_m7_bank_offset
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid bank -layers {M7 M8}
 
 pdngen
 check_supplies 1

@@ -111,18 +111,18 @@ set strap_m7_width   0.544
 set strap_m7_pitch   10.800
 set strap_m7_offset  2.700
 
-set strap_m7_bank_pitch   0
+set strap_m7_bank_pitch   5.400
 set strap_m7_bank_spacing 0.256
-set strap_m7_bank_offset  0
 
-# M8 and M9 carry the whole top from its bumps. At a 25 um pitch their
-# segments took up to 3.3 mA each, which with the spine's missing M6 left a
-# 3.8% drop (run 17), so they stand at half that pitch.
-set strap_m8_width   1.600
-set strap_m8_pitch   12.500
+# M8 and M9 carry the whole top from its bumps and no signal. At 1.6 um on a
+# 12.5 um pitch a bump fed one M9 strap, whose segments beside it took up to
+# 6 mA, and the drop was 2.7% (run 19). At the widest strap the kit allows, on
+# half that pitch, every bump feeds two or three straps (run 22).
+set strap_m8_width   2.000
+set strap_m8_pitch   6.250
 set strap_m8_offset  3.125
-set strap_m9_width   1.600
-set strap_m9_pitch   12.500
+set strap_m9_width   2.000
+set strap_m9_pitch   6.250
 set strap_m9_offset  3.125
 
 # ---- Scan -------------------------------------------------------------------
