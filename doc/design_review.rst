@@ -142,6 +142,36 @@ entries, credits, reset, the release and allocation of one address in one
 cycle, the bank's pin count with the new ports (1,843) and the snoop
 response time.
 
+The first throughput attempt (specification, section 4.8) changed the
+architecture again: a line that shares its address with an older string's
+line is no longer held until the older line has left, and the L2 defers its
+grant instead. A second review of that change, under the same terms, found
+the cases below. The fixes it proposed were taken into the specification and
+the interface description before the RTL.
+
+.. table:: Findings of the review of shared lines
+
+   ==  ========  =====================================================  =====================================================  =========================================
+   Id  Severity  Failing case                                           Fix                                                    Covered by
+   ==  ========  =====================================================  =====================================================  =========================================
+   U1  high      Requests for one line can reach the L2 out of string   A younger copy waits until the older copy's request    message model; bench ``shared`` and
+                 order. The younger copy is granted first, cannot be    has been taken. The L2 grants one line's requests in   ``order``
+                 written out before the older string opens, and the     the order taken, each after the previous write-out.
+                 older copy waits for its write-out: deadlock.
+   U2  high      Repeated fills of one buffer leave up to 248 requests  The L2 keeps every request it has taken, up to one     interface section 5.1; bench L2 model
+                 deferred at the L2, which the interface did not size.  for each entry of the engine.
+   U3  medium    A shared pair of ragged lines holds two grant buffers  A younger copy is requested ownership only and         bench ``workload`` figure
+                 of strings not yet open, one pair a bank at a time,    written out with its own byte enables, so it needs
+                 about 0.55 lines a cycle for two fills a page.         no buffer.
+   U4  medium    Throughput depends on how soon the L2 grants a         The L2 grants within 30 cycles of the older            bench L2 model
+                 deferred request, which was not bounded.               write-out once the request's ownership time is past.
+   U5  medium    A reset leaves deferred requests at the L2, which can  The L2 drops deferred requests and grant records at    bench ``reset``
+                 block the line for ever or land on a reused tag.       reset.
+   U6  low       Rows of interface section 6 named the held scheme,     Rows rewritten and added.                              review of the table
+                 and five meetings had no row.
+   U7  low       The models did not cover the L2's new duty.            The message model's L2 defers as specified.            ``make model``, ``make model-mutants``
+   ==  ========  =====================================================  =====================================================  =========================================
+
 
 4 State of the findings
 =======================

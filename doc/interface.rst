@@ -287,11 +287,22 @@ stopped string from its destination and source plus the committed bytes.
 Each line that the engine takes gets one request, one grant and one write-out.
 The L2 answers every request with exactly one grant for its tag, in any order,
 at most one grant a cycle. A read-for-ownership grant carries the line's data,
-and the data of an ownership-only grant is ignored. The engine never has two
-requests outstanding for one line address: a second line with the same
-address, from a later string, gets its own entry and tag but its request is
-sent only after the older line has left ``l2_wr_``. Write-outs of one line
-address therefore leave in string order.
+and the data of an ownership-only grant is ignored.
+
+A second line with the same address, from a later string, gets its own entry
+and tag. It is a younger copy of the line: it is requested ownership only,
+whatever its kind, and written out with byte enables on its own bytes alone,
+for the L2 to merge. The engine sends the requests for one line in string
+order, because a younger copy's request waits until the older copy's request
+has been taken. The L2 grants the requests for one line in the order in which
+it took them, each only after it has received the write-out of the grant
+before it, and within 30 cycles of that write-out once the request's own
+ownership time has passed. Write-outs of one line address therefore leave in
+string order, and the younger copy never waits a second ownership latency.
+
+The L2 keeps every request that it has taken until it grants it, up to one
+for each entry of the engine (``8 x LINES_PER_BANK``), and returns a request
+credit once it has taken the request, whether or not it can grant it yet.
 
 5.2 Snoops
 ----------
@@ -374,14 +385,27 @@ address or resource.
    ==============================================  ===============================================================
    Meeting                                         Outcome
    ==============================================  ===============================================================
-   Two strings share a line (tail of one, head of  Both get entries. The younger entry's request waits until the
-   the next)                                       older write-out has left ``l2_wr_``.
-   Three or more strings share a line              Each waits for the one before it, in string order.
+   Two strings share a line (tail of one, head of  Both get entries. The younger copy is requested ownership only
+   the next)                                       once the older request has been taken. The L2 grants it after
+                                                   the older write-out, and it is written out with its own byte
+                                                   enables.
+   Three or more strings share a line              Each copy is requested after the one before it and granted
+                                                   after that one's write-out, in string order.
+   Two requests for one line at the L2             Granted in the order taken, each after the write-out of the
+                                                   one before.
+   Snoop while the older copy is granted and the   Hit on both entries. The L2 waits for the older write-out only.
+   younger copy's grant is deferred                Whether it then answers the other agent or grants the younger
+                                                   copy first is free.
+   Snoop between the older write-out and the       Hit, as a notice only. If another agent takes the line, the
+   younger copy's grant                            younger copy's grant brings ownership back, and its bytes are
+                                                   merged over that agent's.
+   Younger request and older write-out leaving in  The L2 may take them in either order. The younger grant still
+   one cycle                                       follows the older write-out.
    Snoop and owned line                            Hit. The line is written out next in its bank once its string
                                                    is open (section 5.4).
    Snoop and line waiting for its grant            Hit. The entry is marked, and written out next after the grant
                                                    once its string is open.
-   Snoop and line whose request is held            Hit. The entry is marked as above.
+   Snoop and a younger copy not yet requested      Hit. The entry is marked as above.
    Grant and snoop to one line in one cycle        Hit, and the line is written out next after the grant once its
                                                    string is open.
    Snoop and write-out leaving the port            Hit or miss. The L2 rule of section 5.2 decides the wait.
@@ -407,8 +431,6 @@ address or resource.
    Interrupt and a string being cut                Lines already sent complete. The string is answered stopped.
    Interrupt and a string waiting for a fallback   It is answered stopped with 0 bytes.
    Fallback and older strings                      The fallback response waits until their lines have left.
-   New line and the release of an older entry of   The new line is not held, and its request may leave at once,
-   its address in one cycle                        because the older beat has already left ``l2_wr_``.
    Next line for a full bank and a write-out slot  The slot is granted. A line holds a slot back only when it can
                                                    be sent in the next cycle, its store data complete.
    Grant and snoop to one line presented by the    Hit. The L2 counts the grant as made before the snoop and waits
@@ -431,7 +453,9 @@ stage has released. While it is low, ``l2_req_valid``, ``l2_wr_valid`` and
 ``l2_gnt_credit`` are low, and from its rise the L2 may send grants, credits
 and snoops. A reset in mid-traffic drops every string, entry, credit and snoop
 in flight, and sends no response for them. The core and the L2 share the
-reset, and reset their own side with the engine. There is one functional clock
+reset, and reset their own side with the engine. The L2 then drops every
+request that it has taken and not granted and every record of a grant to the
+engine, so that no deferred grant lands after the reset. There is one functional clock
 domain, so no reset of one domain alone exists. The test clock ``tclk`` is used
 only for scan shift, and scan state has no function.
 

@@ -188,11 +188,16 @@ string slot.
 The bank takes the line into its lowest free entry and writes its data into
 SRAM words ``2e`` and ``2e+1`` in the next two cycles. In the same cycle it
 compares the line address with every valid entry. With no match the entry
-waits to send its request. With a match the entry is held, the youngest
-matching entry records it as its successor, and it waits until that entry is
-released. Only the
-youngest entry of one address can match, because a held entry's request has
-not left, so each shared address forms a chain that drains in string order.
+waits to send its request. With a match the line is a younger copy of the
+line, such as a boundary line of back-to-back strings. It is requested
+ownership only, whatever its kind, and written out with byte enables on its
+own bytes, so it needs no grant buffer. If the youngest matching entry has
+not yet sent its request, the new entry is held and records it, and it waits
+until that request has been taken, so that the requests for one line leave
+in string order. The L2 grants the younger copy only after it has received
+the older write-out (interface description, section 5.1), so write-outs of
+one address leave in string order and the younger copy never waits a second
+ownership latency.
 
 The bank offers one waiting request of each kind to the tracker. The tracker
 takes one request a cycle over all banks, in round-robin order, while it holds
@@ -221,11 +226,11 @@ returns the string's count once the beat is in the port register.
 ----------------
 
 Each entry holds the state below, the line address (34 bits), the byte-valid
-mask, its kind, its string slot (5 bits), a snoop mark, a flag that a younger
-entry waits on it with that entry's number, and the grant buffer it uses. The
-bytes of a string are contiguous inside a line, so the mask is held as the
-first and last valid byte (12 bits) and decoded to 64 bits at the drain. A
-released entry wakes the entry that its link names.
+mask, its kind, whether it is a younger copy, its string slot (5 bits), a
+snoop mark, the older entry it waits on while held, and the grant buffer it
+uses. The bytes of a string are contiguous inside a line, so the mask is held
+as the first and last valid byte (12 bits) and decoded to 64 bits at the
+drain.
 
 .. table:: Entry states
 
@@ -233,7 +238,7 @@ released entry wakes the entry that its link names.
    State      Meaning                                    Leaves on
    =========  =========================================  =============================
    free       unused                                     a new line
-   held       waiting for an older entry of its address  release of that entry
+   held       its older copy's request not yet taken     the take of that request
    waiting    request not yet sent                       the tracker takes the request
    requested  request sent, no grant yet                 the grant
    owned      grant in, line ready for write-out         a slot grant
@@ -302,30 +307,34 @@ reference pipeline's time inside the engine.
 At 32 lines a bank the budget is 32 - 4 = 28 cycles against 18. At 24 it is
 20 against 18. The RTL measures about 31 cycles: 7 from dispatch to the
 request, 13 from grant to the ``l2_wr_`` port (median, with arbitration) and
-the release. A line that shares its address with an older string's line is
-held for a further ownership latency, and this budget leaves held entries
-out. Back-to-back strings of about 31 lines that share every boundary line
-hold about one entry in each bank for a second 224 cycles, which costs about
-8 of the budget. Before the order rule of section 4.12 the throughput run,
-which has such strings, reached about 0.96 lines a cycle at 32 lines a bank.
-Strings that share no line run at one line a cycle.
+the release.
 
-The order rule makes the held head line of a string a condition for every
-later string. String ``k`` is granted through only when its head, held behind
-string ``k - 1``'s tail, has had its own ownership latency, and string
-``k - 1``'s tail leaves only once string ``k - 2`` is granted through. Strings
-that share every boundary line therefore finish two at a time, about every
-``L + 20`` cycles for an ownership latency ``L``, which is about 0.26 lines a
-cycle for 31-line strings at ``L`` = 224. Strings that share no line are
-not slowed. One line a cycle with shared boundary lines needs the younger
-line to travel with the older one's ownership in place of a second request,
-which the held-entry scheme does not do.
+A line that shares its address with an older string's line was first held in
+its entry until the older line had left, and only then requested, so it
+stayed for a second ownership latency. Back-to-back strings of about 31 lines
+that share every boundary line held about one entry in each bank for a second
+224 cycles, about 8 of the budget, and the throughput run reached about 0.96
+lines a cycle. Under the order rule of section 4.12 the held head of a string
+also became a condition for every later string: string ``k`` was granted
+through only after its head's own ownership latency, which began when string
+``k - 1``'s tail left, once string ``k - 2`` was granted through. Such strings
+finished two at a time, about every ``L + 20`` cycles for an ownership latency
+``L``, and the throughput run fell to 0.227 lines a cycle.
+
+The shared line is therefore no longer held until the older line has left.
+It is a younger copy, requested ownership only as soon as the older copy's
+request has been taken, and the L2 grants it within 30 cycles of the older
+write-out (section 4.3). It waits only for that write-out, never for a second
+ownership latency, and it needs no grant buffer. Strings that share no line
+run at one line a cycle.
 
 A string holds its slot from its first line until its last line has left
-``l2_wr_``, which is its length in lines plus about 242 cycles, or 484 when
-its head line waits on an older string's tail. At one line a cycle,
-12-line strings need 254 / 12, about 21 slots, and 16-line strings whose
-heads wait need 500 / 16, about 31. The engine therefore has 32 slots. With
+``l2_wr_``, which is its length in lines plus about 242 cycles, and longer
+when its head line is a younger copy that waits for an older string's tail.
+At one line a cycle, 12-line strings need 254 / 12, about 21 slots, and
+16-line strings whose heads waited a second ownership latency, as they did
+before younger copies, needed 500 / 16, about 31. The engine therefore has 32
+slots. With
 eight, a string of 31 lines that shares its head line held the rate near
 0.49 lines a cycle.
 
@@ -348,22 +357,25 @@ they are valid.
    ================  =================================================================================
    Input in cycle n  Bank behaviour
    ================  =================================================================================
-   ``in_valid``      The line takes the lowest free entry, which the compares see from ``n + 1``.
+   ``in_valid``      The line takes the lowest free entry, which the compares see from ``n + 1``. A
+                     younger copy is marked from ``n + 1`` and offered for its request one cycle later
+                     than another line. An entry released in cycle ``n`` still counts as a match.
                      SRAM word ``2e`` is written at the end of ``n`` and word ``2e + 1`` at the end
                      of ``n + 1``.
    ``slot_grant``    The offered line's words are read at the end of ``n`` and ``n + 1``, and its
                      beat is on ``wo_`` in cycle ``n + 3`` exactly, for one cycle.
    ``rq_grant``      One offered entry of the kind ``rq_grant_rfo`` is on ``rq_`` in cycle ``n + 1``
                      exactly, for one cycle, and becomes requested. A read for ownership reserves a
-                     free grant buffer of the bank.
+                     free grant buffer of the bank. An entry held on the taken entry waits to send
+                     its request from ``n + 1``.
    ``wo_open``       Slots are offered from ``n + 2`` only for owned entries whose string slot has its
                      bit set in ``wo_open`` as registered in ``n``. Each entry keeps its string's bit
                      in a register of its own, which is taken as 0 in the cycle after the entry is
                      written.
    ``gnt_valid``     The entry becomes owned from ``n + 1``. For a read for ownership the data is
                      written into the entry's reserved buffer at the end of ``n``.
-   ``rel_valid``     The entry is freed at the end of ``n``, and an entry held on it waits to send its
-                     request from ``n + 1``. The freed entry can take a line from ``n + 2``.
+   ``rel_valid``     The entry is freed at the end of ``n``. The freed entry can take a line from
+                     ``n + 2``.
    ``snp_valid``     The line is compared with every valid entry as it stands in ``n``, and
                      ``snp_hit`` holds the result in ``n + 1``. Marks are set at the end of ``n``.
    ================  =================================================================================
@@ -428,12 +440,10 @@ decisions for it, cycle by cycle. The protocol models' own description gives
 their sizes, their checks and what they leave out. The rules below were
 settled by them.
 
-A line whose ``in_valid`` reaches its bank in the cycle in which
-``rel_valid`` releases an older entry of its address is not compared with
-that entry. It waits to send its request from the next cycle. The older beat
-has then left ``l2_wr_`` two cycles before, so write-outs of the address stay
-in string order. If it were compared, the released entry would record it as
-its successor as it is freed, and nothing would wake it.
+A line whose ``in_valid`` reaches its bank in the cycle in which the request
+of the youngest entry of its address is taken is a younger copy but is not
+held, because that request leaves first. If it were held, the taken entry
+would record it as it leaves the waiting state, and nothing would wake it.
 
 The tracker holds a slot back for the bank of the next line only when that
 line can be sent in the next cycle, with its store data complete, a free
@@ -498,15 +508,15 @@ Each bank has three grant buffers. Lines whose strings were not open when
 they were requested hold at most two of them, so one buffer is always free or
 held by a line of an open string. Otherwise later ragged lines could hold
 every buffer of a bank, owned and not open, while an earlier string's ragged
-line in that bank, held until then on a shared address, could never be
-requested. With two buffers and this limit at one, a bank could serve only
+line in that bank, not yet offered, could never be requested. With two buffers and this limit at one, a bank could serve only
 one ragged line of the later strings at a time, which caps 32-line strings
 with ragged ends near 0.68 lines a cycle. A third buffer restores the read
 for ownership capacity that the engine had before the rule.
 
 With this rule the oldest string that is not granted through always gains.
-Each of its lines is held behind an older line of its address, which is open
-and leaves, or waits for a request, or waits for its grant. Its ownership-only
+Each of its lines waits for a request or for its grant. A grant that the L2
+gives only after an older copy of the line has been written out comes,
+because that copy's string is older and therefore open. Its ownership-only
 requests need only credits. Its ragged lines find a buffer, because at least
 one buffer of the bank is free or held by an open line that will leave. Open
 owned lines are always offered for write-out, and the L2 grants every
@@ -524,8 +534,7 @@ The rule costs a later string's owned lines the wait for the earlier string's
 last grant. With ownership after a fixed latency and no shared line, grants
 return nearly in request order and the wait is a few cycles. Grants in reverse
 string order hold every line of the later string until the earlier one is
-granted through. Strings that share boundary lines are slowed as section 4.8
-gives.
+granted through.
 
 5 Memories
 ==========
