@@ -161,11 +161,11 @@ module fse_bank
   // --------------------------------------------------------------------------
 
   logic [ENTRY_BITS-1:0]                            new_entry;
+  logic                                             new_copy;
   logic [LINES_PER_BANK-1:0]                        new_match;
   logic [LINES_PER_BANK-1:0]                        snoop_match;
   logic [LINES_PER_BANK-1:0]                        entry_valid;
   logic [LINES_PER_BANK-1:0]                        entry_youngest;
-  logic [LINES_PER_BANK-1:0]                        entry_freeing;
   logic [LINES_PER_BANK-1:0][LINE_BITS-1:0]         entry_line;
   logic [LINES_PER_BANK-1:0][BYTE_INDEX_BITS-1:0]   entry_first;
   logic [LINES_PER_BANK-1:0][BYTE_INDEX_BITS-1:0]   entry_last;
@@ -198,7 +198,7 @@ module fse_bank
     .new_entry      (new_entry),
     .entry_valid    (entry_valid),
     .entry_youngest (entry_youngest),
-    .entry_freeing  (entry_freeing),
+    .new_copy       (new_copy),
     .new_match      (new_match),
     .snoop_match    (snoop_match),
     .rq_pend_own    (rq_pend_own),
@@ -236,8 +236,8 @@ module fse_bank
     .entry_line     (entry_line),
     .entry_valid    (entry_valid),
     .entry_youngest (entry_youngest),
-    .entry_freeing  (entry_freeing),
     .in_line        (in_line_q),
+    .new_copy       (new_copy),
     .new_match      (new_match),
     .snp_valid      (snp_valid_q),
     .snp_line       (snp_line_q),

@@ -11,9 +11,9 @@ module fse_bank_compare
   input  logic [LINES_PER_BANK-1:0][LINE_BITS-1:0]  entry_line,
   input  logic [LINES_PER_BANK-1:0]                 entry_valid,
   input  logic [LINES_PER_BANK-1:0]                 entry_youngest,
-  input  logic [LINES_PER_BANK-1:0]                 entry_freeing,
 
   input  logic [LINE_BITS-1:0]                      in_line,
+  output logic                                      new_copy,
   output logic [LINES_PER_BANK-1:0]                 new_match,
 
   input  logic                                      snp_valid,
@@ -26,17 +26,19 @@ module fse_bank_compare
   // Allocation compare
   // --------------------------------------------------------------------------
 
-  // A new line links only to the youngest entry of its address. An entry
-  // released in this cycle is left out, because its write-out has already
-  // left and nothing would ever release the new line.
+  // Any valid entry of the address makes the new line a younger copy. An
+  // entry released in this cycle still counts, which is harmless because a
+  // copy's partial write-out is merged by the L2 either way.
+  logic [LINES_PER_BANK-1:0] line_match;
+
   always_comb begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
-      new_match[e] = entry_valid[e]
-                     && entry_youngest[e]
-                     && !entry_freeing[e]
-                     && entry_line[e] == in_line;
+      line_match[e] = entry_valid[e] && entry_line[e] == in_line;
+      new_match[e]  = line_match[e] && entry_youngest[e];
     end
   end
+
+  assign new_copy = |line_match;
 
   // --------------------------------------------------------------------------
   // Snoop compare
@@ -73,9 +75,12 @@ module fse_bank_compare
       reset_seen <= 1'b1;
   end
 
-  // Only the youngest entry of an address can take a new link
+  // Exactly one entry of an address is the youngest
   a_new_match_onehot: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot0(new_match));
+
+  a_copy_youngest: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    new_copy |-> new_match != '0);
 `endif
 
 endmodule

@@ -21,7 +21,7 @@ module fse_bank_entries
   // Compares
   output logic [LINES_PER_BANK-1:0]                    entry_valid,
   output logic [LINES_PER_BANK-1:0]                    entry_youngest,
-  output logic [LINES_PER_BANK-1:0]                    entry_freeing,
+  input  logic                                         new_copy,
   input  logic [LINES_PER_BANK-1:0]                    new_match,
   input  logic [LINES_PER_BANK-1:0]                    snoop_match,
 
@@ -92,19 +92,40 @@ module fse_bank_entries
     return index[0];
   endfunction
 
-  // Round robin: the lowest set bit at or above start, else the lowest
+  // Index of a one-hot vector
+  function automatic logic [ENTRY_BITS-1:0] index_of(input logic [LINES_PER_BANK-1:0] bits);
+    logic [ENTRY_BITS-1:0] index;
+    index = '0;
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (bits[e])
+        index = index | ENTRY_BITS'(e);
+    end
+    return index;
+  endfunction
+
+  // Round robin: the lowest set bit after the last one taken, else the lowest
   function automatic logic [ENTRY_BITS-1:0] first_from(input logic [LINES_PER_BANK-1:0] bits,
-                                                       input logic [ENTRY_BITS-1:0]     start);
+                                                       input logic [LINES_PER_BANK-1:0] after);
     logic [LINES_PER_BANK-1:0] upper;
-    upper = bits & ~((LINES_PER_BANK'(1) << start) - LINES_PER_BANK'(1));
+    upper = bits & after;
     return (upper != '0) ? lowest(upper) : lowest(bits);
+  endfunction
+
+  // Entries above the one taken
+  function automatic logic [LINES_PER_BANK-1:0] above(input logic [ENTRY_BITS-1:0] taken);
+    logic [LINES_PER_BANK-1:0] bits;
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      bits[e] = ENTRY_BITS'(e) > taken;
+    end
+    return bits;
   endfunction
 
   entry_state_t                  state_q     [LINES_PER_BANK];
   logic                          held_q      [LINES_PER_BANK];
   logic                          mark_q      [LINES_PER_BANK];
   logic                          younger_q   [LINES_PER_BANK];
-  logic [ENTRY_BITS-1:0]         successor_q [LINES_PER_BANK];
+  logic                          copy_q      [LINES_PER_BANK];
+  logic [ENTRY_BITS-1:0]         older_q     [LINES_PER_BANK];
   logic [BUFFER_BITS-1:0]        buffer_q    [LINES_PER_BANK];
 
   logic [LINES_PER_BANK-1:0]     free;
@@ -121,11 +142,16 @@ module fse_bank_entries
   logic [LINES_PER_BANK-1:0]     request;
   logic [LINES_PER_BANK-1:0]     grant;
   logic [LINES_PER_BANK-1:0]     drain;
+  logic [LINES_PER_BANK-1:0]     freeing;
   logic [LINES_PER_BANK-1:0]     unblock;
+  logic [LINES_PER_BANK-1:0]     unsent;
+  logic [LINES_PER_BANK-1:0]     blocked;
 
   logic                          new_held;
-  logic                          unblock_valid;
-  logic [ENTRY_BITS-1:0]         unblock_entry;
+  logic                          new_held_q;
+  logic                          new_copy_q;
+  logic [ENTRY_BITS-1:0]         new_older_q;
+  logic                          new_older_taken;
 
   logic [ENTRY_BITS-1:0]         own_offer_q;
   logic [ENTRY_BITS-1:0]         rfo_offer_q;
@@ -135,9 +161,9 @@ module fse_bank_entries
   logic                          rfo_offered_open_q;
   logic [ENTRY_BITS-1:0]         slot_offered_q;
   logic [ENTRY_BITS-1:0]         request_entry;
-  logic [ENTRY_BITS-1:0]         own_pointer_q;
-  logic [ENTRY_BITS-1:0]         rfo_pointer_q;
-  logic [ENTRY_BITS-1:0]         slot_pointer_q;
+  logic [LINES_PER_BANK-1:0]     own_after_q;
+  logic [LINES_PER_BANK-1:0]     rfo_after_q;
+  logic [LINES_PER_BANK-1:0]     slot_after_q;
 
   // --------------------------------------------------------------------------
   // State views
@@ -146,19 +172,21 @@ module fse_bank_entries
   // Offers are filtered by the order between strings before they are
   // picked, so that a line that cannot go never hides one that can. A read
   // for ownership of a string that is not open may take a buffer only while
-  // the drain has room for one more such line.
+  // the drain has room for one more such line. A younger copy is not
+  // offered in the cycle after its allocation, while its flags move into
+  // the entry.
   always_comb begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
       open[e]           = open_q[e] && !fresh_q[e];
       free[e]           = state_q[e] == FREE;
-      waiting_own[e]    = state_q[e] == WAITING && !held_q[e] && entry_kind[e] == KIND_OWN;
-      waiting_rfo[e]    = state_q[e] == WAITING && !held_q[e] && entry_kind[e] == KIND_RFO
+      blocked[e]        = held_q[e] || (fresh_q[e] && new_copy_q);
+      waiting_own[e]    = state_q[e] == WAITING && !blocked[e] && entry_kind[e] == KIND_OWN;
+      waiting_rfo[e]    = state_q[e] == WAITING && !blocked[e] && entry_kind[e] == KIND_RFO
                        && (open[e] || closed_room);
       ready[e]          = state_q[e] == OWNED && open[e];
       urgent[e]         = ready[e] && mark_q[e];
       entry_valid[e]    = !free[e];
       entry_youngest[e] = !younger_q[e];
-      entry_freeing[e]  = rel_valid && rel_entry == ENTRY_BITS'(e);
     end
   end
 
@@ -172,11 +200,6 @@ module fse_bank_entries
   assign slot_entry     = slot_offered_q;
   assign new_entry      = lowest(free);
   assign free_first     = free & (~free + LINES_PER_BANK'(1));
-  assign new_held       = |new_match;
-
-  // A release lets the entry that waits on it send its request
-  assign unblock_valid = rel_valid && younger_q[rel_entry];
-  assign unblock_entry = successor_q[rel_entry];
 
   always_comb begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
@@ -184,9 +207,17 @@ module fse_bank_entries
       request[e]  = rq_grant && request_entry == ENTRY_BITS'(e);
       grant[e]    = gnt_valid && gnt_entry == ENTRY_BITS'(e);
       drain[e]    = slot_grant && slot_entry == ENTRY_BITS'(e);
-      unblock[e]  = unblock_valid && unblock_entry == ENTRY_BITS'(e);
+      freeing[e]  = rel_valid && rel_entry == ENTRY_BITS'(e);
+      unblock[e]  = held_q[e] && rq_grant && request_entry == older_q[e];
+      unsent[e]   = state_q[e] == WAITING && !request[e];
     end
   end
+
+  // A younger copy is held only while the youngest older copy has not sent
+  // its request. A request taken in the allocation cycle leaves first, so
+  // the new line is not held on it, because nothing would release it.
+  assign new_held        = |(new_match & unsent);
+  assign new_older_taken = rq_grant && request_entry == new_older_q;
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -211,7 +242,7 @@ module fse_bank_entries
             if (drain[e])
               state_q[e] <= DRAINING;
           DRAINING:
-            if (entry_freeing[e])
+            if (freeing[e])
               state_q[e] <= FREE;
           default:
             state_q[e] <= FREE;
@@ -241,18 +272,18 @@ module fse_bank_entries
     for (int e = 0; e < LINES_PER_BANK; e++) begin
       if (reset) begin
         held_q[e] <= 1'b0;
-      end else if (allocate[e]) begin
-        held_q[e] <= new_held;
+      end else if (fresh_q[e]) begin
+        held_q[e] <= new_held_q && !new_older_taken;
       end else if (unblock[e]) begin
         held_q[e] <= 1'b0;
       end
     end
   end
 
-  // Snoop mark and younger waiter
+  // Snoop mark and younger copy
   always_ff @(posedge clk) begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
-      if (reset || entry_freeing[e]) begin
+      if (reset || freeing[e]) begin
         mark_q[e]    <= 1'b0;
         younger_q[e] <= 1'b0;
       end else begin
@@ -266,15 +297,36 @@ module fse_bank_entries
     end
   end
 
-  // Successor and grant buffer
+  // A younger copy is requested ownership only and written out with its own
+  // byte enables, so it needs no grant buffer. The compare results are
+  // stored once for the bank and moved into the new entry a cycle later, to
+  // keep the compare off the fanout to every entry.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      new_held_q  <= 1'b0;
+      new_copy_q  <= 1'b0;
+      new_older_q <= '0;
+    end else begin
+      new_held_q  <= new_held;
+      new_copy_q  <= new_copy;
+      new_older_q <= index_of(new_match);
+    end
+  end
+
+  // Copy flag, older copy and grant buffer
   always_ff @(posedge clk) begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
       if (reset) begin
-        successor_q[e] <= '0;
-        buffer_q[e]    <= '0;
+        copy_q[e]   <= 1'b0;
+        older_q[e]  <= '0;
+        buffer_q[e] <= '0;
       end else begin
-        if (in_valid && new_match[e]) begin
-          successor_q[e] <= new_entry;
+        if (allocate[e]) begin
+          copy_q[e]  <= 1'b0;
+        end
+        if (fresh_q[e]) begin
+          copy_q[e]  <= new_copy_q;
+          older_q[e] <= new_older_q;
         end
         if (request[e] && rq_grant_rfo) begin
           buffer_q[e] <= free_buffer;
@@ -314,7 +366,7 @@ module fse_bank_entries
     assign entry_line[e]   = line_q;
     assign entry_first[e]  = first_q;
     assign entry_last[e]   = last_q;
-    assign entry_kind[e]   = kind_q;
+    assign entry_kind[e]   = kind_q && !copy_q[e];
     assign entry_string[e] = string_q;
     assign entry_buffer[e] = buffer_q[e];
 
@@ -339,19 +391,20 @@ module fse_bank_entries
   end
 
   // Each offer starts after the entry last taken of its kind, so that every
-  // waiting entry is offered within one turn of the others
+  // waiting entry is offered within one turn of the others. The start is
+  // kept as a mask, to take its decode off the offer paths.
   always_ff @(posedge clk) begin
     if (reset) begin
-      own_pointer_q  <= '0;
-      rfo_pointer_q  <= '0;
-      slot_pointer_q <= '0;
+      own_after_q  <= '1;
+      rfo_after_q  <= '1;
+      slot_after_q <= '1;
     end else begin
       if (rq_grant && !rq_grant_rfo)
-        own_pointer_q <= request_entry + ENTRY_BITS'(1);
+        own_after_q <= above(request_entry);
       if (rq_grant && rq_grant_rfo)
-        rfo_pointer_q <= request_entry + ENTRY_BITS'(1);
+        rfo_after_q <= above(request_entry);
       if (slot_grant)
-        slot_pointer_q <= slot_entry + ENTRY_BITS'(1);
+        slot_after_q <= above(slot_entry);
     end
   end
 
@@ -360,12 +413,12 @@ module fse_bank_entries
   logic [ENTRY_BITS-1:0] urgent_offer;
   logic [ENTRY_BITS-1:0] ready_offer;
 
-  assign urgent_offer = first_from(urgent, slot_pointer_q);
-  assign ready_offer  = first_from(ready, slot_pointer_q);
+  assign urgent_offer = first_from(urgent, slot_after_q);
+  assign ready_offer  = first_from(ready, slot_after_q);
 
   always_ff @(posedge clk) begin
-    own_offer_q    <= first_from(waiting_own, own_pointer_q);
-    rfo_offer_q    <= first_from(waiting_rfo, rfo_pointer_q);
+    own_offer_q    <= first_from(waiting_own, own_after_q);
+    rfo_offer_q    <= first_from(waiting_rfo, rfo_after_q);
     slot_offer_q   <= |urgent ? urgent_offer : ready_offer;
     own_offered_q  <= own_offer_q;
     rfo_offered_q  <= rfo_offer_q;
@@ -423,8 +476,48 @@ module fse_bank_entries
 
   a_request_waits: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     rq_grant |-> state_q[request_entry] == WAITING
-              && !held_q[request_entry]
+              && !blocked[request_entry]
               && entry_kind[request_entry] == rq_grant_rfo);
+
+  // The copies of one line are requested oldest first, and the youngest
+  // copy leaves last, because the L2 grants a younger copy only after the
+  // older write-out
+  logic other_offerable;
+  logic older_left;
+
+  always_comb begin
+    other_offerable = 1'b0;
+    older_left      = 1'b0;
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (e != int'(request_entry) && state_q[e] == WAITING && !blocked[e]
+          && entry_line[e] == entry_line[request_entry])
+        other_offerable = 1'b1;
+      if (e != int'(rel_entry) && state_q[e] != FREE
+          && entry_line[e] == entry_line[rel_entry])
+        older_left = 1'b1;
+    end
+  end
+
+  a_request_in_order: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    rq_grant |-> !other_offerable);
+
+  a_youngest_last: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    rel_valid && !younger_q[rel_entry] |-> !older_left);
+
+  // A held entry waits on a copy of its line that has not sent its request
+  logic link_broken;
+
+  always_comb begin
+    link_broken = 1'b0;
+    for (int e = 0; e < LINES_PER_BANK; e++) begin
+      if (state_q[e] == WAITING && held_q[e]
+          && (state_q[older_q[e]] != WAITING || entry_line[older_q[e]] != entry_line[e]))
+        link_broken = 1'b1;
+    end
+  end
+
+  a_held_link: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    !link_broken);
 
   a_grant_requested: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     gnt_valid |-> state_q[gnt_entry] == REQUESTED);
