@@ -16,7 +16,9 @@ const
   REQ_CREDITS  : 2;
   GNT_CREDITS  : 2;
   OTHER_TAKES  : 2;
-  SETUP_COUNT  : 3;
+
+  -- ragged lines requested ownership only (CTRL.PARTIAL)
+  PARTIAL      : false;
 
   -- write-out waits for older strings
   ORDER_RULE   : true;
@@ -34,14 +36,13 @@ type
   Sequence    : 0..STRING_COUNT;
   Shape       : 0..SHAPE_COUNT-1;
   Buffer      : 0..RFO_BUFFERS-1;
-  Setup       : 1..SETUP_COUNT;
 
   GroupFlags  : array [Group] of boolean;
   GroupOrder  : array [Group] of Sequence;
 
   Mask        : enum { MASK_LOW, MASK_HIGH, MASK_FULL };
 
-  EntryState  : enum { FREE, HELD, WAITING, REQUESTED, OWNED, DRAINING };
+  EntryState  : enum { FREE, WAITING, REQUESTED, OWNED, DRAINING };
 
   EntryRecord : record
     state     : EntryState;
@@ -50,7 +51,6 @@ type
     rfo       : boolean;
     owner     : StringIndex;
     mark      : boolean;
-    successor : Entry;
     buffer    : Buffer;
   end;
 
@@ -63,6 +63,7 @@ type
     valid : boolean;
     line  : Line;
     rfo   : boolean;
+    ahead : 0..ENTRY_COUNT-1;
   end;
 
   Holder      : enum { HOME, ENGINE };
@@ -75,7 +76,6 @@ type
 
 var
   -- set-up
-  partial_mode   : boolean;
   entry_limit    : EntryLimit;
 
   -- core, splitter and checkpoint
@@ -160,6 +160,15 @@ begin
        & (string_open(entries[e].owner) | RFO_BUFFERS > 1 & every_buffer_free());
 end;
 
+-- an older string's entry of the same line has not sent its request
+function older_request_waits(e : Entry) : boolean;
+begin
+  return exists f : Entry do
+           entries[f].state = WAITING & entries[f].line = entries[e].line
+           & entries[f].owner < entries[e].owner
+         end;
+end;
+
 function marked_owned_exists() : boolean;
 begin
   return exists e : Entry do
@@ -175,7 +184,6 @@ begin
   undefine entries[e].rfo;
   undefine entries[e].owner;
   undefine entries[e].mark;
-  undefine entries[e].successor;
   undefine entries[e].buffer;
 end;
 
@@ -184,6 +192,7 @@ begin
   requests[tag].valid := false;
   undefine requests[tag].line;
   undefine requests[tag].rfo;
+  undefine requests[tag].ahead;
 end;
 
 procedure end_snoop();
@@ -278,13 +287,11 @@ end;
 -- Start state
 -- =============================================================================
 
--- Set-ups are plain, two usable entries, and ragged lines requested
--- ownership only.
-ruleset setup : Setup do
+-- two or three usable entries
+ruleset limit : EntryLimit do
 startstate "set-up"
 begin
-  partial_mode := setup = 3;
-  if setup = 2 then entry_limit := 2; else entry_limit := ENTRY_COUNT; end;
+  entry_limit := limit;
 
   taken := 0;
   end_string();
@@ -350,39 +357,25 @@ begin
 end;
 end;
 
--- lowest free entry, held behind its line's youngest
+-- lowest free entry
 rule "line to entry"
   split_phase = CUTTING & free_entry_exists()
 ==>
 var target : Entry;
-var youngest : Entry;
 begin
   undefine target;
-  undefine youngest;
   for e : Entry do
     if e < entry_limit & entries[e].state = FREE & isundefined(target) then
       target := e;
     end;
   end;
-  for e : Entry do
-    if entries[e].state != FREE & entries[e].line = cut_line
-       & isundefined(entries[e].successor) then
-      assert isundefined(youngest) "two entries of one line without a successor";
-      youngest := e;
-    end;
-  end;
 
+  entries[target].state := WAITING;
   entries[target].line := cut_line;
   entries[target].mask := masks[cut_line];
-  entries[target].rfo := masks[cut_line] != MASK_FULL & !partial_mode;
+  entries[target].rfo := masks[cut_line] != MASK_FULL & !PARTIAL;
   entries[target].owner := taken;
   entries[target].mark := false;
-  if isundefined(youngest) then
-    entries[target].state := WAITING;
-  else
-    entries[target].state := HELD;
-    entries[youngest].successor := target;
-  end;
   lines_left[taken] := lines_left[taken] + 1;
   advance_cut();
 end;
@@ -419,11 +412,13 @@ end;
 -- Engine
 -- =============================================================================
 
--- request with a credit
+-- The requests of one line leave in string order, because the L2 grants them
+-- in the order it takes them.
 ruleset e : Entry do
 rule "request"
   entries[e].state = WAITING & req_credits > 0
   & (!entries[e].rfo | buffer_allowed(e))
+  & !older_request_waits(e)
 ==>
 var line : Line;
 var reserved : Buffer;
@@ -442,14 +437,18 @@ begin
   entries[e].state := REQUESTED;
   req_credits := req_credits - 1;
 
-  -- the L2 takes the request
-  assert holder[line] != ENGINE "request for a line the engine already owns";
-  assert forall t : Entry do !requests[t].valid | requests[t].line != line end
-    "two requests outstanding for one line";
+  -- the L2 takes the request and returns its credit
   assert !requests[e].valid "request on a tag already in use";
+  requests[e].ahead := 0;
+  for t : Entry do
+    if requests[t].valid & requests[t].line = line then
+      requests[e].ahead := requests[e].ahead + 1;
+    end;
+  end;
   requests[e].valid := true;
   requests[e].line := line;
   requests[e].rfo := entries[e].rfo;
+  req_credits := req_credits + 1;
 end;
 end;
 
@@ -461,6 +460,9 @@ var tag : Entry;
 begin
   tag := grants[0].tag;
   assert entries[tag].state = REQUESTED "grant for an entry that has no request out";
+  assert forall f : Entry do
+      entries[f].state != OWNED | entries[f].line != entries[tag].line
+    end "grant of a line that the engine still owns";
   entries[tag].state := OWNED;
   if entries[tag].rfo then
     buffer_fresh[entries[tag].buffer] := grants[0].fresh;
@@ -489,7 +491,7 @@ begin
       if entries[e].rfo then
         assert buffer_fresh[entries[e].buffer][g] "write-out carries stale bytes";
       else
-        assert partial_mode "ownership-only line without every byte";
+        assert PARTIAL "ownership-only line without every byte";
       end;
     end;
   end;
@@ -525,10 +527,6 @@ rule "release"
   entries[e].state = DRAINING
 ==>
 begin
-  if !isundefined(entries[e].successor) then
-    assert entries[entries[e].successor].state = HELD "successor of a released entry is not held";
-    entries[entries[e].successor].state := WAITING;
-  end;
   clear_entry(e);
 end;
 end;
@@ -559,17 +557,27 @@ end;
 -- L2
 -- =============================================================================
 
--- Grants go in any order, but never for a line being snooped. The L2 goes on
--- granting other lines while it waits on a hit, because the line it waits on
--- can need an older string's grant first.
+-- Grants go in any order, but never for a line being snooped. A line's
+-- requests are granted in the order taken, each once the write-out of the
+-- grant before it has been received. The L2 goes on granting other lines
+-- while it waits on a hit, because the line it waits on can need an older
+-- string's grant first.
 ruleset t : Entry do
 rule "grant"
-  requests[t].valid & holder[requests[t].line] = HOME & gnt_credits > 0
+  requests[t].valid & gnt_credits > 0
+  & holder[requests[t].line] = HOME
+  & requests[t].ahead = 0
   & !(snoop_phase != SNOOP_IDLE & snoop_line = requests[t].line)
 ==>
 var line : Line;
 begin
   line := requests[t].line;
+  for other : Entry do
+    if requests[other].valid & requests[other].line = line
+       & requests[other].ahead > requests[t].ahead then
+      requests[other].ahead := requests[other].ahead - 1;
+    end;
+  end;
   grants[grant_count].tag := t;
   if requests[t].rfo then
     assert copy_valid[line] "grant data read from a line the engine owns";
@@ -582,7 +590,6 @@ begin
   holder[line] := ENGINE;
   copy_valid[line] := false;
   clear_request(t);
-  req_credits := req_credits + 1;
 end;
 end;
 
@@ -646,31 +653,33 @@ invariant "engine owns only lines the L2 granted"
     entries[e].state = OWNED -> holder[entries[e].line] = ENGINE
   end;
 
-invariant "one entry per line past held"
+invariant "grants of one line in string order"
   forall e : Entry do forall f : Entry do
-    e = f
-    | entries[e].state = FREE | entries[f].state = FREE
-    | entries[e].line != entries[f].line
-    | entries[e].state = HELD | entries[f].state = HELD
+    (entries[e].state = OWNED | entries[e].state = DRAINING)
+    & (entries[f].state = WAITING | entries[f].state = REQUESTED)
+    & entries[e].line = entries[f].line
+    -> entries[e].owner < entries[f].owner
   end end;
-
-invariant "held entries wait on a valid entry of their line"
-  forall e : Entry do
-    entries[e].state = HELD ->
-      exists f : Entry do
-        entries[f].state != FREE & !isundefined(entries[f].successor)
-        & entries[f].successor = e & entries[f].line = entries[e].line
-      end
-  end;
 
 -- cases to reach
-cover "two strings share a line"
-  exists e : Entry do entries[e].state = HELD end;
+cover "two requests out for one line"
+  exists t : Entry do exists u : Entry do
+    t != u & requests[t].valid & requests[u].valid
+    & requests[t].line = requests[u].line
+  end end;
 
 cover "three strings share a line"
-  exists e : Entry do exists f : Entry do
-    entries[e].state = HELD & entries[f].state = HELD & e != f
-  end end;
+  exists e : Entry do exists f : Entry do exists g : Entry do
+    e < f & f < g
+    & entries[e].state != FREE & entries[f].state != FREE & entries[g].state != FREE
+    & entries[e].line = entries[f].line & entries[f].line = entries[g].line
+  end end end;
+
+cover "request waits for an older request of its line"
+  exists e : Entry do
+      entries[e].state = WAITING & older_request_waits(e)
+      & (!entries[e].rfo | buffer_allowed(e))
+    end;
 
 cover "snoop between grant and owned entry"
   snoop_phase = SNOOP_WAIT
@@ -682,11 +691,13 @@ cover "every usable entry owned and a snoop waits"
   snoop_phase = SNOOP_WAIT & split_phase = CUTTING
   & forall e : Entry do e >= entry_limit | entries[e].state = OWNED end;
 
-cover "snoop to a held line"
-  exists e : Entry do entries[e].state = HELD & entries[e].mark end;
+cover "snoop waits with a later request of its line deferred"
+  snoop_phase = SNOOP_WAIT
+  & exists t : Entry do requests[t].valid & requests[t].line = snoop_line end;
 
-cover "write-out between snoop and compare"
-  snoop_phase = SNOOP_SENT & writeout_since;
+cover "write-out between snoop and compare with a later request deferred"
+  snoop_phase = SNOOP_SENT & writeout_since
+  & exists t : Entry do requests[t].valid & requests[t].line = snoop_line end;
 
 cover "fallback waits on an older line"
   split_phase = FALLBACK_WAIT & exists s : StringIndex do lines_left[s] > 0 end;
@@ -694,7 +705,7 @@ cover "fallback waits on an older line"
 cover "later string owned while an older line waits for its grant"
   exists e : Entry do exists f : Entry do
     entries[e].state = OWNED
-    & (entries[f].state = HELD | entries[f].state = WAITING | entries[f].state = REQUESTED)
+    & (entries[f].state = WAITING | entries[f].state = REQUESTED)
     & entries[f].owner < entries[e].owner
   end end;
 
@@ -711,7 +722,13 @@ cover "later store read while an older line is with the engine"
     & entries[e].owner < reader_seen
   end;
 
--- reachable with two buffers only
+-- reachable in some runs only
+cover "read for ownership deferred behind an owned line"
+  PARTIAL
+  | exists t : Entry do
+      requests[t].valid & requests[t].rfo & holder[requests[t].line] = ENGINE
+    end;
+
 cover "read for ownership of a string that is not open holds a buffer"
   RFO_BUFFERS = 1
   | exists e : Entry do
@@ -720,6 +737,7 @@ cover "read for ownership of a string that is not open holds a buffer"
     end;
 
 cover "partial write-out"
-  partial_mode & exists e : Entry do
-    entries[e].state = DRAINING & entries[e].mask != MASK_FULL
-  end;
+  !PARTIAL
+  | exists e : Entry do
+      entries[e].state = DRAINING & entries[e].mask != MASK_FULL
+    end;

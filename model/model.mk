@@ -14,10 +14,12 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 # on the L2, so it relies on its liveness property instead.
 MODEL_DEADLOCK_fse_message         := stuck
 MODEL_DEADLOCK_fse_message_buffers := stuck
+MODEL_DEADLOCK_fse_message_partial := stuck
 MODEL_DEADLOCK_fse_pipeline        := off
 MODEL_DEADLOCK_fse_pipeline_deep   := off
 
-MODEL_RUNS := fse_message fse_message_buffers fse_pipeline fse_pipeline_deep
+MODEL_RUNS := fse_message fse_message_buffers fse_message_partial \
+              fse_pipeline fse_pipeline_deep
 
 .PHONY: model model-mutants $(MODEL_RUNS:%=model-%)
 
@@ -43,6 +45,12 @@ $(MODEL_BUILD)/fse_message.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
 $(MODEL_BUILD)/fse_message_buffers.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
 	sed -e 's/^  RFO_BUFFERS  : 1;/  RFO_BUFFERS  : 2;/' $< > $@
 	grep -q '^  RFO_BUFFERS  : 2;' $@
+
+# Ragged lines requested ownership only. No line uses a grant buffer, so one
+# run covers both buffer counts.
+$(MODEL_BUILD)/fse_message_partial.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
+	sed -e 's/^  PARTIAL      : false;/  PARTIAL      : true;/' $< > $@
+	grep -q '^  PARTIAL      : true;' $@
 
 $(MODEL_BUILD)/fse_pipeline.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
 	cp $< $@

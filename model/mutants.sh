@@ -51,8 +51,26 @@ mutant() {
 # Message model
 # -----------------------------------------------------------------------------
 
-mutant fse_message hold_missing 'one entry per line past held' \
-  's/^  if isundefined(youngest) then$/  if true then/'
+mutant fse_message grants_any_order 'grants of one line in string order' \
+  '/^  & requests\[t\].ahead = 0$/d'
+
+mutant fse_message grants_any_order_unchecked 'deadlock' \
+  '/^  & requests\[t\].ahead = 0$/d; /^invariant "grants of one line in string order"$/,/^  end end;$/d'
+
+mutant fse_message requests_any_order 'grants of one line in string order' \
+  '/^  & !older_request_waits(e)$/d'
+
+mutant fse_message requests_any_order_unchecked 'deadlock' \
+  '/^  & !older_request_waits(e)$/d; /^invariant "grants of one line in string order"$/,/^  end end;$/d'
+
+mutant fse_message grant_before_writeout 'grant data read from a line the engine owns|stale bytes|out of string order' \
+  '/^  & holder\[requests\[t\].line\] = HOME$/d'
+
+mutant fse_message grant_before_writeout_partial 'grant of a line that the engine still owns' \
+  's/^  PARTIAL      : false;$/  PARTIAL      : true;/; /^  & holder\[requests\[t\].line\] = HOME$/d'
+
+mutant fse_message credit_with_grant 'deadlock' \
+  's/^  REQ_CREDITS  : 2;$/  REQ_CREDITS  : 1;/; /^  req_credits := req_credits + 1;$/d; s/^  clear_request(t);$/&\n  req_credits := req_credits + 1;/'
 
 mutant fse_message snoop_owned_only 'handed to the other core while the engine owns it' \
   's/^    if entries\[e\].state != FREE & entries\[e\].line = snoop_line then$/    if (entries[e].state = OWNED | entries[e].state = DRAINING) \& entries[e].line = snoop_line then/'
@@ -74,6 +92,9 @@ mutant fse_message grants_stop_in_wait 'deadlock' \
 
 mutant fse_message buffer_for_any_string 'deadlock' \
   's/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/'
+
+mutant fse_message buffer_for_any_string_two 'deadlock' \
+  's/^  RFO_BUFFERS  : 1;$/  RFO_BUFFERS  : 2;/; s/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/'
 
 # -----------------------------------------------------------------------------
 # Pipeline model
