@@ -56,7 +56,7 @@
    "+test=fallback",
    "+test=snoop",
    "+test=credits,order",
-   "+test=shared",
+   "+test=shared,deferred",
    "+test=interrupt",
    "+test=reset",
    "+test=random +seed=1",

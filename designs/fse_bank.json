@@ -49,8 +49,8 @@
    "+test=copy",
    "+test=fallback",
    "+test=snoop",
-   "+test=credits",
-   "+test=shared",
+   "+test=credits,order",
+   "+test=shared,deferred",
    "+test=interrupt",
    "+test=reset",
    "+test=random +seed=1",

@@ -55,6 +55,8 @@ package fse_model_pkg;
     bit    marked;
     int    urgent_from;
     bit    closed_request;
+    bit    copy;
+    bit    deferred;
     logic [LINES_PER_BANK-1:0] passed_over;
   } record_t;
 

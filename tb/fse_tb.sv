@@ -212,6 +212,7 @@ module fse_tb;
     int   records;
     int   accept_cycle;
     int   beat_end;
+    int   slot;
     logic [ID_BITS-1:0] id;
   } string_t;
 
@@ -221,6 +222,7 @@ module fse_tb;
     int request_cycle;
     int ready;
     bit snooped;
+    int released;
   } pending_grant_t;
 
   typedef struct {
@@ -245,6 +247,7 @@ module fse_tb;
     bit    store;
     data_t store_data;
     int    string_index;
+    int    record;
   } wait_t;
 
   // A store of the other core, final once the engine's string is answered
@@ -262,7 +265,7 @@ module fse_tb;
   localparam int LABEL_OWNED     = 1;
   localparam int LABEL_REQUESTED = 2;
   localparam int LABEL_WAITING   = 3;
-  localparam int LABEL_HELD      = 4;
+  localparam int LABEL_SHARED    = 4;
   localparam int LABEL_DRAINING  = 5;
   localparam int LABELS          = 6;
 
@@ -442,6 +445,14 @@ module fse_tb;
   int          grants_ahead;
   int          held_writes;
   int          wait_grants;
+  int          deferred_requests;
+  int          deferred_grants;
+  int          most_copies;
+  int          shared_waits;
+  int          younger_copies;
+  int          longest_release;
+  int          defer_min;
+  int          defer_max;
 
   // ==========================================================================
   // Helpers
@@ -498,15 +509,25 @@ module fse_tb;
     return 1'b0;
   endfunction
 
-  // No older line of its address in flight, and none written out lately enough to still hold it
+  // No older line of its address in flight, and none written out lately enough to make it a
+  // younger copy, whose kind and hold differ
   function automatic bit line_unheld(input int r);
     line_t line;
     line = records[r].line;
     if (!line_q.exists(line) || line_q[line][0] != r)
       return 1'b0;
     if (last_write.exists(line))
-      return last_write[line] < cycle - 20;
+      return last_write[line] < cycle - 20 && !may_be_copy(r);
     return 1'b1;
+  endfunction
+
+  // An older copy written out shortly before the line reached its bank may still have had its entry
+  function automatic bit may_be_copy(input int r);
+    line_t line;
+    line = records[r].line;
+    if (!last_write.exists(line))
+      return 1'b0;
+    return last_write[line] >= strings[records[r].string_index].accept_cycle - 16;
   endfunction
 
   // ==========================================================================
@@ -732,17 +753,18 @@ module fse_tb;
       fail($sformatf("request for line %h that no string covers", line));
       return;
     end
-    r = line_q[line][0];
-    if (records[r].state != REC_PENDING) begin
-      fail($sformatf("second request for line %h while its first is outstanding", line));
+    r = request_record(line, int'(tag[TAG_BITS-1:8]));
+    if (r < 0) begin
+      fail($sformatf("request for line %h while every copy of it in flight has been requested", line));
       return;
     end
+    classify_copy(r, l2_req_kind);
     if (l2_req_kind !== records[r].rfo)
       fail($sformatf("request kind %0d for line %h of string %0d, expected %0d", l2_req_kind, line,
                      records[r].string_index, records[r].rfo));
+    check_string_slot(r, int'(tag[TAG_BITS-1:8]));
+    check_copy_order(r);
     check_offer_order(bank, int'(l2_req_kind), int'(tag[4:0]), r);
-    if (line_q[line].size() > 1)
-      chain_entries[bank][tag[4:0]] = 1'b1;
     entry_line_seen[bank][tag[4:0]]  = line;
     entry_line_known[bank][tag[4:0]] = 1'b1;
     records[r].state     = REC_REQUESTED;
@@ -763,11 +785,87 @@ module fse_tb;
     if (outstanding_by_bank[bank] >= LINES_PER_BANK)
       bank_full_seen++;
     gnt_pool.push_back('{tag: tag, record: r, request_cycle: cycle,
-                         ready: cycle + random_range(lat_min, lat_max), snooped: 1'b0});
+                         ready: cycle + random_range(lat_min, lat_max), snooped: 1'b0, released: -1});
     req_credit_due.push_back(cycle + req_credit_delay);
     recent_requests.push_back(line);
     if (recent_requests.size() > 48)
       void'(recent_requests.pop_front());
+  endtask
+
+  // Copies of one line that wait for their requests: the one whose string holds the request's slot,
+  // else the oldest whose string has no slot seen yet, else the oldest
+  function automatic int request_record(input line_t line, input int slot);
+    int any;
+    int unknown;
+    any     = -1;
+    unknown = -1;
+    for (int i = 0; i < line_q[line].size(); i++) begin
+      int r;
+      int known;
+      r = line_q[line][i];
+      if (records[r].state != REC_PENDING)
+        continue;
+      known = strings[records[r].string_index].slot;
+      if (known == slot)
+        return r;
+      if (any < 0)
+        any = r;
+      if (unknown < 0 && known < 0)
+        unknown = r;
+    end
+    return unknown >= 0 ? unknown : any;
+  endfunction
+
+  // A younger copy is requested ownership only and written out with its own byte enables. A line
+  // whose older copy left just before it reached its bank may be taken either way.
+  task automatic classify_copy(input int r, input bit kind);
+    bit older;
+    older = line_q[records[r].line][0] != r;
+    if (older || (may_be_copy(r) && kind == 1'b0)) begin
+      records[r].copy = 1'b1;
+      records[r].rfo  = 1'b0;
+      records[r].be   = records[r].mask;
+    end
+    if (older)
+      younger_copies++;
+  endtask
+
+  task automatic check_string_slot(input int r, input int slot);
+    int s;
+    s = records[r].string_index;
+    if (strings[s].slot < 0)
+      strings[s].slot = slot;
+    else if (strings[s].slot != slot)
+      fail($sformatf("request for line %h of string %0d carries string slot %0d, its other lines slot %0d",
+                     records[r].line, s, slot, strings[s].slot));
+  endtask
+
+  // The L2 sees the string order of a line's copies only in the order of their requests, and it
+  // grants them in that order. A younger copy requested first would be granted first and then wait
+  // on the older string forever.
+  task automatic check_copy_order(input int r);
+    line_t line;
+    int copies;
+    line   = records[r].line;
+    copies = 0;
+    for (int i = 0; i < line_q[line].size(); i++) begin
+      int older;
+      older = line_q[line][i];
+      if (older == r)
+        break;
+      copies++;
+      if (records[older].state == REC_PENDING) begin
+        fail($sformatf("request for line %h of string %0d ahead of the copy of older string %0d",
+                       records[r].line, records[r].string_index, records[older].string_index));
+        break;
+      end
+      if (records[older].state == REC_REQUESTED || records[older].state == REC_GRANTED)
+        records[r].deferred = 1'b1;
+    end
+    if (records[r].deferred)
+      deferred_requests++;
+    if (copies + 1 > most_copies)
+      most_copies = copies + 1;
   endtask
 
   // Round-robin takes. Lines reach their banks in record order, so an older line of the same bank and
@@ -837,9 +935,17 @@ module fse_tb;
       fail($sformatf("write-out of line %h that has no request", line));
       return;
     end
-    r = line_q[line][0];
-    if (records[r].state != REC_GRANTED) begin
-      fail($sformatf("write-out of line %h before its grant (state %0d)", line, records[r].state));
+    r = -1;
+    for (int i = 0; i < line_q[line].size() && r < 0; i++)
+      if (records[line_q[line][i]].state == REC_GRANTED)
+        r = line_q[line][i];
+    if (r < 0) begin
+      fail($sformatf("write-out of line %h before its grant (state %0d)", line, records[line_q[line][0]].state));
+      return;
+    end
+    if (r != line_q[line][0]) begin
+      fail($sformatf("line %h of string %0d left l2_wr_ ahead of the copy of older string %0d", line,
+                     records[r].string_index, records[line_q[line][0]].string_index));
       return;
     end
     if (records[r].string_index > order_floor) begin
@@ -876,12 +982,16 @@ module fse_tb;
     last_write[line] = cycle;
     records[r].state    = REC_WRITTEN;
     records[r].wr_cycle = cycle;
+    bank = int'(bank_of(line));
+    if (line_q[line].size() > 1)
+      chain_entries[bank][records[r].tag[4:0]] = 1'b1;
     void'(line_q[line].pop_front());
     if (line_q[line].size() == 0)
       line_q.delete(line);
+    else
+      release_copy(line_q[line][0]);
     if (tag_busy.exists(records[r].tag))
       tag_busy.delete(records[r].tag);
-    bank = int'(bank_of(line));
     outstanding_by_bank[bank]--;
     if (records[r].closed_request)
       closed_rfo_by_bank[bank]--;
@@ -899,6 +1009,11 @@ module fse_tb;
       if (waits[i].line == line && waits[i].since < cycle) begin
         if (is_owned(line))
           fail($sformatf("read after snoop wait found line %h still owned", line));
+        if (waits[i].record != r)
+          fail($sformatf("bench L2: wait on line %h of string %0d ended by the copy of string %0d", line,
+                         records[waits[i].record].string_index, records[r].string_index));
+        if (line_q.exists(line))
+          shared_waits++;
         if (waits[i].store) begin
           mem[line] = waits[i].store_data;
           late_stores.push_back('{string_index: waits[i].string_index, line: line, data: waits[i].store_data});
@@ -907,6 +1022,19 @@ module fse_tb;
         waits_done++;
         waits.delete(i);
       end
+    end
+  endtask
+
+  // The next copy's grant follows the write-out within defer_max cycles once its own time has come
+  task automatic release_copy(input int r);
+    int gap;
+    foreach (gnt_pool[i]) begin
+      if (gnt_pool[i].record != r)
+        continue;
+      gap = random_range(defer_min, defer_max);
+      gnt_pool[i].released = gnt_pool[i].ready > cycle ? gnt_pool[i].ready : cycle;
+      if (gnt_pool[i].ready < cycle + gap)
+        gnt_pool[i].ready = cycle + gap;
     end
   endtask
 
@@ -985,17 +1113,27 @@ module fse_tb;
     if (line_q.exists(s.line)) begin
       r = line_q[s.line][0];
       s.record = r;
-      if (records[r].state == REC_REQUESTED || records[r].state == REC_GRANTED) begin
-        s.outcome = EXPECT_HIT;
-        s.label  = records[r].state == REC_GRANTED ? LABEL_OWNED : LABEL_REQUESTED;
-        if (line_q[s.line].size() > 1)
-          s.label = LABEL_HELD;
-      end else begin
-        s.label = LABEL_WAITING;
+      s.label  = LABEL_WAITING;
+      for (int i = 0; i < line_q[s.line].size(); i++) begin
+        int copy;
+        copy = line_q[s.line][i];
+        if (records[copy].state == REC_REQUESTED || records[copy].state == REC_GRANTED)
+          s.outcome = EXPECT_HIT;
+        if (records[copy].state == REC_GRANTED)
+          r = copy;
       end
+      if (s.outcome == EXPECT_HIT)
+        s.label = records[r].state == REC_GRANTED ? LABEL_OWNED : LABEL_REQUESTED;
+      if (s.outcome == EXPECT_HIT && line_q[s.line].size() > 1)
+        s.label = LABEL_SHARED;
+
+      // The L2 waits only on the copy that it has granted
       if (records[r].state == REC_GRANTED) begin
+        if (r != line_q[s.line][0])
+          fail($sformatf("bench L2: line %h of string %0d granted ahead of the copy of older string %0d",
+                         s.line, records[r].string_index, records[line_q[s.line][0]].string_index));
         waits.push_back('{line: s.line, since: cycle, credit_cycles: 0, store: s.store,
-                          store_data: s.store_data, string_index: records[r].string_index});
+                          store_data: s.store_data, string_index: records[r].string_index, record: r});
         s.store = 1'b0;
         if (records[r].gnt_cycle == cycle)
           same_cycle_race_seen++;
@@ -1016,9 +1154,16 @@ module fse_tb;
   // Bench L2: no grant from the cycle after a snoop to its line until the answer or the wait's end
   task automatic check_grant_rule();
     line_t line;
+    int r;
     if (!tag_busy.exists(l2_gnt_tag))
       return;
-    line = records[tag_busy[l2_gnt_tag]].line;
+    r    = tag_busy[l2_gnt_tag];
+    line = records[r].line;
+
+    // Every earlier grant of the line written out
+    if (line_q.exists(line) && line_q[line][0] != r)
+      fail($sformatf("bench L2: grant for line %h of string %0d before the copy of older string %0d was written out",
+                     line, records[r].string_index, records[line_q[line][0]].string_index));
     foreach (snoop_due[i])
       if (snoop_due[i].line == line)
         fail($sformatf("bench L2: grant for line %h while its snoop of cycle %0d is unanswered", line,
@@ -1089,13 +1234,35 @@ module fse_tb;
     return 1'b0;
   endfunction
 
+  // A request is granted only as the oldest copy of its line, with no earlier grant of the line
+  // outstanding. The engine sends copies in string order, so this is also the order of their requests.
+  function automatic bit grant_ready(input int i);
+    int r;
+    line_t line;
+    r    = gnt_pool[i].record;
+    line = records[r].line;
+    if (gnt_pool[i].ready > cycle + 1 || snoop_blocks(line) || is_owned(line))
+      return 1'b0;
+    if (!line_q.exists(line))
+      return 1'b0;
+    return line_q[line][0] == r;
+  endfunction
+
   function automatic int pick_grant();
     int chosen;
     int best;
+
+    // A copy released by its older copy's write-out goes first
     chosen = -1;
-    best   = 0;
+    for (int i = 0; i < gnt_pool.size(); i++)
+      if (gnt_pool[i].released >= 0 && grant_ready(i) && (chosen < 0 || gnt_pool[i].ready < gnt_pool[chosen].ready))
+        chosen = i;
+    if (chosen >= 0)
+      return chosen;
+
+    best = 0;
     for (int i = 0; i < gnt_pool.size(); i++) begin
-      if (gnt_pool[i].ready > cycle + 1 || snoop_blocks(records[gnt_pool[i].record].line))
+      if (!grant_ready(i))
         continue;
       case (gnt_order)
         ORDER_OLDEST: begin
@@ -1125,7 +1292,7 @@ module fse_tb;
     chosen = -1;
     for (int i = 0; i < gnt_pool.size(); i++) begin
       int bank;
-      if (gnt_pool[i].ready > cycle + 1 || snoop_blocks(records[gnt_pool[i].record].line))
+      if (!grant_ready(i))
         continue;
       bank = int'(gnt_pool[i].tag[7:5]);
       if (last_gnt_cycle == cycle && bank == last_gnt_bank)
@@ -1133,8 +1300,7 @@ module fse_tb;
       if (gnt_pool[i].ready + burst_timeout <= cycle)
         chosen = i;
       for (int j = 0; j < gnt_pool.size(); j++)
-        if (j != i && gnt_pool[j].ready <= cycle + 1 && int'(gnt_pool[j].tag[7:5]) == bank && chosen < 0
-            && !snoop_blocks(records[gnt_pool[j].record].line))
+        if (j != i && int'(gnt_pool[j].tag[7:5]) == bank && chosen < 0 && grant_ready(j))
           chosen = i;
     end
     return chosen;
@@ -1147,6 +1313,7 @@ module fse_tb;
     bit snoop_first;
     int delay;
     int offset;
+    int released;
     l2_gnt_valid_next <= 1'b0;
     while (gnt_return_q.size() != 0 && gnt_return_q[0] <= cycle) begin
       void'(gnt_return_q.pop_front());
@@ -1178,6 +1345,7 @@ module fse_tb;
       return;
     end
 
+    released = gnt_pool[i].released;
     gnt_pool.delete(i);
     gnt_credits--;
     grants_taken++;
@@ -1188,7 +1356,12 @@ module fse_tb;
     last_gnt_bank  = int'(records[r].tag[7:5]);
     last_gnt_rfo   = records[r].rfo;
     if (is_owned(line))
-      fail($sformatf("bench: line %h granted twice", line));
+      fail($sformatf("bench L2: line %h of string %0d granted while an earlier grant of it is outstanding", line,
+                     records[r].string_index));
+    if (records[r].deferred)
+      deferred_grants++;
+    if (released >= 0 && cycle + 1 - released > longest_release)
+      longest_release = cycle + 1 - released;
     if (records[r].string_index > order_floor)
       grants_ahead++;
     if (waits.size() != 0)
@@ -1364,6 +1537,7 @@ module fse_tb;
     s.cfg          = cfg;
     s.accept_cycle = cycle;
     s.beat_end     = presented_beat_end;
+    s.slot         = -1;
     s.id           = presented_id;
     s.reason       = fallback_reason(op, cfg);
     if (s.reason == FB_NONE) begin
@@ -1782,6 +1956,8 @@ module fse_tb;
     race_snoop_grant  = 0;
     snoop_rate        = 0;
     intr_hold         = 3;
+    defer_min         = 1;
+    defer_max         = 20;
   endtask
 
   task automatic send(input op_t op);
@@ -1843,9 +2019,13 @@ module fse_tb;
   task automatic finish_run();
     $display("summary: %0d cycles, %0d requests, %0d grants, %0d write-outs, %0d responses, %0d snoops",
              cycle, total_requests, total_grants, total_writes, total_responses, total_snoops);
-    $display("summary: snoops must-hit %0d must-miss %0d; hits owned %0d requested %0d waiting %0d held %0d draining %0d",
+    $display("summary: snoops must-hit %0d must-miss %0d; hits owned %0d requested %0d waiting %0d shared %0d draining %0d",
              must_hits, must_misses, hits_by_label[LABEL_OWNED], hits_by_label[LABEL_REQUESTED],
-             hits_by_label[LABEL_WAITING], hits_by_label[LABEL_HELD], hits_by_label[LABEL_DRAINING]);
+             hits_by_label[LABEL_WAITING], hits_by_label[LABEL_SHARED], hits_by_label[LABEL_DRAINING]);
+    $display("summary: copies of one line: %0d younger, %0d deferred requests, %0d deferred grants, %0d at most, %0d snoop waits with a younger copy",
+             younger_copies, deferred_requests, deferred_grants, most_copies, shared_waits);
+    $display("summary: longest time from an older copy's write-out, or its own ownership time, to the next copy's grant %0d cycles",
+             longest_release);
     $display("summary: status done %0d fallback %0d stopped %0d; reasons %0d %0d %0d %0d %0d %0d %0d",
              status_seen[0], status_seen[1], status_seen[2], reason_seen[1], reason_seen[2], reason_seen[3],
              reason_seen[4], reason_seen[5], reason_seen[6], reason_seen[7]);

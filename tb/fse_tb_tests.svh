@@ -199,9 +199,10 @@
     intr_after_accept = -1;
   endtask
 
-  // A line reaches its bank as the older entry of its address is released
+  // A younger line of an address reaches its bank at every distance from the older line's write-out
   task automatic release_sweep(input logic [27:0] page);
     int gap_min;
+    int early;
     lat_min = 10;
     lat_max = 10;
     req_credit_delay = 0;
@@ -209,6 +210,7 @@
     configure(1'b1, 1'b0, 1);
     wait_quiet(2000);
     gap_min = 1000;
+    early   = 0;
     for (int delay = 1; delay <= 48; delay++) begin
       int first;
       int older;
@@ -226,14 +228,16 @@
       end
       older   = strings[first].first_record;
       younger = strings[first + 1].first_record;
-      if (records[younger].req_cycle <= records[older].wr_cycle || records[younger].wr_cycle <= records[older].wr_cycle)
-        fail($sformatf("delay %0d: line %h requested at %0d and written at %0d, older beat at %0d", delay,
-                       records[younger].line, records[younger].req_cycle, records[younger].wr_cycle,
-                       records[older].wr_cycle));
-      if (records[younger].req_cycle - records[older].wr_cycle < gap_min)
-        gap_min = records[younger].req_cycle - records[older].wr_cycle;
+      if (records[younger].wr_cycle <= records[older].wr_cycle)
+        fail($sformatf("delay %0d: line %h written at %0d, the older string's copy at %0d", delay,
+                       records[younger].line, records[younger].wr_cycle, records[older].wr_cycle));
+      if (records[younger].req_cycle < records[older].wr_cycle)
+        early++;
+      if (records[younger].gnt_cycle - records[older].wr_cycle < gap_min)
+        gap_min = records[younger].gnt_cycle - records[older].wr_cycle;
     end
-    $display("release sweep: shortest gap from an older beat to the younger request %0d cycles", gap_min);
+    $display("release sweep: %0d younger lines requested before the older beat, shortest gap to the younger grant %0d cycles",
+             early, gap_min);
   endtask
 
   // Every entry of a bank in use, the next line for that bank, no write-out credits
@@ -681,7 +685,7 @@
     require(hits_by_label[LABEL_OWNED] != 0, "snoop hit on an owned line");
     require(hits_by_label[LABEL_REQUESTED] != 0, "snoop hit on a requested line");
     require(hits_by_label[LABEL_WAITING] != 0, "snoop hit on a line waiting for its request");
-    require(hits_by_label[LABEL_HELD] != 0, "snoop hit on a line with a held entry");
+    require(hits_by_label[LABEL_SHARED] != 0, "snoop hit on a line with two entries");
     require(hits_by_label[LABEL_DRAINING] != 0, "snoop hit on a draining line");
     for (int b = 0; b < BANKS; b++)
       require(hits_by_bank[b] != 0, $sformatf("required snoop hit in bank %0d", b));
@@ -850,7 +854,7 @@
     require(hits_by_label[LABEL_OWNED] != 0, "snoop hit on an owned line of a full bank");
     for (int bank = 0; bank < BANKS; bank++)
       require(chain_entries[bank][LINES_PER_BANK-2:0] == '1,
-              $sformatf("a younger line waiting on every entry of bank %0d below the last", bank));
+              $sformatf("a younger copy in flight as every entry of bank %0d below the last is written out", bank));
   endtask
 
   // ==========================================================================
@@ -924,11 +928,39 @@
   // reset: mid-traffic reset and the first cycle after it
   // ==========================================================================
 
-  task automatic release_reset_with_traffic();
-    // The core presents a copy and its first beat, and the L2 snoops, in the first cycles
-    program_q.push_front(copy_op(28'h0090100, 64, 500, 3, 9999));
+  // The core presents a packet, and its first beat if any, and the L2 snoops, in the first cycles
+  task automatic release_reset_with(input op_t op);
+    program_q.push_front(op);
     first_snoop_armed = 1'b1;
     reset_request = 1'b0;
+  endtask
+
+  task automatic release_reset_with_traffic();
+    release_reset_with(copy_op(28'h0090100, 64, 500, 3, 9999));
+  endtask
+
+  // Reset while a younger copy's request waits at the L2 behind a grant, then a ragged string on
+  // that line in the first cycle after it, which must be an ordinary read for ownership
+  task automatic reset_with_deferred_copy(input logic [27:0] page, input int bank);
+    int n;
+    int offset;
+    int length;
+    spend_write_credits(page);
+    n      = bank_line(page + 1, bank, 1);
+    offset = random_range(1, 20);
+    length = random_range(5, 20);
+    send(random_fill(page + 1, 64 * n + offset, length));
+    offset = random_range(30, 50);
+    length = random_range(1, 10);
+    send(random_fill(page + 1, 64 * n + offset, length));
+    wait_requests_stop(2000);
+    reset_request = 1'b1;
+    wait_cycles(12);
+    wr_credit_hold = 1'b0;
+    offset = random_range(1, 30);
+    length = random_range(1, 30);
+    release_reset_with(random_fill(page + 1, 64 * n + offset, length));
+    wait_quiet(20000);
   endtask
 
   task automatic test_reset();
@@ -979,6 +1011,8 @@
     wr_credit_hold  = 1'b0;
     release_reset_with_traffic();
     wait_quiet(20000);
+
+    reset_with_deferred_copy(28'h0090040, 3);
 
     // Pulses of one, two and five cycles in mid-traffic
     foreach (pulse_widths[i]) begin
@@ -1408,6 +1442,284 @@
     require(closed_rfo_seen != 0, "a read for ownership of a string that is not open");
   endtask
 
+  // ==========================================================================
+  // deferred: three and more strings on one line, one grant of it at a time
+  // ==========================================================================
+
+  // A string over line n of the page: the whole line, part of it, or across its edges
+  function automatic op_t line_string(input logic [27:0] page, input int n);
+    int shape;
+    int start;
+    int length;
+    int extra;
+    shape = random_range(0, 4);
+    extra = random_range(1, 63);
+    case (shape)
+      0: begin
+        start  = 64 * n;
+        length = 64;
+      end
+      1: begin
+        start  = 64 * n + extra % 62 + 1;
+        length = random_range(1, 64 * n + 64 - start);
+      end
+      2: begin
+        start  = 64 * n - extra;
+        length = extra + random_range(1, 63);
+      end
+      3: begin
+        start  = 64 * n - extra;
+        length = extra + 64 + random_range(1, 63);
+      end
+      default: begin
+        start  = 64 * n;
+        length = extra;
+      end
+    endcase
+    return random_string(page, start, length);
+  endfunction
+
+  // Rounds of strings over the same six lines, two of them in one bank. PARTIAL changes between
+  // strings where asked, so that a line's copies mix reads for ownership and ownership-only requests.
+  task automatic stacked_lines(input logic [27:0] page, input bit held, input bit mix_partial);
+    int first;
+    int done_before;
+    int lines[6];
+    bit flip;
+    bit partial;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lines[0] = bank_line(page, 2, 1);
+    lines[1] = bank_line(page, 2, 3);
+    for (int k = 2; k < 6; k++)
+      lines[k] = random_range(1, 62);
+    foreach (lines[k])
+      if (lines[k] > 62)
+        lines[k] = 62;
+    if (held) begin
+      lat_min = 5000;
+      lat_max = 5000;
+    end else begin
+      gnt_order = ORDER_NEWEST;
+      lat_min   = 1;
+      lat_max   = 6;
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (lines[k]) begin
+        flip = chance(40);
+        if (mix_partial && flip) begin
+          partial = chance(50);
+          send(config_op(CFG_CTRL, {30'd0, partial, 1'b1}));
+        end
+        send(line_string(page, lines[k]));
+      end
+    end
+    if (held) begin
+      wait_requests_stop(4000);
+      grant_newest_first();
+    end
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "strings stacked on six lines");
+    send(config_op(CFG_CTRL, 32'h1));
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  // Three copies of one line: the L2 grants the oldest alone, snoops the line and waits on that copy.
+  // The others stay ungranted until its write-out ends the wait, and the next copy's read for
+  // ownership then carries the other core's store made at that point.
+  task automatic snoop_shared_line(input logic [27:0] page, input int bank);
+    int first;
+    int done_before;
+    int copies[3];
+    int n;
+    int offset;
+    int length;
+    int start;
+    bit waiting;
+    line_t line;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    spend_write_credits(page);
+    lat_min = 5000;
+    lat_max = 5000;
+    n    = bank_line(page + 1, bank, 2);
+    line = {page + 28'd1, 6'(n)};
+    offset = random_range(1, 20);
+    length = random_range(5, 20);
+    send(random_fill(page + 1, 64 * n + offset, length));
+    offset = random_range(30, 50);
+    length = random_range(1, 10);
+    send(random_fill(page + 1, 64 * n + offset, length));
+    send(random_string(page + 1, 64 * n, 64));
+    wait_requests_stop(2000);
+    for (int k = 0; k < 3; k++)
+      copies[k] = strings[first + 1 + k].first_record;
+
+    // The oldest copy granted, then snooped
+    foreach (gnt_pool[i])
+      if (gnt_pool[i].record == copies[0])
+        gnt_pool[i].ready = cycle + 1;
+    start = cycle;
+    while (records[copies[0]].state != REC_GRANTED && cycle - start < 400)
+      wait_cycles(1);
+    if (records[copies[0]].state != REC_GRANTED)
+      fail($sformatf("not exercised: the oldest copy of line %h granted", line));
+    other_store[line] = random_line();
+    snoop_plan.push_back('{cycle: cycle + 2, addr: {line, 6'(random_range(0, 63))}});
+    wait_cycles(2 + SNOOP_LATENCY + 2);
+    waiting = 1'b0;
+    foreach (waits[i])
+      if (waits[i].line == line && waits[i].record == copies[0])
+        waiting = 1'b1;
+    if (!waiting)
+      fail($sformatf("not exercised: L2 waiting on the oldest copy of line %h", line));
+
+    // Every grant ready, but none for the younger copies while the L2 waits
+    lat_min = 1;
+    lat_max = 4;
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle + 1;
+    wait_cycles(40);
+    for (int k = 1; k < 3; k++)
+      if (records[copies[k]].state == REC_GRANTED || records[copies[k]].state == REC_WRITTEN)
+        fail($sformatf("bench L2: copy of string %0d of line %h granted while the L2 waits on string %0d",
+                       records[copies[k]].string_index, line, records[copies[0]].string_index));
+
+    // Write-out credits back: the oldest copy leaves and ends the wait, then the others follow
+    wr_credit_hold = 1'b0;
+    wait_quiet(20000);
+    for (int k = 1; k < 3; k++)
+      if (records[copies[k]].gnt_cycle <= records[copies[k - 1]].wr_cycle)
+        fail($sformatf("line %h: copy of string %0d granted at %0d, the older copy written out at %0d", line,
+                       records[copies[k]].string_index, records[copies[k]].gnt_cycle, records[copies[k - 1]].wr_cycle));
+    check_strings_done(first, done_before, "snoop of a line with three copies");
+  endtask
+
+  // An older copy waits for a grant buffer while CTRL.PARTIAL makes the younger copy ownership only.
+  // The younger copy's request must still follow the older one's.
+  task automatic copy_behind_buffer(input logic [27:0] page, input int bank);
+    int first;
+    int done_before;
+    int older;
+    int n;
+    int offset;
+    int length;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+
+    // An ungranted string ahead, so that no later string is open
+    send(random_fill(page, 64 * bank_line(page, (bank + 4) % BANKS, 0), 64));
+
+    // Two ragged lines of strings that are not open hold the buffers they may
+    for (int k = 1; k <= 2; k++) begin
+      offset = random_range(1, 30);
+      length = random_range(5, 30);
+      send(random_fill(page, 64 * bank_line(page, bank, k) + offset, length));
+    end
+
+    // The older copy reads for ownership, the younger one is partial
+    n      = bank_line(page, bank, 3);
+    offset = random_range(1, 20);
+    length = random_range(5, 20);
+    send(random_fill(page, 64 * n + offset, length));
+    send(config_op(CFG_CTRL, 32'h3));
+    offset = random_range(40, 50);
+    length = random_range(1, 10);
+    send(random_fill(page, 64 * n + offset, length));
+    wait_requests_stop(2000);
+    older = strings[first + 3].first_record;
+    if (records[older].state != REC_PENDING)
+      fail($sformatf("not exercised: the older copy of line %h waiting for a grant buffer", records[older].line));
+    grant_newest_first();
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "older copy behind the grant buffers");
+    send(config_op(CFG_CTRL, 32'h1));
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  // The round-robin pointer of a bank stands between the older copy's entry and the younger copy's,
+  // with both waiting for request credits
+  task automatic copy_past_pointer(input logic [27:0] page, input int bank);
+    int first;
+    int done_before;
+    int older;
+    int younger;
+    int offset;
+    int length;
+    int start;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    req_credit_hold = 1'b1;
+
+    // Entries 0 to 4 taken in order leave the pointer at 5, and other banks spend the credits
+    for (int k = 0; k < 5; k++)
+      send(random_fill(page, 64 * bank_line(page, bank, k), 64));
+    for (int k = 0; k < REQ_CREDITS - 5; k++)
+      send(random_fill(page + 1, 64 * bank_line(page + 1, (bank + 1 + k % 7) % BANKS, k / 7), 64));
+    wait_requests_stop(2000);
+    if (req_out != REQ_CREDITS)
+      fail($sformatf("not exercised: %0d of %0d request credits spent", req_out, REQ_CREDITS));
+
+    // Entries 0 to 2 freed
+    for (int k = 0; k < 3; k++)
+      foreach (gnt_pool[i])
+        if (gnt_pool[i].record == strings[first + k].first_record)
+          gnt_pool[i].ready = cycle + 1;
+    start = cycle;
+    while (records[strings[first + 2].first_record].state != REC_WRITTEN && cycle - start < 400)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    // The older copy and two other lines refill entries 0 to 2, and the younger copy lands in 5
+    send(random_fill(page + 2, 64 * bank_line(page + 2, bank, 0), 64));
+    send(random_fill(page + 2, 64 * bank_line(page + 2, bank, 1), 64));
+    send(random_fill(page + 2, 64 * bank_line(page + 2, bank, 2), 64));
+    offset = random_range(1, 40);
+    length = random_range(1, 20);
+    send(random_fill(page + 2, 64 * bank_line(page + 2, bank, 0) + offset, length));
+    wait_cycles(100);
+    req_credit_hold = 1'b0;
+    wait_requests_stop(2000);
+    grant_newest_first();
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "round-robin pointer between two copies");
+    older   = strings[first + REQ_CREDITS].first_record;
+    younger = strings[first + REQ_CREDITS + 3].first_record;
+    if (!(records[older].tag[4:0] < 5 && records[younger].tag[4:0] >= 5))
+      fail($sformatf("not exercised: copies of line %h in entries %0d and %0d about the pointer at 5",
+                     records[older].line, records[older].tag[4:0], records[younger].tag[4:0]));
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  task automatic test_deferred();
+    logic [27:0] page;
+    page = 28'h00c0000;
+    configure(1'b1, 1'b0, 1);
+    stacked_lines(page, 1'b1, 1'b0);
+    page++;
+    stacked_lines(page, 1'b1, 1'b1);
+    page++;
+    stacked_lines(page, 1'b0, 1'b1);
+    page++;
+    for (int bank = 0; bank < BANKS; bank += 3) begin
+      snoop_shared_line(page, bank);
+      page += 2;
+    end
+    for (int bank = 1; bank < BANKS; bank += 3) begin
+      copy_behind_buffer(page, bank);
+      page++;
+      copy_past_pointer(page, bank);
+      page += 3;
+    end
+    configure(1'b1, 1'b0, 128);
+    require(shared_waits != 0, "a snoop wait on a line with a younger copy in flight");
+    require(hits_by_label[LABEL_SHARED] != 0, "snoop hit on a line with two entries");
+  endtask
+
   // A run may name several tests, separated by commas, one after the other
   task automatic run_test(input string names);
     int start;
@@ -1437,6 +1749,7 @@
       "reset":     test_reset();
       "random":    test_random();
       "order":     test_order();
+      "deferred":  test_deferred();
       default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
