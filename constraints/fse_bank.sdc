@@ -80,9 +80,10 @@ port_budget output rq_*   $output_budget
 # grant bus
 port_budget input  gnt_*  $input_budget
 
-# write-out slot and chain
+# write-out slot and chain, open string slots
 port_budget input  slot_* $input_budget
 port_budget output slot_* $output_budget
+port_budget input  wo_*   $input_budget
 port_budget output wo_*   $output_budget
 
 # release
