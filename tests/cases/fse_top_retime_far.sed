@@ -1,5 +1,5 @@
 # =============================================================================
-# fse_top_retime_far.sed : one retiming flop moved into the spine
+# fse_top_retime_far.sed : one partition chain stage register moved into the spine
 # =============================================================================
 # expect: scan/retiming
-/^    - scan_out_9_retime /s/PLACED ( [0-9]* /PLACED ( 300000 /
+/^    - scan_out_stage\\\[9\\\]\$_DFF_P_ /s/PLACED ( [0-9]* /PLACED ( 300000 /
