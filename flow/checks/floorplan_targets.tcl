@@ -482,13 +482,12 @@ if {$design eq "fse_top"} {
 
   # Retiming flop on a net, if its loads are one scan flop and nothing else
   proc retiming_flop {net} {
-    global block
     lassign [loads $net] sinks ports
-    set cells [lsort -unique [lmap iterm $sinks { [$iterm getInst] getName }]]
-    if {[llength $cells] != 1 || [llength $ports] || ![scan_flop [$block findInst $cells]]} {
+    set cells [lsort -unique [lmap iterm $sinks { $iterm getInst }]]
+    if {[llength $cells] != 1 || [llength $ports] || ![scan_flop [lindex $cells 0]]} {
       return NULL
     }
-    $block findInst $cells
+    lindex $cells 0
   }
 
   proc note_retiming {flop} {

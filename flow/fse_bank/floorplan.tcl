@@ -89,8 +89,13 @@ for {set round 0} {$round < 3} {incr round} {
   set rows   [expr {round($core_h / $kit_row_height)}]
   set taps   [expr {$rows * (2 + int(ceil($core_w / (2.0 * $kit_tap_distance))))}]
 }
-set die_w [expr {$core_w + 2 * $core_margin}]
-set die_h [expr {$core_h + 2 * $core_margin}]
+set sized_w $core_w
+set sized_h $core_h
+lassign $frozen_die die_w die_h
+set core_w [expr {$die_w - 2 * $core_margin}]
+set core_h [expr {$die_h - 2 * $core_margin}]
+puts [format "floorplan: netlist sized for %.3f x %.3f um of core, frozen core %.3f x %.3f um" \
+  $sized_w $sized_h $core_w $core_h]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_w $die_h] \

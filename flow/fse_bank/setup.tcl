@@ -37,6 +37,10 @@ set target_utilization 53.0
 set growth             0.25
 set outline_aspect     [expr {94.0 / 126.0}]
 set core_margin        0.54
+
+# The outline was frozen with the RTL and is a locked goal, so later RTL
+# changes no longer size it. The sizing above now only predicts utilization.
+set frozen_die         {119.016 89.100}
 set port_buffer        BUFx2_ASAP7_75t_R
 
 # The SRAM's pins lie on its west edge at R0. MY turns them east, toward the
