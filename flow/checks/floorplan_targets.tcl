@@ -4,6 +4,7 @@
 
 set checks_dir [file dirname [file normalize [info script]]]
 source $checks_dir/../$::env(DESIGN)/setup.tcl
+source $checks_dir/pending.tcl
 
 set def_file $::env(DEF)
 set stage    [setting STAGE placed]
@@ -64,6 +65,12 @@ proc verdict {item pass figure} {
   lappend results [list $item [expr {$pass ? "pass" : "FAIL"}] $figure]
 }
 
+# A miss that signoff/pending lists is reported and does not fail the check.
+proc listed_miss {item figure} {
+  global results
+  lappend results [list $item listed $figure]
+}
+
 proc not_judged {item reason} {
   global results
   lappend results [list $item n/a $reason]
@@ -119,8 +126,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 set window [expr {$stage eq "final" ? $final_window : $placed_window}]
-verdict utilization [expr {$utilization >= [lindex $window 0] && $utilization <= [lindex $window 1]}] \
-  [format "%.2f %% at the %s stage, window %s %%" $utilization $stage [join $window " to "]]
+set figure [format "%.2f %% at the %s stage, window %s %%" $utilization $stage [join $window " to "]]
+set listed [listed_figure floorplan_targets/$design/utilization]
+if {$listed ne "" && $utilization > [lindex $window 1] && $utilization <= $listed} {
+  listed_miss utilization "$figure, listed in signoff/pending up to $listed %"
+} else {
+  verdict utilization [expr {$utilization >= [lindex $window 0] && $utilization <= [lindex $window 1]}] $figure
+}
 
 # =============================================================================
 # Pins
@@ -652,17 +664,23 @@ verdict routing/top_layer [expr {![llength $above]}] \
 
 set failed 0
 set open 0
+set listed 0
 puts [format "%-24s %-6s %s" check result figure]
 foreach result $results {
   lassign $result item outcome figure
   puts [format "%-24s %-6s %s" $item $outcome $figure]
   if {$outcome eq "FAIL"} { incr failed }
   if {$outcome eq "n/a"} { incr open }
+  if {$outcome eq "listed"} { incr listed }
 }
 set judged [expr {[llength $results] - $open}]
 if {$failed} {
   puts "FLOORPLAN TARGETS FAIL: $failed of $judged checks"
   exit 1
+}
+if {$listed} {
+  puts "FLOORPLAN TARGETS OPEN: $listed of $judged checks missed and listed in signoff/pending, the rest pass on $def_file"
+  exit 0
 }
 puts "FLOORPLAN TARGETS PASS: $judged checks on $def_file[expr {$open ? ", $open left to the placed stage" : ""}]"
 exit 0

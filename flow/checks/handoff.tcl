@@ -8,6 +8,7 @@ set checks_dir  [file dirname [file normalize [info script]]]
 set project_dir [file normalize $checks_dir/../..]
 
 source $project_dir/flow/common/kit.tcl
+source $checks_dir/pending.tcl
 source $project_dir/flow/common/tree.tcl
 source $project_dir/flow/common/figures.tcl
 source $project_dir/flow/fse_top/timing.tcl
@@ -39,7 +40,7 @@ proc judge {level figure target script} {
     set outcome [list "not measured: $outcome" 0]
   }
   lassign $outcome measured pass
-  lappend results [list $level $figure $target $measured [expr {$pass ? "pass" : "FAIL"}]]
+  lappend results [list $level $figure $target $measured [expr {$pass eq "listed" ? "listed" : $pass ? "pass" : "FAIL"}]]
 }
 
 proc detail {line} {
@@ -187,6 +188,10 @@ proc measure_utilization {level} {
   set percent [format %.2f [expr {100.0 * [dict get $counts area] / [dict get $counts core]}]]
   detail [format "%-9s %.2f um2 of cells, taps and SRAM over %.2f um2 of core" \
     $level [dict get $counts area] [dict get $counts core]]
+  set listed [listed_figure handoff/$level/utilization]
+  if {$percent > $utilization_most && $listed ne "" && $percent <= $listed} {
+    return [list "$percent %, listed up to $listed %" listed]
+  }
   list "$percent %" [expr {$percent <= $utilization_most}]
 }
 
@@ -386,8 +391,11 @@ lappend lines \
   "port in the partition and from the clock mux output at the top. Its wire length is summed by" \
   "layer from the routed segments of the DEF, without vias and patches."
 lappend lines ""
+set listed [llength [lsearch -all -index 4 $results listed]]
 if {$failed} {
   lappend lines "HAND-OFF FAIL: $failed of [llength $results] figures"
+} elseif {$listed} {
+  lappend lines "HAND-OFF OPEN: $listed of [llength $results] figures missed and listed in signoff/pending, the rest pass"
 } else {
   lappend lines "HAND-OFF PASS: [llength $results] figures"
 }

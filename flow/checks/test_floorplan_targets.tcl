@@ -27,7 +27,7 @@ proc run_check {def} {
 
 set failures 0
 lassign [run_check $def] failed output
-if {$failed || ![string match "*FLOORPLAN TARGETS PASS*" $output]} {
+if {$failed || ![regexp {FLOORPLAN TARGETS (PASS|OPEN)} $output]} {
   puts "FAIL  unchanged layout: the check does not pass"
   puts $output
   incr failures

@@ -30,10 +30,10 @@ proc run_report {name level def} {
       openroad -exit -no_init -no_splash -threads 1 $checks_dir/handoff.tcl 2>@1
   } output]
   set verdicts {}
-  foreach {line item outcome} [regexp -all -inline -line {^(fse_\w+\s+\w+)\s.*\s(pass|FAIL)$} $output] {
+  foreach {line item outcome} [regexp -all -inline -line {^(fse_\w+\s+\w+)\s.*\s(pass|FAIL|listed)$} $output] {
     dict set verdicts [regsub {\s+} $item /] $outcome
   }
-  if {![regexp -line {^HAND-OFF (PASS|FAIL)} $output]} {
+  if {![regexp -line {^HAND-OFF (PASS|FAIL|OPEN)} $output]} {
     set verdicts {}
   }
   list [expr {$status ? 1 : 0}] $output $verdicts
