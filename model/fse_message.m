@@ -49,6 +49,7 @@ type
     line      : Line;
     mask      : Mask;
     rfo       : boolean;
+    copy      : boolean;
     owner     : StringIndex;
     mark      : boolean;
     buffer    : Buffer;
@@ -182,6 +183,7 @@ begin
   undefine entries[e].line;
   undefine entries[e].mask;
   undefine entries[e].rfo;
+  undefine entries[e].copy;
   undefine entries[e].owner;
   undefine entries[e].mark;
   undefine entries[e].buffer;
@@ -357,11 +359,14 @@ begin
 end;
 end;
 
--- lowest free entry
+-- A line that matches any entry of its address, draining ones included, is
+-- a younger copy. It is requested ownership only and written out with its
+-- own byte enables, so it takes no grant buffer.
 rule "line to entry"
   split_phase = CUTTING & free_entry_exists()
 ==>
 var target : Entry;
+var copy   : boolean;
 begin
   undefine target;
   for e : Entry do
@@ -369,11 +374,15 @@ begin
       target := e;
     end;
   end;
+  copy := exists e : Entry do
+            entries[e].state != FREE & entries[e].line = cut_line
+          end;
 
   entries[target].state := WAITING;
   entries[target].line := cut_line;
   entries[target].mask := masks[cut_line];
-  entries[target].rfo := masks[cut_line] != MASK_FULL & !PARTIAL;
+  entries[target].copy := copy;
+  entries[target].rfo := masks[cut_line] != MASK_FULL & !PARTIAL & !copy;
   entries[target].owner := taken;
   entries[target].mark := false;
   lines_left[taken] := lines_left[taken] + 1;
@@ -412,8 +421,9 @@ end;
 -- Engine
 -- =============================================================================
 
--- The requests of one line leave in string order, because the L2 grants them
--- in the order it takes them.
+-- A younger copy is held while an older copy of its line has not sent its
+-- request, because the L2 grants a line's requests in the order it takes
+-- them.
 ruleset e : Entry do
 rule "request"
   entries[e].state = WAITING & req_credits > 0
@@ -477,7 +487,7 @@ end;
 
 -- Only lines of open strings leave, and a marked one goes ahead of every
 -- unmarked one. The L2 takes the beat at once, so write-out credits never
--- run out here.
+-- run out here, and merges it under its byte enables into its own copy.
 ruleset e : Entry do
 rule "write-out"
   entries[e].state = OWNED & string_open(entries[e].owner)
@@ -491,7 +501,7 @@ begin
       if entries[e].rfo then
         assert buffer_fresh[entries[e].buffer][g] "write-out carries stale bytes";
       else
-        assert PARTIAL "ownership-only line without every byte";
+        assert PARTIAL | entries[e].copy "ownership-only line without every byte";
       end;
     end;
   end;
@@ -661,6 +671,12 @@ invariant "grants of one line in string order"
     -> entries[e].owner < entries[f].owner
   end end;
 
+invariant "no grant buffer waits behind an older copy of its line"
+  forall t : Entry do
+    requests[t].valid & requests[t].rfo
+    -> requests[t].ahead = 0 & holder[requests[t].line] = HOME
+  end;
+
 -- cases to reach
 cover "two requests out for one line"
   exists t : Entry do exists u : Entry do
@@ -722,13 +738,17 @@ cover "later store read while an older line is with the engine"
     & entries[e].owner < reader_seen
   end;
 
--- reachable in some runs only
-cover "read for ownership deferred behind an owned line"
-  PARTIAL
-  | exists t : Entry do
-      requests[t].valid & requests[t].rfo & holder[requests[t].line] = ENGINE
-    end;
+cover "younger copy deferred behind an owned line"
+  exists t : Entry do
+    requests[t].valid & holder[requests[t].line] = ENGINE
+  end;
 
+cover "partial write-out of a younger copy"
+  exists e : Entry do
+    entries[e].state = DRAINING & entries[e].copy & entries[e].mask != MASK_FULL
+  end;
+
+-- reachable in some runs only
 cover "read for ownership of a string that is not open holds a buffer"
   RFO_BUFFERS = 1
   | exists e : Entry do
@@ -736,8 +756,8 @@ cover "read for ownership of a string that is not open holds a buffer"
       & entries[e].rfo & !string_open(entries[e].owner)
     end;
 
-cover "partial write-out"
+cover "partial write-out of a line that is not a copy"
   !PARTIAL
   | exists e : Entry do
-      entries[e].state = DRAINING & entries[e].mask != MASK_FULL
+      entries[e].state = DRAINING & !entries[e].copy & entries[e].mask != MASK_FULL
     end;

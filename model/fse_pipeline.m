@@ -18,6 +18,9 @@ const
   -- cycles from a decision to the next one of its kind for the bank
   LOCKOUT     : 3;
 
+  -- snoops in a run, 0 for any number
+  SNOOP_LIMIT : 0;
+
 -- =============================================================================
 -- Types
 -- =============================================================================
@@ -34,9 +37,9 @@ type
     state     : EntryState;
     line      : Line;
     rfo       : boolean;
+    older     : Entry;
     ahead     : 0..ENTRY_COUNT-1;
     mark      : boolean;
-    successor : Entry;
     words     : 0..2;
     buffer    : Buffer;
   end;
@@ -71,8 +74,6 @@ type
     line  : Line;
     rfo   : boolean;
   end;
-
-  L2LineState : enum { L2_IDLE, L2_REQUESTED, L2_GRANTED };
 
   SnoopRecord : record
     stage          : 0..4;
@@ -115,6 +116,9 @@ type
 
     -- bank
     entries       : array [Entry] of EntryRecord;
+    new_copy      : boolean;
+    new_held      : boolean;
+    new_older     : Entry;
     buffer_owner  : array [Buffer] of Entry;
     buffer_filled : array [Buffer] of boolean;
     second_word   : EntryBus;
@@ -133,14 +137,16 @@ type
     l2_gnt_port   : EntryBus;
     l2_wr_port    : BeatBus;
 
-    -- L2
-    l2_line       : array [Line] of L2LineState;
-    l2_tag        : array [Line] of Entry;
+    -- L2, requests of each line in the order taken
+    l2_queue      : array [Line] of array [0..ENTRY_COUNT-1] of Entry;
+    l2_count      : array [Line] of 0..ENTRY_COUNT;
+    l2_granted    : array [Line] of boolean;
     in_flight     : array [Line] of 0..ENTRY_COUNT;
     gnt_credits   : 0..GNT_CREDITS;
     gnt_credit_in : boolean;
     waiting_on    : Line;
     snoop         : SnoopRecord;
+    snoops        : 0..SNOOP_LIMIT;
   end;
 
 -- =============================================================================
@@ -159,9 +165,9 @@ begin
   entry.state := FREE;
   undefine entry.line;
   undefine entry.rfo;
+  undefine entry.older;
   undefine entry.ahead;
   undefine entry.mark;
-  undefine entry.successor;
   undefine entry.words;
   undefine entry.buffer;
 end;
@@ -258,12 +264,24 @@ begin
   return found;
 end;
 
+-- A younger copy is not offered in the cycle after its allocation, while its
+-- kind and hold move into the entry.
+function blocked(m : Machine; e : Entry) : boolean;
+begin
+  return m.second_word.valid & m.second_word.entry = e & m.new_copy;
+end;
+
+function offered(m : Machine; e : Entry; rfo : boolean) : boolean;
+begin
+  return m.entries[e].state = WAITING & m.entries[e].rfo = rfo & !blocked(m, e);
+end;
+
 function offered_request(m : Machine; rfo : boolean) : Entry;
 var found : Entry;
 begin
   undefine found;
   for e : Entry do
-    if m.entries[e].state = WAITING & m.entries[e].rfo = rfo & isundefined(found) then
+    if offered(m, e, rfo) & isundefined(found) then
       found := e;
     end;
   end;
@@ -300,8 +318,9 @@ begin
   s.arrived := 0;
   for l : Line do
     s.sent[l] := false;
-    s.l2_line[l] := L2_IDLE;
-    undefine s.l2_tag[l];
+    undefine s.l2_queue[l];
+    s.l2_count[l] := 0;
+    s.l2_granted[l] := false;
     s.in_flight[l] := 0;
   end;
 
@@ -330,6 +349,9 @@ begin
   for e : Entry do
     clear_entry(s.entries[e]);
   end;
+  s.new_copy := false;
+  s.new_held := false;
+  undefine s.new_older;
   for b : Buffer do
     undefine s.buffer_owner[b];
     undefine s.buffer_filled[b];
@@ -352,6 +374,7 @@ begin
   s.gnt_credit_in := false;
   undefine s.waiting_on;
   clear_snoop(s.snoop);
+  s.snoops := 0;
 end;
 
 -- =============================================================================
@@ -370,12 +393,13 @@ rule "cycle"
   (arrival = 0 | s.arrived < LINE_LIMIT & (!s.head.valid | dispatch_now(s)))
   -- L2 grant, never to a line it snoops or waits on
   & (grant = 0
-     | s.l2_line[grant-1] = L2_REQUESTED & s.gnt_credits > 0
+     | s.l2_count[grant-1] > 0 & !s.l2_granted[grant-1] & s.gnt_credits > 0
        & !(s.snoop.stage > 0 & s.snoop.line = grant-1)
        & (isundefined(s.waiting_on) | s.waiting_on != grant-1))
   -- one snoop at a time
   & (snoop = 0
-     | s.snoop.stage = 0 & (isundefined(s.waiting_on) | s.waiting_on != snoop-1))
+     | s.snoop.stage = 0 & (isundefined(s.waiting_on) | s.waiting_on != snoop-1)
+       & (SNOOP_LIMIT = 0 | s.snoops < SNOOP_LIMIT))
   -- kind choice only when both can go
   & (!prefer_rfo | request_own_now(s) & request_rfo_now(s))
 ==>
@@ -387,6 +411,7 @@ var request    : boolean;
 var request_rfo : boolean;
 var target     : Entry;
 var youngest   : Entry;
+var taken      : Entry;
 var chosen     : Entry;
 var line       : Line;
 var hit        : boolean;
@@ -476,8 +501,8 @@ begin
     s.wr_credits := s.wr_credits + 1;
   end;
 
-  -- request credit with each grant
-  s.req_credit_in := grant > 0;
+  -- request credit once the L2 has taken the request
+  s.req_credit_in := now.l2_req_port.valid;
   if now.req_credit_in then
     s.req_credits := s.req_credits + 1;
   end;
@@ -491,21 +516,32 @@ begin
   -- bank
   ---------------------------------------------------------------------------
 
-  -- new line into the lowest free entry
-  -- An entry released in this cycle is left out of the compare. It would
-  -- record the new line as its successor as it is freed, and nothing would
-  -- ever wake the new line.
+  -- request taken this cycle
+  undefine taken;
+  if now.rq_grant.valid then
+    taken := offered_request(now, now.rq_grant.rfo);
+  end;
+
+  -- New line into the lowest free entry. Any entry of its address makes it a
+  -- younger copy, one released in this cycle included. It is held on the
+  -- youngest copy if that has not sent its request, unless the request
+  -- leaves in this cycle, because nothing would wake it then. Requests of a
+  -- line leave in order, so the youngest unsent copy has the most older
+  -- copies ahead of it.
   if now.in_bus.valid then
     target := lowest_free(now);
     undefine youngest;
     for e : Entry do
-      if now.entries[e].state != FREE & now.entries[e].line = now.in_bus.line
-         & isundefined(now.entries[e].successor)
-         & !(now.rel_bus.valid & now.rel_bus.entry = e) then
-        assert isundefined(youngest) "two youngest entries of one line";
-        youngest := e;
+      if (now.entries[e].state = WAITING | now.entries[e].state = HELD)
+         & now.entries[e].line = now.in_bus.line then
+        if isundefined(youngest) then
+          youngest := e;
+        elsif now.entries[e].ahead > now.entries[youngest].ahead then
+          youngest := e;
+        end;
       end;
     end;
+    s.entries[target].state := WAITING;
     s.entries[target].line := now.in_bus.line;
     s.entries[target].rfo := now.in_bus.rfo;
     s.entries[target].ahead := now.in_flight[now.in_bus.line];
@@ -515,27 +551,51 @@ begin
     s.in_flight[now.in_bus.line] := now.in_flight[now.in_bus.line] + 1;
     s.entries[target].mark := false;
     s.entries[target].words := 1;
-    if isundefined(youngest) then
-      s.entries[target].state := WAITING;
-    else
-      s.entries[target].state := HELD;
-      s.entries[youngest].successor := target;
+    s.new_copy := exists e : Entry do
+                    now.entries[e].state != FREE & now.entries[e].line = now.in_bus.line
+                  end;
+    s.new_held := false;
+    undefine s.new_older;
+    if !isundefined(youngest)
+       & (isundefined(taken) | taken != youngest) then
+      s.new_held := true;
+      s.new_older := youngest;
     end;
     s.second_word.valid := true;
     s.second_word.entry := target;
     sram_uses := sram_uses + 1;
   else
+    s.new_copy := false;
+    s.new_held := false;
+    undefine s.new_older;
     clear_entry_bus(s.second_word);
   end;
+
+  -- A younger copy takes ownership only, and its hold, a cycle later. The
+  -- hold is dropped if the older request leaves in that cycle.
   if now.second_word.valid then
-    s.entries[now.second_word.entry].words := 2;
+    target := now.second_word.entry;
+    s.entries[target].words := 2;
     sram_uses := sram_uses + 1;
+    if now.new_copy then
+      s.entries[target].rfo := false;
+    end;
+    if now.new_held & (isundefined(taken) | taken != now.new_older) then
+      s.entries[target].state := HELD;
+      s.entries[target].older := now.new_older;
+    end;
   end;
 
-  -- request grant
+  -- request grant, which wakes the copy held on it
   if now.rq_grant.valid then
-    chosen := offered_request(now, now.rq_grant.rfo);
+    chosen := taken;
     s.entries[chosen].state := REQUESTED;
+    for e : Entry do
+      if now.entries[e].state = HELD & now.entries[e].older = chosen then
+        s.entries[e].state := WAITING;
+        undefine s.entries[e].older;
+      end;
+    end;
     if now.rq_grant.rfo then
       assert exists b : Buffer do isundefined(now.buffer_owner[b]) end
         "read for ownership with no free grant buffer";
@@ -602,11 +662,6 @@ begin
   if now.rel_bus.valid then
     chosen := now.rel_bus.entry;
     assert now.entries[chosen].state = DRAINING "release of an entry that is not draining";
-    if !isundefined(now.entries[chosen].successor) then
-      assert now.entries[now.entries[chosen].successor].state = HELD
-        "successor of a released entry is not held";
-      s.entries[now.entries[chosen].successor].state := WAITING;
-    end;
     clear_entry(s.entries[chosen]);
   end;
 
@@ -625,8 +680,8 @@ begin
   end;
 
   -- registered outputs
-  s.pend_own := exists e : Entry do now.entries[e].state = WAITING & !now.entries[e].rfo end;
-  s.pend_rfo := exists e : Entry do now.entries[e].state = WAITING & now.entries[e].rfo end;
+  s.pend_own := exists e : Entry do offered(now, e, false) end;
+  s.pend_rfo := exists e : Entry do offered(now, e, true) end;
   s.slot_req := exists e : Entry do now.entries[e].state = OWNED end;
 
   ---------------------------------------------------------------------------
@@ -636,18 +691,10 @@ begin
   s.l2_req_port := now.rq_chain;
   s.l2_wr_port := now.wo_chain;
 
-  -- L2 takes the request
-  if now.l2_req_port.valid then
-    line := now.l2_req_port.line;
-    assert now.l2_line[line] = L2_IDLE "second request outstanding for one line";
-    s.l2_line[line] := L2_REQUESTED;
-    s.l2_tag[line] := now.l2_req_port.entry;
-  end;
-
-  -- L2 takes the beat
+  -- L2 takes the beat and merges it under its byte enables
   if now.l2_wr_port.valid then
     line := now.l2_wr_port.line;
-    assert now.l2_line[line] = L2_GRANTED & now.l2_tag[line] = now.l2_wr_port.entry
+    assert now.l2_granted[line] & now.l2_queue[line][0] = now.l2_wr_port.entry
       "write-out of a line the L2 did not grant";
     assert now.entries[now.l2_wr_port.entry].ahead = 0 "write-outs of one line out of order";
     s.in_flight[line] := s.in_flight[line] - 1;
@@ -657,11 +704,27 @@ begin
         s.entries[e].ahead := now.entries[e].ahead - 1;
       end;
     end;
-    s.l2_line[line] := L2_IDLE;
-    undefine s.l2_tag[line];
+    for position : 0..ENTRY_COUNT-1 do
+      if position + 1 < now.l2_count[line] then
+        s.l2_queue[line][position] := now.l2_queue[line][position+1];
+      else
+        undefine s.l2_queue[line][position];
+      end;
+    end;
+    s.l2_count[line] := s.l2_count[line] - 1;
+    s.l2_granted[line] := false;
     if now.snoop.stage > 0 & now.snoop.line = line then
       s.snoop.writeout_since := true;
     end;
+  end;
+
+  -- L2 takes the request behind every request of its line not yet written out
+  if now.l2_req_port.valid then
+    line := now.l2_req_port.line;
+    assert now.entries[now.l2_req_port.entry].ahead = now.l2_count[line]
+      "requests of one line in string order";
+    s.l2_queue[line][s.l2_count[line]] := now.l2_req_port.entry;
+    s.l2_count[line] := s.l2_count[line] + 1;
   end;
 
   -- L2 grant
@@ -671,8 +734,8 @@ begin
   if grant > 0 then
     line := grant - 1;
     s.l2_gnt_port.valid := true;
-    s.l2_gnt_port.entry := now.l2_tag[line];
-    s.l2_line[line] := L2_GRANTED;
+    s.l2_gnt_port.entry := now.l2_queue[line][0];
+    s.l2_granted[line] := true;
     s.gnt_credits := s.gnt_credits - 1;
   else
     clear_entry_bus(s.l2_gnt_port);
@@ -695,7 +758,7 @@ begin
     if now.snoop.hit & now.snoop.granted_before & !since then
       s.waiting_on := line;
     else
-      assert s.l2_line[line] != L2_GRANTED
+      assert !s.l2_granted[line]
         "line handed to the other core while the engine owns it";
     end;
     clear_snoop(s.snoop);
@@ -708,12 +771,15 @@ begin
   -- A grant presented with the snoop counts as granted before it, and a beat
   -- that the L2 takes at the end of that cycle as received after it.
   if snoop > 0 then
+    if SNOOP_LIMIT > 0 then
+      s.snoops := now.snoops + 1;
+    end;
     line := snoop - 1;
     s.snoop.stage := 1;
     s.snoop.line := line;
-    s.snoop.must_hit := now.l2_line[line] != L2_IDLE;
+    s.snoop.must_hit := now.l2_count[line] > 0;
     s.snoop.must_miss := !now.sent[line];
-    s.snoop.granted_before := now.l2_line[line] = L2_GRANTED | grant = snoop;
+    s.snoop.granted_before := now.l2_granted[line] | grant = snoop;
     s.snoop.writeout_since := now.l2_wr_port.valid & now.l2_wr_port.line = line;
   end;
 end;
@@ -732,7 +798,7 @@ begin
        & s.free_count = ENTRY_COUNT & s.req_credits = REQ_CREDITS
        & s.wr_credits = WR_CREDITS & s.buffer_count = RFO_BUFFERS
        & s.gnt_credits = GNT_CREDITS & isundefined(s.waiting_on)
-       & forall l : Line do s.l2_line[l] = L2_IDLE end;
+       & forall l : Line do s.l2_count[l] = 0 end;
 end;
 
 function free_entries() : 0..ENTRY_COUNT;
@@ -761,14 +827,18 @@ invariant "tracker counts no more free entries than the bank has"
 invariant "tracker counts no more free grant buffers than the bank has"
   s.buffer_count + (s.rq_grant.valid & s.rq_grant.rfo ? 1 : 0) <= free_buffers();
 
-invariant "held entries wait on a valid entry of their line"
+invariant "held entries wait on an unsent request of their line"
   forall e : Entry do
     s.entries[e].state = HELD ->
-      exists f : Entry do
-        s.entries[f].state != FREE & !isundefined(s.entries[f].successor)
-        & s.entries[f].successor = e & s.entries[f].line = s.entries[e].line
-      end
+      (s.entries[s.entries[e].older].state = WAITING
+       | s.entries[s.entries[e].older].state = HELD)
+      & s.entries[s.entries[e].older].line = s.entries[e].line
   end;
+
+invariant "no grant buffer waits behind an older copy of its line"
+  forall l : Line do forall position : 1..ENTRY_COUNT-1 do
+    position < s.l2_count[l] -> !s.entries[s.l2_queue[l][position]].rfo
+  end end;
 
 liveness "every line written out"
   finished();
@@ -780,6 +850,22 @@ liveness "every line written out"
 cover "line reaches its bank as the older entry of its line is released"
   s.in_bus.valid & s.rel_bus.valid
   & s.entries[s.rel_bus.entry].line = s.in_bus.line;
+
+cover "line reaches its bank as the older request of its line is taken"
+  s.in_bus.valid & s.rq_grant.valid
+  & exists e : Entry do
+      offered(s, e, s.rq_grant.rfo) & s.entries[e].line = s.in_bus.line
+      & forall f : Entry do f >= e | !offered(s, f, s.rq_grant.rfo) end
+    end;
+
+cover "read for ownership arrives as a younger copy"
+  s.second_word.valid & s.new_copy & s.entries[s.second_word.entry].rfo;
+
+cover "younger copy deferred behind an older grant"
+  exists l : Line do s.l2_count[l] > 1 & s.l2_granted[l] end;
+
+cover "L2 waits on the older copy with the younger one deferred"
+  !isundefined(s.waiting_on) & s.l2_count[s.waiting_on] > 1;
 
 -- Reached only with more lines than entries, and three-deep chains only with
 -- three entries.
@@ -794,10 +880,8 @@ cover "snoop to an owned line with every entry owned"
   & exists e : Entry do s.entries[e].line = s.snoop.line end;
 
 cover "snoop reaches a requested entry that the L2 has granted"
-  s.snoop.stage = 2 & s.l2_line[s.snoop.line] = L2_GRANTED
-  & exists e : Entry do
-      s.entries[e].state = REQUESTED & s.entries[e].line = s.snoop.line
-    end;
+  s.snoop.stage = 2 & s.l2_granted[s.snoop.line]
+  & s.entries[s.l2_queue[s.snoop.line][0]].state = REQUESTED;
 
 cover "grant and snoop reach the bank in one cycle"
   s.snoop.stage = 2 & s.gnt_bus.valid
@@ -824,6 +908,8 @@ cover "grants to the bank in consecutive cycles"
 
 cover "three entries of one line"
   ENTRY_COUNT < 3
-  | exists e : Entry do exists f : Entry do
-      e != f & s.entries[e].state = HELD & s.entries[f].state = HELD
-    end end;
+  | exists e : Entry do exists f : Entry do exists g : Entry do
+      e < f & f < g
+      & s.entries[e].state != FREE & s.entries[f].state != FREE & s.entries[g].state != FREE
+      & s.entries[e].line = s.entries[f].line & s.entries[f].line = s.entries[g].line
+    end end end;

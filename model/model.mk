@@ -55,13 +55,16 @@ $(MODEL_BUILD)/fse_message_partial.m: model/fse_message.m | $(MODEL_BUILD)/rumur
 $(MODEL_BUILD)/fse_pipeline.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
 	cp $< $@
 
-# Three entries and two grant buffers: chains three deep and back-to-back
-# read-for-ownership grants, but never a full bank with a line waiting.
+# Three entries and two grant buffers: three copies of one line and
+# back-to-back read-for-ownership grants, but never a full bank with a line
+# waiting. One snoop a run keeps the liveness pass within the time limit.
 $(MODEL_BUILD)/fse_pipeline_deep.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
 	sed -e 's/^  ENTRY_COUNT : 2;/  ENTRY_COUNT : 3;/' \
-	    -e 's/^  RFO_BUFFERS : 1;/  RFO_BUFFERS : 2;/' $< > $@
+	    -e 's/^  RFO_BUFFERS : 1;/  RFO_BUFFERS : 2;/' \
+	    -e 's/^  SNOOP_LIMIT : 0;/  SNOOP_LIMIT : 1;/' $< > $@
 	grep -q '^  ENTRY_COUNT : 3;' $@
 	grep -q '^  RFO_BUFFERS : 2;' $@
+	grep -q '^  SNOOP_LIMIT : 1;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) \

@@ -51,22 +51,26 @@ mutant() {
 # Message model
 # -----------------------------------------------------------------------------
 
+# Checks dropped where a fault must be seen through to its deadlock
+no_order_check='/^invariant "grants of one line in string order"$/,/^  end end;$/d'
+no_buffer_check='/^invariant "no grant buffer waits behind an older copy of its line"$/,/^  end;$/d'
+
 mutant fse_message grants_any_order 'grants of one line in string order' \
-  '/^  & requests\[t\].ahead = 0$/d'
+  "/^  & requests\\[t\\].ahead = 0\$/d; $no_buffer_check"
 
 mutant fse_message grants_any_order_unchecked 'deadlock' \
-  '/^  & requests\[t\].ahead = 0$/d; /^invariant "grants of one line in string order"$/,/^  end end;$/d'
+  "/^  & requests\\[t\\].ahead = 0\$/d; $no_order_check; $no_buffer_check"
 
-mutant fse_message requests_any_order 'grants of one line in string order' \
+mutant fse_message requests_any_order 'no grant buffer waits behind an older copy' \
   '/^  & !older_request_waits(e)$/d'
 
 mutant fse_message requests_any_order_unchecked 'deadlock' \
-  '/^  & !older_request_waits(e)$/d; /^invariant "grants of one line in string order"$/,/^  end end;$/d'
+  "/^  & !older_request_waits(e)\$/d; $no_order_check; $no_buffer_check"
 
-mutant fse_message grant_before_writeout 'grant data read from a line the engine owns|stale bytes|out of string order' \
+mutant fse_message grant_before_writeout 'grant of a line that the engine still owns|only lines the L2 granted' \
   '/^  & holder\[requests\[t\].line\] = HOME$/d'
 
-mutant fse_message grant_before_writeout_partial 'grant of a line that the engine still owns' \
+mutant fse_message grant_before_writeout_partial 'grant of a line that the engine still owns|only lines the L2 granted' \
   's/^  PARTIAL      : false;$/  PARTIAL      : true;/; /^  & holder\[requests\[t\].line\] = HOME$/d'
 
 mutant fse_message credit_with_grant 'deadlock' \
@@ -93,21 +97,39 @@ mutant fse_message grants_stop_in_wait 'deadlock' \
 mutant fse_message buffer_for_any_string 'deadlock' \
   's/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/'
 
-mutant fse_message buffer_for_any_string_two 'deadlock' \
-  's/^  RFO_BUFFERS  : 1;$/  RFO_BUFFERS  : 2;/; s/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/'
+mutant fse_message copy_reads_for_ownership 'no grant buffer waits behind an older copy' \
+  's/^  entries\[target\].rfo := masks\[cut_line\] != MASK_FULL & !PARTIAL & !copy;$/  entries[target].rfo := masks[cut_line] != MASK_FULL \& !PARTIAL;/'
+
+mutant fse_message copy_reads_for_ownership_two 'deadlock' \
+  's/^  RFO_BUFFERS  : 1;$/  RFO_BUFFERS  : 2;/; s/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/; s/^  entries\[target\].rfo := masks\[cut_line\] != MASK_FULL & !PARTIAL & !copy;$/  entries[target].rfo := masks[cut_line] != MASK_FULL \& !PARTIAL;/; '"$no_buffer_check"
+
+mutant fse_message copy_enables_every_byte 'final memory follows program order' \
+  's/^    if covers(entries\[e\].mask, g) then$/    if covers(entries[e].mask, g) | entries[e].copy then/'
 
 # -----------------------------------------------------------------------------
 # Pipeline model
 # -----------------------------------------------------------------------------
 
-mutant fse_pipeline release_in_compare 'held entries wait on a valid entry' \
-  '/^         & !(now.rel_bus.valid & now.rel_bus.entry = e) then$/s/.*/         then/'
+mutant fse_pipeline held_on_request_taken 'held entries wait on an unsent request|liveness property .* violated' \
+  's/^       & (isundefined(taken) | taken != youngest) then$/       then/'
+
+mutant fse_pipeline held_as_request_leaves 'held entries wait on an unsent request|liveness property .* violated' \
+  's/^    if now.new_held & (isundefined(taken) | taken != now.new_older) then$/    if now.new_held then/'
+
+mutant fse_pipeline copy_never_held 'requests of one line in string order' \
+  's/^      s.new_held := true;$/      s.new_held := false;/'
+
+mutant fse_pipeline copy_offered_at_once 'request grant with no request of its kind waiting' \
+  's/^  return m.second_word.valid & m.second_word.entry = e & m.new_copy;$/  return false;/'
+
+mutant fse_pipeline copy_keeps_kind 'no grant buffer waits behind an older copy' \
+  '/^      s.entries\[target\].rfo := false;$/d'
 
 mutant fse_pipeline lookahead_any_line 'liveness property .* violated' \
   's/^  return ((m.head.valid & !dispatch_now(m)) | arriving) & m.free_count > 0;$/  return (m.head.valid \& !dispatch_now(m)) | arriving;/'
 
 mutant fse_pipeline grant_with_snoop 'handed to the other core while the engine owns it' \
-  's/^    s.snoop.granted_before := now.l2_line\[line\] = L2_GRANTED | grant = snoop;$/    s.snoop.granted_before := now.l2_line[line] = L2_GRANTED;/'
+  's/^    s.snoop.granted_before := now.l2_granted\[line\] | grant = snoop;$/    s.snoop.granted_before := now.l2_granted[line];/'
 
 mutant fse_pipeline wait_on_every_hit 'liveness property .* violated' \
   's/^    if now.snoop.hit & now.snoop.granted_before & !since then$/    if now.snoop.hit \& !since then/'
