@@ -108,7 +108,7 @@ foreach case $cases {
     continue
   }
   set targets [lsearch -all -inline [dict keys $reference] $expected]
-  set shown [lmap item $targets { expr {[dict get $reference $item] eq "pass" ? $item : [continue]} }]
+  set shown [lmap item $targets { expr {[dict get $reference $item] in {pass listed} ? $item : [continue]} }]
   if {![llength $targets]} {
     puts "FAIL  $name: $expected matches no figure of the report"
     incr failures
