@@ -61,7 +61,7 @@ scan_stages_to_ports $bank_ports $stages $scan_stage_inset
 set chains [scan_order_loops $scan_chains $scan_column $stages]
 scan_stitch_chains $chains scan_in scan_out $scan_out_buffer $scan_first_chain
 scan_write_chains $chains $reports_dir/scan_chains.txt $scan_first_chain
-scan_write_partition_chains $bank_bits u_bank $bank_scan_chains $reports_dir/scan_chains.txt
+scan_write_partition_chains $bank_bits u_bank $bank_scan_chains $stages $reports_dir/scan_chains.txt
 
 scan_enable_tree scan_en $scan_buffer $scan_fanout
 global_connect

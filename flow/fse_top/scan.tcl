@@ -122,15 +122,15 @@ proc scan_stages_to_ports {ports stages inset} {
   }
 }
 
-proc scan_write_partition_chains {bits bank_prefix per_bank file} {
+proc scan_write_partition_chains {bits bank_prefix per_bank stages file} {
   set out [open $file a]
-  foreach bit $bits {
+  foreach bit $bits {in_stage out_stage} $stages {
     set bank  $bank_prefix[expr {$bit / $per_bank}]
     set index [expr {$bit % $per_bank}]
     puts $out "chain $bit partition $bank chain $index between 2 stage registers"
-    puts $out "  scan_in_stage\[$bit\]"
+    puts $out "  [$in_stage getName]"
     puts $out "  $bank/scan_in\[$index\] to $bank/scan_out\[$index\]"
-    puts $out "  scan_out_stage\[$bit\]"
+    puts $out "  [$out_stage getName]"
   }
   close $out
 }

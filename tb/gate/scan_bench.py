@@ -30,7 +30,7 @@ def read_chains(path):
         if not line.strip():
             continue
         head = re.match(r"chain (\d+) flops (\d+)$", line)
-        bank = re.match(r"chain (\d+) partition (\S+) chain (\d+) between (\d+) retiming flops$", line)
+        bank = re.match(r"chain (\d+) partition (\S+) chain (\d+) between (\d+) stage registers$", line)
         if head:
             current = int(head.group(1))
             declared[current] = int(head.group(2))
