@@ -61,18 +61,19 @@ ci:
 
 # Both levels from the netlists to GDS, the project's own checks of the final
 # layouts with the tests that break them, then the sign-off of each level.
-# The partition's run must pass before the top's can.
+# The partition's run must pass before the top's can. Each run writes its
+# figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_THREADS ?= 8
 
 signoff-fse_bank: bank-views
-	signoff run signoff/fse_bank.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/fse_bank.toml -j $(SIGNOFF_THREADS) --record
 
 # The top's bump feed points follow its M9 straps in the final DEF.
 top-bumps: top-finish
 	python3 flow/fse_top/bumps.py build/flow/fse_top/final.def signoff/fse_top.bumps.toml
 
 signoff-fse_top: top-finish top-bumps
-	signoff run signoff/fse_top.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/fse_top.toml -j $(SIGNOFF_THREADS) --record
 
 SIGNOFF_STEPS := synth bank-views bank-final-image top-finish top-final-check top-floorplan-check-test \
                  handoff handoff-test flat-timing flat-timing-test \
