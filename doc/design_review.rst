@@ -184,11 +184,14 @@ Run numbers refer to the run records.
    ====  ======  ==========================================================================
    Id    State   Evidence
    ====  ======  ==========================================================================
-   R1    held    message model (run 05); bench ``shared`` passes in both simulators (run 06)
-   R2    open    the throughput run reaches 0.960 lines a cycle, not 1.0 (run 06)
+   R1    held    message model (runs 05, 20); bench ``shared`` and ``deferred`` pass (run 23):
+                 a younger copy is requested after the older one and granted after its
+                 write-out
+   R2    open    the throughput run reaches 0.948 lines a cycle, not 1.0, after three attempts
+                 (run 23)
    R3    held    the snoop assertion holds on every snoop of every run; hits in all eight banks
    R4    held    every beat scoreboarded at full rate; the RTL's one-driver assertion holds
-   R5    open    the strided case is part of the throughput run, whose figure is 0.960 (run 06);
+   R5    open    the strided case is part of the throughput run, whose figure is 0.948 (run 23);
                  the strided part's own rate was not measured apart
    R6    held    pipeline model (run 05); bench ``snoop`` grant-then-snoop cases pass
    R7    held    bench ``reset`` passes with pulses of 1, 2 and 5 cycles in mid-traffic
@@ -206,4 +209,29 @@ Run numbers refer to the run records.
    S4    held    bench ``snoop`` with the wait rule passes both races
    S5    open    see R5
    S6    held    bench ``shared`` read-for-ownership bursts to every bank pass
+   O1    held    message model with the reader (run 20); bench order check on every beat and
+                 test ``order`` pass, 522 faults on the RTL before the rule (run 20)
+   T1    held    younger copies (run 23): 0.227 to 0.948 lines a cycle
+   T2    held    three grant buffers; the bench checks that at most two hold lines of strings
+                 not open (run 20)
+   T3    held    bench ``order`` review cases (a) and (b) pass; RTL assertions of the buffer
+                 limit and of open beats fired on broken copies (run 20)
+   T4    stated  integration condition in the interface description, section 5.4; not
+                 testable in the engine
+   T5    held    hold-back needs the next line's data; no directed test of a copy whose source
+                 waits on a line owned in the held bank
+   T6    stated  core duty in the interface description, section 5.4; not testable in the
+                 engine
+   T7    held    interface section 6 rewritten
+   T8    held    message model (run 20)
+   U1    held    bench checks the request order of every line; faulted models of request and
+                 grant order fail (run 23)
+   U2    stated  interface section 5.1; the bench's L2 keeps every request (run 23)
+   U3    held    bench checks the kind and byte enables of every younger copy (run 23)
+   U4    held    the bench's L2 grants 1 to 20 cycles after the older write-out, at most 24
+                 seen (run 23)
+   U5    held    bench ``reset`` with a deferred copy at the L2, then a request for its line
+                 in the first cycle (run 23)
+   U6    held    interface section 6 rewritten
+   U7    held    message model's L2 defers as specified (run 23)
    ====  ======  ==========================================================================

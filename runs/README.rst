@@ -34,6 +34,10 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    17   ``17_top_signoff_trial.rst``    top trial, grid     +46.4     0         +6.8       133       0    64,972 cells
    18   ``18_partition_signoff.rst``    partition sign-off  +94.2     0         +5.7       -         0    SIGNOFF PASS, 27 checks
    19   ``19_top_signoff.rst``          top sign-off        +52.7     0         +8.9       -         0    FAIL on ir, 25 checks pass
+   20   ``20_string_order.rst``         RTL, bench, models  -         -         -          -         -    0.227 lines a cycle
+   21   ``21_handoff_views.rst``        hand-off views      +51.1     0         +6.4       -         -    99 files, both levels
+   22   ``22_top_static_drop.rst``      top grid study      -         -         -          -         -    2.70% to 0.87% on VDD
+   23   ``23_throughput_attempts.rst``  RTL, bench          -         -         -          -         -    0.948 lines a cycle
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
