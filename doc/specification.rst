@@ -614,7 +614,10 @@ Every flop is a scan flop with a synchronous reset. ASAP7's scan flops have
 only QN and no asynchronous reset. Clock gates are ``ICGx*`` cells behind the
 wrapper ``fse_clock_gate``, with their test enable on ``scan_en``. Each
 partition has four balanced chains and the top four of its own, brought to
-``scan_in`` and ``scan_out`` at the top's west edge. No chain ends on a
+``scan_in`` and ``scan_out`` at the top's west edge. Each partition chain
+passes one stage register of the top's RTL beside the west edge on its way
+in and one on its way out, so that it crosses the spine in a whole cycle of
+``tclk`` and the ports see only a register. No chain ends on a
 synchronizer, and the design has none.
 
 9 Budgets
