@@ -38,7 +38,9 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    21   ``21_handoff_views.rst``        hand-off views      +51.1     0         +6.4       -         -    99 files, both levels
    22   ``22_top_static_drop.rst``      top grid study      -         -         -          -         -    2.70% to 0.87% on VDD
    23   ``23_throughput_attempts.rst``  RTL, bench          -         -         -          -         -    0.948 lines a cycle
+   24   ``24_reclose.rst``              both levels signed  +44.9     0         +7.5       197       0    PASS, and OPEN on the goal
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
-generated from the final DEF of runs 17 and 14 by ``flow/common/image.tcl``.
+generated from the final layouts of run 24 by ``flow/fse_top/image.tcl`` and
+``flow/common/image.tcl``, and scaled to 900 and 700 pixels wide.
