@@ -40,9 +40,11 @@ bench:
 
 # ---- Continuous integration -------------------------------------------------
 
+# Its runs keep folders of their own, because the layout lane's early
+# sign-off runs of both levels go on beside them.
 ci-function:
-	signoff run signoff/fse_top.toml --only lock,design,bench,mutants,coverage -j 8
-	signoff run signoff/fse_bank.toml --only lock,design,bench -j 8
+	signoff run signoff/fse_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function_top
+	signoff run signoff/fse_bank.toml --only lock,design,bench -j 4 --out build/ci/function_bank
 
 ci-top: synth-fse_top
 	signoff run signoff/fse_top.toml --early build/synth/fse_top/synth.v -j 4
@@ -51,11 +53,14 @@ ci-top: synth-fse_top
 ci-top-floorplan:
 	$(MAKE) --no-print-directory top-floorplan-check TOP_VIEWS=$(TOP_PLACED_VIEWS)
 
-CI_STEPS := ci-function grade-test bank-place equivalence-fse_bank bank-floorplan-check \
-            bank-floorplan-check-test bank-early ci-top ci-top-floorplan
+# Two lanes side by side: the function checks on eight threads, and the
+# layout checks one after another on four.
+CI_FUNCTION_STEPS := ci-function
+CI_LAYOUT_STEPS   := grade-test bank-place equivalence-fse_bank bank-floorplan-check \
+                     bank-floorplan-check-test bank-early ci-top ci-top-floorplan
 
 ci:
-	scripts/ci.sh $(CI_STEPS)
+	scripts/ci.sh $(CI_FUNCTION_STEPS) -- $(CI_LAYOUT_STEPS)
 
 # ---- Sign-off ---------------------------------------------------------------
 

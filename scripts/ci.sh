@@ -1,29 +1,63 @@
 #!/usr/bin/env bash
 # =============================================================================
-# ci.sh : run each landing check and count the results
+# ci.sh : run the landing checks in lanes and count the results
 # =============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-for target in "$@"; do
-  start=$(date +%s)
-  echo "==== make $target"
-  if make --no-print-directory "$target"; then
-    passed=$((passed + 1))
-    echo "==== PASS $target ($(( $(date +%s) - start )) s)"
+# Targets before a "--" form one lane, those after it another. Lanes run side
+# by side, each target of a lane after the one before it.
+lanes=()
+lane=""
+for word in "$@"; do
+  if [ "$word" = "--" ]; then
+    lanes+=("$lane")
+    lane=""
   else
-    failed=$((failed + 1))
-    failures+=("$target")
-    echo "==== FAIL $target ($(( $(date +%s) - start )) s)"
+    lane="$lane $word"
   fi
 done
+lanes+=("$lane")
 
-for target in "${failures[@]}"; do
-  echo "failed: $target"
+run_lane() {
+  local passed=0 failed=0 target start
+  for target in $1; do
+    start=$(date +%s)
+    echo "==== make $target"
+    if make --no-print-directory "$target"; then
+      passed=$((passed + 1))
+      echo "==== PASS $target ($(( $(date +%s) - start )) s)"
+    else
+      failed=$((failed + 1))
+      echo "==== FAIL $target ($(( $(date +%s) - start )) s)"
+    fi
+  done
+  echo "lane: $passed passed, $failed failed"
+}
+
+mkdir -p build/ci
+pids=()
+for index in "${!lanes[@]}"; do
+  run_lane "${lanes[$index]}" > "build/ci/lane_$index.log" 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+
+passed=0
+failed=0
+for index in "${!lanes[@]}"; do
+  cat "build/ci/lane_$index.log"
+  counts=$(tail -1 "build/ci/lane_$index.log")
+  if [[ ! "$counts" =~ ^lane:\ ([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+    echo "lane $index ended without its count"
+    failed=$((failed + 1))
+    continue
+  fi
+  passed=$((passed + BASH_REMATCH[1]))
+  failed=$((failed + BASH_REMATCH[2]))
+  grep '^==== FAIL' "build/ci/lane_$index.log" | sed 's/^==== FAIL /failed: /'
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
