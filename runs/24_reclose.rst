@@ -146,3 +146,13 @@ Not done in this run: ``make signoff`` as one command from a clean checkout.
 The levels were built by its steps in a clean build folder of a separate
 checkout at the same commits, and the checks and sign-offs were run on them.
 
+
+Landing checks
+--------------
+
+``make ci`` now runs the function checks and the layout checks in two lanes
+side by side, at eight and four threads, and each sign-off run of the
+function lane keeps a folder of its own. On a clean clone of commit
+``b3c028e`` with an empty home, ``.ci/run`` ended with 9 passed and 0 failed
+in 16 minutes, against 25 minutes 20 seconds for the one lane at commit
+``2dc75c5``.
