@@ -39,7 +39,7 @@ set top_east_ports     {l2_* snp_*}
 set top_signal_layer   M7
 set top_first_chain    32
 set bank_chains        4
-set retime_reach       20.0
+set stage_reach        20.0
 
 # Chains are stitched after the first placement, so a floorplan is held to
 # what exists by then.
@@ -489,11 +489,11 @@ set expected_partitions [expr {$design eq "fse_top" ? 2 * $top_columns : 0}]
 if {$design eq "fse_top"} {
   set faults {}
   set far {}
-  set retimed 0
+  set staged 0
   set wanted 1
 
-  # Retiming flop on a net, if its loads are one scan flop and nothing else
-  proc retiming_flop {net} {
+  # Stage register on a net, if its loads are one scan flop and nothing else
+  proc stage_register {net} {
     lassign [loads $net] sinks ports
     set cells [lsort -unique [lmap iterm $sinks { $iterm getInst }]]
     if {[llength $cells] != 1 || [llength $ports] || ![scan_flop [lindex $cells 0]]} {
@@ -502,11 +502,11 @@ if {$design eq "fse_top"} {
     lindex $cells 0
   }
 
-  proc note_retiming {flop} {
-    global flops far die dbu retime_reach
+  proc note_stage {flop} {
+    global flops far die dbu stage_reach
     dict set flops [$flop getName] 1
     lassign [$flop getLocation] x
-    if {$x - [$die xMin] > $retime_reach * $dbu} { lappend far [$flop getName] }
+    if {$x - [$die xMin] > $stage_reach * $dbu} { lappend far [$flop getName] }
   }
 
   for {set bit 0} {$bit < $expected_partitions * $bank_chains} {incr bit} {
@@ -527,11 +527,11 @@ if {$design eq "fse_top"} {
         set reached 1
         break
       }
-      set flop [retiming_flop $net]
+      set flop [stage_register $net]
       if {$flop eq "NULL"} break
-      note_retiming $flop
+      note_stage $flop
       incr stages
-      incr retimed
+      incr staged
       set net [[$flop findITerm QN] getNet]
     }
     if {!$reached || $stages != $wanted} {
@@ -544,11 +544,11 @@ if {$design eq "fse_top"} {
     while {$net ne "NULL" && $stages <= 1} {
       lassign [loads $net] sinks ports
       if {"scan_out\[$bit\]" in $ports && ![llength $sinks] && [llength $ports] == 1} { set ended 1; break }
-      set flop [retiming_flop $net]
+      set flop [stage_register $net]
       if {$flop eq "NULL"} break
-      note_retiming $flop
+      note_stage $flop
       incr stages
-      incr retimed
+      incr staged
       set net [[$flop findITerm QN] getNet]
     }
     if {!$ended || $stages != $wanted} {
@@ -556,12 +556,12 @@ if {$design eq "fse_top"} {
     }
   }
   verdict scan/partition_chains [expr {![llength $faults]}] \
-    "[expr {$expected_partitions * $bank_chains - [llength $faults]}] of [expr {$expected_partitions * $bank_chains}] partition chains on their ports, $retimed retiming flops[expr {[llength $faults] ? "; [join [lrange $faults 0 1] {; }]" : ""}]"
+    "[expr {$expected_partitions * $bank_chains - [llength $faults]}] of [expr {$expected_partitions * $bank_chains}] partition chains on their ports, $staged stage registers[expr {[llength $faults] ? "; [join [lrange $faults 0 1] {; }]" : ""}]"
   if {$stitched} {
-    verdict scan/retiming [expr {![llength $far]}] \
-      "[expr {$retimed - [llength $far]}] of $retimed retiming flops within $retime_reach um of the west edge[such_as $far]"
+    verdict scan/stage_registers [expr {![llength $far]}] \
+      "[expr {$staged - [llength $far]}] of $staged stage registers within $stage_reach um of the west edge[such_as $far]"
   } else {
-    not_judged scan/retiming "retiming flops come with the chains"
+    not_judged scan/stage_registers "stage registers come with the chains"
   }
 }
 
