@@ -49,7 +49,7 @@
    "+test=copy",
    "+test=fallback",
    "+test=snoop",
-   "+test=credits,order",
+   "+test=credits,order,entries",
    "+test=shared,deferred",
    "+test=interrupt",
    "+test=reset",

@@ -392,6 +392,9 @@ module fse_tb;
   line_t       entry_line_seen[BANKS][LINES_PER_BANK];
   bit          entry_line_known[BANKS][LINES_PER_BANK];
   logic [LINES_PER_BANK-1:0] chain_entries[BANKS];
+  logic [LINES_PER_BANK-1:0] held_entries[BANKS];
+  logic [LINES_PER_BANK-1:0] spaced_entries[BANKS];
+  int          last_slot_entry[BANKS];
 
   // Reset tracking
   int          rst_low_edges;
@@ -985,6 +988,7 @@ module fse_tb;
     bank = int'(bank_of(line));
     if (line_q[line].size() > 1)
       chain_entries[bank][records[r].tag[4:0]] = 1'b1;
+    last_slot_entry[bank] = int'(records[r].tag[4:0]);
     void'(line_q[line].pop_front());
     if (line_q[line].size() == 0)
       line_q.delete(line);
@@ -1472,6 +1476,8 @@ module fse_tb;
       offer_pointer[b][k] = 0;
     foreach (entry_line_known[b, e])
       entry_line_known[b][e] = 1'b0;
+    foreach (last_slot_entry[b])
+      last_slot_entry[b] = -1;
 
     // Lines the engine owned return to the L2 unchanged
     foreach (owned[line]) begin
@@ -2099,6 +2105,11 @@ module fse_tb;
     ready_low_until = -1;
     shortest_reset = 1000;
     watch_bank = -1;
+    foreach (last_slot_entry[b]) begin
+      last_slot_entry[b] = -1;
+      held_entries[b]    = '0;
+      spaced_entries[b]  = '0;
+    end
     intr_after_accept = -1;
     reset_request = 1'b1;
     cfg = reset_config();

@@ -180,6 +180,121 @@
     wait_quiet(10000);
   endtask
 
+  // Every owned line of every bank snooped in every cycle from its mark until it has left l2_wr_.
+  // One write-out credit at a time lets the marked line go next, and every snoop before its beat
+  // is at the port must hit, however far the bank has got with the beat.
+  task automatic snoop_through_writeout(input logic [27:0] page);
+    int targets[$];
+    int start;
+    lat_min = 1;
+    lat_max = 5;
+    wr_credit_hold = 1'b1;
+    for (int p = 0; p < 5; p++)
+      send(random_fill(page + 28'(p), 0, 4096));
+    wait_requests_stop(6000);
+    wait_cycles(20);
+    foreach (records[r])
+      if (records[r].state == REC_GRANTED)
+        targets.push_back(r);
+    if (targets.size() != BANKS * LINES_PER_BANK)
+      fail($sformatf("not exercised: %0d owned lines, expected every entry", targets.size()));
+
+    // Another credit only if a beat of another bank took the one before
+    foreach (targets[i]) begin
+      int r;
+      r     = targets[i];
+      start = cycle;
+      while (records[r].state == REC_GRANTED && cycle - start < 120) begin
+        snoop_plan.push_back('{cycle: cycle + 1, addr: {records[r].line, 6'(random_range(0, 63))}});
+        if ((cycle - start) % 30 == 4)
+          wr_credit_hold = 1'b0;
+        wait_cycles(1);
+        wr_credit_hold = 1'b1;
+      end
+    end
+    wr_credit_hold = 1'b0;
+    wait_quiet(20000);
+  endtask
+
+  // A line sent after a snoop of its address missed carries no mark. With unmarked lines below it
+  // in its bank, it leaves in the round-robin order from the entry after the bank's last beat. The
+  // line takes entries 1 to 7 in turn, and the write-out credits come back one at a time.
+  task automatic unmarked_after_miss(input logic [27:0] page, input int bank);
+    int start;
+    lat_min = 1;
+    lat_max = 4;
+    wr_credit_hold = 1'b1;
+    send(random_fill(page, 0, WR_CREDITS * BYTES));
+    start = cycle;
+    while (wr_out < WR_CREDITS && cycle - start < 2000)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    for (int x = 1; x < 8; x++) begin
+      logic [27:0] line_page;
+      int first;
+      int pointer;
+      int entry;
+      int ahead;
+      bit placed;
+      line_t missed;
+      if (wr_out != WR_CREDITS || outstanding_by_bank[bank] != 0) begin
+        fail($sformatf("not exercised: bank %0d empty with every write-out credit spent", bank));
+        break;
+      end
+
+      // The missed line goes above the entry that the pointer names
+      pointer   = (last_slot_entry[bank] + 1) % LINES_PER_BANK;
+      entry     = pointer == x ? x + 1 : x;
+      ahead     = pointer < entry ? pointer : 0;
+      line_page = page + 28'(x);
+      missed    = {line_page, 6'(bank_line(line_page, bank, entry))};
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {missed, 6'(random_range(0, 63))}});
+      wait_cycles(2 + SNOOP_LATENCY + 2);
+      first = records.size();
+      for (int k = 0; k <= entry; k++)
+        send(random_fill(line_page, 64 * bank_line(line_page, bank, k), BYTES));
+      start = cycle;
+      while (!(records.size() == first + entry + 1 && records[first + entry].state == REC_GRANTED)
+             && cycle - start < 400)
+        wait_cycles(1);
+      wait_cycles(30);
+      placed = records.size() == first + entry + 1;
+      for (int k = 0; k <= entry && placed; k++)
+        placed = records[first + k].state == REC_GRANTED && records[first + k].tag[4:0] == 5'(k);
+      if (!placed) begin
+        fail($sformatf("not exercised: lines owned in entries 0 to %0d of bank %0d", entry, bank));
+        break;
+      end
+
+      watch_bank = bank;
+      watch_from = cycle;
+      watch_seen = 1'b0;
+      for (int k = 0; k <= entry; k++) begin
+        wr_credit_hold = 1'b0;
+        wait_cycles(1);
+        wr_credit_hold = 1'b1;
+        if (k == 0) begin
+          start = cycle;
+          while (!watch_seen && cycle - start < 40)
+            wait_cycles(1);
+          if (!watch_seen)
+            fail($sformatf("bank %0d wrote no line out with one credit returned", bank));
+          else if (watch_line != records[first + ahead].line)
+            fail($sformatf("bank %0d wrote line %h first, but entry %0d after its last beat holds line %h (line %h missed its snoop before it was sent)",
+                           bank, watch_line, ahead, records[first + ahead].line, missed));
+          watch_bank = -1;
+        end
+        wait_cycles(4);
+      end
+      start = cycle;
+      while (outstanding_by_bank[bank] != 0 && cycle - start < 200)
+        wait_cycles(1);
+    end
+    wr_credit_hold = 1'b0;
+    wait_quiet(2000);
+  endtask
+
   // An interrupt in the cycles right after a packet is taken
   task automatic interrupt_after_accept();
     for (int delay = 0; delay < 4; delay++) begin
@@ -681,6 +796,13 @@
       page += 28'd4;
     end
     snoop_every_entry(page);
+    page += 4;
+    snoop_through_writeout(page);
+    page += 5;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      unmarked_after_miss(page, bank);
+      page += 8;
+    end
 
     require(hits_by_label[LABEL_OWNED] != 0, "snoop hit on an owned line");
     require(hits_by_label[LABEL_REQUESTED] != 0, "snoop hit on a requested line");
@@ -1720,6 +1842,190 @@
     require(hits_by_label[LABEL_SHARED] != 0, "snoop hit on a line with two entries");
   endtask
 
+  // ==========================================================================
+  // entries: held copies in every entry, three copies of a line, offers past the pointer
+  // ==========================================================================
+
+  // A string inside line n of the page, in its first or second half
+  function automatic op_t ragged_fill(input logic [27:0] page, input int n, input bit second);
+    int offset;
+    int length;
+    offset = second ? random_range(32, 48) : random_range(1, 16);
+    length = random_range(1, 14);
+    return random_fill(page, 64 * n + offset, length);
+  endfunction
+
+  // Whole lines of the page from line `from` to line `to` of one bank, with the lines between
+  function automatic op_t bank_lines(input logic [27:0] page, input int bank, input int from, input int to);
+    int start;
+    start = 64 * bank_line(page, bank, from);
+    return random_fill(page, start, 64 * bank_line(page, bank, to) + BYTES - start);
+  endfunction
+
+  // An ungranted line of another bank keeps every later string from being open, and two ragged
+  // lines take the grant buffers that such strings may hold. Every later ragged line of the bank
+  // then waits for a buffer, and the copies after it, which need none, must wait for it.
+  task automatic held_start(input logic [27:0] page, input int bank);
+    lat_min = 5000;
+    lat_max = 5000;
+    send(random_fill(page, 64 * bank_line(page, (bank + 4) % BANKS, 0), BYTES));
+    send(ragged_fill(page, bank_line(page, bank, 0), 1'b0));
+    send(ragged_fill(page, bank_line(page, bank, 1), 1'b0));
+  endtask
+
+  // Every line in its bank's entries before any grant, then every grant at once
+  task automatic held_release(input int first, input int done_before, input string what);
+    while (program_q.size() != 0 || presenting)
+      wait_cycles(1);
+    wait_cycles(80);
+    grant_newest_first();
+    wait_quiet(4000);
+    check_strings_done(first, done_before, what);
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  // Pairs of one line in the empty bank: the older copy in entry 2k + 2 + shift, the younger in the next
+  task automatic held_pairs(input logic [27:0] page, input int bank, input int shift);
+    int first;
+    int done_before;
+    int younger[$];
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    held_start(page, bank);
+    if (shift != 0)
+      send(random_fill(page, 64 * bank_line(page, bank, 2), BYTES));
+    for (int k = 0; k < (STRING_SLOTS - 4) / 2; k++) begin
+      logic [27:0] line_page;
+      int n;
+      line_page = page + 28'(1 + k / 8);
+      n         = bank_line(line_page, bank, k % 8);
+      send(ragged_fill(line_page, n, 1'b0));
+      send(ragged_fill(line_page, n, 1'b1));
+      younger.push_back(first + 4 + shift + 2 * k);
+    end
+    held_release(first, done_before, "younger copies held behind ragged lines");
+    foreach (younger[i])
+      if (records[strings[younger[i]].first_record].copy)
+        held_entries[bank][records[strings[younger[i]].first_record].tag[4:0]] = 1'b1;
+  endtask
+
+  // Three copies of each of eight lines, the second four entries after the first, so that the
+  // third copy finds the second as the youngest. The oldest copies take entries 4 to 7 and 20 to 23.
+  task automatic held_triples(input logic [27:0] page, input int bank);
+    int first;
+    int done_before;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    held_start(page, bank);
+    for (int group = 0; group < 2; group++) begin
+      int base;
+      base = 4 * group;
+      if (group == 0)
+        send(bank_lines(page, bank, 2, 3));
+      else
+        send(bank_lines(page, bank, 4, 7));
+      for (int k = 0; k < 4; k++)
+        send(ragged_fill(page + 1, bank_line(page + 1, bank, base + k), 1'b0));
+      for (int k = 0; k < 4; k++)
+        send(ragged_fill(page + 1, bank_line(page + 1, bank, base + k), 1'b1));
+      for (int k = 0; k < 4; k++)
+        send(random_fill(page + 1, 64 * bank_line(page + 1, bank, base + k), BYTES));
+    end
+    held_release(first, done_before, "three copies of a line four entries apart");
+    for (int group = 0; group < 2; group++)
+      for (int k = 0; k < 4; k++) begin
+        int r;
+        r = strings[first + 4 + 13 * group + k].first_record;
+        if (records[r].tag[4:0] == 5'(4 + 16 * group + k)
+            && records[strings[first + 8 + 13 * group + k].first_record].tag[4:0] == 5'(8 + 16 * group + k))
+          spaced_entries[bank][4 + 16 * group + k] = 1'b1;
+      end
+  endtask
+
+  // Entries 0 to 24 owned, the read-for-ownership pointer past entry 25, then entry 16 written out
+  // and refilled with a read for ownership, the only one waiting in the bank
+  task automatic rfo_below_pointer(input logic [27:0] page, input int bank);
+    int first;
+    int start;
+    int last;
+    int freed;
+    int refill;
+    lat_min = 1;
+    lat_max = 4;
+    wr_credit_hold = 1'b1;
+    send(random_fill(page, 0, WR_CREDITS * BYTES));
+    start = cycle;
+    while (wr_out < WR_CREDITS && cycle - start < 2000)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    first = strings.size();
+    for (int p = 1; p <= 3; p++)
+      send(bank_lines(page + 28'(p), bank, 0, 7));
+    send(random_fill(page + 4, 64 * bank_line(page + 4, bank, 0), BYTES));
+    send(ragged_fill(page + 4, bank_line(page + 4, bank, 1), 1'b0));
+    wait_requests_stop(2000);
+    wait_cycles(10);
+    last  = strings[first + 4].first_record;
+    freed = -1;
+    foreach (records[r])
+      if (r >= strings[first].first_record && int'(bank_of(records[r].line)) == bank
+          && records[r].state == REC_GRANTED && records[r].tag[4:0] == 5'd16)
+        freed = r;
+    if (freed < 0 || !records[last].rfo || records[last].tag[4:0] != 5'd25 || outstanding_by_bank[bank] != 26) begin
+      fail($sformatf("not exercised: bank %0d with entries 0 to 24 owned and a read for ownership in entry 25", bank));
+    end else begin
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {records[freed].line, 6'(random_range(0, 63))}});
+      wait_cycles(6);
+      wr_credit_hold = 1'b0;
+      wait_cycles(1);
+      wr_credit_hold = 1'b1;
+      start = cycle;
+      while (records[freed].state != REC_WRITTEN && cycle - start < 60)
+        wait_cycles(1);
+      wait_cycles(10);
+      send(ragged_fill(page + 4, bank_line(page + 4, bank, 2), 1'b0));
+      while (program_q.size() != 0 || presenting)
+        wait_cycles(1);
+      refill = strings[strings.size() - 1].first_record;
+      start  = cycle;
+      while (records[refill].state == REC_PENDING && cycle - start < 100)
+        wait_cycles(1);
+      if (records[refill].state == REC_PENDING)
+        fail($sformatf("bank %0d: read for ownership of line %h not requested, the only one waiting in its bank",
+                       bank, records[refill].line));
+      else if (records[refill].tag[4:0] != 5'd16)
+        fail($sformatf("not exercised: line %h in entry %0d of bank %0d, expected entry 16", records[refill].line,
+                       records[refill].tag[4:0], bank));
+    end
+    wr_credit_hold = 1'b0;
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_entries();
+    logic [27:0] page;
+    page = 28'h00d0000;
+    configure(1'b1, 1'b0, 1);
+    wait_quiet(2000);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        held_pairs(page, bank, shift);
+        page += 3;
+      end
+      held_triples(page, bank);
+      page += 2;
+      rfo_below_pointer(page, bank);
+      page += 5;
+    end
+    configure(1'b1, 1'b0, 128);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      require(held_entries[bank][LINES_PER_BANK-2:3] == '1,
+              $sformatf("a younger copy held in every entry from 3 to %0d of bank %0d", LINES_PER_BANK - 2, bank));
+      require(spaced_entries[bank][7:4] == '1 && spaced_entries[bank][23:20] == '1,
+              $sformatf("three copies of a line from entries 4 to 7 and 20 to 23 of bank %0d", bank));
+    end
+  endtask
+
   // A run may name several tests, separated by commas, one after the other
   task automatic run_test(input string names);
     int start;
@@ -1750,6 +2056,7 @@
       "random":    test_random();
       "order":     test_order();
       "deferred":  test_deferred();
+      "entries":   test_entries();
       default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
