@@ -39,8 +39,11 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    22   ``22_top_static_drop.rst``      top grid study      -         -         -          -         -    2.70% to 0.87% on VDD
    23   ``23_throughput_attempts.rst``  RTL, bench          -         -         -          -         -    0.948 lines a cycle
    24   ``24_reclose.rst``              both levels signed  +44.9     0         +7.5       197       0    PASS, and OPEN on the goal
+   25   ``25_clean_signoff.rst``        make signoff        +44.9     0         +7.5       -         0    16 of 16 steps, 3 h 10 min
+   26   ``26_bench_survivors.rst``      bench, mutants      -         -         -          -         -    28 of 30 and 20 of 20
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
-generated from the final layouts of run 24 by ``flow/fse_top/image.tcl`` and
-``flow/common/image.tcl``, and scaled to 900 and 700 pixels wide.
+generated from the final layouts of run 24, which runs 25 and 27 rebuilt
+byte for byte, by ``flow/fse_top/image.tcl`` and ``flow/common/image.tcl``,
+and scaled to 900 and 700 pixels wide.
