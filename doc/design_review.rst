@@ -197,14 +197,14 @@ Run numbers refer to the run records.
    R7    held    bench ``reset`` passes with pulses of 1, 2 and 5 cycles in mid-traffic
    R8    held    message model (run 05); bench ``shared`` full-bank case passes
    R9    held    the aged SS report of a path from the SRAM shows 254.2 ps for 218.0 ps (1.166)
-   R10   open    no spine registers, but the top synthesizes to 23,405 cells against 17,000
-                 (run 24)
-   R11   open    197 gcell edges over capacity after repair on the top's global route (run 24);
+   R10   open    no spine registers, but the top synthesizes to 23,397 cells against 17,000
+                 (run 27)
+   R11   open    149 gcells over capacity after repair on the top's global route (run 27);
                  detailed routing ends with no violation
    R12   held    flat timing across the hierarchy at FF in ``func_aged``: hold +3.6 ps over
-                 all paths, +51.4 ps into and +65.6 ps out of the partitions (run 24)
+                 all paths, +51.4 ps into and +65.6 ps out of the partitions (run 27)
    R13   open    the partition's outline is frozen, and the order rule's logic puts its final
-                 layout at 57.92% against 53% (run 24)
+                 layout at 57.92% against 53% (run 27)
    S1    held    bench ``snoop`` with the L2 model's poisoned copies passes
    S2    held    bench ``fallback`` passes, reason 7 included
    S3    held    bench ``interrupt`` passes with slow store data

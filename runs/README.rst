@@ -41,9 +41,10 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    24   ``24_reclose.rst``              both levels signed  +44.9     0         +7.5       197       0    PASS, and OPEN on the goal
    25   ``25_clean_signoff.rst``        make signoff        +44.9     0         +7.5       -         0    16 of 16 steps, 3 h 10 min
    26   ``26_bench_survivors.rst``      bench, mutants      -         -         -          -         -    28 of 30 and 20 of 20
+   27   ``27_release.rst``              release run 1.0     +44.9     0         +7.5       149       0    release PASS and FAIL, goal
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
-generated from the final layouts of run 24, which runs 25 and 27 rebuilt
-byte for byte, by ``flow/fse_top/image.tcl`` and ``flow/common/image.tcl``,
-and scaled to 900 and 700 pixels wide.
+generated from the final layouts of run 24, which run 25 rebuilt byte for
+byte and run 27 to the same figures, by ``flow/fse_top/image.tcl`` and
+``flow/common/image.tcl``, and scaled to 900 and 700 pixels wide.
