@@ -140,3 +140,10 @@ bar. The top fails only the throughput goal, at 0.948 lines a cycle against
 against 53%, is a target of the requirements that the project's floorplan
 and hand-off checks judge, not a sign-off bar, and stays open beside it in
 ``signoff/pending``.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit ``292e286`` (the design files of
+``83c047c``), with an empty home, ended with 9 passed and 0 failed in about
+16 minutes, the function lane with the longer bench of run 26 included.
