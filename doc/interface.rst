@@ -225,6 +225,19 @@ grant data on the way out. With ``CTRL.PARTIAL`` set, a ragged line is
 requested ownership only and written out with byte enables on the string's
 bytes alone. Every other write-out has all 64 byte enables set.
 
+A string that ends inside a line and the next string that begins in the same
+line share that line. The engine sends it once, as a combined line, when the
+next string has no fallback reason, does not end in that line, has the same
+``CTRL.PARTIAL`` setting, and its bytes and the earlier string's bytes in the
+line form one range, overlapping or adjacent. It may still send the line
+twice, as two copies (section 5.1), when the next request or its store data
+had not arrived as the earlier string's last line was cut, when 32 strings
+were in flight, or when an interrupt came. It never combines in any other
+case. A combined line has the bytes of both strings, the later string's
+where they overlap. It is a ragged line unless it covers the whole line, and
+is requested and written out as such, with byte enables on the union under
+``CTRL.PARTIAL``.
+
 4.2 Fallback
 ------------
 
@@ -257,7 +270,7 @@ stores have been issued.
 --------
 
 A string is answered done, with ``rsp_bytes`` equal to its length, once every
-one of its lines has left the ``l2_wr_`` port.
+one of its lines has left the ``l2_wr_`` port, a combined line included.
 
 4.4 Interrupt and restart
 -------------------------
@@ -289,6 +302,7 @@ The L2 answers every request with exactly one grant for its tag, in any order,
 at most one grant a cycle. A read-for-ownership grant carries the line's data,
 and the data of an ownership-only grant is ignored.
 
+A combined line is one line with one request, one grant and one write-out.
 A second line with the same address, from a later string, gets its own entry
 and tag. It is a younger copy of the line: it is requested ownership only,
 whatever its kind, and written out with byte enables on its own bytes alone,
@@ -351,6 +365,8 @@ credit within two cycles of each grant.
 Stores of an earlier string become visible before any store of a later one,
 and lines of one string leave in any order. A beat leaves ``l2_wr_`` only when
 every line of every older string has been granted or has left ``l2_wr_``. A
+combined line counts as the later string's line here, so it leaves only once
+every other line of the earlier string has been granted. A
 read of a line that was granted and not yet written out is held by the L2's
 wait of section 5.2, so a reader that has seen a later string's store also
 sees every earlier string's store. A line hit by a snoop waits for the same
@@ -385,12 +401,24 @@ address or resource.
    ==============================================  ===============================================================
    Meeting                                         Outcome
    ==============================================  ===============================================================
-   Two strings share a line (tail of one, head of  Both get entries. The younger copy is requested ownership only
-   the next)                                       once the older request has been taken. The L2 grants it after
-                                                   the older write-out, and it is written out with its own byte
-                                                   enables.
-   Three or more strings share a line              Each copy is requested after the one before it and granted
-                                                   after that one's write-out, in string order.
+   Two strings share a line (tail of one, head of  One combined line, with the union of the bytes, when section
+   the next)                                       4.1 allows it. Otherwise two copies, as below.
+   Two strings share a line and the later one      Two copies. The younger copy is requested ownership only once
+   falls back, differs in ``PARTIAL``, ends in     the older request has been taken. The L2 grants it after the
+   that line, or leaves a gap                      older write-out, and it is written out with its own byte
+                                                   enables. A string that falls back writes nothing.
+   Two strings share a line and the later request  Combined or two copies. Both outcomes are correct.
+   or its store data comes late, or 32 strings
+   are in flight
+   Shared line and an interrupt as the earlier     The earlier string is stopped before that line, and nothing is
+   string's last line is cut                       combined.
+   Shared line and an interrupt after the          The later string is stopped, and its committed bytes include
+   combined line is sent                           its bytes in the combined line.
+   A combined line and an earlier line of the      The combined line waits for write-out until that earlier line
+   same first string granted after it              is granted.
+   Three or more strings share a line              The first string's line, then the later strings as copies of
+                                                   it or as combined lines, each requested after the one before
+                                                   it and granted after that one's write-out, in string order.
    Two requests for one line at the L2             Granted in the order taken, each after the write-out of the
                                                    one before.
    Snoop while the older copy is granted and the   Hit on both entries. The L2 waits for the older write-out only.
@@ -482,6 +510,7 @@ driving them, so that the spine can OR the eight banks together.
    ``in_first``      in   6      shared: first byte of the string in the line
    ``in_last``       in   6      shared: last byte of the string in the line
    ``in_string``     in   5      shared: string slot
+   ``in_combined``   in   1      shared: a combined line, counted in two slots
    ``in_data``       in   512    shared: line data, destination aligned
    ``rq_pend_own``   out  1      an ownership-only request is waiting
    ``rq_pend_rfo``   out  1      a read-for-ownership request is waiting
@@ -503,6 +532,7 @@ driving them, so that the spine can OR the eight banks together.
    ``wo_entry``      out  5      gated: its entry
    ``wo_rfo``        out  1      gated: it frees a grant buffer
    ``wo_string``     out  5      gated: its string slot
+   ``wo_combined``   out  1      gated: a combined line, also in the slot before
    ``wo_line``       out  34     gated: line address
    ``wo_data``       out  512    gated: line data
    ``wo_be``         out  64     gated: byte enables

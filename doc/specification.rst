@@ -135,8 +135,10 @@ The top holds these units, west to east.
    ``fse_intake``       request and store-data ports, packet decode, configuration registers,
                         fallback decision
    ``fse_aligner``      builds each destination-aligned line: fill pattern replication, copy
-                        data rotation across two source beats
-   ``fse_splitter``     cuts the string into lines and marks head, interior and tail
+                        data rotation across two source beats, and the next string's first
+                        line beside it for a combined line
+   ``fse_splitter``     cuts the string into lines and marks head, interior and tail, and
+                        combines a tail line with the next string's head line (section 4.13)
    ``fse_tracker``      dispatch of lines to banks, request and write-out arbitration, grant
                         routing, credits, entry and grant-buffer accounting, SRAM spacing
    ``fse_checkpoint``   string slots, outstanding line counts, responses, interrupt, restart
@@ -189,7 +191,8 @@ The bank takes the line into its lowest free entry and writes its data into
 SRAM words ``2e`` and ``2e+1`` in the next two cycles. In the same cycle it
 compares the line address with every valid entry. With no match the entry
 waits to send its request. With a match the line is a younger copy of the
-line, such as a boundary line of back-to-back strings. It is requested
+line, such as a boundary line of back-to-back strings that could not be
+combined (section 4.13). It is requested
 ownership only, whatever its kind, and written out with byte enables on its
 own bytes, so it needs no grant buffer. If the youngest matching entry has
 not yet sent its request, the new entry is held and records it, and it waits
@@ -226,8 +229,8 @@ returns the string's count once the beat is in the port register.
 ----------------
 
 Each entry holds the state below, the line address (34 bits), the byte-valid
-mask, its kind, whether it is a younger copy, its string slot (5 bits), a
-snoop mark, the older entry it waits on while held, and the grant buffer it
+mask, its kind, whether it is a younger copy, whether it is a combined line,
+its string slot (5 bits), a snoop mark, the older entry it waits on while held, and the grant buffer it
 uses. The bytes of a string are contiguous inside a line, so the mask is held
 as the first and last valid byte (12 bits) and decoded to 64 bits at the
 drain.
@@ -274,8 +277,10 @@ and one inside the bound of five.
 ------------------------------
 
 Each string in flight holds one of 32 string slots from its first line
-until its response. A slot counts the string's lines that have been sent to a
-bank and have not yet left ``l2_wr_``. Responses leave in request order. The
+until its response. Slots are taken in a ring, so the slot before a string's
+own belongs to the string before it. A slot counts the string's lines that
+have been sent to a bank and have not yet left ``l2_wr_``. A combined line
+counts in both its strings' slots. Responses leave in request order. The
 committed progress of a stopped string is the end of its last line sent, since
 every line sent is written out. A fallback waits at the head of the splitter
 until every slot is empty.
@@ -309,34 +314,27 @@ At 32 lines a bank the budget is 32 - 4 = 28 cycles against 18. At 24 it is
 request, 13 from grant to the ``l2_wr_`` port (median, with arbitration) and
 the release.
 
-A line that shares its address with an older string's line was first held in
-its entry until the older line had left, and only then requested, so it
-stayed for a second ownership latency. Back-to-back strings of about 31 lines
-that share every boundary line held about one entry in each bank for a second
-224 cycles, about 8 of the budget, and the throughput run reached about 0.96
-lines a cycle. Under the order rule of section 4.12 the held head of a string
-also became a condition for every later string: string ``k`` was granted
-through only after its head's own ownership latency, which began when string
-``k - 1``'s tail left, once string ``k - 2`` was granted through. Such strings
-finished two at a time, about every ``L + 20`` cycles for an ownership latency
-``L``, and the throughput run fell to 0.227 lines a cycle.
-
-The shared line is therefore no longer held until the older line has left.
-It is a younger copy, requested ownership only as soon as the older copy's
-request has been taken, and the L2 grants it within 30 cycles of the older
-write-out (section 4.3). It waits only for that write-out, never for a second
-ownership latency, and it needs no grant buffer. Strings that share no line
-run at one line a cycle.
+A line that two strings share used to cost more than its place in the
+string. Held until the older line had left, its copy waited a second
+ownership latency, and under the order rule of section 4.12 every later
+string waited with it (0.227 lines a cycle on the throughput run). As a
+younger copy requested behind the older one and granted after its write-out,
+it still sent two lines to one bank in consecutive cycles, which the SRAM
+spacing turns into a lost splitter cycle, and it held its entry about 30
+cycles past the entry budget (0.948 lines a cycle). A shared line is
+therefore combined into one line where section 4.13 allows it, which takes
+one splitter cycle, one entry and one request. Younger copies remain for the
+cases that section lists.
 
 A string holds its slot from its first line until its last line has left
 ``l2_wr_``, which is its length in lines plus about 242 cycles, and longer
 when its head line is a younger copy that waits for an older string's tail.
-At one line a cycle, 12-line strings need 254 / 12, about 21 slots, and
-16-line strings whose heads waited a second ownership latency, as they did
-before younger copies, needed 500 / 16, about 31. The engine therefore has 32
-slots. With
-eight, a string of 31 lines that shares its head line held the rate near
-0.49 lines a cycle.
+A string whose last line is combined holds its slot until the combined line
+has left, as the next string's first line. At one line a cycle, 12-line
+strings need 254 / 12, about 21 slots, and 16-line strings whose heads waited
+a second ownership latency, as they did before younger copies, needed
+500 / 16, about 31. The engine therefore has 32 slots. With eight, a string
+of 31 lines that shares its head line held the rate near 0.49 lines a cycle.
 
 A copy whose source covers one line more than its destination needs one beat
 more than it writes lines, so the store data port limits such a string to
@@ -379,6 +377,10 @@ they are valid.
    ``snp_valid``     The line is compared with every valid entry as it stands in ``n``, and
                      ``snp_hit`` holds the result in ``n + 1``. Marks are set at the end of ``n``.
    ================  =================================================================================
+
+A line sent with ``in_combined`` keeps the mark in its entry, and its beat
+carries ``wo_combined``. The bank treats it like any other line, and a
+combined line that matches an older entry is a younger copy.
 
 The tracker keeps these rules, and the bank relies on them. A bank never
 receives ``in_valid`` and ``slot_grant`` in the same or consecutive cycles.
@@ -530,11 +532,85 @@ line. The processor's coherence protocol must therefore let a snoop answer
 wait on the same L2's outstanding ownership requests. This is an integration
 condition of the engine (interface description, section 5.4).
 
+A combined line (section 4.13) is the later string's first line for this
+rule. It takes that string's slot, counts only there among the lines not yet
+granted, and is offered for write-out only once that string is open, which
+needs every other line of the earlier string granted. Its bytes of both
+strings therefore become visible together, after every other line of the
+earlier string and of every older string.
+
 The rule costs a later string's owned lines the wait for the earlier string's
 last grant. With ownership after a fixed latency and no shared line, grants
 return nearly in request order and the wait is a few cycles. Grants in reverse
 string order hold every line of the later string until the earlier one is
 granted through.
+
+4.13 Combined boundary lines
+----------------------------
+
+A string that ends inside a line is often followed by one that begins in the
+same line. The splitter then sends the shared line once, as a combined line,
+with one dispatch, one entry, one request, one grant and one write-out. Its
+bytes are the union of the two strings' bytes in the line, and where they
+overlap the later string's bytes are kept. The line takes one splitter
+cycle, so a shared boundary costs no cycle and sends no two lines to one
+bank in consecutive cycles.
+
+The splitter decides as it offers string ``k``'s last line, looking at string
+``k + 1`` at the head of the request queue. The line is combined only when
+every condition of the table below holds in that cycle. Otherwise ``k``'s
+line goes alone, and ``k + 1``'s first line follows as a younger copy
+(section 4.3).
+
+.. table:: Conditions for a combined line
+
+   ===================================================================  ===========================
+   Condition                                                            Reason
+   ===================================================================  ===========================
+   ``k + 1`` is a fill or a copy at the head of the request queue       a late request is not
+                                                                        waited for
+   ``k + 1`` has no fallback reason                                     its bytes would be written
+                                                                        and then stored again by
+                                                                        the core
+   ``k + 1``'s first line has the address of ``k``'s last line          the line is shared
+   ``k + 1`` does not end in that line                                  the splitter finishes one
+                                                                        string a cycle, so a third
+                                                                        string never joins
+   ``k``'s bytes and ``k + 1``'s bytes in the line form one range,      the entry keeps its mask
+   overlapping or adjacent                                              as a first and last byte
+   both strings carry the same ``PARTIAL`` setting                      the request kind and byte
+                                                                        enables follow it
+   fewer than 32 string slots are live                                  ``k + 1`` needs a slot
+   for a copy, every source beat that ``k``'s last line and             late store data is not
+   ``k + 1``'s first line read is in the beat buffer                    waited for
+   no interrupt is seen                                                 ``k`` is stopped before
+                                                                        its last line
+   ===================================================================  ===========================
+
+The combined line's first byte is the lower of the two strings' first bytes
+in the line and its last byte the higher of their last bytes. It is requested
+ownership only when it covers the whole line or ``PARTIAL`` is set, and read
+for ownership otherwise, and its write-out has byte enables on the union
+under ``PARTIAL`` or as a younger copy, and on all 64 bytes otherwise. The
+aligner builds ``k + 1``'s first line beside ``k``'s last, from ``k + 1``'s
+pattern and phase for a fill or from its rotation and the source beats that
+follow ``k``'s in the beat buffer for a copy, and selects ``k + 1``'s bytes
+over ``k``'s. The beat buffer holds three beats, so a pair that reads four
+beats is never combined.
+
+The line is sent with ``k + 1``'s slot, which it opens, and with
+``in_combined`` set. It cuts string ``k``, counts as a line sent in both
+slots, and counts among the lines not yet granted in ``k + 1``'s slot only.
+When its beat leaves ``l2_wr_`` it leaves both slots' counts. ``k``'s
+response is therefore sent after the combined line has left, and ``k + 1``'s
+after it. The splitter goes on with ``k + 1``'s second line in the next
+cycle, and the slot look-ahead of section 4.5 looks at that line's bank.
+
+An interrupt seen in the cycle of ``k``'s last line stops ``k`` before that
+line, and nothing is combined. Once the combined line is sent, ``k`` has no
+line left to cut, and an interrupt stops ``k + 1``, whose committed progress
+includes its bytes in the combined line.
+
 
 5 Memories
 ==========
