@@ -173,7 +173,65 @@ the interface description before the RTL.
    ==  ========  =====================================================  =====================================================  =========================================
 
 
-4 State of the findings
+4 Review of combined boundary lines
+===================================
+
+Release 1.0 missed the throughput goal because a line that two strings share
+made two entries, two requests and a younger copy that held its entry past
+the budget. The revision sends such a line once, as a combined line
+(specification, section 4.13). The revision was reviewed first against the
+plan, with the findings V1 to V4. The specification and the interface
+description were then written, and reviewed under the same terms by a
+reviewer who had no part in the change and had only the requirements and the
+two documents, with the findings W1 to W4. Every fix below was taken into
+the documents before the RTL was judged.
+
+.. table:: Findings of the review of combined lines
+
+   ==  ========  =====================================================  =====================================================  =========================================
+   Id  Severity  Failing case                                           Fix                                                    Covered by
+   ==  ========  =====================================================  =====================================================  =========================================
+   V1  high      String ``k`` covers lines A, B and C and ends inside   The combined line is the later string's first line     message model with a combined line and
+                 C, and ``k + 1`` starts in C. Treated as ``k``'s last  for the order rule. It is written out only once every  the reader; bench order check on every
+                 line, C leaves once ``k`` is open while B is only      line of ``k`` is granted, and counts toward ``k``'s    beat; combined line with an earlier line
+                 requested, and a reader sees ``k + 1``'s bytes in C,   response.                                              of ``k`` granted last
+                 then old data in B.
+   V2  high      Back-to-back 6-line fills keep all 32 slots live. The  Combine only when a slot is free for ``k + 1``.        bench: short strings that fill every slot
+                 slot index for ``k + 1`` wraps onto the oldest live                                                           with shared lines
+                 string, whose response is lost.
+   V3  high      ``k + 1`` falls back as short or faulted. Its head     Combine only when ``k + 1`` has no fallback reason.    bench: shared line followed by a short, a
+                 bytes leave inside the combined line, and the core                                                            faulted and a non-write-back string
+                 then stores them again.
+   V4  medium    In partial mode a ragged combined line is requested    Combine only when both strings carry the same          bench: partial mode with shared lines and
+                 for ownership with 64 byte enables. A configuration    ``PARTIAL`` setting. In partial mode request           a packet that changes it between them
+                 packet between the strings is not seen by the          ownership only with byte enables on the union.
+                 splitter's look-ahead.
+   W1  high      ``k`` is L0 and part of L1, ``k + 1`` the rest of L1   The combined line counts among ``k``'s lines not yet   message model; bench: the combined
+                 and L2. Counted as not granted in ``k + 1``'s slot     granted, with ``k``'s slot, and its entry reads the    line's grant held back while the other
+                 alone, the combined line C lets ``k`` be granted       next slot's open bit for its write-out. ``k`` is       lines are granted, with the order check
+                 through while C waits for its grant, so L2 leaves and  granted through only once C is granted.                on every beat
+                 a reader sees L2 new and L1 old.
+   W2  medium    With a low ``SHORT_LEN``, a one-line ``k`` has no      Never combine when ``k``'s last line is also its       bench: one-line strings with shared lines
+                 slot yet, so combining needs two slots while one is    first.                                                 and every slot live
+                 checked. The second lands on a live slot.
+   W3  medium    Back-to-back copies of ``n`` lines that share every    Specification, section 4.13, gives the bound of        bench ``workload`` (fills); the bound
+                 boundary need ``n`` beats for ``n - 1`` lines, so the  ``(n - 1) / n`` for such copies and limits the claim   for copies is stated
+                 claim of no lost cycle does not hold for copies.       of no lost cycle to fills.
+   W4  low       The interface text gave two copies after an            Interface description, section 4.1, gives the          bench: shared-line cases for each row
+                 interrupt or a fallback, where there are none or one,  outcome of each case in a table.
+                 and did not list a copy pair that reads four beats.
+   ==  ========  =====================================================  =====================================================  =========================================
+
+Cases that held under the second review: adjacent and overlapping fills, a
+gap, byte enables with and without ``PARTIAL``, a configuration packet
+between the strings, every fallback reason, an interrupt in the cycle of
+``k``'s last line and after the combined line, grants and snoops before and
+after the combined line's grant, the slot ring's wrap from 31 to 0, credits,
+entries and grant buffers, the SRAM spacing and look-ahead, and reset in
+mid-traffic.
+
+
+5 State of the findings
 =======================
 
 The table below gives the state of each finding and the run that shows it.

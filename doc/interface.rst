@@ -226,17 +226,30 @@ requested ownership only and written out with byte enables on the string's
 bytes alone. Every other write-out has all 64 byte enables set.
 
 A string that ends inside a line and the next string that begins in the same
-line share that line. The engine sends it once, as a combined line, when the
-next string has no fallback reason, does not end in that line, has the same
-``CTRL.PARTIAL`` setting, and its bytes and the earlier string's bytes in the
-line form one range, overlapping or adjacent. It may still send the line
-twice, as two copies (section 5.1), when the next request or its store data
-had not arrived as the earlier string's last line was cut, when 32 strings
-were in flight, or when an interrupt came. It never combines in any other
-case. A combined line has the bytes of both strings, the later string's
-where they overlap. It is a ragged line unless it covers the whole line, and
-is requested and written out as such, with byte enables on the union under
-``CTRL.PARTIAL``.
+line share that line. The engine can send it once, as a combined line, with
+the bytes of both strings, the later string's where they overlap. A combined
+line is a ragged line unless it covers the whole line, and is requested and
+written out as such, with byte enables on the union under ``CTRL.PARTIAL``.
+The table below gives the outcome for a shared line.
+
+.. table:: Shared line of strings ``k`` and ``k + 1``
+
+   ==================================================================  =========================================
+   Case                                                                Writes of the shared line
+   ==================================================================  =========================================
+   ``k + 1`` falls back                                                one, ``k``'s bytes alone
+   ``k + 1`` ends in the line, ``k`` starts in it, the two strings'    two, a copy for each string (section 5.1)
+   bytes leave a gap, ``CTRL.PARTIAL`` differs, or the two lines
+   of a copy read four source beats
+   ``k + 1``'s request or store data arrives late, or 32 strings are   one combined line or two copies
+   in flight
+   an interrupt is seen as ``k``'s last line is cut                    none, ``k`` is stopped before the line
+                                                                       and ``k + 1`` is answered stopped with 0
+   any other case                                                      one combined line
+   ==================================================================  =========================================
+
+The two lines of a copy read four source beats when ``k``'s last line reads
+two beats and ``k + 1``'s first line reads two.
 
 4.2 Fallback
 ------------
@@ -365,8 +378,9 @@ credit within two cycles of each grant.
 Stores of an earlier string become visible before any store of a later one,
 and lines of one string leave in any order. A beat leaves ``l2_wr_`` only when
 every line of every older string has been granted or has left ``l2_wr_``. A
-combined line counts as the later string's line here, so it leaves only once
-every other line of the earlier string has been granted. A
+combined line counts as a line of both strings here. It leaves only once
+every line of the earlier string, itself included, has been granted, and the
+later string's lines leave only once it has been granted. A
 read of a line that was granted and not yet written out is held by the L2's
 wait of section 5.2, so a reader that has seen a later string's store also
 sees every earlier string's store. A line hit by a snoop waits for the same
@@ -401,21 +415,16 @@ address or resource.
    ==============================================  ===============================================================
    Meeting                                         Outcome
    ==============================================  ===============================================================
-   Two strings share a line (tail of one, head of  One combined line, with the union of the bytes, when section
-   the next)                                       4.1 allows it. Otherwise two copies, as below.
-   Two strings share a line and the later one      Two copies. The younger copy is requested ownership only once
-   falls back, differs in ``PARTIAL``, ends in     the older request has been taken. The L2 grants it after the
-   that line, or leaves a gap                      older write-out, and it is written out with its own byte
-                                                   enables. A string that falls back writes nothing.
-   Two strings share a line and the later request  Combined or two copies. Both outcomes are correct.
-   or its store data comes late, or 32 strings
-   are in flight
-   Shared line and an interrupt as the earlier     The earlier string is stopped before that line, and nothing is
-   string's last line is cut                       combined.
+   Two strings share a line (tail of one, head of  One combined line or two copies, as the table of section 4.1
+   the next)                                       gives.
+   Two copies of a shared line                     The younger copy is requested ownership only once the older
+                                                   request has been taken. The L2 grants it after the older
+                                                   write-out, and it is written out with its own byte enables.
    Shared line and an interrupt after the          The later string is stopped, and its committed bytes include
    combined line is sent                           its bytes in the combined line.
-   A combined line and an earlier line of the      The combined line waits for write-out until that earlier line
-   same first string granted after it              is granted.
+   A combined line and a line of the earlier       The combined line waits for write-out until that line is
+   string granted after it                         granted. Lines of the later string wait until the combined
+                                                   line is granted.
    Three or more strings share a line              The first string's line, then the later strings as copies of
                                                    it or as combined lines, each requested after the one before
                                                    it and granted after that one's write-out, in string order.
@@ -510,7 +519,8 @@ driving them, so that the spine can OR the eight banks together.
    ``in_first``      in   6      shared: first byte of the string in the line
    ``in_last``       in   6      shared: last byte of the string in the line
    ``in_string``     in   5      shared: string slot
-   ``in_combined``   in   1      shared: a combined line, counted in two slots
+   ``in_combined``   in   1      shared: a combined line, written out once the next
+                                  slot is open
    ``in_data``       in   512    shared: line data, destination aligned
    ``rq_pend_own``   out  1      an ownership-only request is waiting
    ``rq_pend_rfo``   out  1      a read-for-ownership request is waiting
@@ -532,7 +542,7 @@ driving them, so that the spine can OR the eight banks together.
    ``wo_entry``      out  5      gated: its entry
    ``wo_rfo``        out  1      gated: it frees a grant buffer
    ``wo_string``     out  5      gated: its string slot
-   ``wo_combined``   out  1      gated: a combined line, also in the slot before
+   ``wo_combined``   out  1      gated: a combined line, also in the next slot
    ``wo_line``       out  34     gated: line address
    ``wo_data``       out  512    gated: line data
    ``wo_be``         out  64     gated: byte enables

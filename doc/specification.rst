@@ -323,7 +323,7 @@ it still sent two lines to one bank in consecutive cycles, which the SRAM
 spacing turns into a lost splitter cycle, and it held its entry about 30
 cycles past the entry budget (0.948 lines a cycle). A shared line is
 therefore combined into one line where section 4.13 allows it, which takes
-one splitter cycle, one entry and one request. Younger copies remain for the
+one entry, one request and, for a fill, one splitter cycle. Younger copies remain for the
 cases that section lists.
 
 A string holds its slot from its first line until its last line has left
@@ -379,8 +379,10 @@ they are valid.
    ================  =================================================================================
 
 A line sent with ``in_combined`` keeps the mark in its entry, and its beat
-carries ``wo_combined``. The bank treats it like any other line, and a
-combined line that matches an older entry is a younger copy.
+carries ``wo_combined``. Its slot for the write-out is offered only while
+the bit of the slot after its own is set in ``wo_open``. The bank treats it
+like any other line otherwise, and a combined line that matches an older
+entry is a younger copy.
 
 The tracker keeps these rules, and the bank relies on them. A bank never
 receives ``in_valid`` and ``slot_grant`` in the same or consecutive cycles.
@@ -533,11 +535,14 @@ wait on the same L2's outstanding ownership requests. This is an integration
 condition of the engine (interface description, section 5.4).
 
 A combined line (section 4.13) is the later string's first line for this
-rule. It takes that string's slot, counts only there among the lines not yet
-granted, and is offered for write-out only once that string is open, which
-needs every other line of the earlier string granted. Its bytes of both
-strings therefore become visible together, after every other line of the
-earlier string and of every older string.
+rule. It is counted among the earlier string's lines not yet granted, so the
+earlier string is granted through only once it is granted, and it is offered
+for write-out only once the later string is open. Its entry keeps the open
+bit of the slot after its own for the write-out and its own slot's bit for
+the request, so that it takes a grant buffer as a line of the earlier string
+would. Its bytes of both strings therefore become visible together, after
+every line of the earlier string and of every older string has been
+granted.
 
 The rule costs a later string's owned lines the wait for the earlier string's
 last grant. With ownership after a fixed latency and no shared line, grants
@@ -580,6 +585,8 @@ line goes alone, and ``k + 1``'s first line follows as a younger copy
    overlapping or adjacent                                              as a first and last byte
    both strings carry the same ``PARTIAL`` setting                      the request kind and byte
                                                                         enables follow it
+   ``k``'s last line is not its first line                              ``k`` already holds its
+                                                                        slot, so one slot is opened
    fewer than 32 string slots are live                                  ``k + 1`` needs a slot
    for a copy, every source beat that ``k``'s last line and             late store data is not
    ``k + 1``'s first line read is in the beat buffer                    waited for
@@ -598,13 +605,23 @@ follow ``k``'s in the beat buffer for a copy, and selects ``k + 1``'s bytes
 over ``k``'s. The beat buffer holds three beats, so a pair that reads four
 beats is never combined.
 
-The line is sent with ``k + 1``'s slot, which it opens, and with
-``in_combined`` set. It cuts string ``k``, counts as a line sent in both
-slots, and counts among the lines not yet granted in ``k + 1``'s slot only.
-When its beat leaves ``l2_wr_`` it leaves both slots' counts. ``k``'s
-response is therefore sent after the combined line has left, and ``k + 1``'s
-after it. The splitter goes on with ``k + 1``'s second line in the next
-cycle, and the slot look-ahead of section 4.5 looks at that line's bank.
+The line is sent as ``k``'s last line, with ``k``'s slot and with
+``in_combined`` set, and it opens ``k + 1``'s slot in the same cycle. It
+cuts ``k``, counts as a line sent in both slots, and counts among the lines
+not yet granted in ``k``'s slot only, so ``k`` is granted through only once
+the combined line is granted. Its entry reads the open bit of the slot after
+its own (section 4.12), so its beat leaves only once ``k + 1`` is open. When
+the beat leaves ``l2_wr_`` it leaves both slots' counts. ``k``'s response is
+therefore sent after the combined line has left, and ``k + 1``'s after it.
+The splitter goes on with ``k + 1``'s second line in the next cycle, and the
+slot look-ahead of section 4.5 looks at that line's bank.
+
+A copy's combined line reads the last source beat of ``k`` and the first of
+``k + 1`` in one cycle, while the store data port delivers one beat a
+cycle. Back-to-back copies of ``n`` lines each that share every boundary
+line therefore run at no more than ``(n - 1) / n`` lines a cycle, and when
+``k + 1``'s first beat has not arrived as ``k``'s last line is cut, the line
+is sent twice. The claim of no lost cycle holds for fills.
 
 An interrupt seen in the cycle of ``k``'s last line stops ``k`` before that
 line, and nothing is combined. Once the combined line is sent, ``k`` has no
