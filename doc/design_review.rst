@@ -183,7 +183,8 @@ the budget. The revision sends such a line once, as a combined line
 plan, with the findings V1 to V4. The specification and the interface
 description were then written, and reviewed under the same terms by a
 reviewer who had no part in the change and had only the requirements and the
-two documents, with the findings W1 to W4. Every fix below was taken into
+two documents, with the findings W1 to W4. W5 was found by reasoning on the
+fix of W1. Every fix below was taken into
 the documents before the RTL was judged.
 
 .. table:: Findings of the review of combined lines
@@ -220,6 +221,12 @@ the documents before the RTL was judged.
    W4  low       The interface text gave two copies after an            Interface description, section 4.1, gives the          bench: shared-line cases for each row
                  interrupt or a fallback, where there are none or one,  outcome of each case in a table.
                  and did not list a copy pair that reads four beats.
+   W5  high      Found by reasoning after the review. A ragged          A combined line is always requested ownership only     message and pipeline models with a
+                 combined line requested for ownership holds its        and written out with byte enables on the union, as a   combined line; bench kind and byte
+                 buffer until the later string opens. With two buffers  younger copy is, so it holds no buffer.                enables of every combined line
+                 of its bank held by lines of later strings, the
+                 earlier string's ragged head in the same bank never
+                 gets a buffer, and nothing opens.
    ==  ========  =====================================================  =====================================================  =========================================
 
 Cases that held under the second review: adjacent and overlapping fills, a

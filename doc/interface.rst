@@ -228,8 +228,9 @@ bytes alone. Every other write-out has all 64 byte enables set.
 A string that ends inside a line and the next string that begins in the same
 line share that line. The engine can send it once, as a combined line, with
 the bytes of both strings, the later string's where they overlap. A combined
-line is a ragged line unless it covers the whole line, and is requested and
-written out as such, with byte enables on the union under ``CTRL.PARTIAL``.
+line is always requested ownership only and written out with byte enables on
+the union, as a younger copy is (section 5.1), whatever ``CTRL.PARTIAL``
+says. The L2 merges its bytes.
 The table below gives the outcome for a shared line.
 
 .. table:: Shared line of strings ``k`` and ``k + 1``
