@@ -225,13 +225,13 @@ grant data on the way out. With ``CTRL.PARTIAL`` set, a ragged line is
 requested ownership only and written out with byte enables on the string's
 bytes alone. Every other write-out has all 64 byte enables set.
 
-A string that ends inside a line and the next string that begins in the same
-line share that line. The engine can send it once, as a combined line, with
+When a string begins in the line in which the string before it ends, the two
+strings share that line. The engine can send it once, as a combined line, with
 the bytes of both strings, the later string's where they overlap. A combined
 line is always requested ownership only and written out with byte enables on
 the union, as a younger copy is (section 5.1), whatever ``CTRL.PARTIAL``
-says. The L2 merges its bytes.
-The table below gives the outcome for a shared line.
+says. The L2 merges its bytes. Its tag carries the earlier string's slot. The
+table below gives the outcome for a shared line.
 
 .. table:: Shared line of strings ``k`` and ``k + 1``
 
