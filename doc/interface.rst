@@ -32,7 +32,7 @@ RTL and the testbench.
    ``REQ_CREDITS``       16     ``l2_req_`` credits held at reset
    ``WR_CREDITS``        16     ``l2_wr_`` credits held at reset
    ``GNT_CREDITS``       4      ``l2_gnt_`` credits the L2 holds at reset
-   ``RFO_BUFFERS``       3      grant buffers in each bank
+   ``RFO_BUFFERS``       4      grant buffers in each bank
    ``SCAN_CHAINS_BANK``  4      scan chains in each partition
    ``SCAN_CHAINS_TOP``   4      scan chains of the top's own registers
    ====================  =====  =========================================
@@ -458,8 +458,8 @@ address or resource.
    earlier string's line                           older string has been granted or has left.
    Snoop and owned line of a string that must      Hit. The line is written out next once the older strings are
    wait for older strings                          granted, and the L2 waits for it.
-   Ragged lines of later strings and a bank's      Lines of strings that must wait take at most two of the
-   grant buffers                                   bank's three buffers.
+   Ragged lines of later strings and a bank's      Lines of strings that must wait take at most three of the
+   grant buffers                                   bank's four buffers.
    A string slot freed and taken by a new string   The slot's lines may leave only once every older string is
                                                    granted through. Its first line cannot be owned before then.
    The last grant of an older string and a         The younger line is offered for write-out a few cycles after

@@ -464,7 +464,7 @@ has a pointer to the entry after the one last taken for that kind, and the
 offer is the first eligible waiting entry of that kind at or above the
 pointer, wrapping past the highest entry. Every ownership-only entry is
 eligible. A read-for-ownership entry is eligible when its string is open, or
-when its string is not open and fewer than two of the bank's grant buffers
+when its string is not open and fewer than three of the bank's grant buffers
 are held by lines whose strings were not open when they were requested
 (section 4.12). A slot is offered in the same way from a pointer of its own,
 among owned entries of open strings only: to the first marked one if any is
@@ -508,14 +508,19 @@ A reused slot's first line needs a request and a grant before it is owned,
 which takes far longer than the two cycles of the bus, so a stale bit is never
 used.
 
-Each bank has three grant buffers. Lines whose strings were not open when
-they were requested hold at most two of them, so one buffer is always free or
-held by a line of an open string. Otherwise later ragged lines could hold
-every buffer of a bank, owned and not open, while an earlier string's ragged
-line in that bank, not yet offered, could never be requested. With two buffers and this limit at one, a bank could serve only
+Each bank has four grant buffers (``RFO_BUFFERS``). Lines whose strings were
+not open when they were requested hold at most three of them, so one buffer
+is always free or held by a line of an open string. Otherwise later ragged
+lines could hold every buffer of a bank, owned and not open, while an earlier
+string's ragged line in that bank, not yet offered, could never be
+requested. With two buffers and this limit at one, a bank could serve only
 one ragged line of the later strings at a time, which caps 32-line strings
-with ragged ends near 0.68 lines a cycle. A third buffer restores the read
-for ownership capacity that the engine had before the rule.
+with ragged ends near 0.68 lines a cycle. A third buffer restored the read
+for ownership capacity that the engine had before the rule. The fourth
+serves strings that start at a random offset in each page. Their ragged
+first lines all fall in banks 0 and 4 (line 0 of a page), each holds its
+buffer for about 240 cycles while its string waits to open, and with a limit
+of two such lines a bank held back one request in the throughput run.
 
 With this rule the oldest string that is not granted through always gains.
 Each of its lines waits for a request or for its grant. A grant that the L2

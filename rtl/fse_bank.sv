@@ -17,6 +17,7 @@ module fse_bank
   input  logic [5:0]              in_first,
   input  logic [5:0]              in_last,
   input  logic [SLOT_BITS-1:0]    in_string,
+  input  logic                    in_combined,
   input  logic [511:0]            in_data,
 
   output logic                    rq_pend_own,
@@ -41,6 +42,7 @@ module fse_bank
   output logic [4:0]              wo_entry,
   output logic                    wo_rfo,
   output logic [SLOT_BITS-1:0]    wo_string,
+  output logic                    wo_combined,
   output logic [33:0]             wo_line,
   output logic [511:0]            wo_data,
   output logic [63:0]             wo_be,
@@ -72,6 +74,7 @@ module fse_bank
   logic [BYTE_INDEX_BITS-1:0]    in_first_q;
   logic [BYTE_INDEX_BITS-1:0]    in_last_q;
   logic [SLOT_BITS-1:0]          in_string_q;
+  logic                          in_combined_q;
   logic [DATA_BITS-1:0]          in_data_q;
 
   logic                          rq_grant_q;
@@ -136,12 +139,13 @@ module fse_bank
   );
 
   always_ff @(posedge in_clk) begin
-    in_line_q   <= in_line;
-    in_kind_q   <= in_kind;
-    in_first_q  <= in_first;
-    in_last_q   <= in_last;
-    in_string_q <= in_string;
-    in_data_q   <= in_data;
+    in_line_q     <= in_line;
+    in_kind_q     <= in_kind;
+    in_first_q    <= in_first;
+    in_last_q     <= in_last;
+    in_string_q   <= in_string;
+    in_combined_q <= in_combined;
+    in_data_q     <= in_data;
   end
 
   fse_clock_gate u_gnt_gate (
@@ -171,6 +175,7 @@ module fse_bank
   logic [LINES_PER_BANK-1:0][BYTE_INDEX_BITS-1:0]   entry_last;
   logic [LINES_PER_BANK-1:0]                        entry_kind;
   logic [LINES_PER_BANK-1:0][SLOT_BITS-1:0]         entry_string;
+  logic [LINES_PER_BANK-1:0]                        entry_combined;
   logic [LINES_PER_BANK-1:0][BUFFER_BITS-1:0]       entry_buffer;
   logic [BUFFER_BITS-1:0]                           free_buffer;
   logic                                             closed_room;
@@ -195,6 +200,7 @@ module fse_bank
     .in_first       (in_first_q),
     .in_last        (in_last_q),
     .in_string      (in_string_q),
+    .in_combined    (in_combined_q),
     .new_entry      (new_entry),
     .entry_valid    (entry_valid),
     .entry_youngest (entry_youngest),
@@ -227,6 +233,7 @@ module fse_bank
     .entry_last     (entry_last),
     .entry_kind     (entry_kind),
     .entry_string   (entry_string),
+    .entry_combined (entry_combined),
     .entry_buffer   (entry_buffer)
   );
 
@@ -275,6 +282,7 @@ module fse_bank
     .entry_last     (entry_last),
     .entry_kind     (entry_kind),
     .entry_string   (entry_string),
+    .entry_combined (entry_combined),
     .entry_buffer   (entry_buffer),
     .slot_grant     (slot_grant_q),
     .slot_entry     (slot_entry),
@@ -286,6 +294,7 @@ module fse_bank
     .wo_entry       (wo_entry),
     .wo_rfo         (wo_rfo),
     .wo_string      (wo_string),
+    .wo_combined    (wo_combined),
     .wo_line        (wo_line),
     .wo_data        (wo_data),
     .wo_be          (wo_be)

@@ -24,6 +24,7 @@ module fse_bank_drain
   input  logic [LINES_PER_BANK-1:0][$clog2(BYTES)-1:0] entry_last,
   input  logic [LINES_PER_BANK-1:0]                    entry_kind,
   input  logic [LINES_PER_BANK-1:0][SLOT_BITS-1:0]     entry_string,
+  input  logic [LINES_PER_BANK-1:0]                    entry_combined,
   input  logic [LINES_PER_BANK-1:0][$clog2(RFO_BUFFERS)-1:0] entry_buffer,
 
   // Slot and SRAM read
@@ -39,6 +40,7 @@ module fse_bank_drain
   output logic [ENTRY_BITS-1:0]                        wo_entry,
   output logic                                         wo_rfo,
   output logic [SLOT_BITS-1:0]                         wo_string,
+  output logic                                         wo_combined,
   output logic [LINE_BITS-1:0]                         wo_line,
   output logic [DATA_BITS-1:0]                         wo_data,
   output logic [BYTES-1:0]                             wo_be
@@ -59,6 +61,7 @@ module fse_bank_drain
   logic [ENTRY_BITS-1:0]                   drain_entry_q;
 
   logic                                    drain_rfo;
+  logic                                    drain_combined;
   logic [BUFFER_BITS-1:0]                  drain_buffer;
   logic [BYTES-1:0]                        mask;
   logic [DATA_BITS-1:0]                    buffer_line;
@@ -175,9 +178,11 @@ module fse_bank_drain
   // Merge
   // --------------------------------------------------------------------------
 
-  // The entry stays unchanged until its release, which comes after the beat
-  assign drain_rfo    = entry_kind[drain_entry_q] == KIND_RFO;
-  assign drain_buffer = entry_buffer[drain_entry_q];
+  // The entry stays unchanged until its release, which comes after the beat.
+  // A combined line's entry keeps the slot after its own.
+  assign drain_rfo      = entry_kind[drain_entry_q] == KIND_RFO;
+  assign drain_combined = entry_combined[drain_entry_q];
+  assign drain_buffer   = entry_buffer[drain_entry_q];
 
   always_comb begin
     for (int i = 0; i < BYTES; i++) begin
@@ -240,19 +245,21 @@ module fse_bank_drain
 
   always_ff @(posedge out_clk) begin
     if (merge_high_q) begin
-      wo_entry  <= drain_entry_q;
-      wo_rfo    <= drain_rfo;
-      wo_string <= entry_string[drain_entry_q];
-      wo_line   <= entry_line[drain_entry_q];
-      wo_data   <= {high_merged, low_q};
-      wo_be     <= drain_rfo ? '1 : mask;
+      wo_entry    <= drain_entry_q;
+      wo_rfo      <= drain_rfo;
+      wo_string   <= entry_string[drain_entry_q] - SLOT_BITS'(drain_combined);
+      wo_combined <= drain_combined;
+      wo_line     <= entry_line[drain_entry_q];
+      wo_data     <= {high_merged, low_q};
+      wo_be       <= drain_rfo ? '1 : mask;
     end else begin
-      wo_entry  <= '0;
-      wo_rfo    <= 1'b0;
-      wo_string <= '0;
-      wo_line   <= '0;
-      wo_data   <= '0;
-      wo_be     <= '0;
+      wo_entry    <= '0;
+      wo_rfo      <= 1'b0;
+      wo_string   <= '0;
+      wo_combined <= 1'b0;
+      wo_line     <= '0;
+      wo_data     <= '0;
+      wo_be       <= '0;
     end
   end
 
@@ -292,7 +299,11 @@ module fse_bank_drain
   // cycles before, because a reset clears the tracker's wo_open before it
   // reaches the far banks, under beats already granted.
   a_beat_open: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
-    wo_valid |-> $past(wo_open, 3)[wo_string]);
+    wo_valid |-> $past(wo_open, 3)[wo_string + SLOT_BITS'(wo_combined)]);
+
+  // A combined line holds no grant buffer
+  a_combined_own: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    wo_valid && wo_combined |-> !wo_rfo);
 `endif
 
 endmodule

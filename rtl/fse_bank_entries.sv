@@ -16,6 +16,7 @@ module fse_bank_entries
   input  logic [$clog2(BYTES)-1:0]                     in_first,
   input  logic [$clog2(BYTES)-1:0]                     in_last,
   input  logic [SLOT_BITS-1:0]                         in_string,
+  input  logic                                         in_combined,
   output logic [ENTRY_BITS-1:0]                        new_entry,
 
   // Compares
@@ -50,12 +51,13 @@ module fse_bank_entries
   input  logic                                         rel_valid,
   input  logic [ENTRY_BITS-1:0]                        rel_entry,
 
-  // Entry contents
+  // Entry contents, the string slot being the next one for a combined line
   output logic [LINES_PER_BANK-1:0][LINE_BITS-1:0]     entry_line,
   output logic [LINES_PER_BANK-1:0][$clog2(BYTES)-1:0] entry_first,
   output logic [LINES_PER_BANK-1:0][$clog2(BYTES)-1:0] entry_last,
   output logic [LINES_PER_BANK-1:0]                    entry_kind,
   output logic [LINES_PER_BANK-1:0][SLOT_BITS-1:0]     entry_string,
+  output logic [LINES_PER_BANK-1:0]                    entry_combined,
   output logic [LINES_PER_BANK-1:0][$clog2(RFO_BUFFERS)-1:0] entry_buffer
 );
 
@@ -159,6 +161,7 @@ module fse_bank_entries
   logic [ENTRY_BITS-1:0]         own_offered_q;
   logic [ENTRY_BITS-1:0]         rfo_offered_q;
   logic                          rfo_offered_open_q;
+  logic                          own_offered_combined_q;
   logic [ENTRY_BITS-1:0]         slot_offered_q;
   logic [ENTRY_BITS-1:0]         request_entry;
   logic [LINES_PER_BANK-1:0]     own_after_q;
@@ -254,7 +257,8 @@ module fse_bank_entries
   // Each entry keeps the open bit of its own string, one cycle behind the
   // input register, to take the slot select off the offer paths. In the
   // cycle after an allocation the bit still belongs to the entry's previous
-  // string, so the entry counts as not open then.
+  // string, so the entry counts as not open then. A combined line reads the
+  // bit of the next string, whose slot its entry keeps.
   always_ff @(posedge clk) begin
     for (int e = 0; e < LINES_PER_BANK; e++) begin
       if (reset) begin
@@ -339,6 +343,12 @@ module fse_bank_entries
   // Line fields
   // --------------------------------------------------------------------------
 
+  // A combined line is written out once the next string is open, so its
+  // entry keeps the slot after its own, and its own slot is one less
+  logic [SLOT_BITS-1:0] in_open_string;
+
+  assign in_open_string = in_string + SLOT_BITS'(in_combined);
+
   for (genvar e = 0; e < LINES_PER_BANK; e++) begin : g_entry
 
     logic                       entry_clk;
@@ -347,6 +357,7 @@ module fse_bank_entries
     logic [$clog2(BYTES)-1:0]   last_q;
     logic                       kind_q;
     logic [SLOT_BITS-1:0]       string_q;
+    logic                       combined_q;
 
     fse_clock_gate u_gate (
       .clk_in      (clk),
@@ -356,19 +367,21 @@ module fse_bank_entries
     );
 
     always_ff @(posedge entry_clk) begin
-      line_q   <= in_line;
-      first_q  <= in_first;
-      last_q   <= in_last;
-      kind_q   <= in_kind;
-      string_q <= in_string;
+      line_q     <= in_line;
+      first_q    <= in_first;
+      last_q     <= in_last;
+      kind_q     <= in_kind;
+      string_q   <= in_open_string;
+      combined_q <= in_combined;
     end
 
-    assign entry_line[e]   = line_q;
-    assign entry_first[e]  = first_q;
-    assign entry_last[e]   = last_q;
-    assign entry_kind[e]   = kind_q && !copy_q[e];
-    assign entry_string[e] = string_q;
-    assign entry_buffer[e] = buffer_q[e];
+    assign entry_line[e]     = line_q;
+    assign entry_first[e]    = first_q;
+    assign entry_last[e]     = last_q;
+    assign entry_kind[e]     = kind_q && !copy_q[e];
+    assign entry_string[e]   = string_q;
+    assign entry_combined[e] = combined_q;
+    assign entry_buffer[e]   = buffer_q[e];
 
   end
 
@@ -433,6 +446,13 @@ module fse_bank_entries
     rfo_offered_open_q <= open[rfo_offer_q];
   end
 
+  // The combined flag of the offered ownership-only entry is taken a cycle
+  // ahead too. A combined line is never read for ownership, and its entry
+  // keeps the next slot, so its own slot is one less.
+  always_ff @(posedge clk) begin
+    own_offered_combined_q <= entry_combined[own_offer_q];
+  end
+
   // --------------------------------------------------------------------------
   // Request register
   // --------------------------------------------------------------------------
@@ -449,7 +469,7 @@ module fse_bank_entries
     rq_kind   <= rq_grant && rq_grant_rfo;
     rq_entry  <= rq_grant ? request_entry : '0;
     rq_line   <= rq_grant ? entry_line[request_entry] : '0;
-    rq_string <= rq_grant ? entry_string[request_entry] : '0;
+    rq_string <= rq_grant ? entry_string[request_entry] - SLOT_BITS'(!rq_grant_rfo && own_offered_combined_q) : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -527,6 +547,10 @@ module fse_bank_entries
 
   a_release_drained: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     rel_valid |-> state_q[rel_entry] == DRAINING);
+
+  // A combined line is requested ownership only and holds no grant buffer
+  a_combined_own: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    rq_grant && rq_grant_rfo |-> !entry_combined[request_entry]);
 `endif
 
 endmodule

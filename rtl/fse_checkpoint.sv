@@ -13,12 +13,16 @@ module fse_checkpoint
   input  logic [SLOT_BITS-1:0]    line_string,
   input  logic                    line_final,
   input  logic                    line_opens,
+  input  logic                    line_combined,
   input  logic [ID_BITS-1:0]      string_id,
   input  logic [LENGTH_BITS-1:0]  string_length,
+  input  logic [ID_BITS-1:0]      next_id,
+  input  logic [LENGTH_BITS-1:0]  next_length,
 
   // Lines that have left the write-out port
   input  logic                    written_valid,
   input  logic [SLOT_BITS-1:0]    written_string,
+  input  logic                    written_combined,
 
   // String stopped by an interrupt
   input  logic                    stop,
@@ -69,34 +73,77 @@ module fse_checkpoint
   logic [SLOT_BITS:0]                       occupied;
   logic                                     opening;
   logic                                     head_ready;
+  logic [STRING_SLOTS-1:0]                  sent_hit;
+  logic [STRING_SLOTS-1:0]                  written_hit;
+  logic [ID_BITS-1:0]                       open_id;
+  logic [LENGTH_BITS-1:0]                   open_length;
 
-  assign opening         = go & line_opens;
+  // A combined line is the last line of a started string and opens the
+  // next string's slot, the slot after its own
+  assign opening         = go & (line_opens | line_combined);
   assign head_ready      = ~slots_empty & finished[head_index];
   assign slot_free_index = tail_index;
   assign slots_full      = occupied == (SLOT_BITS+1)'(STRING_SLOTS);
   assign slots_empty     = occupied == '0;
   assign slot_cut        = cut_done;
   assign slot_head       = head_index;
+  assign open_id         = line_combined ? next_id : string_id;
+  assign open_length     = line_combined ? next_length : string_length;
+
+  // A combined line counts in its own slot and the next one
+  logic [STRING_SLOTS-1:0] string_onehot;
+  logic [STRING_SLOTS-1:0] written_onehot;
+
+  assign string_onehot  = STRING_SLOTS'(1) << line_string;
+  assign written_onehot = STRING_SLOTS'(1) << written_string;
+
+  always_comb begin
+    for (int slot = 0; slot < STRING_SLOTS; slot++) begin
+      sent_hit[slot]    = string_onehot[slot]
+                       || (line_combined && string_onehot[(slot + STRING_SLOTS - 1) % STRING_SLOTS]);
+      written_hit[slot] = written_onehot[slot]
+                       || (written_combined && written_onehot[(slot + STRING_SLOTS - 1) % STRING_SLOTS]);
+    end
+  end
 
   for (genvar slot = 0; slot < STRING_SLOTS; slot++) begin : g_slot
     logic       sent;
     logic       written;
     logic       opened;
     logic       stopping;
+    logic [6:0] count_up;
+    logic [6:0] count_down;
     logic [6:0] count_next;
+    logic       empty_next;
     logic       cut_next;
 
-    assign sent     = go && line_string == SLOT_BITS'(slot);
-    assign written  = written_valid && written_string == SLOT_BITS'(slot);
+    assign sent     = go && sent_hit[slot];
+    assign written  = written_valid && written_hit[slot];
     assign opened   = opening && tail_index == SLOT_BITS'(slot);
     assign stopping = stop && stop_slot == SLOT_BITS'(slot);
 
-    // Lines sent and not yet written out
-    assign count_next = line_count[slot] + 7'(sent) - 7'(written);
+    // Lines sent and not yet written out. The outcomes are formed ahead of
+    // the line sent, which arrives late.
+    assign count_up   = line_count[slot] + 7'd1;
+    assign count_down = line_count[slot] - 7'd1;
 
     always_comb begin
+      if (sent && !written) begin
+        count_next = count_up;
+        empty_next = 1'b0;
+      end else if (written && !sent) begin
+        count_next = count_down;
+        empty_next = line_count[slot] == 7'd1;
+      end else begin
+        count_next = line_count[slot];
+        empty_next = line_count[slot] == 7'd0;
+      end
+    end
+
+    // The slot that a combined line opens goes on past that line
+    always_comb begin
       if (opened)
-        cut_next = line_final;
+        cut_next = line_final && !line_combined;
       else if (stopping || (sent && line_final))
         cut_next = 1'b1;
       else
@@ -113,7 +160,7 @@ module fse_checkpoint
       end else begin
         line_count[slot] <= count_next;
         cut_done[slot]   <= cut_next;
-        finished[slot]   <= cut_next && count_next == 7'd0;
+        finished[slot]   <= cut_next && empty_next;
       end
     end
 
@@ -137,12 +184,12 @@ module fse_checkpoint
 
     always_ff @(posedge clk) begin
       if (opened)
-        slot_id[slot] <= string_id;
+        slot_id[slot] <= open_id;
     end
 
     always_ff @(posedge clk) begin
       if (opened)
-        slot_bytes[slot] <= string_length;
+        slot_bytes[slot] <= open_length;
       else if (stopping)
         slot_bytes[slot] <= stop_bytes;
     end
@@ -230,6 +277,29 @@ module fse_checkpoint
 
   a_slot_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     opening |-> !slots_full);
+
+  // A combined line is sent in a live slot and opens the one after it, and
+  // its beat leaves while both are live
+  a_combined_open : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    go && line_combined |-> !line_opens && line_final && slot_live[line_string]
+                            && line_string + SLOT_BITS'(1) == tail_index);
+
+  a_combined_written : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    written_valid && written_combined |-> slot_live[written_string] && slot_live[written_string + SLOT_BITS'(1)]);
+
+  // Counts never run below zero, and a beat leaves only from a slot that
+  // counts it
+  logic [STRING_SLOTS-1:0] underflow;
+
+  always_comb begin
+    for (int slot = 0; slot < STRING_SLOTS; slot++) begin
+      underflow[slot] = written_valid && written_hit[slot] && line_count[slot] == 7'd0
+                     && !(go && sent_hit[slot]);
+    end
+  end
+
+  a_count_floor : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    underflow == '0);
 `endif
 
 endmodule

@@ -54,10 +54,13 @@ module fse_intake
   output logic [LENGTH_BITS-1:0]               head_length,
   output logic                                 head_partial,
   output logic [2:0]                           head_bank,
-  output logic [3:0][1:0]                      head_rotation,
+  output logic [3:0][2:0]                      head_rotation,
   output logic                                 head_spans,
   output logic                                 head_final_spans,
   output logic                                 head_source_ahead,
+  output logic                                 head_one_line,
+  output logic                                 head_two_lines,
+  output logic                                 head_joins,
   output logic [7:0]                           head_beats,
   output logic [PATTERN_BITS-1:0]              head_pattern,
   output logic [2:0]                           head_pattern_last,
@@ -225,19 +228,37 @@ module fse_intake
 
   assign pattern_last = 3'(port_pattern_len - 4'd1);
 
-  // Copy rotation as base-3 digits, one for each stage of the aligner. It is
-  // written as a table over the 64 values to keep the decode shallow.
-  function automatic logic [3:0][1:0] rotation_digits(input logic [5:0] amount);
-    logic [3:0][1:0] digits;
-    digits = '0;
+  // Copy rotation as one-hot selects of base-3 digits, one for each stage of
+  // the aligner. It is written as a table over the 64 values to keep the
+  // decode shallow.
+  function automatic logic [3:0][2:0] rotation_selects(input logic [5:0] amount);
+    logic [3:0][2:0] selects;
+    selects = '0;
     for (int value = 0; value < 64; value++) begin
       if (amount == 6'(value)) begin
         for (int stage = 0; stage < 4; stage++) begin
-          digits[stage] = 2'((value / (3 ** stage)) % 3);
+          selects[stage] = 3'b001 << ((value / (3 ** stage)) % 3);
         end
       end
     end
-    return digits;
+    return selects;
+  endfunction
+
+  // Fill shift as one-hot selects. A fill's first line in a combined line is
+  // its pattern tiled from phase 0 and shifted up to its first byte, by 64
+  // less that byte, in the aligner's second rotation, which a fill leaves
+  // free.
+  function automatic logic [3:0][2:0] shift_selects(input logic [5:0] first);
+    logic [3:0][2:0] selects;
+    selects = '0;
+    for (int value = 0; value < 64; value++) begin
+      if (first == 6'(value)) begin
+        for (int stage = 0; stage < 4; stage++) begin
+          selects[stage] = 3'b001 << (((64 - value) / (3 ** stage)) % 3);
+        end
+      end
+    end
+    return selects;
   endfunction
 
   assign rotation = port_src_offset - port_offset[5:0];
@@ -261,6 +282,8 @@ module fse_intake
   // Request queue
   // ==========================================================================
 
+  logic [3:0][2:0]                              port_selects;
+  logic                                         joins;
   logic                                         write_index;
   logic                                         read_index;
   logic [1:0]                                   queue_count;
@@ -274,10 +297,13 @@ module fse_intake
   logic [QUEUE_DEPTH-1:0][LENGTH_BITS-1:0]      queue_length;
   logic [QUEUE_DEPTH-1:0]                       queue_partial;
   logic [QUEUE_DEPTH-1:0][2:0]                  queue_bank;
-  logic [QUEUE_DEPTH-1:0][3:0][1:0]             queue_rotation;
+  logic [QUEUE_DEPTH-1:0][3:0][2:0]             queue_rotation;
   logic [QUEUE_DEPTH-1:0]                       queue_spans;
   logic [QUEUE_DEPTH-1:0]                       queue_final_spans;
   logic [QUEUE_DEPTH-1:0]                       queue_source_ahead;
+  logic [QUEUE_DEPTH-1:0]                       queue_one_line;
+  logic [QUEUE_DEPTH-1:0]                       queue_two_lines;
+  logic [QUEUE_DEPTH-1:0]                       queue_joins;
   logic [QUEUE_DEPTH-1:0][7:0]                  queue_beats;
   logic [QUEUE_DEPTH-1:0][PATTERN_BITS-1:0]     queue_pattern;
   logic [QUEUE_DEPTH-1:0][2:0]                  queue_pattern_last;
@@ -293,10 +319,13 @@ module fse_intake
     logic [LENGTH_BITS-1:0]  length;
     logic                    partial;
     logic [2:0]              bank;
-    logic [3:0][1:0]         digits;
+    logic [3:0][2:0]         selects;
     logic                    spans;
     logic                    final_spans;
     logic                    source_ahead;
+    logic                    one_line;
+    logic                    two_lines;
+    logic                    joins_previous;
     logic [7:0]              source_beats;
     logic [PATTERN_BITS-1:0] pattern;
     logic [2:0]              pattern_end;
@@ -310,25 +339,29 @@ module fse_intake
     );
 
     // The spans flags tell whether an interior line and the last line of a
-    // copy reach into the second source beat
+    // copy reach into the second source beat. The line flags tell whether the
+    // string ends in its first or its second line.
     always_ff @(posedge queue_clk[entry]) begin
-      id            <= port_id;
-      copy          <= is_copy;
-      fallback      <= reason;
-      page          <= port_page;
-      start         <= port_offset;
-      last_byte     <= end_byte;
-      length        <= port_length;
-      partial       <= ctrl_partial;
-      bank          <= bank_of({port_page, port_offset[OFFSET_BITS-1:6]});
-      digits        <= rotation_digits(rotation);
-      spans         <= rotation != 6'd0;
-      final_spans   <= ({1'b0, end_byte[5:0]} + {1'b0, rotation}) >= 7'd64;
-      source_ahead  <= port_src_offset >= port_offset[5:0];
-      source_beats  <= beats;
-      pattern       <= port_pattern;
-      pattern_end   <= pattern_last;
-      pattern_phase <= first_phase(port_offset[5:0], port_pattern_len);
+      id             <= port_id;
+      copy           <= is_copy;
+      fallback       <= reason;
+      page           <= port_page;
+      start          <= port_offset;
+      last_byte      <= end_byte;
+      length         <= port_length;
+      partial        <= ctrl_partial;
+      bank           <= bank_of({port_page, port_offset[OFFSET_BITS-1:6]});
+      selects        <= port_selects;
+      spans          <= rotation != 6'd0;
+      final_spans    <= ({1'b0, end_byte[5:0]} + {1'b0, rotation}) >= 7'd64;
+      source_ahead   <= port_src_offset >= port_offset[5:0];
+      one_line       <= port_offset[OFFSET_BITS-1:6] == end_byte[OFFSET_BITS-1:6];
+      two_lines      <= port_offset[OFFSET_BITS-1:6] + 6'd1 == end_byte[OFFSET_BITS-1:6];
+      joins_previous <= joins;
+      source_beats   <= beats;
+      pattern        <= port_pattern;
+      pattern_end    <= pattern_last;
+      pattern_phase  <= first_phase(port_offset[5:0], port_pattern_len);
     end
 
     assign queue_id[entry]           = id;
@@ -340,10 +373,13 @@ module fse_intake
     assign queue_length[entry]       = length;
     assign queue_partial[entry]      = partial;
     assign queue_bank[entry]         = bank;
-    assign queue_rotation[entry]     = digits;
+    assign queue_rotation[entry]     = selects;
     assign queue_spans[entry]        = spans;
     assign queue_final_spans[entry]  = final_spans;
     assign queue_source_ahead[entry] = source_ahead;
+    assign queue_one_line[entry]     = one_line;
+    assign queue_two_lines[entry]    = two_lines;
+    assign queue_joins[entry]        = joins_previous;
     assign queue_beats[entry]        = source_beats;
     assign queue_pattern[entry]      = pattern;
     assign queue_pattern_last[entry] = pattern_end;
@@ -372,14 +408,39 @@ module fse_intake
   assign head_length       = queue_length[read_index];
   assign head_partial      = queue_partial[read_index];
   assign head_bank         = queue_bank[read_index];
-  assign head_rotation     = queue_rotation[read_index];
   assign head_spans        = queue_spans[read_index];
   assign head_final_spans  = queue_final_spans[read_index];
   assign head_source_ahead = queue_source_ahead[read_index];
+  assign head_one_line     = queue_one_line[read_index];
+  assign head_two_lines    = queue_two_lines[read_index];
+  assign head_joins        = queue_joins[read_index];
   assign head_beats        = queue_beats[read_index];
   assign head_pattern      = queue_pattern[read_index];
   assign head_pattern_last = queue_pattern_last[read_index];
   assign head_phase        = queue_phase[read_index];
+
+  // Combined lines. A string joins the string pushed before it, whose
+  // entry is the other one, when it begins in that string's last line and
+  // their bytes meet under the same PARTIAL setting. The splitter checks the
+  // rest as it cuts that last line.
+  assign port_selects = is_copy ? rotation_selects(rotation) : shift_selects(port_offset[5:0]);
+  assign joins        = port_page == queue_page[~write_index]
+                     && port_offset[OFFSET_BITS-1:6] == queue_end[~write_index][OFFSET_BITS-1:6]
+                     && {1'b0, port_offset[5:0]} <= {1'b0, queue_end[~write_index][5:0]} + 7'd1
+                     && ctrl_partial == queue_partial[~write_index];
+
+  // The rotation selects of the head are kept in a register of their own,
+  // written with the entry that is the head in the next cycle, so that the
+  // aligner's selects start from a register
+  logic            head_fresh;
+  logic [3:0][2:0] head_kept;
+
+  assign head_fresh = push && write_index == (read_index ^ head_pop);
+  assign head_kept  = head_pop ? queue_rotation[~read_index] : queue_rotation[read_index];
+
+  always_ff @(posedge clk) begin
+    head_rotation <= head_fresh ? port_selects : head_kept;
+  end
 
   assign busy = port_valid | head_valid;
 
@@ -412,7 +473,7 @@ module fse_intake
   function automatic logic [BEAT_SLOTS-1:0] advance(input logic [BEAT_SLOTS-1:0] pointer, input logic [1:0] step);
     logic [BEAT_SLOTS-1:0] result;
     result = pointer;
-    for (int count = 0; count < 2; count++) begin
+    for (int count = 0; count < 3; count++) begin
       if (step > 2'(count))
         result = {result[BEAT_SLOTS-2:0], result[BEAT_SLOTS-1]};
     end
@@ -496,6 +557,9 @@ module fse_intake
 
   a_flush_quiet : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     beat_flush |-> !beat_push && beat_pop == 2'd0);
+
+  a_head_rotation : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    head_valid |-> head_rotation == queue_rotation[read_index]);
 `endif
 
 endmodule

@@ -13,7 +13,7 @@ package fse_pkg;
   localparam int SLOT_BITS        = 5;
   localparam int BANK_BITS        = 3;
   localparam int TAG_BITS         = SLOT_BITS + BANK_BITS + ENTRY_BITS;
-  localparam int RFO_BUFFERS      = 3;
+  localparam int RFO_BUFFERS      = 4;
 
   // Credits
   localparam int REQ_CREDITS      = 16;

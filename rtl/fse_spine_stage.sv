@@ -19,6 +19,7 @@ module fse_spine_stage
   input  logic [5:0]                             in_first,
   input  logic [5:0]                             in_last,
   input  logic [SLOT_BITS-1:0]                   in_string,
+  input  logic                                   in_combined,
   input  logic [DATA_BITS-1:0]                   in_data,
   input  logic [1:0]                             rq_grant,
   input  logic                                   rq_grant_rfo,
@@ -55,6 +56,7 @@ module fse_spine_stage
   input  logic [ENTRY_BITS-1:0]                  wo_entry_west,
   input  logic                                   wo_rfo_west,
   input  logic [SLOT_BITS-1:0]                   wo_string_west,
+  input  logic                                   wo_combined_west,
   input  logic [LINE_BITS-1:0]                   wo_line_west,
   input  logic [DATA_BITS-1:0]                   wo_data_west,
   input  logic [BYTES-1:0]                       wo_be_west,
@@ -62,6 +64,7 @@ module fse_spine_stage
   output logic [ENTRY_BITS-1:0]                  wo_entry_east,
   output logic                                   wo_rfo_east,
   output logic [SLOT_BITS-1:0]                   wo_string_east,
+  output logic                                   wo_combined_east,
   output logic [LINE_BITS-1:0]                   wo_line_east,
   output logic [DATA_BITS-1:0]                   wo_data_east,
   output logic [BYTES-1:0]                       wo_be_east,
@@ -81,6 +84,7 @@ module fse_spine_stage
   output logic [5:0]                             bank_in_first,
   output logic [5:0]                             bank_in_last,
   output logic [SLOT_BITS-1:0]                   bank_in_string,
+  output logic                                   bank_in_combined,
   output logic [DATA_BITS-1:0]                   bank_in_data,
   output logic [1:0]                             bank_rq_grant,
   output logic                                   bank_rq_grant_rfo,
@@ -109,6 +113,7 @@ module fse_spine_stage
   input  logic [1:0][ENTRY_BITS-1:0]             bank_wo_entry,
   input  logic [1:0]                             bank_wo_rfo,
   input  logic [1:0][SLOT_BITS-1:0]              bank_wo_string,
+  input  logic [1:0]                             bank_wo_combined,
   input  logic [1:0][LINE_BITS-1:0]              bank_wo_line,
   input  logic [1:0][DATA_BITS-1:0]              bank_wo_data,
   input  logic [1:0][BYTES-1:0]                  bank_wo_be,
@@ -131,6 +136,7 @@ module fse_spine_stage
   assign bank_in_first     = in_first;
   assign bank_in_last      = in_last;
   assign bank_in_string    = in_string;
+  assign bank_in_combined  = in_combined;
   assign bank_in_data      = in_data;
   assign bank_rq_grant     = rq_grant;
   assign bank_rq_grant_rfo = rq_grant_rfo;
@@ -153,20 +159,21 @@ module fse_spine_stage
   // OR chain gates, west to east
   // ==========================================================================
 
-  assign rq_valid_east  = rq_valid_west  | bank_rq_valid[0]  | bank_rq_valid[1];
-  assign rq_kind_east   = rq_kind_west   | bank_rq_kind[0]   | bank_rq_kind[1];
-  assign rq_entry_east  = rq_entry_west  | bank_rq_entry[0]  | bank_rq_entry[1];
-  assign rq_line_east   = rq_line_west   | bank_rq_line[0]   | bank_rq_line[1];
-  assign rq_string_east = rq_string_west | bank_rq_string[0] | bank_rq_string[1];
+  assign rq_valid_east    = rq_valid_west    | bank_rq_valid[0]    | bank_rq_valid[1];
+  assign rq_kind_east     = rq_kind_west     | bank_rq_kind[0]     | bank_rq_kind[1];
+  assign rq_entry_east    = rq_entry_west    | bank_rq_entry[0]    | bank_rq_entry[1];
+  assign rq_line_east     = rq_line_west     | bank_rq_line[0]     | bank_rq_line[1];
+  assign rq_string_east   = rq_string_west   | bank_rq_string[0]   | bank_rq_string[1];
 
-  assign wo_valid_east  = wo_valid_west  | bank_wo_valid[0]  | bank_wo_valid[1];
-  assign wo_entry_east  = wo_entry_west  | bank_wo_entry[0]  | bank_wo_entry[1];
-  assign wo_rfo_east    = wo_rfo_west    | bank_wo_rfo[0]    | bank_wo_rfo[1];
-  assign wo_string_east = wo_string_west | bank_wo_string[0] | bank_wo_string[1];
-  assign wo_line_east   = wo_line_west   | bank_wo_line[0]   | bank_wo_line[1];
-  assign wo_data_east   = wo_data_west   | bank_wo_data[0]   | bank_wo_data[1];
-  assign wo_be_east     = wo_be_west     | bank_wo_be[0]     | bank_wo_be[1];
+  assign wo_valid_east    = wo_valid_west    | bank_wo_valid[0]    | bank_wo_valid[1];
+  assign wo_entry_east    = wo_entry_west    | bank_wo_entry[0]    | bank_wo_entry[1];
+  assign wo_rfo_east      = wo_rfo_west      | bank_wo_rfo[0]      | bank_wo_rfo[1];
+  assign wo_string_east   = wo_string_west   | bank_wo_string[0]   | bank_wo_string[1];
+  assign wo_combined_east = wo_combined_west | bank_wo_combined[0] | bank_wo_combined[1];
+  assign wo_line_east     = wo_line_west     | bank_wo_line[0]     | bank_wo_line[1];
+  assign wo_data_east     = wo_data_west     | bank_wo_data[0]     | bank_wo_data[1];
+  assign wo_be_east       = wo_be_west       | bank_wo_be[0]       | bank_wo_be[1];
 
-  assign hit_east       = hit_west       | bank_snp_hit[0]   | bank_snp_hit[1];
+  assign hit_east         = hit_west         | bank_snp_hit[0]     | bank_snp_hit[1];
 
 endmodule

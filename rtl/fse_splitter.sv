@@ -1,5 +1,6 @@
 // ============================================================================
-// fse_splitter.sv : cuts strings into lines, head and tail marking
+// fse_splitter.sv : cuts strings into lines, head and tail marking,
+//                   combined boundary lines
 // ============================================================================
 
 module fse_splitter
@@ -24,6 +25,9 @@ module fse_splitter
   input  logic                         head_spans,
   input  logic                         head_final_spans,
   input  logic                         head_source_ahead,
+  input  logic                         head_one_line,
+  input  logic                         head_two_lines,
+  input  logic                         head_joins,
   input  logic [7:0]                   head_beats,
   input  logic [2:0]                   head_pattern_last,
 
@@ -36,8 +40,11 @@ module fse_splitter
   output logic                         low_absent,
   output logic                         copy,
   output logic                         string_load,
+  output logic                         string_second,
   output logic                         pattern_advance,
   output logic [2:0]                   pattern_last,
+  output logic [1:0]                   next_skip,
+  output logic                         next_low_absent,
 
   // String slots and interrupt
   input  logic [SLOT_BITS-1:0]         slot_free_index,
@@ -55,6 +62,7 @@ module fse_splitter
   output logic [SLOT_BITS-1:0]         line_string,
   output logic                         line_final,
   output logic                         line_opens,
+  output logic                         line_combined,
   output logic                         next_valid,
   output logic [2:0]                   next_bank,
   input  logic                         go,
@@ -136,21 +144,24 @@ module fse_splitter
   logic                  high_needed;
   logic [1:0]            beats_needed;
   logic [1:0]            beats_used;
+  logic                  combine;
 
   assign normal     = current_valid && current_reason == FB_NONE;
   assign line_final = current_final;
   assign line_first = current_first ? current_start[5:0] : 6'd0;
-  assign line_last  = current_final ? current_end[5:0] : 6'd63;
+  assign line_last  = current_final && !combine ? current_end[5:0] : 6'd63;
 
-  // Ragged lines are read for ownership unless PARTIAL is set
+  // Ragged lines are read for ownership unless PARTIAL is set. A combined
+  // line covers its line whole, so it is requested ownership only.
   assign line_kind    = (line_first != 6'd0 || line_last != 6'd63) && !current_partial;
   assign line_address = {current_page, current_line};
 
   // The page parity is kept with the string, so the bank follows from the
   // line index alone
-  assign line_bank    = {current_line[2] ^ current_parity, current_line[1:0]};
-  assign line_opens   = ~current_started;
-  assign line_string  = current_started ? current_slot : slot_free_index;
+  assign line_bank     = {current_line[2] ^ current_parity, current_line[1:0]};
+  assign line_opens    = ~current_started;
+  assign line_string   = current_started ? current_slot : slot_free_index;
+  assign line_combined = combine;
 
   // Source beats. Every line reads its low beat but a head line that has
   // none, and reads the high beat only where its last byte reaches it.
@@ -162,10 +173,55 @@ module fse_splitter
   assign line_offered = normal & ~interrupt & (current_started | ~slots_full);
   assign line_ready   = line_offered & (beat_count >= beats_needed);
 
-  // Bank of the line after this one, for the slot look-ahead
-  assign following_line = current_line + INDEX_BITS'(1);
-  assign next_bank      = line_final ? head_bank : {following_line[2] ^ current_parity, following_line[1:0]};
-  assign next_valid     = normal & (~line_final | (head_valid && head_reason == FB_NONE));
+  // ==========================================================================
+  // Combined boundary line
+  // ==========================================================================
+
+  // The last line of a started string is sent once with the first line of
+  // the string at the queue head, when the two share it and their bytes
+  // meet under one PARTIAL setting (found as the head was queued), the head
+  // string goes on past it, and its source beats are in
+  logic                  head_normal;
+  logic                  head_low_absent;
+  logic [1:0]            head_beats_needed;
+  logic [1:0]            head_beats_used;
+  logic [2:0]            pair_beats;
+  logic [2:0]            head_second_bank;
+
+  assign head_normal       = head_valid && head_reason == FB_NONE;
+  assign head_low_absent   = head_copy & ~head_source_ahead;
+  assign head_beats_needed = 2'(head_copy && !head_low_absent) + 2'(head_copy && head_spans);
+  assign head_beats_used   = 2'(head_copy && !head_low_absent);
+  assign pair_beats        = 3'(beats_needed) + 3'(head_beats_needed);
+
+  assign combine = line_offered
+                 & current_final
+                 & current_started
+                 & head_normal
+                 & head_joins
+                 & ~head_one_line
+                 & ~slots_full
+                 & (pair_beats <= 3'(beat_count));
+
+  // The head string's beats follow those of the last line
+  assign next_skip       = beats_needed;
+  assign next_low_absent = head_low_absent;
+
+  // Bank of the line after this one, for the slot look-ahead. After a
+  // combined line it is the head string's second line, in the same page.
+  assign following_line   = current_line + INDEX_BITS'(1);
+  assign head_second_bank = {head_bank[2] ^ (head_bank[1] & head_bank[0]), head_bank[1:0] + 2'd1};
+
+  always_comb begin
+    if (combine)
+      next_bank = head_second_bank;
+    else if (current_final)
+      next_bank = head_bank;
+    else
+      next_bank = {following_line[2] ^ current_parity, following_line[1:0]};
+  end
+
+  assign next_valid = normal & (~current_final | head_normal);
 
   // ==========================================================================
   // Fallback, stop and answers
@@ -207,7 +263,7 @@ module fse_splitter
       current_beats   <= 8'd0;
     end else if (take) begin
       current_valid   <= head_valid;
-      current_started <= 1'b0;
+      current_started <= string_second;
       current_beats   <= head_beats;
     end else begin
       if (go)
@@ -217,12 +273,18 @@ module fse_splitter
     end
   end
 
+  // After a combined line the head string goes on at its second line
   always_ff @(posedge clk) begin
-    if (head_pop) begin
+    if (head_pop && string_second) begin
+      current_line       <= head_start[OFFSET_BITS-1:6] + INDEX_BITS'(1);
+      current_first      <= 1'b0;
+      current_final      <= head_two_lines;
+      current_low_absent <= 1'b0;
+    end else if (head_pop) begin
       current_line       <= head_start[OFFSET_BITS-1:6];
       current_first      <= 1'b1;
-      current_final      <= head_start[OFFSET_BITS-1:6] == head_end[OFFSET_BITS-1:6];
-      current_low_absent <= head_copy & ~head_source_ahead;
+      current_final      <= head_one_line;
+      current_low_absent <= head_low_absent;
     end else if (go) begin
       current_line       <= following_line;
       current_first      <= 1'b0;
@@ -231,19 +293,21 @@ module fse_splitter
     end
   end
 
+  // A combined line opens the head string's slot
   always_ff @(posedge clk) begin
     if (go)
-      current_slot <= line_string;
+      current_slot <= combine ? slot_free_index : line_string;
   end
 
   // ==========================================================================
   // Outputs
   // ==========================================================================
 
-  assign beat_pop        = go ? beats_used : 2'(discard);
+  assign beat_pop        = go ? beats_used + (combine ? head_beats_used : 2'd0) : 2'(discard);
   assign beat_flush      = interrupt;
   assign copy            = current_copy;
   assign string_load     = head_pop;
+  assign string_second   = go & combine;
   assign pattern_advance = go & ~current_copy;
   assign pattern_last    = current_pattern_last;
   assign string_id       = current_id;
@@ -277,6 +341,35 @@ module fse_splitter
 
   a_one_answer : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(go && answer_valid));
+
+  // A combined line is the last line of the string whose slot was opened
+  // last, covers its line whole and is requested ownership only
+  a_combined_slot : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    combine |-> current_slot + SLOT_BITS'(1) == slot_free_index && line_string == current_slot);
+
+  a_combined_whole : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    combine |-> line_first == 6'd0 && line_last == 6'd63 && line_kind == KIND_OWN && line_final && !line_opens);
+
+  a_combined_quiet : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    combine |-> !interrupt && !slots_full && head_pop == go);
+
+  a_combined_beats : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    go |-> beat_pop <= beat_count);
+
+  // The join found as the head was queued holds for the string being cut
+  a_combined_join : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    combine |-> head_page == current_page
+                && head_start[OFFSET_BITS-1:6] == current_end[OFFSET_BITS-1:6]
+                && {1'b0, head_start[5:0]} <= {1'b0, current_end[5:0]} + 7'd1
+                && head_partial == current_partial);
+
+  a_combined_missed : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    line_offered && current_final && current_started && head_normal && !head_one_line && !slots_full
+    && pair_beats <= 3'(beat_count)
+    && head_page == current_page
+    && head_start[OFFSET_BITS-1:6] == current_end[OFFSET_BITS-1:6]
+    && {1'b0, head_start[5:0]} <= {1'b0, current_end[5:0]} + 7'd1
+    && head_partial == current_partial |-> combine);
 `endif
 
 endmodule

@@ -126,10 +126,13 @@ module fse_top
   logic [LENGTH_BITS-1:0]               head_length;
   logic                                 head_partial;
   logic [2:0]                           head_bank;
-  logic [3:0][1:0]                      head_rotation;
+  logic [3:0][2:0]                      head_rotation;
   logic                                 head_spans;
   logic                                 head_final_spans;
   logic                                 head_source_ahead;
+  logic                                 head_one_line;
+  logic                                 head_two_lines;
+  logic                                 head_joins;
   logic [7:0]                           head_beats;
   logic [PATTERN_BITS-1:0]              head_pattern;
   logic [2:0]                           head_pattern_last;
@@ -181,6 +184,9 @@ module fse_top
     .head_spans        (head_spans),
     .head_final_spans  (head_final_spans),
     .head_source_ahead (head_source_ahead),
+    .head_one_line     (head_one_line),
+    .head_two_lines    (head_two_lines),
+    .head_joins        (head_joins),
     .head_beats        (head_beats),
     .head_pattern      (head_pattern),
     .head_pattern_last (head_pattern_last),
@@ -196,8 +202,11 @@ module fse_top
   logic                   low_absent;
   logic                   copy;
   logic                   string_load;
+  logic                   string_second;
   logic                   pattern_advance;
   logic [2:0]             pattern_last;
+  logic [1:0]             next_skip;
+  logic                   next_low_absent;
   logic [SLOT_BITS-1:0]   slot_free_index;
   logic                   slots_full;
   logic                   slots_empty;
@@ -211,6 +220,7 @@ module fse_top
   logic [SLOT_BITS-1:0]   line_string;
   logic                   line_final;
   logic                   line_opens;
+  logic                   line_combined;
   logic [DATA_BITS-1:0]   line_data;
   logic                   next_valid;
   logic [2:0]             next_bank;
@@ -244,6 +254,9 @@ module fse_top
     .head_spans        (head_spans),
     .head_final_spans  (head_final_spans),
     .head_source_ahead (head_source_ahead),
+    .head_one_line     (head_one_line),
+    .head_two_lines    (head_two_lines),
+    .head_joins        (head_joins),
     .head_beats        (head_beats),
     .head_pattern_last (head_pattern_last),
     .beat_count        (beat_count),
@@ -252,8 +265,11 @@ module fse_top
     .low_absent        (low_absent),
     .copy              (copy),
     .string_load       (string_load),
+    .string_second     (string_second),
     .pattern_advance   (pattern_advance),
     .pattern_last      (pattern_last),
+    .next_skip         (next_skip),
+    .next_low_absent   (next_low_absent),
     .slot_free_index   (slot_free_index),
     .slots_full        (slots_full),
     .slots_empty       (slots_empty),
@@ -267,6 +283,7 @@ module fse_top
     .line_string       (line_string),
     .line_final        (line_final),
     .line_opens        (line_opens),
+    .line_combined     (line_combined),
     .next_valid        (next_valid),
     .next_bank         (next_bank),
     .go                (go),
@@ -292,12 +309,18 @@ module fse_top
     .low_absent        (low_absent),
     .copy              (copy),
     .string_load       (string_load),
+    .string_second     (string_second),
     .load_rotation     (head_rotation),
     .load_pattern      (head_pattern),
     .load_pattern_last (head_pattern_last),
     .load_phase        (head_phase),
     .pattern_advance   (pattern_advance),
     .pattern_last      (pattern_last),
+    .combine           (line_combined),
+    .next_copy         (head_copy),
+    .next_first        (head_start[5:0]),
+    .next_skip         (next_skip),
+    .next_low_absent   (next_low_absent),
     .line_data         (line_data)
   );
 
@@ -307,6 +330,7 @@ module fse_top
 
   logic                    written_valid;
   logic [SLOT_BITS-1:0]    written_string;
+  logic                    written_combined;
   logic [STRING_SLOTS-1:0] slot_live;
   logic [STRING_SLOTS-1:0] slot_cut;
   logic [SLOT_BITS-1:0]    slot_head;
@@ -318,10 +342,14 @@ module fse_top
     .line_string     (line_string),
     .line_final      (line_final),
     .line_opens      (line_opens),
+    .line_combined   (line_combined),
     .string_id       (string_id),
     .string_length   (string_length),
+    .next_id         (head_id),
+    .next_length     (head_length),
     .written_valid   (written_valid),
     .written_string  (written_string),
+    .written_combined (written_combined),
     .stop            (stop),
     .stop_slot       (stop_slot),
     .stop_bytes      (stop_bytes),
@@ -357,6 +385,7 @@ module fse_top
   logic [5:0]                            in_first;
   logic [5:0]                            in_last;
   logic [SLOT_BITS-1:0]                  in_string;
+  logic                                  in_combined;
   logic [DATA_BITS-1:0]                  in_data;
   logic [BANKS-1:0]                      rq_pend_own;
   logic [BANKS-1:0]                      rq_pend_rfo;
@@ -382,6 +411,7 @@ module fse_top
   logic [COLUMNS:0][ENTRY_BITS-1:0]      chain_wo_entry;
   logic [COLUMNS:0]                      chain_wo_rfo;
   logic [COLUMNS:0][SLOT_BITS-1:0]       chain_wo_string;
+  logic [COLUMNS:0]                      chain_wo_combined;
   logic [COLUMNS:0][LINE_BITS-1:0]       chain_wo_line;
   logic [COLUMNS:0][DATA_BITS-1:0]       chain_wo_data;
   logic [COLUMNS:0][BYTES-1:0]           chain_wo_be;
@@ -396,6 +426,7 @@ module fse_top
   assign chain_wo_entry[0]  = '0;
   assign chain_wo_rfo[0]    = 1'b0;
   assign chain_wo_string[0] = '0;
+  assign chain_wo_combined[0] = 1'b0;
   assign chain_wo_line[0]   = '0;
   assign chain_wo_data[0]   = '0;
   assign chain_wo_be[0]     = '0;
@@ -412,6 +443,7 @@ module fse_top
     .line_first     (line_first),
     .line_last      (line_last),
     .line_string    (line_string),
+    .line_combined  (line_combined),
     .line_data      (line_data),
     .next_valid     (next_valid),
     .next_bank      (next_bank),
@@ -422,6 +454,7 @@ module fse_top
     .in_first       (in_first),
     .in_last        (in_last),
     .in_string      (in_string),
+    .in_combined    (in_combined),
     .in_data        (in_data),
     .rq_pend_own    (rq_pend_own),
     .rq_pend_rfo    (rq_pend_rfo),
@@ -446,6 +479,7 @@ module fse_top
     .wo_entry       (chain_wo_entry[COLUMNS]),
     .wo_rfo         (chain_wo_rfo[COLUMNS]),
     .wo_string      (chain_wo_string[COLUMNS]),
+    .wo_combined    (chain_wo_combined[COLUMNS]),
     .wo_line        (chain_wo_line[COLUMNS]),
     .wo_data        (chain_wo_data[COLUMNS]),
     .wo_be          (chain_wo_be[COLUMNS]),
@@ -453,6 +487,7 @@ module fse_top
     .rel_entry      (rel_entry),
     .written_valid  (written_valid),
     .written_string (written_string),
+    .written_combined (written_combined),
     .l2_req_valid   (l2_req_valid),
     .l2_req_kind    (l2_req_kind),
     .l2_req_tag     (l2_req_tag),
@@ -506,6 +541,7 @@ module fse_top
   logic [COLUMNS-1:0][5:0]                                column_in_first;
   logic [COLUMNS-1:0][5:0]                                column_in_last;
   logic [COLUMNS-1:0][SLOT_BITS-1:0]                      column_in_string;
+  logic [COLUMNS-1:0]                                     column_in_combined;
   logic [COLUMNS-1:0][DATA_BITS-1:0]                      column_in_data;
   logic [COLUMNS-1:0]                                     column_rq_grant_rfo;
   logic [COLUMNS-1:0][ENTRY_BITS-1:0]                     column_gnt_entry;
@@ -533,6 +569,7 @@ module fse_top
   logic [COLUMNS-1:0][1:0][ENTRY_BITS-1:0]                bank_wo_entry;
   logic [COLUMNS-1:0][1:0]                                bank_wo_rfo;
   logic [COLUMNS-1:0][1:0][SLOT_BITS-1:0]                 bank_wo_string;
+  logic [COLUMNS-1:0][1:0]                                bank_wo_combined;
   logic [COLUMNS-1:0][1:0][LINE_BITS-1:0]                 bank_wo_line;
   logic [COLUMNS-1:0][1:0][DATA_BITS-1:0]                 bank_wo_data;
   logic [COLUMNS-1:0][1:0][BYTES-1:0]                     bank_wo_be;
@@ -584,6 +621,7 @@ module fse_top
     .in_first          (in_first),
     .in_last           (in_last),
     .in_string         (in_string),
+    .in_combined       (in_combined),
     .in_data           (in_data),
     .rq_grant          ({rq_grant[4], rq_grant[0]}),
     .rq_grant_rfo      (rq_grant_rfo),
@@ -614,6 +652,7 @@ module fse_top
     .wo_entry_west     (chain_wo_entry[0]),
     .wo_rfo_west       (chain_wo_rfo[0]),
     .wo_string_west    (chain_wo_string[0]),
+    .wo_combined_west  (chain_wo_combined[0]),
     .wo_line_west      (chain_wo_line[0]),
     .wo_data_west      (chain_wo_data[0]),
     .wo_be_west        (chain_wo_be[0]),
@@ -621,6 +660,7 @@ module fse_top
     .wo_entry_east     (chain_wo_entry[1]),
     .wo_rfo_east       (chain_wo_rfo[1]),
     .wo_string_east    (chain_wo_string[1]),
+    .wo_combined_east  (chain_wo_combined[1]),
     .wo_line_east      (chain_wo_line[1]),
     .wo_data_east      (chain_wo_data[1]),
     .wo_be_east        (chain_wo_be[1]),
@@ -637,6 +677,7 @@ module fse_top
     .bank_in_first     (column_in_first[0]),
     .bank_in_last      (column_in_last[0]),
     .bank_in_string    (column_in_string[0]),
+    .bank_in_combined  (column_in_combined[0]),
     .bank_in_data      (column_in_data[0]),
     .bank_rq_pend_own  (bank_rq_pend_own[0]),
     .bank_rq_pend_rfo  (bank_rq_pend_rfo[0]),
@@ -658,6 +699,7 @@ module fse_top
     .bank_wo_entry     (bank_wo_entry[0]),
     .bank_wo_rfo       (bank_wo_rfo[0]),
     .bank_wo_string    (bank_wo_string[0]),
+    .bank_wo_combined  (bank_wo_combined[0]),
     .bank_wo_line      (bank_wo_line[0]),
     .bank_wo_data      (bank_wo_data[0]),
     .bank_wo_be        (bank_wo_be[0]),
@@ -680,6 +722,7 @@ module fse_top
     .in_first          (in_first),
     .in_last           (in_last),
     .in_string         (in_string),
+    .in_combined       (in_combined),
     .in_data           (in_data),
     .rq_grant          ({rq_grant[5], rq_grant[1]}),
     .rq_grant_rfo      (rq_grant_rfo),
@@ -710,6 +753,7 @@ module fse_top
     .wo_entry_west     (chain_wo_entry[1]),
     .wo_rfo_west       (chain_wo_rfo[1]),
     .wo_string_west    (chain_wo_string[1]),
+    .wo_combined_west  (chain_wo_combined[1]),
     .wo_line_west      (chain_wo_line[1]),
     .wo_data_west      (chain_wo_data[1]),
     .wo_be_west        (chain_wo_be[1]),
@@ -717,6 +761,7 @@ module fse_top
     .wo_entry_east     (chain_wo_entry[2]),
     .wo_rfo_east       (chain_wo_rfo[2]),
     .wo_string_east    (chain_wo_string[2]),
+    .wo_combined_east  (chain_wo_combined[2]),
     .wo_line_east      (chain_wo_line[2]),
     .wo_data_east      (chain_wo_data[2]),
     .wo_be_east        (chain_wo_be[2]),
@@ -733,6 +778,7 @@ module fse_top
     .bank_in_first     (column_in_first[1]),
     .bank_in_last      (column_in_last[1]),
     .bank_in_string    (column_in_string[1]),
+    .bank_in_combined  (column_in_combined[1]),
     .bank_in_data      (column_in_data[1]),
     .bank_rq_pend_own  (bank_rq_pend_own[1]),
     .bank_rq_pend_rfo  (bank_rq_pend_rfo[1]),
@@ -754,6 +800,7 @@ module fse_top
     .bank_wo_entry     (bank_wo_entry[1]),
     .bank_wo_rfo       (bank_wo_rfo[1]),
     .bank_wo_string    (bank_wo_string[1]),
+    .bank_wo_combined  (bank_wo_combined[1]),
     .bank_wo_line      (bank_wo_line[1]),
     .bank_wo_data      (bank_wo_data[1]),
     .bank_wo_be        (bank_wo_be[1]),
@@ -776,6 +823,7 @@ module fse_top
     .in_first          (in_first),
     .in_last           (in_last),
     .in_string         (in_string),
+    .in_combined       (in_combined),
     .in_data           (in_data),
     .rq_grant          ({rq_grant[6], rq_grant[2]}),
     .rq_grant_rfo      (rq_grant_rfo),
@@ -806,6 +854,7 @@ module fse_top
     .wo_entry_west     (chain_wo_entry[2]),
     .wo_rfo_west       (chain_wo_rfo[2]),
     .wo_string_west    (chain_wo_string[2]),
+    .wo_combined_west  (chain_wo_combined[2]),
     .wo_line_west      (chain_wo_line[2]),
     .wo_data_west      (chain_wo_data[2]),
     .wo_be_west        (chain_wo_be[2]),
@@ -813,6 +862,7 @@ module fse_top
     .wo_entry_east     (chain_wo_entry[3]),
     .wo_rfo_east       (chain_wo_rfo[3]),
     .wo_string_east    (chain_wo_string[3]),
+    .wo_combined_east  (chain_wo_combined[3]),
     .wo_line_east      (chain_wo_line[3]),
     .wo_data_east      (chain_wo_data[3]),
     .wo_be_east        (chain_wo_be[3]),
@@ -829,6 +879,7 @@ module fse_top
     .bank_in_first     (column_in_first[2]),
     .bank_in_last      (column_in_last[2]),
     .bank_in_string    (column_in_string[2]),
+    .bank_in_combined  (column_in_combined[2]),
     .bank_in_data      (column_in_data[2]),
     .bank_rq_pend_own  (bank_rq_pend_own[2]),
     .bank_rq_pend_rfo  (bank_rq_pend_rfo[2]),
@@ -850,6 +901,7 @@ module fse_top
     .bank_wo_entry     (bank_wo_entry[2]),
     .bank_wo_rfo       (bank_wo_rfo[2]),
     .bank_wo_string    (bank_wo_string[2]),
+    .bank_wo_combined  (bank_wo_combined[2]),
     .bank_wo_line      (bank_wo_line[2]),
     .bank_wo_data      (bank_wo_data[2]),
     .bank_wo_be        (bank_wo_be[2]),
@@ -872,6 +924,7 @@ module fse_top
     .in_first          (in_first),
     .in_last           (in_last),
     .in_string         (in_string),
+    .in_combined       (in_combined),
     .in_data           (in_data),
     .rq_grant          ({rq_grant[7], rq_grant[3]}),
     .rq_grant_rfo      (rq_grant_rfo),
@@ -902,6 +955,7 @@ module fse_top
     .wo_entry_west     (chain_wo_entry[3]),
     .wo_rfo_west       (chain_wo_rfo[3]),
     .wo_string_west    (chain_wo_string[3]),
+    .wo_combined_west  (chain_wo_combined[3]),
     .wo_line_west      (chain_wo_line[3]),
     .wo_data_west      (chain_wo_data[3]),
     .wo_be_west        (chain_wo_be[3]),
@@ -909,6 +963,7 @@ module fse_top
     .wo_entry_east     (chain_wo_entry[4]),
     .wo_rfo_east       (chain_wo_rfo[4]),
     .wo_string_east    (chain_wo_string[4]),
+    .wo_combined_east  (chain_wo_combined[4]),
     .wo_line_east      (chain_wo_line[4]),
     .wo_data_east      (chain_wo_data[4]),
     .wo_be_east        (chain_wo_be[4]),
@@ -925,6 +980,7 @@ module fse_top
     .bank_in_first     (column_in_first[3]),
     .bank_in_last      (column_in_last[3]),
     .bank_in_string    (column_in_string[3]),
+    .bank_in_combined  (column_in_combined[3]),
     .bank_in_data      (column_in_data[3]),
     .bank_rq_pend_own  (bank_rq_pend_own[3]),
     .bank_rq_pend_rfo  (bank_rq_pend_rfo[3]),
@@ -946,6 +1002,7 @@ module fse_top
     .bank_wo_entry     (bank_wo_entry[3]),
     .bank_wo_rfo       (bank_wo_rfo[3]),
     .bank_wo_string    (bank_wo_string[3]),
+    .bank_wo_combined  (bank_wo_combined[3]),
     .bank_wo_line      (bank_wo_line[3]),
     .bank_wo_data      (bank_wo_data[3]),
     .bank_wo_be        (bank_wo_be[3]),
@@ -971,6 +1028,7 @@ module fse_top
     .in_first     (column_in_first[0]),
     .in_last      (column_in_last[0]),
     .in_string    (column_in_string[0]),
+    .in_combined  (column_in_combined[0]),
     .in_data      (column_in_data[0]),
     .rq_pend_own  (bank_rq_pend_own[0][0]),
     .rq_pend_rfo  (bank_rq_pend_rfo[0][0]),
@@ -992,6 +1050,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[0][0]),
     .wo_rfo       (bank_wo_rfo[0][0]),
     .wo_string    (bank_wo_string[0][0]),
+    .wo_combined  (bank_wo_combined[0][0]),
     .wo_line      (bank_wo_line[0][0]),
     .wo_data      (bank_wo_data[0][0]),
     .wo_be        (bank_wo_be[0][0]),
@@ -1014,6 +1073,7 @@ module fse_top
     .in_first     (column_in_first[1]),
     .in_last      (column_in_last[1]),
     .in_string    (column_in_string[1]),
+    .in_combined  (column_in_combined[1]),
     .in_data      (column_in_data[1]),
     .rq_pend_own  (bank_rq_pend_own[1][0]),
     .rq_pend_rfo  (bank_rq_pend_rfo[1][0]),
@@ -1035,6 +1095,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[1][0]),
     .wo_rfo       (bank_wo_rfo[1][0]),
     .wo_string    (bank_wo_string[1][0]),
+    .wo_combined  (bank_wo_combined[1][0]),
     .wo_line      (bank_wo_line[1][0]),
     .wo_data      (bank_wo_data[1][0]),
     .wo_be        (bank_wo_be[1][0]),
@@ -1057,6 +1118,7 @@ module fse_top
     .in_first     (column_in_first[2]),
     .in_last      (column_in_last[2]),
     .in_string    (column_in_string[2]),
+    .in_combined  (column_in_combined[2]),
     .in_data      (column_in_data[2]),
     .rq_pend_own  (bank_rq_pend_own[2][0]),
     .rq_pend_rfo  (bank_rq_pend_rfo[2][0]),
@@ -1078,6 +1140,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[2][0]),
     .wo_rfo       (bank_wo_rfo[2][0]),
     .wo_string    (bank_wo_string[2][0]),
+    .wo_combined  (bank_wo_combined[2][0]),
     .wo_line      (bank_wo_line[2][0]),
     .wo_data      (bank_wo_data[2][0]),
     .wo_be        (bank_wo_be[2][0]),
@@ -1100,6 +1163,7 @@ module fse_top
     .in_first     (column_in_first[3]),
     .in_last      (column_in_last[3]),
     .in_string    (column_in_string[3]),
+    .in_combined  (column_in_combined[3]),
     .in_data      (column_in_data[3]),
     .rq_pend_own  (bank_rq_pend_own[3][0]),
     .rq_pend_rfo  (bank_rq_pend_rfo[3][0]),
@@ -1121,6 +1185,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[3][0]),
     .wo_rfo       (bank_wo_rfo[3][0]),
     .wo_string    (bank_wo_string[3][0]),
+    .wo_combined  (bank_wo_combined[3][0]),
     .wo_line      (bank_wo_line[3][0]),
     .wo_data      (bank_wo_data[3][0]),
     .wo_be        (bank_wo_be[3][0]),
@@ -1143,6 +1208,7 @@ module fse_top
     .in_first     (column_in_first[0]),
     .in_last      (column_in_last[0]),
     .in_string    (column_in_string[0]),
+    .in_combined  (column_in_combined[0]),
     .in_data      (column_in_data[0]),
     .rq_pend_own  (bank_rq_pend_own[0][1]),
     .rq_pend_rfo  (bank_rq_pend_rfo[0][1]),
@@ -1164,6 +1230,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[0][1]),
     .wo_rfo       (bank_wo_rfo[0][1]),
     .wo_string    (bank_wo_string[0][1]),
+    .wo_combined  (bank_wo_combined[0][1]),
     .wo_line      (bank_wo_line[0][1]),
     .wo_data      (bank_wo_data[0][1]),
     .wo_be        (bank_wo_be[0][1]),
@@ -1186,6 +1253,7 @@ module fse_top
     .in_first     (column_in_first[1]),
     .in_last      (column_in_last[1]),
     .in_string    (column_in_string[1]),
+    .in_combined  (column_in_combined[1]),
     .in_data      (column_in_data[1]),
     .rq_pend_own  (bank_rq_pend_own[1][1]),
     .rq_pend_rfo  (bank_rq_pend_rfo[1][1]),
@@ -1207,6 +1275,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[1][1]),
     .wo_rfo       (bank_wo_rfo[1][1]),
     .wo_string    (bank_wo_string[1][1]),
+    .wo_combined  (bank_wo_combined[1][1]),
     .wo_line      (bank_wo_line[1][1]),
     .wo_data      (bank_wo_data[1][1]),
     .wo_be        (bank_wo_be[1][1]),
@@ -1229,6 +1298,7 @@ module fse_top
     .in_first     (column_in_first[2]),
     .in_last      (column_in_last[2]),
     .in_string    (column_in_string[2]),
+    .in_combined  (column_in_combined[2]),
     .in_data      (column_in_data[2]),
     .rq_pend_own  (bank_rq_pend_own[2][1]),
     .rq_pend_rfo  (bank_rq_pend_rfo[2][1]),
@@ -1250,6 +1320,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[2][1]),
     .wo_rfo       (bank_wo_rfo[2][1]),
     .wo_string    (bank_wo_string[2][1]),
+    .wo_combined  (bank_wo_combined[2][1]),
     .wo_line      (bank_wo_line[2][1]),
     .wo_data      (bank_wo_data[2][1]),
     .wo_be        (bank_wo_be[2][1]),
@@ -1272,6 +1343,7 @@ module fse_top
     .in_first     (column_in_first[3]),
     .in_last      (column_in_last[3]),
     .in_string    (column_in_string[3]),
+    .in_combined  (column_in_combined[3]),
     .in_data      (column_in_data[3]),
     .rq_pend_own  (bank_rq_pend_own[3][1]),
     .rq_pend_rfo  (bank_rq_pend_rfo[3][1]),
@@ -1293,6 +1365,7 @@ module fse_top
     .wo_entry     (bank_wo_entry[3][1]),
     .wo_rfo       (bank_wo_rfo[3][1]),
     .wo_string    (bank_wo_string[3][1]),
+    .wo_combined  (bank_wo_combined[3][1]),
     .wo_line      (bank_wo_line[3][1]),
     .wo_data      (bank_wo_data[3][1]),
     .wo_be        (bank_wo_be[3][1]),

@@ -17,6 +17,7 @@ module fse_tracker
   input  logic [5:0]              line_first,
   input  logic [5:0]              line_last,
   input  logic [SLOT_BITS-1:0]    line_string,
+  input  logic                    line_combined,
   input  logic [DATA_BITS-1:0]    line_data,
   input  logic                    next_valid,
   input  logic [2:0]              next_bank,
@@ -29,6 +30,7 @@ module fse_tracker
   output logic [5:0]              in_first,
   output logic [5:0]              in_last,
   output logic [SLOT_BITS-1:0]    in_string,
+  output logic                    in_combined,
   output logic [DATA_BITS-1:0]    in_data,
 
   // Requests, and the request chain's east end
@@ -55,6 +57,7 @@ module fse_tracker
   input  logic [ENTRY_BITS-1:0]   wo_entry,
   input  logic                    wo_rfo,
   input  logic [SLOT_BITS-1:0]    wo_string,
+  input  logic                    wo_combined,
   input  logic [LINE_BITS-1:0]    wo_line,
   input  logic [DATA_BITS-1:0]    wo_data,
   input  logic [BYTES-1:0]        wo_be,
@@ -72,6 +75,7 @@ module fse_tracker
   // Lines written out
   output logic                    written_valid,
   output logic [SLOT_BITS-1:0]    written_string,
+  output logic                    written_combined,
 
   // L2 request port
   output logic                    l2_req_valid,
@@ -188,12 +192,13 @@ module fse_tracker
   );
 
   always_ff @(posedge intake_clk) begin
-    in_line   <= line_address;
-    in_kind   <= line_kind;
-    in_first  <= line_first;
-    in_last   <= line_last;
-    in_string <= line_string;
-    in_data   <= line_data;
+    in_line     <= line_address;
+    in_kind     <= line_kind;
+    in_first    <= line_first;
+    in_last     <= line_last;
+    in_string   <= line_string;
+    in_combined <= line_combined;
+    in_data     <= line_data;
   end
 
   // ==========================================================================
@@ -242,13 +247,14 @@ module fse_tracker
   logic [BANKS-1:0]               backlog;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_owned
-    logic [ENTRY_BITS:0] owned_next;
+    logic [ENTRY_BITS:0] owned_kept;
+    logic [ENTRY_BITS:0] owned_taken;
     logic                backlog_kept;
     logic                backlog_taken;
 
-    assign owned_next = owned_count[bank] + (ENTRY_BITS+1)'(gnt_valid[bank]) - (ENTRY_BITS+1)'(slot_choice[bank]);
-
     // Both outcomes are formed ahead of the slot choice, which arrives late
+    assign owned_kept    = owned_count[bank] + (ENTRY_BITS+1)'(gnt_valid[bank]);
+    assign owned_taken   = owned_kept - (ENTRY_BITS+1)'(1);
     assign backlog_kept  = owned_count[bank] > (ENTRY_BITS+1)'(1)
                         || (owned_count[bank] == (ENTRY_BITS+1)'(1) && gnt_valid[bank]);
     assign backlog_taken = owned_count[bank] > (ENTRY_BITS+1)'(2)
@@ -259,17 +265,25 @@ module fse_tracker
         owned_count[bank] <= '0;
         backlog[bank]     <= 1'b0;
       end else begin
-        owned_count[bank] <= owned_next;
+        owned_count[bank] <= slot_choice[bank] ? owned_taken : owned_kept;
         backlog[bank]     <= slot_choice[bank] ? backlog_taken : backlog_kept;
       end
     end
   end
 
+  // Credits after this cycle, with and without a slot granted, formed ahead
+  // of the slot choice
+  logic [4:0] wr_credits_kept;
+  logic [4:0] wr_credits_taken;
+
+  assign wr_credits_kept  = wr_credits + 5'(wr_credit_returned);
+  assign wr_credits_taken = wr_credits_kept - 5'd1;
+
   // Snoop-marked lines first, then backlogs. The round robin starts after
   // the next line's bank, so that the banks reserved soonest come first.
   assign urgent_open  = slot_open & slot_urgent;
   assign backlog_open = slot_open & backlog;
-  assign slot_start   = line_reserves ? next_bank + 3'd1 : slot_pointer;
+  assign slot_start   = (line_reserves && next_valid) ? next_bank + 3'd1 : slot_pointer;
   assign slot_choice  = (wr_credits == 5'd0) ? '0 :
                         round_robin((urgent_open != '0) ? urgent_open : (backlog_open != '0) ? backlog_open : slot_open, slot_start);
 
@@ -282,7 +296,7 @@ module fse_tracker
       slot_grant <= slot_choice;
       if (slot_choice != '0)
         slot_pointer <= index_of(slot_choice) + 3'd1;
-      wr_credits <= wr_credits - 5'(slot_choice != '0) + 5'(wr_credit_returned);
+      wr_credits <= (slot_choice != '0) ? wr_credits_taken : wr_credits_kept;
     end
   end
 
@@ -322,13 +336,14 @@ module fse_tracker
   end
 
   always_ff @(posedge write_clk) begin
-    l2_wr_line     <= wo_line;
-    l2_wr_data     <= wo_data;
-    l2_wr_be       <= wo_be;
-    written_entry  <= wo_entry;
-    written_rfo    <= wo_rfo;
-    written_string <= wo_string;
-    written_bank   <= slot_stage_bank[4];
+    l2_wr_line       <= wo_line;
+    l2_wr_data       <= wo_data;
+    l2_wr_be         <= wo_be;
+    written_entry    <= wo_entry;
+    written_rfo      <= wo_rfo;
+    written_string   <= wo_string;
+    written_combined <= wo_combined;
+    written_bank     <= slot_stage_bank[4];
   end
 
   assign written_valid = l2_wr_valid;
@@ -571,6 +586,16 @@ module fse_tracker
 
   a_head_open : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     slot_live[slot_head] |=> wo_open[$past(slot_head)]);
+
+  // A combined line counts among its own string's lines not yet granted,
+  // and its beat leaves only once the next string is open, so its own
+  // string is then granted through. It holds no grant buffer.
+  a_combined_order : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    wo_valid && wo_combined |-> slot_live[wo_string] && through[wo_string]
+                                && slot_live[wo_string + SLOT_BITS'(1)] && !wo_rfo);
+
+  a_combined_kind : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    go && line_combined |-> line_kind == KIND_OWN);
 `endif
 
 endmodule
