@@ -30,11 +30,11 @@ set macros   {fakeram7_64x256}
 
 # ---- Floorplan --------------------------------------------------------------
 
-# The scan netlist grows by this share before the final layout. The 32-slot
-# netlist grew 24.6% from the scan swap to the final layout (run 08), which
-# left the layout at 53.80% with 20% allowed, so 25% is allowed here.
+# The scan netlist grows by this share before the final layout, port buffers
+# apart. The release 1.0 netlist grew from 3,555 to 4,286 um2 between the scan
+# swap and the final layout (run 27), 20.6%, so 21% is allowed here.
 set target_utilization 53.0
-set growth             0.25
+set growth             0.21
 set outline_aspect     [expr {94.0 / 126.0}]
 set core_margin        0.54
 
@@ -65,7 +65,7 @@ set clock_gap      1.0
 # merge joins.
 set pins_west {
   rst_n scan_en scan_in
-  in_valid in_kind in_string in_first in_last in_line
+  in_valid in_kind in_string in_combined in_first in_last in_line
   rel_valid rel_entry
   rq_grant rq_grant_rfo rq_pend_own rq_pend_rfo rq_valid rq_kind rq_entry rq_string rq_line
 }
@@ -74,7 +74,7 @@ set pins_slice_enable wo_be
 set pins_east {
   gnt_valid gnt_entry
   slot_req slot_urgent slot_grant wo_open
-  wo_valid wo_entry wo_rfo wo_string wo_line
+  wo_valid wo_entry wo_rfo wo_string wo_combined wo_line
   snp_valid snp_line snp_hit
   scan_out
 }

@@ -39,6 +39,7 @@ module reset_x_bank_tb;
     .in_first    ('0),
     .in_last     ('0),
     .in_string   ('0),
+    .in_combined (1'b0),
     .in_data     ('0),
 
     .rq_pend_own (),
@@ -61,6 +62,7 @@ module reset_x_bank_tb;
     .wo_entry    (),
     .wo_rfo      (),
     .wo_string   (),
+    .wo_combined (),
     .wo_line     (),
     .wo_data     (),
     .wo_be       (),
@@ -98,6 +100,7 @@ module reset_x_bank_tb;
       zero("wo_entry",  dut.wo_entry,  $bits(dut.wo_entry),  cycle);
       zero("wo_rfo",    dut.wo_rfo,    $bits(dut.wo_rfo),    cycle);
       zero("wo_string", dut.wo_string, $bits(dut.wo_string), cycle);
+      zero("wo_combined", dut.wo_combined, $bits(dut.wo_combined), cycle);
       zero("wo_line",   dut.wo_line,   $bits(dut.wo_line),   cycle);
       zero("wo_data",   dut.wo_data,   $bits(dut.wo_data),   cycle);
       zero("wo_be",     dut.wo_be,     $bits(dut.wo_be),     cycle);
