@@ -221,10 +221,10 @@ the documents before the RTL was judged.
    W4  low       The interface text gave two copies after an            Interface description, section 4.1, gives the          bench: shared-line cases for each row
                  interrupt or a fallback, where there are none or one,  outcome of each case in a table.
                  and did not list a copy pair that reads four beats.
-   W5  high      Found by reasoning after the review. A ragged          A combined line is always requested ownership only     message and pipeline models with a
-                 combined line requested for ownership holds its        and written out with byte enables on the union, as a   combined line; bench kind and byte
-                 buffer until the later string opens. With two buffers  younger copy is, so it holds no buffer.                enables of every combined line
-                 of its bank held by lines of later strings, the
+   W5  high      Found by reasoning after the review. A ragged          A combined line is requested ownership only. With the  message and pipeline models with a
+                 combined line requested for ownership holds its        fix of W2 it always covers its line whole, so it is    combined line; bench kind and byte
+                 buffer until the later string opens. With two buffers  written out with all 64 byte enables and holds no      enables of every combined line
+                 of its bank held by lines of later strings, the        buffer.
                  earlier string's ragged head in the same bank never
                  gets a buffer, and nothing opens.
    ==  ========  =====================================================  =====================================================  =========================================

@@ -25,7 +25,7 @@ below for both levels from the final layouts, and lists each file in
                                                       layouts
    abstract      ``<level>.lef``                      outline, pins, supply pins and obstructions
    netlist       ``<level>.v``                        final netlist with scan chains and repeaters
-   timing model  ``lib/<level>_<mode>_<corner>.lib``  the four modes at SS, TT and FF
+   timing model  ``lib/<level>_<mode>_<corner>.lib``  the four modes at SS, TT and FF, derated on every arc
    constraints   ``sdc/<level>_<mode>_<corner>.sdc``  the four modes at SS, TT and FF
    parasitics    ``spef/<level>_<corner>.spef``       SS, TT and FF, copies of one extraction
    grade         ``grade/*.tcl``                      grade set-up scripts with the derates and limits of the
@@ -36,6 +36,27 @@ Each timing model is written with its own corner alone loaded, because with
 several corners loaded each model takes the slow corner's clock to output.
 Its constraints carry no driving cell on any input, the clock port included,
 so the chip adds its own drivers.
+
+Each timing model carries the derates of its mode and corner (specification,
+section 2.3) on every arc: clock to output, clock tree delays, setup and hold.
+The chip must therefore time the models with a derate of 1.0 on their cells,
+because a derate of its own would count the grade twice. A model is written
+with no derate set, on late and early copies of the kit's Liberty files whose
+delay tables carry the factors of the data cells and the SRAM, with the wire
+delays and the clock cells' delays annotated with their own factors. The
+cells that the clock port drives keep the data factor, because an annotated
+delay there would drop the clock transition from the model's tables. At FF in
+the aged modes this leaves the aged clock factor off that one cell, under 1 ps.
+
+The late arcs of an aged model lie above those of the fresh model of its mode
+and corner, by the 6% end-of-life derate at SS and TT and by the aged clock
+cells at FF. The early arcs of the two grades are equal, because aging takes
+no credit on an early path. Each model's clock to output is held to sign-off.
+The first entry of each of its tables, at no clock transition and no external
+load, must agree within 1% with the arrival that sign-off times at that output
+under the same conditions, and ``reports/<level>_<mode>_<corner>_model.txt``
+gives the spread. The derated copies shift the delay calculator's slews a
+little, so the two never agree exactly.
 
 2 Ports and budgets
 ===================
@@ -140,8 +161,9 @@ the views below.
                   ``u_bank7`` in the lower row at MX
    signal pins    1,843 with the clock, on M3 and M5 along the spine edge, each on a track
    clock pin      ``clk`` on M5 at the middle of the spine edge (x = 59.472 um)
-   timing models  one Liberty model per mode and corner, read by the top in the same mode and
-                  corner
+   timing models  one Liberty model per corner in the main mode for the top's build, whose clock
+                  to output and clock tree arcs carry no derate, so that the top's grade derates
+                  apply to them, and the hand-off models of section 1, derated on every arc
    port budgets   450 ps input and 620 ps output delay in the functional modes, 4.0 ns in the
                   shift modes, 7 fF load on each output
    =============  ================================================================================
@@ -192,7 +214,8 @@ wrapper ``fse_sram``. Its pins lie on one vertical edge on M4, and it has
 218 ps from clock to output and 50 ps setup and hold. Its timing and power
 views are typical only, so it carries 10% in place of the cells' 5%, with a
 late derate of 1.166 in the aged modes at SS and TT, and any timing figure
-through it is an estimate. The kit ships only an empty module for it, so
+through it is an estimate. The partition's timing models carry these factors
+on every arc through the SRAM. The kit ships only an empty module for it, so
 simulation uses the project's own behavioural model.
 
 9 Obligations of the core, the L2 and the processor
@@ -248,7 +271,7 @@ The items below were not analysed, or rest on an estimate.
                    classes that stock blocks also break left unjudged.
    LVS             Traced by metal and via to the cells' pins, because ASAP7 has no LVS deck.
    antenna         Not checked, because the kit gives no antenna rules.
-   hand-off views  No other tool has read the Liberty models, abstracts or SDC. Aged and fresh models share
-                   their clock-to-output arcs, so the aged derate on those arcs is left to the reader.
+   hand-off views  No other tool has read the Liberty models, abstracts or SDC. The models carry the grade's
+                   derates, and their clock to output agrees with sign-off within 1%, not exactly (section 1).
    parasitics      The SPEF files of the three corners come from one RC corner.
    ==============  ========================================================================================

@@ -228,10 +228,11 @@ bytes alone. Every other write-out has all 64 byte enables set.
 When a string begins in the line in which the string before it ends, the two
 strings share that line. The engine can send it once, as a combined line, with
 the bytes of both strings, the later string's where they overlap. A combined
-line is always requested ownership only and written out with byte enables on
-the union, as a younger copy is (section 5.1), whatever ``CTRL.PARTIAL``
-says. The L2 merges its bytes. Its tag carries the earlier string's slot. The
-table below gives the outcome for a shared line.
+line always covers the whole line, because the earlier string started in an
+earlier line and the later string goes on past it. It is requested ownership
+only and written out with all 64 byte enables, whatever ``CTRL.PARTIAL``
+says, and its tag carries the earlier string's slot. The table below gives
+the outcome for a shared line.
 
 .. table:: Shared line of strings ``k`` and ``k + 1``
 

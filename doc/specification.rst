@@ -543,8 +543,8 @@ A combined line (section 4.13) is the later string's first line for this
 rule. It is counted among the earlier string's lines not yet granted, so the
 earlier string is granted through only once it is granted, and it is offered
 for write-out only once the later string is open, so its entry keeps the
-open bit of the slot after its own. It is requested ownership only and holds
-no grant buffer (section 4.13). Its bytes of both strings therefore become
+open bit of the slot after its own. It covers its line whole, is requested
+ownership only and holds no grant buffer (section 4.13). Its bytes of both strings therefore become
 visible together, after every line of the earlier string and of every older
 string has been granted.
 
@@ -599,14 +599,15 @@ line goes alone, and ``k + 1``'s first line follows as a younger copy
    ===================================================================  ===========================
 
 The combined line's first byte is the lower of the two strings' first bytes
-in the line and its last byte the higher of their last bytes. It is always
-requested ownership only and written out with byte enables on the union, as
-a younger copy is, so it never holds a grant buffer. A read for ownership
-would hold its buffer until the later string opens, and that needs every
-line of the earlier string granted, so an earlier ragged line of that string
-in the same bank could wait on the buffer for ever. The L2 merges the
-union's bytes, which are all 64 when the line is covered whole. The
-aligner builds ``k + 1``'s first line beside ``k``'s last, from ``k + 1``'s
+in the line and its last byte the higher of their last bytes. Since ``k``'s
+last line is not its first, it starts at byte 0, and since ``k + 1`` does not
+end in the line, its first line runs to byte 63, so a combined line always
+covers its line whole. It is requested ownership only and written out with
+all 64 byte enables, and it never holds a grant buffer. A ragged combined
+line requested for ownership would hold its buffer until the later string
+opens, which needs every line of the earlier string granted, so an earlier
+ragged line of that string in the same bank could wait on the buffer for
+ever. The aligner builds ``k + 1``'s first line beside ``k``'s last, from ``k + 1``'s
 pattern and phase for a fill or from its rotation and the source beats that
 follow ``k``'s in the beat buffer for a copy, and selects ``k + 1``'s bytes
 over ``k``'s. The beat buffer holds three beats, so a pair that reads four
