@@ -10,7 +10,7 @@ GRADE_FILE ?= build/constraints/grade_values.tcl
 SYNTH_DIR  ?= build/synth
 
 .PHONY: synth synth-fse_bank synth-fse_top eqcheck eqcheck-fse_bank eqcheck-fse_top
-.PHONY: sim grade-sram spine-crossing
+.PHONY: sim trace grade-sram spine-crossing
 
 # =============================================================================
 # Synthesis
@@ -79,3 +79,8 @@ SIM_FILES ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv)) $(
 sim:
 	$(POPPY) sim $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(NUM_CORES) \
 	    +test=$(SIM_TEST) +seed=$(SIM_SEED)
+
+# The throughput run with the per-line cycle trace of its measuring window
+trace:
+	$(POPPY) sim $(SIM_FILES) tb/fse_line_trace.sv --top $(SIM_TOP) --top fse_line_trace --seed $(SIM_SEED) \
+	    --threads $(NUM_CORES) +test=workload +seed=$(SIM_SEED)
