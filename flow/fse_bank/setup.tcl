@@ -38,9 +38,10 @@ set growth             0.21
 set outline_aspect     [expr {94.0 / 126.0}]
 set core_margin        0.54
 
-# The outline was frozen with the RTL and is a locked goal, so later RTL
-# changes no longer size it. The sizing above now only predicts utilization.
-set frozen_die         {119.016 89.100}
+# The outline was sized by the rule above from the netlist of the RTL frozen
+# for release 1.1 (run 28) and is then held, so that later RTL changes do
+# not move it. The sizing above then only predicts utilization.
+set frozen_die         {127.656 95.580}
 set port_buffer        BUFx2_ASAP7_75t_R
 
 # The SRAM's pins lie on its west edge at R0. MY turns them east, toward the
