@@ -51,17 +51,17 @@
   "seconds": 20,
   "plusargs": [
    "+test=workload",
-   "+test=fill",
-   "+test=copy",
+   "+test=fill,boundary",
+   "+test=copy,boundary_order",
    "+test=fallback",
    "+test=snoop",
    "+test=credits,order,entries",
    "+test=shared,deferred",
-   "+test=interrupt",
-   "+test=reset",
-   "+test=random +seed=1",
-   "+test=random +seed=2",
-   "+test=random +seed=3"
+   "+test=interrupt,boundary_interrupt",
+   "+test=reset,boundary_reset",
+   "+test=random,boundary_random +seed=1",
+   "+test=random,boundary_random +seed=2",
+   "+test=random,boundary_random +seed=3"
   ],
   "timescale": "1ns/1ps"
  },

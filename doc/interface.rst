@@ -243,8 +243,8 @@ the outcome for a shared line.
    ``k + 1`` ends in the line, ``k`` starts in it, the two strings'    two, a copy for each string (section 5.1)
    bytes leave a gap, ``CTRL.PARTIAL`` differs, or the two lines
    of a copy read four source beats
-   ``k + 1``'s request or store data arrives late, or 32 strings are   one combined line or two copies
-   in flight
+   ``k + 1``'s request or store data arrives late, or all 32 string    one combined line or two copies
+   slots are held
    an interrupt is seen as ``k``'s last line is cut                    none, ``k`` is stopped before the line
                                                                        and ``k + 1`` is answered stopped with 0
    any other case                                                      one combined line

@@ -539,7 +539,7 @@ line. The processor's coherence protocol must therefore let a snoop answer
 wait on the same L2's outstanding ownership requests. This is an integration
 condition of the engine (interface description, section 5.4).
 
-A combined line (section 4.13) is the later string's first line for this
+A combined line (section 4.13) counts as a line of both strings for this
 rule. It is counted among the earlier string's lines not yet granted, so the
 earlier string is granted through only once it is granted, and it is offered
 for write-out only once the later string is open, so its entry keeps the

@@ -58,6 +58,19 @@ package fse_model_pkg;
     bit    copy;
     bit    deferred;
     logic [LINES_PER_BANK-1:0] passed_over;
+    int    pair_next;
+    int    pair_prev;
+    int    pair_rule;
+    int    pair_cut_floor;
+    bit    pair_decided;
+    bit    provisional;
+    int    merged_into;
+    int    merged_from;
+    int    next_fallback;
+    bit    younger;
+    int    dispatched_by;
+    int    credit_wait;
+    bit    rfo_request;
   } record_t;
 
   localparam int REC_PENDING   = 0;
@@ -65,6 +78,17 @@ package fse_model_pkg;
   localparam int REC_GRANTED   = 2;
   localparam int REC_WRITTEN   = 3;
   localparam int REC_DROPPED   = 4;
+  localparam int REC_MERGED    = 5;
+
+  // Line shared by string k and string k + 1
+  localparam int PAIR_EITHER   = 0;
+  localparam int PAIR_MUST     = 1;
+  localparam int PAIR_PARTIAL  = 2;
+  localparam int PAIR_ENDS     = 3;
+  localparam int PAIR_GAP      = 4;
+  localparam int PAIR_BEATS    = 5;
+  localparam int PAIR_ONE_LINE = 6;
+  localparam int PAIR_RULES    = 7;
 
   // ==========================================================================
   // Data generation
@@ -155,6 +179,11 @@ package fse_model_pkg;
     record.line_index   = j;
     record.line         = first_line(op) + line_t'(j);
     record.urgent_from  = -1;
+    record.pair_next    = -1;
+    record.pair_prev    = -1;
+    record.merged_into  = -1;
+    record.merged_from  = -1;
+    record.dispatched_by = -1;
     record.req_cycle    = -1;
     record.gnt_cycle    = -1;
     record.wr_cycle     = -1;
@@ -178,6 +207,69 @@ package fse_model_pkg;
     end
     record.state = REC_PENDING;
     return record;
+  endfunction
+
+  // ==========================================================================
+  // Shared boundary lines
+  // ==========================================================================
+
+  function automatic line_t last_line(input op_t op);
+    return first_line(op) + line_t'(lines_of(op) - 1);
+  endfunction
+
+  // String k + 1 begins in the line in which string k ends, which may be on its byte 63
+  function automatic bit shares_line(input op_t earlier, input op_t later);
+    if (earlier.length <= 0 || later.length <= 0)
+      return 1'b0;
+    return first_line(later) == last_line(earlier);
+  endfunction
+
+  // Source beats that the string's bytes in its line j come from
+  function automatic int beats_in_line(input op_t op, input int j);
+    int first;
+    int last;
+    if (op.kind != REQ_COPY)
+      return 0;
+    first = (op.offset / BYTES + j) * BYTES - op.offset;
+    last  = first + BYTES - 1;
+    if (first < 0)
+      first = 0;
+    if (last > op.length - 1)
+      last = op.length - 1;
+    return (op.src_start + last) / BYTES - (op.src_start + first) / BYTES + 1;
+  endfunction
+
+  // Static rules for one combined line. Late requests, late store data, full slots and interrupts
+  // are left to the caller.
+  function automatic int pair_rule(input op_t earlier, input cfg_t earlier_cfg, input op_t later,
+                                   input cfg_t later_cfg);
+    if (earlier_cfg.partial != later_cfg.partial)
+      return PAIR_PARTIAL;
+    if (lines_of(later) == 1)
+      return PAIR_ENDS;
+    if (lines_of(earlier) == 1)
+      return PAIR_ONE_LINE;
+    if (later.offset % BYTES > (earlier.offset + earlier.length - 1) % BYTES + 1)
+      return PAIR_GAP;
+    if (beats_in_line(earlier, lines_of(earlier) - 1) + beats_in_line(later, 0) >= 4)
+      return PAIR_BEATS;
+    return PAIR_EITHER;
+  endfunction
+
+  // One line with both strings' bytes, the later string's where they overlap. It is requested
+  // ownership only and written out with byte enables on the union. Under the rules of pair_rule the
+  // earlier string's bytes start at byte 0 and the later string's run to byte 63, so the union is
+  // always the whole line.
+  function automatic record_t combine_lines(input record_t earlier, input record_t later);
+    record_t result;
+    result = later;
+    result.mask = earlier.mask | later.mask;
+    for (int b = 0; b < BYTES; b++)
+      if (!later.mask[b])
+        result.data[8*b +: 8] = earlier.data[8*b +: 8];
+    result.rfo = 1'b0;
+    result.be  = result.mask;
+    return result;
   endfunction
 
   // Apply the first bytes of a string to a line image

@@ -214,6 +214,12 @@ module fse_tb;
     int   beat_end;
     int   slot;
     logic [ID_BITS-1:0] id;
+    int   beat_first;
+    bit   config_before;
+    bit   answered;
+    int   answer_cycle;
+    bit   stopped_empty;
+    int   cut_floor;
   } string_t;
 
   typedef struct {
@@ -268,6 +274,17 @@ module fse_tb;
   localparam int LABEL_SHARED    = 4;
   localparam int LABEL_DRAINING  = 5;
   localparam int LABELS          = 6;
+
+  // Cycles from an older copy's request at the port to its younger copy being offered, and the
+  // cycles with request credits in hand within which that copy must be requested
+  localparam int COPY_WAKE_MARGIN = 8;
+  localparam int COPY_WAKE_LIMIT  = 1000;
+
+  // The documents give no latency from a packet taken at req_ to its string at the head of the
+  // request queue. A shared line is held to one combined line only when the later string was taken
+  // at least this many cycles before the earlier string's last line could be cut, and a nearer pair
+  // may go either way.
+  localparam int CUT_MARGIN = 8;
 
   localparam int ORDER_OLDEST = 0;
   localparam int ORDER_NEWEST = 1;
@@ -442,6 +459,7 @@ module fse_tb;
   int          first_cycle_req;
   int          first_cycle_sd;
   int          first_cycle_snoop;
+  int          first_cycle_intr;
   int          outstanding_by_bank[BANKS];
   int          closed_rfo_by_bank[BANKS];
   int          closed_rfo_seen;
@@ -456,6 +474,41 @@ module fse_tb;
   int          longest_release;
   int          defer_min;
   int          defer_max;
+
+  // Shared boundary lines
+  int          last_intr_cycle;
+  bit          config_since_string;
+  int          beat_cycle[int];
+  int          held_watch[$];
+  int          shared_pairs;
+  int          combined_lines;
+  int          combined_kinds[4];
+  int          combined_overlap;
+  int          combined_adjacent;
+  int          combined_last_byte;
+  int          combined_partial;
+  int          combined_not_rfo;
+  int          combined_younger;
+  int          combined_held;
+  int          combined_written;
+  int          combined_snoop_requested;
+  int          combined_snoop_granted;
+  int          combined_stopped_later;
+  int          combined_in_reset;
+  int          must_pairs;
+  int          two_copies[PAIR_RULES];
+  int          two_copies_late_request;
+  int          two_copies_late_data;
+  int          one_line_copies[2];
+  int          later_granted_first;
+  int          fallback_after_shared[8];
+  int          fallback_copy_after_shared;
+  int          stopped_before_shared;
+  int          slots_full_combined;
+  int          ring_checks;
+  int          copies_of_combined;
+  int          sd_stop_at;
+  string       plant;
 
   // ==========================================================================
   // Helpers
@@ -517,7 +570,7 @@ module fse_tb;
   function automatic bit line_unheld(input int r);
     line_t line;
     line = records[r].line;
-    if (!line_q.exists(line) || line_q[line][0] != r)
+    if (!line_q.exists(line) || line_q[line][0] != r || pair_open(r))
       return 1'b0;
     if (last_write.exists(line))
       return last_write[line] < cycle - 20 && !may_be_copy(r);
@@ -533,12 +586,76 @@ module fse_tb;
     return last_write[line] >= strings[records[r].string_index].accept_cycle - 16;
   endfunction
 
+  // A shared line whose first request has not yet chosen between one combined line and two copies
+  function automatic bit pair_open(input int r);
+    if (records[r].pair_next >= 0)
+      return !records[records[r].pair_next].pair_decided;
+    if (records[r].pair_prev >= 0)
+      return !records[r].pair_decided;
+    return 1'b0;
+  endfunction
+
+  // A younger copy whose older copy's request left at least `margin` cycles ago. Once the older
+  // copies have all left, the line is still a copy if it reached its bank before the last of them.
+  function automatic bit copy_released(input int r, input int margin);
+    line_t line;
+    int older;
+    line = records[r].line;
+    if (!records[r].younger || !line_q.exists(line) || pair_open(r))
+      return 1'b0;
+    older = -1;
+    for (int i = 1; i < line_q[line].size(); i++)
+      if (line_q[line][i] == r)
+        older = line_q[line][i - 1];
+    if (older >= 0)
+      return records[older].state != REC_PENDING && records[older].req_cycle >= 0
+          && records[older].req_cycle + margin <= cycle;
+    if (line_q[line][0] != r || !last_write.exists(line) || last_write[line] + margin > cycle)
+      return 1'b0;
+    return records[r].dispatched_by >= 0 && records[r].dispatched_by <= last_write[line];
+  endfunction
+
+  // ==========================================================================
+  // String slots
+  // ==========================================================================
+
+  // Fallbacks and strings stopped before their first line take no slot
+  function automatic bit takes_slot(input int s);
+    return strings[s].reason == FB_NONE && !(strings[s].answered && strings[s].stopped_empty);
+  endfunction
+
+  // Slots are taken in a ring, so a string's slot follows from any neighbour's that is known
+  function automatic int slot_guess(input int s);
+    int steps;
+    if (strings[s].slot >= 0)
+      return strings[s].slot;
+    steps = 0;
+    for (int j = s - 1; j >= 0; j--) begin
+      if (!takes_slot(j))
+        continue;
+      steps++;
+      if (strings[j].slot >= 0)
+        return (strings[j].slot + steps) % STRING_SLOTS;
+    end
+    steps = 0;
+    for (int j = s + 1; j < strings.size(); j++) begin
+      if (!takes_slot(j))
+        continue;
+      steps++;
+      if (strings[j].slot >= 0)
+        return (strings[j].slot + STRING_SLOTS * 8 - steps) % STRING_SLOTS;
+    end
+    return -1;
+  endfunction
+
   // ==========================================================================
   // Order between strings
   // ==========================================================================
 
   // A grant presented in this cycle does not count yet, because the engine cannot have used it
   function automatic bit granted_through(input int r);
+    if (records[r].state == REC_MERGED)
+      r = records[r].merged_into;
     if (records[r].state == REC_WRITTEN || records[r].state == REC_DROPPED)
       return 1'b1;
     return records[r].state == REC_GRANTED && records[r].gnt_cycle < cycle;
@@ -549,6 +666,10 @@ module fse_tb;
     while (order_floor < strings.size()) begin
       while (order_line < strings[order_floor].records) begin
         r = strings[order_floor].first_record + order_line;
+        if (records[r].state == REC_MERGED)
+          r = records[r].merged_into;
+        else if (records[r].state == REC_PENDING && records[r].pair_prev >= 0 && records[records[r].pair_prev].provisional)
+          r = records[r].pair_prev;
         if (!granted_through(r))
           return;
         if (records[r].gnt_cycle > order_last_grant)
@@ -568,6 +689,14 @@ module fse_tb;
     open_from.delete();
     open_from.push_back(cycle);
   endtask
+
+  // The string whose line a record is for the order rule. A copy alone that may still prove to be
+  // a combined line leaves only once the later string is open.
+  function automatic int order_string(input int r);
+    if (records[r].provisional)
+      return records[r].string_index + 1;
+    return records[r].string_index;
+  endfunction
 
   // Every older string granted through, at least `margin` cycles ago
   function automatic bit open_for(input int string_index, input int margin);
@@ -720,6 +849,7 @@ module fse_tb;
     line_t line;
     logic [TAG_BITS-1:0] tag;
     int r;
+    int slot_record;
     int bank;
     line = l2_req_line;
     tag  = l2_req_tag;
@@ -761,11 +891,13 @@ module fse_tb;
       fail($sformatf("request for line %h while every copy of it in flight has been requested", line));
       return;
     end
+    resolve_pair(r, int'(tag[TAG_BITS-1:8]), l2_req_kind, slot_record);
     classify_copy(r, l2_req_kind);
     if (l2_req_kind !== records[r].rfo)
       fail($sformatf("request kind %0d for line %h of string %0d, expected %0d", l2_req_kind, line,
                      records[r].string_index, records[r].rfo));
-    check_string_slot(r, int'(tag[TAG_BITS-1:8]));
+    if (slot_record >= 0)
+      check_string_slot(slot_record, int'(tag[TAG_BITS-1:8]));
     check_copy_order(r);
     check_offer_order(bank, int'(l2_req_kind), int'(tag[4:0]), r);
     entry_line_seen[bank][tag[4:0]]  = line;
@@ -808,7 +940,7 @@ module fse_tb;
       r = line_q[line][i];
       if (records[r].state != REC_PENDING)
         continue;
-      known = strings[records[r].string_index].slot;
+      known = slot_guess(records[r].string_index);
       if (known == slot)
         return r;
       if (any < 0)
@@ -818,6 +950,222 @@ module fse_tb;
     end
     return unknown >= 0 ? unknown : any;
   endfunction
+
+  // The first request of a shared line is the combined line or the earlier string's copy alone,
+  // and either carries the earlier string's slot. A combined line is never read for ownership, so
+  // a read for ownership is the copy alone, and an ownership-only request where the copy alone would
+  // be read for ownership is the combined line. Otherwise the copy alone is assumed until the
+  // write-out shows whose bytes the line carries.
+  task automatic resolve_pair(inout int r, input int slot, input bit kind, output int slot_record);
+    int earlier;
+    int later;
+    bit alone_rfo;
+    slot_record = r;
+    records[r].rfo_request = kind;
+
+    // The later string's copy after the earlier one's, which may still be the first request of the
+    // line that it shares with the string after it
+    if (records[r].pair_prev >= 0 && !records[r].pair_decided && records[records[r].pair_prev].state != REC_PENDING)
+      take_two_copies(records[r].pair_prev, r);
+    if (records[r].pair_prev >= 0 && !records[r].pair_decided) begin
+      earlier = records[r].pair_prev;
+      later   = r;
+    end else if (records[r].pair_next >= 0 && !records[records[r].pair_next].pair_decided) begin
+      earlier = r;
+      later   = records[r].pair_next;
+    end else begin
+      return;
+    end
+    if (records[earlier].state != REC_PENDING) begin
+      take_two_copies(earlier, later);
+      return;
+    end
+
+    // The later string's slot on the first request of the line. Where the rules allow no combined
+    // line, check_copy_order reports the later copy's request as early.
+    if (r == later) begin
+      if (records[later].pair_rule > PAIR_MUST)
+        return;
+      fail($sformatf("first request of line %h, shared by strings %0d and %0d, carries string %0d's slot %0d, but a combined line carries the earlier string's slot and a copy of the later string's line follows the earlier copy's request",
+                     records[r].line, records[earlier].string_index, records[later].string_index,
+                     records[later].string_index, slot));
+      if (kind == 1'b0) begin
+        records[later].pair_decided = 1'b1;
+        take_combined(earlier, later, 1'b0);
+        slot_record = -1;
+      end
+      return;
+    end
+
+    slot_record = earlier;
+    alone_rfo = records[earlier].rfo && line_q[records[earlier].line][0] == earlier && !may_be_copy(earlier);
+    if (kind == 1'b1 || (!alone_rfo && records[later].pair_rule > PAIR_MUST)) begin
+      take_two_copies(earlier, later);
+      return;
+    end
+    if (!alone_rfo) begin
+      records[earlier].provisional = 1'b1;
+      return;
+    end
+    records[later].pair_decided = 1'b1;
+    take_combined(earlier, later, 1'b0);
+    r = later;
+  endtask
+
+  // The beat on l2_wr_ agrees with the combined line in more of the later string's bytes than with
+  // the earlier string's line alone, counting only bytes where the two differ
+  function automatic bit carries_later(input int earlier, input int later);
+    record_t joined;
+    data_t alone;
+    int votes;
+    joined = combine_lines(records[earlier], records[later]);
+    alone  = merge_be(records[earlier].mask, records[earlier].data, records[earlier].gnt_data);
+    votes  = 0;
+    for (int b = 0; b < BYTES; b++) begin
+      if (!l2_wr_be[b] || !records[later].mask[b] || joined.data[8*b +: 8] === alone[8*b +: 8])
+        continue;
+      if (l2_wr_data[8*b +: 8] === joined.data[8*b +: 8])
+        votes++;
+      else if (l2_wr_data[8*b +: 8] === alone[8*b +: 8])
+        votes--;
+    end
+    return votes > 0;
+  endfunction
+
+  // A copy alone that was assumed, settled by the bytes of its write-out
+  task automatic settle_provisional(input int earlier);
+    int later;
+    later = records[earlier].pair_next;
+    records[earlier].provisional = 1'b0;
+    records[later].pair_decided  = 1'b1;
+    if (carries_later(earlier, later)) begin
+      take_combined(earlier, later, 1'b1);
+      return;
+    end
+    take_two_copies(earlier, later);
+
+    // A younger copy requested meanwhile was then requested ahead of the later string's copy
+    for (int i = line_q[records[later].line].size() - 1; i >= 0 && line_q[records[later].line][i] != later; i--)
+      if (records[later].state == REC_PENDING && records[line_q[records[later].line][i]].state != REC_PENDING)
+        fail($sformatf("request for line %h of string %0d ahead of the copy of older string %0d",
+                       records[later].line, records[line_q[records[later].line][i]].string_index,
+                       records[later].string_index));
+  endtask
+
+  function automatic string pair_reason(input int rule);
+    case (rule)
+      PAIR_PARTIAL:  return "the strings differ in CTRL.PARTIAL";
+      PAIR_ENDS:     return "the later string ends in that line";
+      PAIR_ONE_LINE: return "the earlier string's last line is also its first";
+      PAIR_GAP:      return "the strings leave a gap in the line";
+      PAIR_BEATS:    return "the two lines read four source beats";
+      default:       return "";
+    endcase
+  endfunction
+
+  // One entry for both strings' bytes, kept as the later string's first line. The earlier string's
+  // last line points to it and counts as granted and written with it. A combined line found only at
+  // its write-out takes over the request and grant of the copy that was assumed.
+  task automatic take_combined(input int earlier, input int later, input bit taken);
+    line_t line;
+    int k;
+    op_t first;
+    op_t second;
+    record_t joined;
+    line   = records[later].line;
+    k      = records[earlier].string_index;
+    first  = strings[k].op;
+    second = strings[k + 1].op;
+    if (records[later].pair_rule > PAIR_MUST)
+      fail($sformatf("line %h of strings %0d and %0d sent as one combined line, but %s", line, k, k + 1,
+                     pair_reason(records[later].pair_rule)));
+    if (records[earlier].pair_prev >= 0 && !records[earlier].pair_decided)
+      take_two_copies(records[earlier].pair_prev, earlier);
+    joined = combine_lines(records[earlier], records[later]);
+    if (taken) begin
+      joined.state          = records[earlier].state;
+      joined.tag            = records[earlier].tag;
+      joined.req_cycle      = records[earlier].req_cycle;
+      joined.gnt_cycle      = records[earlier].gnt_cycle;
+      joined.gnt_data       = records[earlier].gnt_data;
+      joined.marked         = records[earlier].marked;
+      joined.urgent_from    = records[earlier].urgent_from;
+      joined.closed_request = records[earlier].closed_request;
+      joined.copy           = records[earlier].copy;
+      joined.deferred       = records[earlier].deferred;
+      joined.rfo_request    = records[earlier].rfo_request;
+      tag_busy[joined.tag] = later;
+      foreach (urgent_q[i])
+        if (urgent_q[i] == earlier)
+          urgent_q[i] = later;
+      foreach (waits[i])
+        if (waits[i].record == earlier)
+          waits[i].record = later;
+    end
+    if (records[earlier].rfo && line_q[line][0] == earlier)
+      combined_not_rfo++;
+    records[later] = joined;
+    records[later].merged_from   = earlier;
+    records[earlier].merged_into = later;
+    records[earlier].state       = REC_MERGED;
+    for (int i = 0; i < line_q[line].size(); i++)
+      if (line_q[line][i] == earlier) begin
+        line_q[line].delete(i);
+        break;
+      end
+    combined_lines++;
+    combined_kinds[2 * int'(first.kind == REQ_COPY) + int'(second.kind == REQ_COPY)]++;
+    if (second.offset % BYTES <= (first.offset + first.length - 1) % BYTES)
+      combined_overlap++;
+    else
+      combined_adjacent++;
+    if ((first.offset + first.length) % BYTES == 0)
+      combined_last_byte++;
+    if (strings[k + 1].cfg.partial)
+      combined_partial++;
+    if (records[later].pair_rule == PAIR_MUST)
+      must_pairs++;
+  endtask
+
+  // Two copies where one combined line was due: string k + 1 was taken long before string k's last
+  // line could be cut, with slots free and no interrupt since string k was taken
+  task automatic take_two_copies(input int earlier, input int later);
+    int k;
+    int live;
+    int first_beat;
+    int decided;
+    k = records[earlier].string_index;
+    records[later].pair_decided  = 1'b1;
+    records[earlier].provisional = 1'b0;
+    two_copies[records[later].pair_rule]++;
+    if (records[later].pair_rule == PAIR_ONE_LINE)
+      one_line_copies[strings[k].cfg.partial]++;
+    first_beat = strings[k + 1].beat_first;
+    decided    = records[earlier].req_cycle >= 0 ? records[earlier].req_cycle : cycle;
+    if (strings[k + 1].op.kind == REQ_COPY && records[later].pair_rule <= PAIR_MUST) begin
+      if (!beat_cycle.exists(first_beat))
+        two_copies_late_data++;
+      else if (beat_cycle[first_beat] >= decided - 8)
+        two_copies_late_data++;
+    end
+    if (records[later].pair_rule != PAIR_MUST)
+      return;
+    if (last_intr_cycle >= strings[k].accept_cycle)
+      return;
+    live = 0;
+    for (int j = k; j >= 0; j--) begin
+      if (strings[j].answered && strings[j].answer_cycle < records[later].pair_cut_floor)
+        break;
+      if (takes_slot(j))
+        live++;
+    end
+    if (live > STRING_SLOTS - 2)
+      return;
+    must_pairs++;
+    fail($sformatf("line %h of strings %0d and %0d sent as two copies, but string %0d was taken at cycle %0d and string %0d's last line was cut at cycle %0d at the earliest",
+                   records[earlier].line, k, k + 1, k + 1, strings[k + 1].accept_cycle, k,
+                   records[later].pair_cut_floor));
+  endtask
 
   // A younger copy is requested ownership only and written out with its own byte enables. A line
   // whose older copy left just before it reached its bank may be taken either way.
@@ -835,10 +1183,21 @@ module fse_tb;
 
   task automatic check_string_slot(input int r, input int slot);
     int s;
+    int expected;
     s = records[r].string_index;
-    if (strings[s].slot < 0)
+    if (strings[s].slot < 0) begin
+      expected = slot_guess(s);
+      if (expected >= 0) begin
+        ring_checks++;
+        if (expected != slot)
+          fail($sformatf("string %0d took slot %0d, but slots are taken in a ring and its neighbours give slot %0d",
+                         s, slot, expected));
+      end
+      for (int j = next_answer; j < strings.size(); j++)
+        if (j != s && strings[j].slot == slot)
+          fail($sformatf("string %0d took slot %0d while string %0d still holds it unanswered", s, slot, j));
       strings[s].slot = slot;
-    else if (strings[s].slot != slot)
+    end else if (strings[s].slot != slot)
       fail($sformatf("request for line %h of string %0d carries string slot %0d, its other lines slot %0d",
                      records[r].line, s, slot, strings[s].slot));
   endtask
@@ -857,6 +1216,9 @@ module fse_tb;
       if (older == r)
         break;
       copies++;
+      if (records[older].state == REC_PENDING && records[older].pair_prev >= 0
+          && records[records[older].pair_prev].provisional)
+        older = records[older].pair_prev;
       if (records[older].state == REC_PENDING) begin
         fail($sformatf("request for line %h of string %0d ahead of the copy of older string %0d",
                        records[r].line, records[r].string_index, records[older].string_index));
@@ -876,7 +1238,10 @@ module fse_tb;
   task automatic check_offer_order(input int bank, input int kind, input int entry, input int r);
     logic [LINES_PER_BANK-1:0] passed;
     int e;
-    if (records[r].passed_over[entry])
+    if (records[r].passed_over[entry] && records[r].copy)
+      fail($sformatf("bank %0d entry %0d: younger copy of line %h of string %0d taken after a round-robin offer passed over it, though its older copy's request had left",
+                     bank, entry, records[r].line, records[r].string_index));
+    else if (records[r].passed_over[entry])
       fail($sformatf("bank %0d entry %0d: line %h taken after a round-robin offer passed over it", bank, entry,
                      records[r].line));
     passed = '0;
@@ -887,10 +1252,21 @@ module fse_tb;
     end
     while (pending_floor < records.size() && records[pending_floor].state != REC_PENDING)
       pending_floor++;
-    for (int s = pending_floor; s < r; s++)
-      if (records[s].state == REC_PENDING && int'(records[s].rfo) == kind
-          && int'(bank_of(records[s].line)) == bank && line_unheld(s))
+    for (int s = pending_floor; s < r; s++) begin
+      if (records[s].state != REC_PENDING)
+        continue;
+      if (records[s].dispatched_by < 0)
+        records[s].dispatched_by = cycle;
+      if (int'(bank_of(records[s].line)) != bank)
+        continue;
+      if (copy_released(s, COPY_WAKE_MARGIN)) begin
+        if (kind != int'(KIND_OWN))
+          continue;
         records[s].passed_over |= passed;
+      end else if (int'(records[s].rfo) == kind && line_unheld(s)) begin
+        records[s].passed_over |= passed;
+      end
+    end
     offer_pointer[bank][kind] = (entry + 1) % LINES_PER_BANK;
   endtask
 
@@ -904,7 +1280,7 @@ module fse_tb;
       keep.push_back(u);
       if (int'(bank_of(records[u].line)) == bank && records[u].state == REC_GRANTED
           && records[u].urgent_from >= 0 && records[u].urgent_from <= cycle && !records[written].marked
-          && open_for(records[u].string_index, 20))
+          && open_for(order_string(u), 20))
         fail($sformatf("bank %0d wrote line %h ahead of snoop-hit line %h", bank, records[written].line,
                        records[u].line));
     end
@@ -913,6 +1289,7 @@ module fse_tb;
 
   task automatic l2_write();
     line_t line;
+    bit released;
     int r;
     int diff;
     int bank;
@@ -943,23 +1320,34 @@ module fse_tb;
       if (records[line_q[line][i]].state == REC_GRANTED)
         r = line_q[line][i];
     if (r < 0) begin
-      fail($sformatf("write-out of line %h before its grant (state %0d)", line, records[line_q[line][0]].state));
+      younger_written(line_q[line][0], released);
+      if (!released)
+        fail($sformatf("write-out of line %h before its grant (state %0d)", line, records[line_q[line][0]].state));
       return;
+    end
+    if (records[r].provisional) begin
+      settle_provisional(r);
+      if (records[r].merged_into >= 0)
+        r = records[r].merged_into;
     end
     if (r != line_q[line][0]) begin
       fail($sformatf("line %h of string %0d left l2_wr_ ahead of the copy of older string %0d", line,
                      records[r].string_index, records[line_q[line][0]].string_index));
       return;
     end
+    younger_written(r, released);
+    if (released)
+      return;
+    joined_written(r);
     if (records[r].string_index > order_floor) begin
-      int held;
-      held = strings[order_floor].first_record + order_line;
-      fail($sformatf("order: line %h of string %0d left l2_wr_ before line %h of older string %0d was granted",
-                     line, records[r].string_index, records[held].line, order_floor));
+      order_broken(r);
     end else if (records[r].gnt_cycle < open_from[records[r].string_index]) begin
       held_writes++;
     end
-    if (l2_wr_be !== records[r].be)
+    if (l2_wr_be !== records[r].be && records[r].merged_from >= 0)
+      fail($sformatf("combined line %h of strings %0d and %0d: byte enables %h, expected the union %h", line,
+                     records[r].string_index - 1, records[r].string_index, l2_wr_be, records[r].be));
+    else if (l2_wr_be !== records[r].be)
       fail($sformatf("line %h of string %0d: byte enables %h, expected %h", line, records[r].string_index,
                      l2_wr_be, records[r].be));
     expected = merge_be(records[r].mask, records[r].data, records[r].gnt_data);
@@ -985,6 +1373,13 @@ module fse_tb;
     last_write[line] = cycle;
     records[r].state    = REC_WRITTEN;
     records[r].wr_cycle = cycle;
+    if (records[r].merged_from >= 0)
+      combined_written_out(r);
+    if (records[r].next_fallback != 0) begin
+      fallback_after_shared[records[r].next_fallback % 8]++;
+      if (records[r].next_fallback >= 8)
+        fallback_copy_after_shared++;
+    end
     bank = int'(bank_of(line));
     if (line_q[line].size() > 1)
       chain_entries[bank][records[r].tag[4:0]] = 1'b1;
@@ -1027,6 +1422,93 @@ module fse_tb;
         waits.delete(i);
       end
     end
+  endtask
+
+  // A line taken for the earlier string's copy alone and written out with the later string's bytes
+  // is a combined line. After the rule that it broke it is kept as one.
+  task automatic joined_written(inout int r);
+    int later;
+    int k;
+    later = records[r].pair_next;
+    if (later < 0 || records[r].merged_into >= 0 || records[later].state != REC_PENDING)
+      return;
+    if (!carries_later(r, later))
+      return;
+    k = records[r].string_index;
+    if (records[later].pair_rule <= PAIR_MUST && records[r].rfo_request)
+      fail($sformatf("line %h of strings %0d and %0d written out combined after a read for ownership, but a combined line is requested ownership only",
+                     records[r].line, k, k + 1));
+    else if (records[later].pair_rule <= PAIR_MUST)
+      fail($sformatf("line %h of strings %0d and %0d written out combined, but string %0d was taken after the line's request",
+                     records[r].line, k, k + 1, k + 1));
+    records[later].pair_decided = 1'b1;
+    take_combined(r, later, 1'b1);
+    r = later;
+  endtask
+
+  // A combined line is a line of both strings. It leaves once every line of the earlier string,
+  // itself included, has been granted, and the later string's other lines leave once it has been.
+  task automatic order_broken(input int r);
+    int held;
+    held = strings[order_floor].first_record + order_line;
+    if (records[r].merged_from >= 0 && records[records[r].merged_from].string_index == order_floor)
+      fail($sformatf("order: combined line %h of strings %0d and %0d left l2_wr_ before line %h of string %0d was granted",
+                     records[r].line, order_floor, order_floor + 1, records[held].line, order_floor));
+    else if (records[held].state == REC_MERGED && records[r].string_index == order_floor + 1)
+      fail($sformatf("order: line %h of string %0d left l2_wr_ before its combined line %h with string %0d was granted",
+                     records[r].line, records[r].string_index, records[held].line, order_floor));
+    else
+      fail($sformatf("order: line %h of string %0d left l2_wr_ before line %h of older string %0d was granted",
+                     records[r].line, records[r].string_index, records[held].line, order_floor));
+  endtask
+
+  // A beat that is not the oldest copy's, but carries a younger copy's bytes under its byte
+  // enables, is a younger copy released ahead of the older one
+  task automatic younger_written(input int r, output bit released);
+    line_t line;
+    data_t expected;
+    released = 1'b0;
+    line = records[r].line;
+    if (line_q[line].size() < 2)
+      return;
+    expected = merge_be(records[r].mask, records[r].data, records[r].gnt_data);
+    if (records[r].state == REC_GRANTED && l2_wr_be === records[r].be
+        && first_difference(l2_wr_data, expected, records[r].be) < 0)
+      return;
+    for (int i = 1; i < line_q[line].size(); i++) begin
+      int y;
+      y = line_q[line][i];
+      if (y == r || records[y].state == REC_WRITTEN)
+        continue;
+      if (l2_wr_be === records[y].mask && first_difference(l2_wr_data, records[y].data, records[y].mask) < 0) begin
+        fail($sformatf("line %h: the copy of string %0d left l2_wr_ while the copy of older string %0d was in flight (state %0d)",
+                       line, records[y].string_index, records[r].string_index, records[r].state));
+        released = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // The combined line also ends the earlier string's last line. It left while another line of that
+  // string was granted after it, once that grant was in.
+  task automatic combined_written_out(input int r);
+    int earlier;
+    int k;
+    earlier = records[r].merged_from;
+    k       = records[earlier].string_index;
+    records[earlier].state     = REC_WRITTEN;
+    records[earlier].gnt_cycle = records[r].gnt_cycle;
+    records[earlier].wr_cycle  = cycle;
+    combined_written++;
+    if (records[r].copy)
+      combined_younger++;
+    if (line_q[records[r].line].size() > 1)
+      copies_of_combined++;
+    for (int j = strings[k].first_record; j < earlier; j++)
+      if (records[j].gnt_cycle > records[r].gnt_cycle) begin
+        combined_held++;
+        break;
+      end
   endtask
 
   // The next copy's grant follows the write-out within defer_max cycles once its own time has come
@@ -1123,6 +1605,10 @@ module fse_tb;
         copy = line_q[s.line][i];
         if (records[copy].state == REC_REQUESTED || records[copy].state == REC_GRANTED)
           s.outcome = EXPECT_HIT;
+        if (records[copy].merged_from >= 0 && records[copy].state == REC_REQUESTED)
+          combined_snoop_requested++;
+        if (records[copy].merged_from >= 0 && records[copy].state == REC_GRANTED && records[copy].gnt_cycle < cycle)
+          combined_snoop_granted++;
         if (records[copy].state == REC_GRANTED)
           r = copy;
       end
@@ -1191,6 +1677,22 @@ module fse_tb;
     if (l2_wr_credit)
       wr_out--;
 
+    // A younger copy is requested soon after its older copy's request leaves
+    for (int i = held_watch.size() - 1; i >= 0; i--) begin
+      int r;
+      r = held_watch[i];
+      if (records[r].state != REC_PENDING) begin
+        held_watch.delete(i);
+        continue;
+      end
+      if (req_out < REQ_CREDITS && copy_released(r, COPY_WAKE_MARGIN)) begin
+        records[r].credit_wait++;
+        if (records[r].credit_wait == COPY_WAKE_LIMIT)
+          fail($sformatf("younger copy of line %h of string %0d not requested in %0d cycles with request credits in hand since its older copy's request left",
+                         records[r].line, records[r].string_index, COPY_WAKE_LIMIT));
+      end
+    end
+
     // Grant credits come back within two cycles of each grant
     if (l2_gnt_credit === 1'b1) begin
       gnt_credits_back++;
@@ -1216,7 +1718,7 @@ module fse_tb;
     // Snoop waits end only on a write-out. A line of a string behind an ungranted older line may
     // not leave yet, so its wait is timed from the older string's last grant.
     foreach (waits[i]) begin
-      if (wr_out < WR_CREDITS && open_for(waits[i].string_index, 0))
+      if (wr_out < WR_CREDITS && open_for(order_string(waits[i].record), 0))
         waits[i].credit_cycles++;
       if (waits[i].credit_cycles == 600)
         fail($sformatf("L2 still waiting on line %h, snooped at cycle %0d", waits[i].line, waits[i].since));
@@ -1368,6 +1870,10 @@ module fse_tb;
       longest_release = cycle + 1 - released;
     if (records[r].string_index > order_floor)
       grants_ahead++;
+    if (records[strings[records[r].string_index].first_record].merged_from >= 0
+        && strings[records[r].string_index].first_record != r
+        && records[strings[records[r].string_index].first_record].state == REC_REQUESTED)
+      later_granted_first++;
     if (waits.size() != 0)
       wait_grants++;
     records[r].state     = REC_GRANTED;
@@ -1531,6 +2037,7 @@ module fse_tb;
     void'(program_q.pop_front());
     last_progress = cycle;
     if (op.kind == REQ_CONFIG) begin
+      config_since_string = 1'b1;
       if (op.cfg_addr == CFG_CTRL) begin
         cfg.enable  = op.cfg_data[0];
         cfg.partial = op.cfg_data[1];
@@ -1545,6 +2052,12 @@ module fse_tb;
     s.beat_end     = presented_beat_end;
     s.slot         = -1;
     s.id           = presented_id;
+    s.beat_first   = presented_beat_end - beats_of(op);
+    s.config_before = config_since_string;
+    s.answered     = 1'b0;
+    s.answer_cycle = -1;
+    s.stopped_empty = 1'b0;
+    config_since_string = 1'b0;
     s.reason       = fallback_reason(op, cfg);
     if (s.reason == FB_NONE) begin
       for (int i = next_answer; i < strings.size(); i++)
@@ -1553,13 +2066,25 @@ module fse_tb;
     end
     s.first_record = records.size();
     s.records      = 0;
+
+    // The splitter cuts one line a cycle in string order, so the string's last line is cut no
+    // earlier than this. An interrupt may have stopped the string before, so the chain restarts.
+    s.cut_floor = cycle;
+    if (strings.size() != 0 && last_intr_cycle < strings[strings.size() - 1].accept_cycle
+        && strings[strings.size() - 1].cut_floor > cycle)
+      s.cut_floor = strings[strings.size() - 1].cut_floor;
     if (s.reason == FB_NONE) begin
       s.records = lines_of(op);
+      s.cut_floor += s.records - 1;
       for (int j = 0; j < s.records; j++) begin
         record_t record;
         record = make_record(op, cfg, strings.size(), j);
         records.push_back(record);
         line_q[record.line].push_back(records.size() - 1);
+        if (line_q[record.line].size() > 1) begin
+          records[records.size() - 1].younger = 1'b1;
+          held_watch.push_back(records.size() - 1);
+        end
       end
       recent_accepts.push_back(first_line(op));
       if (recent_accepts.size() > 8)
@@ -1568,6 +2093,49 @@ module fse_tb;
       fallbacks_open++;
     end
     strings.push_back(s);
+    note_shared_line(strings.size() - 1);
+  endtask
+
+  // String k + 1 begins in the line where string k ends. Either one combined line is sent or two
+  // copies, as the rules allow, and the first request of the line or its write-out shows which.
+  task automatic note_shared_line(input int later);
+    int k;
+    int earlier;
+    int next;
+    int rule;
+    k = later - 1;
+    if (k < 0 || strings[k].reason != FB_NONE || strings[k].records == 0)
+      return;
+    if (!shares_line(strings[k].op, strings[later].op))
+      return;
+    shared_pairs++;
+    earlier = strings[k].first_record + strings[k].records - 1;
+    if (strings[later].reason != FB_NONE) begin
+      records[earlier].next_fallback = strings[later].reason;
+      if (strings[later].op.kind == REQ_COPY)
+        records[earlier].next_fallback += 8;
+      return;
+    end
+    next = strings[later].first_record;
+    rule = pair_rule(strings[k].op, strings[k].cfg, strings[later].op, strings[later].cfg);
+
+    // A fill taken at least CUT_MARGIN cycles before string k's last line can be cut, with no
+    // configuration packet between the two, must be combined. A copy's first beat may come late.
+    if (rule == PAIR_EITHER && strings[later].op.kind == REQ_FILL && !strings[later].config_before
+        && strings[later].accept_cycle + CUT_MARGIN <= strings[k].cut_floor)
+      rule = PAIR_MUST;
+    records[earlier].pair_next    = next;
+    records[next].pair_prev       = earlier;
+    records[next].pair_rule       = rule;
+    records[next].pair_cut_floor  = strings[k].cut_floor;
+
+    // String k's last line has left already, or string k was stopped before it
+    if (records[earlier].state != REC_PENDING) begin
+      records[next].pair_decided = 1'b1;
+      two_copies[rule]++;
+      if (rule <= PAIR_MUST)
+        two_copies_late_request++;
+    end
   endtask
 
   // Ordinary stores of the core: into the L2 copy and the reference, in program order
@@ -1620,6 +2188,9 @@ module fse_tb;
       return;
     end
     s = strings[next_answer];
+    strings[next_answer].answered      = 1'b1;
+    strings[next_answer].answer_cycle  = cycle;
+    strings[next_answer].stopped_empty = rsp_status == RSP_STOPPED && rsp_bytes == 0;
     next_answer++;
     if (s.reason != FB_NONE)
       fallbacks_open--;
@@ -1650,6 +2221,10 @@ module fse_tb;
       if (bytes != 0 && bytes != s.op.length)
         stopped_partial++;
       sent = lines_for_bytes(s.op, bytes);
+      if (s.records != 0 && sent < s.records && records[s.first_record + s.records - 1].pair_next >= 0)
+        stopped_before_shared++;
+      if (s.records != 0 && sent != 0 && records[s.first_record].merged_from >= 0)
+        combined_stopped_later++;
       for (int j = 0; j < s.records; j++) begin
         int r;
         r = s.first_record + j;
@@ -1657,7 +2232,10 @@ module fse_tb;
           fail($sformatf("string %0d stopped at %0d bytes, line %h not written out", next_answer - 1, bytes,
                          records[r].line));
         if (j >= sent) begin
-          if (records[r].state != REC_PENDING)
+          if (records[r].state == REC_MERGED)
+            fail($sformatf("string %0d stopped at %0d bytes, but its last line %h went out combined with the next string",
+                           next_answer - 1, bytes, records[r].line));
+          else if (records[r].state != REC_PENDING)
             fail($sformatf("string %0d stopped at %0d bytes, but line %h beyond it was requested",
                            next_answer - 1, bytes, records[r].line));
           records[r].state = REC_DROPPED;
@@ -1756,6 +2334,7 @@ module fse_tb;
     end
     if (sd_valid && sd_ready === 1'b1) begin
       void'(beat_q.pop_front());
+      beat_cycle[beats_taken] = cycle;
       beats_taken++;
       last_progress = cycle;
     end
@@ -1850,7 +2429,7 @@ module fse_tb;
     end
 
     // Store data: hold a beat until it is taken
-    if (beat_q.size() != 0) begin
+    if (beat_q.size() != 0 && !(sd_stop_at >= 0 && beats_taken >= sd_stop_at && !sd_valid)) begin
       if (sd_valid && sd_ready !== 1'b1 && rst_n) begin
         sd_valid_next <= 1'b1;
       end else if (chance(sd_rate) || !rst_n) begin
@@ -1876,6 +2455,10 @@ module fse_tb;
     l2_sample();
     core_sample();
     intr_prev = rst_n && intr_req === 1'b1;
+    if (intr_req === 1'b1)
+      last_intr_cycle = cycle;
+    if (intr_req === 1'b1 && rst_n && rst_high_edges == 1)
+      first_cycle_intr++;
     if (!rst_n || intr_req !== 1'b1) begin
       intr_low_count++;
       intr_high_edges = 0;
@@ -1886,6 +2469,10 @@ module fse_tb;
     // Reset: every model drops its side with the engine
     rst_n_next <= !reset_request;
     if (reset_request && rst_n) begin
+      foreach (records[r])
+        if (records[r].merged_from >= 0 && (records[r].state == REC_REQUESTED || records[r].state == REC_GRANTED))
+          combined_in_reset++;
+      held_watch.delete();
       l2_ignore   = 1'b1;
       presenting  = 1'b0;
       beat_q.delete();
@@ -2032,6 +2619,10 @@ module fse_tb;
              younger_copies, deferred_requests, deferred_grants, most_copies, shared_waits);
     $display("summary: longest time from an older copy's write-out, or its own ownership time, to the next copy's grant %0d cycles",
              longest_release);
+    $display("summary: shared lines %0d, combined %0d (fill-fill %0d fill-copy %0d copy-fill %0d copy-copy %0d, %0d younger copies, %0d held for an earlier grant), two copies %0d either %0d partial %0d ends %0d one-line %0d gap %0d beats",
+             shared_pairs, combined_lines, combined_kinds[0], combined_kinds[1], combined_kinds[2], combined_kinds[3],
+             combined_younger, combined_held, two_copies[PAIR_EITHER] + two_copies[PAIR_MUST], two_copies[PAIR_PARTIAL],
+             two_copies[PAIR_ENDS], two_copies[PAIR_ONE_LINE], two_copies[PAIR_GAP], two_copies[PAIR_BEATS]);
     $display("summary: status done %0d fallback %0d stopped %0d; reasons %0d %0d %0d %0d %0d %0d %0d",
              status_seen[0], status_seen[1], status_seen[2], reason_seen[1], reason_seen[2], reason_seen[3],
              reason_seen[4], reason_seen[5], reason_seen[6], reason_seen[7]);
@@ -2111,6 +2702,8 @@ module fse_tb;
       spaced_entries[b]  = '0;
     end
     intr_after_accept = -1;
+    last_intr_cycle = -1;
+    sd_stop_at = -1;
     reset_request = 1'b1;
     cfg = reset_config();
     gnt_credits = GNT_CREDITS;
@@ -2119,6 +2712,12 @@ module fse_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+
+    // Negative runs of the snoop test only, never in design.json: +plant=owned_short sends one line
+    // too few and +plant=no_credit returns no write-out credit in unmarked_after_miss, so that its
+    // two guards are seen to fire
+    if (!$value$plusargs("plant=%s", plant))
+      plant = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);

@@ -252,7 +252,7 @@
       snoop_plan.push_back('{cycle: cycle + 2, addr: {missed, 6'(random_range(0, 63))}});
       wait_cycles(2 + SNOOP_LATENCY + 2);
       first = records.size();
-      for (int k = 0; k <= entry; k++)
+      for (int k = 0; k <= entry - int'(plant == "owned_short"); k++)
         send(random_fill(line_page, 64 * bank_line(line_page, bank, k), BYTES));
       start = cycle;
       while (!(records.size() == first + entry + 1 && records[first + entry].state == REC_GRANTED)
@@ -271,7 +271,7 @@
       watch_from = cycle;
       watch_seen = 1'b0;
       for (int k = 0; k <= entry; k++) begin
-        wr_credit_hold = 1'b0;
+        wr_credit_hold = plant == "no_credit";
         wait_cycles(1);
         wr_credit_hold = 1'b1;
         if (k == 0) begin
@@ -1734,15 +1734,15 @@
     // An ungranted string ahead, so that no later string is open
     send(random_fill(page, 64 * bank_line(page, (bank + 4) % BANKS, 0), 64));
 
-    // Two ragged lines of strings that are not open hold the buffers they may
-    for (int k = 1; k <= 2; k++) begin
+    // Ragged lines of strings that are not open hold every buffer that they may
+    for (int k = 1; k < RFO_BUFFERS; k++) begin
       offset = random_range(1, 30);
       length = random_range(5, 30);
       send(random_fill(page, 64 * bank_line(page, bank, k) + offset, length));
     end
 
     // The older copy reads for ownership, the younger one is partial
-    n      = bank_line(page, bank, 3);
+    n      = bank_line(page, bank, RFO_BUFFERS);
     offset = random_range(1, 20);
     length = random_range(5, 20);
     send(random_fill(page, 64 * n + offset, length));
@@ -1751,7 +1751,7 @@
     length = random_range(1, 10);
     send(random_fill(page, 64 * n + offset, length));
     wait_requests_stop(2000);
-    older = strings[first + 3].first_record;
+    older = strings[first + RFO_BUFFERS].first_record;
     if (records[older].state != REC_PENDING)
       fail($sformatf("not exercised: the older copy of line %h waiting for a grant buffer", records[older].line));
     grant_newest_first();
@@ -1863,8 +1863,8 @@
   endfunction
 
   // An ungranted line of another bank keeps every later string from being open, and two ragged
-  // lines take the grant buffers that such strings may hold. Every later ragged line of the bank
-  // then waits for a buffer, and the copies after it, which need none, must wait for it.
+  // lines take grant buffers that such strings may hold. Later ragged lines of the bank take the
+  // rest and then wait for a buffer, and the copies after them, which need none, must wait too.
   task automatic held_start(input logic [27:0] page, input int bank);
     lat_min = 5000;
     lat_max = 5000;
@@ -2026,6 +2026,682 @@
     end
   endtask
 
+  // ==========================================================================
+  // boundary: combined boundary lines and the copies that remain
+  // ==========================================================================
+
+  // Last byte of a string, as a byte address inside its page
+  function automatic int string_end(input op_t op);
+    return op.offset + op.length - 1;
+  endfunction
+
+  // A string that begins `shift` bytes after the end of `earlier` (a negative shift overlaps it)
+  function automatic op_t next_string(input op_t earlier, input int shift, input int length, input bit copy);
+    int offset;
+    offset = string_end(earlier) + 1 + shift;
+    if (copy)
+      return random_copy(earlier.page, offset, length);
+    return random_fill(earlier.page, offset, length);
+  endfunction
+
+  // A copy whose lines each read one source beat
+  function automatic op_t aligned_copy(input logic [27:0] page, input int offset, input int length);
+    int key;
+    key = int'(random32() & 32'h7fffffff);
+    return copy_op(page, offset, length, offset % BYTES, key);
+  endfunction
+
+  // A string at `offset` that ends before the last byte of a line
+  function automatic op_t ragged_end(input logic [27:0] page, input int offset, input int length, input bit copy);
+    if ((offset + length) % BYTES == 0)
+      length++;
+    if (copy)
+      return aligned_copy(page, offset, length);
+    return random_fill(page, offset, length);
+  endfunction
+
+  // Overlap of up to `most` bytes that keeps the next string's first byte in the shared line
+  function automatic int overlap(input op_t earlier, input int most);
+    int room;
+    room = string_end(earlier) % BYTES;
+    return -random_range(0, room < most ? room : most);
+  endfunction
+
+  task automatic wait_line_requested(input int string_index, input int limit);
+    int start;
+    int last;
+    start = cycle;
+    while (strings.size() <= string_index && cycle - start < limit)
+      wait_cycles(1);
+    if (strings.size() <= string_index) begin
+      fail($sformatf("not exercised: string %0d taken", string_index));
+      return;
+    end
+    last = strings[string_index].first_record + strings[string_index].records - 1;
+    while (records[last].state == REC_PENDING && cycle - start < limit)
+      wait_cycles(1);
+    if (records[last].state == REC_PENDING)
+      fail($sformatf("not exercised: last line %h of string %0d requested", records[last].line, string_index));
+  endtask
+
+  task automatic test_boundary();
+    logic [27:0] page;
+    int seen[16];
+    op_t op;
+    op_t next;
+    lat_min = 20;
+    lat_max = 60;
+    configure(1'b1, 1'b0, 1);
+    page = 28'h00e0000;
+
+    // Back-to-back fills that each arrive long before the shared line is cut
+    seen[0] = combined_kinds[0];
+    seen[1] = must_pairs;
+    seen[2] = combined_not_rfo;
+    send_page(page, 37, 700, 1500, 1'b0);
+    page++;
+    wait_quiet(20000);
+    require(combined_kinds[0] > seen[0], "a combined line of two fills");
+    require(must_pairs > seen[1], "a shared line that the interface requires to be combined");
+    require(combined_not_rfo > seen[2], "a combined line whose earlier string's line alone is read for ownership");
+
+    // Copies back to back, then fills and copies in turn
+    seen[0] = combined_kinds[3];
+    seen[1] = combined_kinds[1];
+    seen[2] = combined_kinds[2];
+    op = aligned_copy(page, random_range(1, 63), random_range(200, 500));
+    send(op);
+    for (int i = 0; i < 5; i++) begin
+      op = aligned_copy(page, string_end(op) + 1, random_range(200, 500));
+      send(op);
+    end
+    page++;
+    op = random_fill(page, random_range(1, 63), 200);
+    send(op);
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0)
+        op = random_fill(page, string_end(op) + 1, random_range(150, 300));
+      else
+        op = aligned_copy(page, string_end(op) + 1, random_range(150, 300));
+      send(op);
+    end
+    page++;
+    op = random_copy(page, 5, 300);
+    send(op);
+    for (int i = 0; i < 6; i++) begin
+      op = random_copy(page, string_end(op) + 1, random_range(200, 400));
+      send(op);
+    end
+    page++;
+    wait_quiet(20000);
+    require(combined_kinds[3] > seen[0], "a combined line of two copies");
+    require(combined_kinds[1] > seen[1], "a combined line of a fill and then a copy");
+    require(combined_kinds[2] > seen[2], "a combined line of a copy and then a fill");
+
+    // Overlap, adjacency and a gap at the boundary
+    seen[0] = combined_overlap;
+    seen[1] = combined_adjacent;
+    seen[2] = two_copies[PAIR_GAP];
+    for (int i = 0; i < 12; i++) begin
+      int shift;
+      int room;
+      op = ragged_end(page + 28'(i / 4), 64 * (16 * (i % 4)) + random_range(0, 63), random_range(130, 250), i % 3 == 1);
+      room = string_end(op) % BYTES;
+      case (i % 3)
+        0:       shift = room == 0 ? 0 : -random_range(1, room < 20 ? room : 20);
+        1:       shift = 0;
+        default: shift = room >= 62 ? 0 : random_range(1, 62 - room);
+      endcase
+      send(op);
+      send(next_string(op, shift, random_range(100, 200), i % 2 == 0));
+    end
+    page += 3;
+    wait_quiet(20000);
+    require(combined_overlap > seen[0], "a combined line of overlapping strings");
+    require(combined_adjacent > seen[1], "a combined line of adjacent strings");
+    require(two_copies[PAIR_GAP] > seen[2], "two copies of a line where the strings leave a gap");
+
+    // The earlier string ends on byte 63 and the next one begins inside its last line. Both the
+    // copy alone and the combined line are then requested ownership only with 64 byte enables.
+    seen[0] = combined_last_byte;
+    for (int i = 0; i < 4; i++) begin
+      int start;
+      int lines;
+      int shift;
+      int length;
+      start  = random_range(1, 63);
+      lines  = random_range(3, 5);
+      shift  = random_range(1, 40);
+      length = random_range(100, 200);
+      if (i % 2 == 0)
+        op = random_fill(page, 64 * (16 * i) + start, 64 * lines - start);
+      else
+        op = aligned_copy(page, 64 * (16 * i) + start, 64 * lines - start);
+      send(op);
+      send(next_string(op, -shift, length, 1'b0));
+    end
+    page++;
+    wait_quiet(20000);
+    require(combined_last_byte > seen[0], "a combined line whose earlier string ends on the line's last byte");
+
+    // The later string ends in the shared line, and three strings in one line: a combined line
+    // behind an older string's copy, and a later string's copy behind the combined line
+    seen[0] = two_copies[PAIR_ENDS];
+    seen[1] = combined_younger;
+    seen[2] = copies_of_combined;
+    for (int i = 0; i < 4; i++) begin
+      int n;
+      n = 16 * i + 3;
+      send(random_fill(page, 64 * n + 40, 10));
+      op = random_fill(page, 64 * n - 100, 120);
+      send(op);
+      send(next_string(op, 0, random_range(80, 200), i % 2 == 1));
+      send(random_string(page, 64 * n + 5, 20));
+      n = 16 * i + 11;
+      send(random_string(page, 64 * n - 50, 60));
+      send(random_string(page, 64 * n + 10, 20));
+      send(random_string(page, 64 * n + random_range(5, 40), random_range(1, 20)));
+    end
+    page++;
+    wait_quiet(20000);
+    require(two_copies[PAIR_ENDS] > seen[0], "two copies of a line in which the later string ends");
+    require(combined_younger > seen[1], "a combined line that is a younger copy of a third string's line");
+    require(copies_of_combined > seen[2], "a younger copy of a combined line");
+
+    // One-line strings inside a line, each followed by a string that begins beside or inside it,
+    // behind a long string so that every pair waits in the queue while the splitter is busy. The
+    // earlier string's last line is also its first, so the line goes as two copies.
+    seen[0] = one_line_copies[0];
+    seen[1] = one_line_copies[1];
+    for (int partial = 0; partial < 2; partial++) begin
+      configure(1'b1, 1'(partial), 1);
+      send(random_fill(page + 1, 0, 64 * 20));
+      for (int i = 0; i < 4; i++) begin
+        op = random_fill(page, 64 * (8 * i) + random_range(1, 20), random_range(5, 30));
+        send(op);
+        send(next_string(op, overlap(op, 4), random_range(100, 300), i % 2 == 1));
+      end
+      page += 2;
+    end
+    configure(1'b1, 1'b0, 1);
+    wait_quiet(20000);
+    require(one_line_copies[0] > seen[0], "two copies of a line whose earlier string is one line long");
+    require(one_line_copies[1] > seen[1], "two copies of a line whose earlier string is one line long, under CTRL.PARTIAL");
+
+    // CTRL.PARTIAL on both strings, then a packet that changes it between them
+    seen[0] = combined_partial;
+    seen[1] = two_copies[PAIR_PARTIAL];
+    configure(1'b1, 1'b1, 1);
+    for (int i = 0; i < 4; i++) begin
+      op = ragged_end(page, 64 * (8 * i) + random_range(1, 63), random_range(150, 300), i % 2 == 1);
+      send(op);
+      send(next_string(op, overlap(op, 3), random_range(100, 300), i < 2));
+    end
+    for (int i = 0; i < 4; i++) begin
+      op = ragged_end(page, 64 * (8 * i + 32) + random_range(1, 63), random_range(150, 300), i % 2 == 1);
+      send(config_op(CFG_CTRL, {30'd0, 1'(i % 2), 1'b1}));
+      send(op);
+      send(config_op(CFG_CTRL, {30'd0, 1'((i + 1) % 2), 1'b1}));
+      send(next_string(op, overlap(op, 3), random_range(100, 300), i < 2));
+    end
+    configure(1'b1, 1'b0, 1);
+    page++;
+    wait_quiet(20000);
+    require(combined_partial > seen[0], "a combined line under CTRL.PARTIAL");
+    require(two_copies[PAIR_PARTIAL] > seen[1], "two copies of a line where CTRL.PARTIAL changes between the strings");
+
+    // The next string falls back: short, faulted or not write-back, as a fill and as a copy,
+    // and a copy after it takes the beats that follow the discarded ones
+    foreach (seen[i])
+      seen[i] = fallback_after_shared[i % 8];
+    seen[8] = fallback_copy_after_shared;
+    send(config_op(CFG_SHORT_LEN, 32'd128));
+    for (int i = 0; i < 6; i++) begin
+      op = ragged_end(page, 64 * (6 * i) + random_range(1, 63), random_range(200, 300), i % 2 == 0);
+      next = next_string(op, overlap(op, 3), i < 2 ? 100 : 300, i % 2 == 1);
+      if (i / 2 == 1)
+        next.fault = 1'b1;
+      if (i / 2 == 2)
+        next.memtype = 3'd0;
+      send(op);
+      send(next);
+      send(random_copy(page + 1, 64 * (6 * i) + random_range(1, 63), random_range(130, 300)));
+    end
+    send(config_op(CFG_SHORT_LEN, 32'd1));
+    page += 2;
+    wait_quiet(20000);
+    require(fallback_after_shared[FB_SHORT] > seen[FB_SHORT], "a shared line whose next string is short");
+    require(fallback_after_shared[FB_FAULT] > seen[FB_FAULT], "a shared line whose next string faulted");
+    require(fallback_after_shared[FB_MEMTYPE] > seen[FB_MEMTYPE], "a shared line whose next string is not write-back");
+    require(fallback_copy_after_shared >= seen[8] + 3, "a shared line whose next string is a copy that falls back");
+
+    // Copies whose two lines read four source beats
+    seen[0] = two_copies[PAIR_BEATS];
+    for (int i = 0; i < 3; i++) begin
+      int key;
+      key = int'(random32() & 32'h7fffffff);
+      op = copy_op(page, 64 * (10 * i), 64 * random_range(1, 4) + 40, 40, key);
+      send(op);
+      send(copy_op(page, string_end(op) + 1 - i, 200, 50, key + 1));
+    end
+    page++;
+    wait_quiet(20000);
+    require(two_copies[PAIR_BEATS] > seen[0], "two copies of a line whose two strings read four source beats");
+
+    // A late next request, and a copy whose first beat comes late
+    seen[0] = two_copies_late_request;
+    seen[1] = two_copies_late_data;
+    for (int i = 0; i < 3; i++) begin
+      op = ragged_end(page, 64 * (10 * i) + random_range(1, 63), random_range(200, 400), 1'b0);
+      send(op);
+      wait_line_requested(strings.size(), 2000);
+      send(next_string(op, overlap(op, 2), random_range(100, 300), i == 1));
+      wait_quiet(20000);
+    end
+    for (int i = 0; i < 3; i++) begin
+      op = ragged_end(page + 1, 64 * (10 * i) + random_range(1, 63), random_range(200, 400), i == 1);
+      sd_stop_at = beats_pushed + beats_of(op);
+      send(op);
+      send(next_string(op, overlap(op, 2), random_range(100, 300), 1'b1));
+      wait_line_requested(strings.size(), 2000);
+      wait_cycles(10);
+      sd_stop_at = -1;
+      wait_quiet(20000);
+    end
+    page += 2;
+    require(two_copies_late_request > seen[0], "two copies of a line whose next request came after the first copy's");
+    require(two_copies_late_data > seen[1], "two copies of a line whose next string's store data came late");
+    configure(1'b1, 1'b0, 128);
+  endtask
+
+  // ==========================================================================
+  // boundary_order: combined lines, grants out of string order, snoops, full slots
+  // ==========================================================================
+
+  // The combined line of `first` and the string after it, once requested
+  function automatic int combined_record(input int first);
+    int earlier;
+    earlier = strings[first].first_record + strings[first].records - 1;
+    if (records[earlier].merged_into >= 0)
+      return records[earlier].merged_into;
+    return -1;
+  endfunction
+
+  // Every line granted but the first string's first line, which the combined line must then wait for
+  task automatic combined_before_earlier(input logic [27:0] page, input bit copies);
+    int first;
+    int done_before;
+    int held;
+    int joined;
+    int start;
+    bit granting;
+    op_t op;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    op = ragged_end(page, random_range(1, 63), 64 * random_range(10, 14) + random_range(1, 60), copies);
+    send(op);
+    send(next_string(op, overlap(op, 10), random_range(200, 400), copies));
+    wait_requests_stop(2000);
+    held = strings[first].first_record;
+    foreach (gnt_pool[i])
+      if (gnt_pool[i].record != held)
+        gnt_pool[i].ready = cycle + random_range(1, 20);
+    gnt_order = ORDER_NEWEST;
+    start    = cycle;
+    granting = 1'b1;
+    while (granting && cycle - start < 600) begin
+      wait_cycles(1);
+      granting = 1'b0;
+      foreach (gnt_pool[i])
+        if (gnt_pool[i].record != held)
+          granting = 1'b1;
+    end
+    wait_cycles(40);
+    joined = combined_record(first);
+    if (joined >= 0 && records[joined].state == REC_WRITTEN)
+      fail($sformatf("combined line %h left l2_wr_ before line %h of string %0d was granted", records[joined].line,
+                     records[held].line, first));
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle + 1;
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "combined line granted before an earlier line");
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  // Every line granted but the combined line, which the later string's other lines must then wait for
+  task automatic combined_granted_last(input logic [27:0] page, input bit copies);
+    int first;
+    int done_before;
+    int joined;
+    int start;
+    int offset;
+    int length;
+    int shift;
+    bit granting;
+    op_t op;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    offset = random_range(1, 63);
+    length = 64 * random_range(10, 12);
+    length += random_range(1, 60);
+    op = ragged_end(page, offset, length, copies);
+    send(op);
+    shift  = overlap(op, 10);
+    length = 64 * random_range(4, 8);
+    send(next_string(op, shift, length, 1'b0));
+    wait_requests_stop(2000);
+    joined = combined_record(first);
+    if (joined < 0)
+      fail("not exercised: a combined line to hold");
+    foreach (gnt_pool[i])
+      if (gnt_pool[i].record != joined)
+        gnt_pool[i].ready = cycle + random_range(1, 20);
+    start    = cycle;
+    granting = 1'b1;
+    while (granting && cycle - start < 600) begin
+      wait_cycles(1);
+      granting = 1'b0;
+      foreach (gnt_pool[i])
+        if (gnt_pool[i].record != joined)
+          granting = 1'b1;
+    end
+    wait_cycles(40);
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle + 1;
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "combined line granted last");
+    lat_min = 20;
+    lat_max = 60;
+  endtask
+
+  // Snoops of a combined line while it waits for its grant, then once it is granted and held for
+  // the first string's other lines. The second snoop carries another core's store.
+  task automatic snoop_combined(input logic [27:0] page);
+    int first;
+    int done_before;
+    int joined;
+    int start;
+    op_t op;
+    line_t line;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    op = ragged_end(page, random_range(1, 63), 64 * random_range(6, 9) + random_range(1, 60), 1'b0);
+    send(op);
+    send(next_string(op, overlap(op, 5), random_range(200, 400), 1'b1));
+    wait_requests_stop(2000);
+    joined = combined_record(first);
+    if (joined < 0) begin
+      fail("not exercised: a combined line to snoop");
+    end else begin
+      line = records[joined].line;
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {line, 6'(random_range(0, 63))}});
+      wait_cycles(2 + SNOOP_LATENCY + 2);
+      foreach (gnt_pool[i])
+        if (gnt_pool[i].record == joined)
+          gnt_pool[i].ready = cycle + 1;
+      start = cycle;
+      while (records[joined].state != REC_GRANTED && cycle - start < 100)
+        wait_cycles(1);
+      wait_cycles(2);
+      other_store[line] = random_line();
+      snoop_plan.push_back('{cycle: cycle + 2, addr: {line, 6'(random_range(0, 63))}});
+      wait_cycles(2 + SNOOP_LATENCY + 20);
+      if (records[joined].state == REC_WRITTEN)
+        fail($sformatf("combined line %h left l2_wr_ before the first string's other lines were granted", line));
+    end
+    lat_min = 5;
+    lat_max = 30;
+    foreach (gnt_pool[i])
+      gnt_pool[i].ready = cycle + random_range(1, 30);
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "snoops of a combined line");
+  endtask
+
+  // Unanswered strings with a slot: some line requested, or the slot seen
+  function automatic int live_strings();
+    int count;
+    count = 0;
+    for (int s = next_answer; s < strings.size(); s++) begin
+      bit started;
+      started = strings[s].slot >= 0;
+      for (int j = 0; j < strings[s].records; j++)
+        if (records[strings[s].first_record + j].state != REC_PENDING)
+          started = 1'b1;
+      if (started)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Short strings back to back, more than there are slots, with every grant held
+  task automatic full_slots_shared(input logic [27:0] page);
+    int first;
+    int done_before;
+    int offset;
+    int length;
+    bit combined;
+    first       = strings.size();
+    done_before = status_seen[RSP_DONE];
+    lat_min = 5000;
+    lat_max = 5000;
+    offset = random_range(1, 63);
+    for (int i = 0; i < STRING_SLOTS + 8; i++) begin
+      length = random_range(40, 150);
+      if (offset + length > 4096) begin
+        page++;
+        offset = random_range(1, 63);
+      end
+      send(random_string(page, offset, length));
+      offset += length;
+    end
+    wait_requests_stop(4000);
+    combined = 1'b0;
+    foreach (records[r])
+      if (r >= strings[first].first_record && records[r].merged_from >= 0)
+        combined = 1'b1;
+    if (live_strings() == STRING_SLOTS && combined)
+      slots_full_combined++;
+    grant_newest_first();
+    wait_quiet(20000);
+    check_strings_done(first, done_before, "short strings in every slot");
+    gnt_order = ORDER_OLDEST;
+  endtask
+
+  task automatic test_boundary_order();
+    logic [27:0] page;
+    int seen[4];
+    page = 28'h00e1000;
+    configure(1'b1, 1'b0, 1);
+    seen[0] = combined_held;
+    for (int i = 0; i < 4; i++) begin
+      combined_before_earlier(page, i % 2 == 1);
+      page++;
+    end
+    require(combined_held > seen[0], "a combined line granted before an earlier line of the first string");
+
+    seen[0] = later_granted_first;
+    for (int i = 0; i < 2; i++) begin
+      combined_granted_last(page, i == 1);
+      page++;
+    end
+    require(later_granted_first > seen[0], "a later string's line granted before its combined line");
+
+    seen[0] = combined_snoop_requested;
+    seen[1] = combined_snoop_granted;
+    for (int i = 0; i < 2; i++) begin
+      snoop_combined(page);
+      page++;
+    end
+    require(combined_snoop_requested > seen[0], "a snoop hit on a combined line before its grant");
+    require(combined_snoop_granted > seen[1], "a snoop hit on a combined line after its grant");
+
+    seen[0] = slots_full_combined;
+    for (int i = 0; i < 2; i++) begin
+      full_slots_shared(page);
+      page += 2;
+    end
+    require(slots_full_combined > seen[0], "every string slot live with a combined line in flight");
+    configure(1'b1, 1'b0, 128);
+  endtask
+
+  // ==========================================================================
+  // boundary_random: strings that mostly share their boundary lines, from the seed
+  // ==========================================================================
+
+  task automatic test_boundary_random();
+    logic [27:0] page;
+    int offset;
+    int length;
+    int shift;
+    int room;
+    op_t op;
+    page             = 28'h00e4000 + 28'(random_range(0, 255) * 4);
+    lat_min          = random_range(0, 60);
+    lat_max          = lat_min + random_range(0, 200);
+    gnt_order        = random_range(0, 3);
+    snoop_rate       = random_range(0, 30);
+    race_grant_snoop = random_range(0, 10);
+    req_credit_delay = random_range(0, 4);
+    wr_credit_delay  = random_range(0, 4);
+    sd_rate          = random_range(50, 100);
+    configure(1'b1, 1'b0, 1);
+    offset = random_range(0, 63);
+    for (int i = 0; i < 60; i++) begin
+      if (chance(8))
+        send(config_op(CFG_CTRL, {30'd0, 1'(random_range(0, 1)), 1'b1}));
+      if (chance(5))
+        send(config_op(CFG_SHORT_LEN, 32'(random_range(0, 150))));
+      if (chance(30))
+        length = random_range(1, 130);
+      else
+        length = random_range(130, 1200);
+      if (offset + length > 4096) begin
+        page++;
+        offset = random_range(0, 63);
+        length = random_range(1, 1200);
+      end
+      op = random_string(page, offset, length);
+      if (chance(4))
+        op.fault = 1'b1;
+      if (chance(3))
+        op.memtype = 3'd0;
+      send(op);
+      if (chance(3))
+        interrupt_at(random_range(0, 30));
+
+      // Mostly overlapping or adjacent, sometimes a gap or a fresh line
+      room = string_end(op) % BYTES;
+      shift = random_range(0, 99);
+      if (shift < 50)
+        shift = -random_range(0, room < 24 ? room : 24);
+      else if (shift < 75)
+        shift = 0;
+      else if (shift < 90)
+        shift = room >= 62 ? 0 : random_range(1, 62 - room);
+      else
+        shift = random_range(64, 200);
+      offset = string_end(op) + 1 + shift;
+    end
+    send(config_op(CFG_CTRL, 32'h1));
+    send(config_op(CFG_SHORT_LEN, 32'd128));
+    wait_quiet(40000);
+  endtask
+
+  // ==========================================================================
+  // boundary_interrupt: an interrupt around a combined line
+  // ==========================================================================
+
+  task automatic test_boundary_interrupt();
+    logic [27:0] page;
+    int seen[2];
+    op_t op;
+    page = 28'h00e2000;
+    lat_min = 5;
+    lat_max = 20;
+    configure(1'b1, 1'b0, 1);
+    seen[0] = stopped_before_shared;
+    seen[1] = combined_stopped_later;
+    for (int delay = 0; delay < 24; delay++) begin
+      op = ragged_end(page, random_range(1, 63), 64 * 9 + random_range(1, 60), delay % 3 == 2);
+      intr_after_accept = delay;
+      send(op);
+      send(next_string(op, overlap(op, 8), random_range(300, 600), delay % 2 == 1));
+      wait_quiet(20000);
+      page++;
+    end
+    intr_after_accept = -1;
+    require(stopped_before_shared > seen[0], "a string stopped before the line it shares with the next");
+    require(combined_stopped_later > seen[1], "the later string stopped after its combined line was sent");
+    configure(1'b1, 1'b0, 128);
+  endtask
+
+  // ==========================================================================
+  // boundary_reset: a reset with combined lines in flight
+  // ==========================================================================
+
+  task automatic test_boundary_reset();
+    logic [27:0] page;
+    int seen;
+    op_t op;
+    int first[4];
+    page = 28'h00e3000;
+    seen = combined_in_reset;
+    first[0] = first_cycle_req;
+    first[1] = first_cycle_sd;
+    first[2] = first_cycle_snoop;
+    first[3] = first_cycle_intr;
+    for (int round = 0; round < 2; round++) begin
+      lat_min = 5000;
+      lat_max = 5000;
+      configure(1'b1, 1'b0, 1);
+      for (int i = 0; i < 3; i++) begin
+        op = ragged_end(page, 64 * (16 * i) + random_range(1, 63), 64 * random_range(10, 12) + random_range(1, 60), i == 1);
+        send(op);
+        send(next_string(op, overlap(op, 6), random_range(200, 300), i == 2));
+      end
+      page++;
+      wait_requests_stop(2000);
+      if (round == 1) begin
+        foreach (gnt_pool[i])
+          gnt_pool[i].ready = cycle + random_range(1, 10);
+        wait_cycles(12);
+      end
+
+      // Reset, then a packet, its beat and a snoop in the first cycle, or the interrupt
+      reset_request = 1'b1;
+      wait_cycles(8);
+      lat_min = 0;
+      lat_max = 2;
+      req_credit_delay = 0;
+      wr_credit_delay  = 0;
+      if (round == 0) begin
+        op = aligned_copy(page, 64 + random_range(1, 63), 300);
+        release_reset_with(op);
+        send(next_string(op, overlap(op, 4), 300, 1'b0));
+      end else begin
+        intr_at_cycle = cycle + 1;
+        first_snoop_armed = 1'b1;
+        reset_request = 1'b0;
+        wait_cycles(40);
+        send(random_fill(page, 64 * 20 + 3, 700));
+      end
+      wait_quiet(20000);
+      page++;
+      set_defaults();
+    end
+    require(combined_in_reset > seen, "a reset with a combined line in flight");
+    require(first_cycle_req > first[0] && first_cycle_sd > first[1], "a packet and a beat in the first cycle after reset");
+    require(first_cycle_snoop > first[2], "a snoop in the first cycle of the link");
+    require(first_cycle_intr > first[3], "an interrupt in the first cycle after reset");
+    configure(1'b1, 1'b0, 128);
+  endtask
+
   // A run may name several tests, separated by commas, one after the other
   task automatic run_test(input string names);
     int start;
@@ -2057,6 +2733,11 @@
       "order":     test_order();
       "deferred":  test_deferred();
       "entries":   test_entries();
+      "boundary":  test_boundary();
+      "boundary_order":     test_boundary_order();
+      "boundary_interrupt": test_boundary_interrupt();
+      "boundary_reset":     test_boundary_reset();
+      "boundary_random":    test_boundary_random();
       default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
