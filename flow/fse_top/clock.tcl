@@ -66,6 +66,12 @@ clock_tree_synthesis \
   {*}[setting CTS_OPTIONS {}]
 report_cts -out_file $reports_dir/4_cts_tree.txt
 
+# The builder left two nets of 107 um from a buffer to one far sink, whose
+# slew at that sink passed the 70 ps clock limit once routed (run 28), and
+# the repair's own length rule (174 um) left them alone. Clock wires over
+# 80 um get a buffer here, before hold is repaired.
+repair_clock_nets -max_wire_length 80
+
 set clock_root [top_clock_root u_clock_mux.u_mux]
 detailed_placement
 check_placement -verbose

@@ -124,9 +124,11 @@ foreach name $near {
 # Buffers before the far loads
 # =============================================================================
 
-# Where a faster driver is not enough, a buffer at the middle of the late
-# loads drives them, and the nets it touches are routed again. Only the new
-# buffers may move in legalization.
+# Where a faster driver is not enough, a buffer halfway between the driver
+# and the middle of the late loads drives them, and the nets it touches are
+# routed again. Only the new buffers may move in legalization. A buffer at
+# the loads themselves leaves the whole wire before its own input, which
+# missed again on two clock nets of 107 um in run 28.
 set eco_buffer [kit_cell_name BUFx4 L]
 
 # The misses are taken again after the swaps. A load pin joins its net's
@@ -228,8 +230,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
 
   dict for {net_name loads} $late_loads {
+    set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
     foreach group [load_groups $loads $eco_group_size] {
       lassign [load_centre $group] x y
+      if {[llength $drivers] == 1} {
+        lassign [pin_xy [get_full_name $drivers]] driver_x driver_y
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+      }
       set index [llength $buffers]
       set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $group] \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
