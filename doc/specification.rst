@@ -310,9 +310,12 @@ reference pipeline's time inside the engine.
    =============================================  ======
 
 At 32 lines a bank the budget is 32 - 4 = 28 cycles against 18. At 24 it is
-20 against 18. The RTL measures about 31 cycles: 7 from dispatch to the
-request, 13 from grant to the ``l2_wr_`` port (median, with arbitration) and
-the release.
+20 against 18. The RTL takes 24 cycles for every line of the throughput
+run: 8 from dispatch to the ``l2_req_`` port, 3 from the grant to the owned
+entry, 6 from the open string to the slot grant, 6 to the release and 1
+until the entry counts free. The request and the slot each cross the spine
+from a bank register to the tracker and back, which costs two and four
+cycles more than the reference.
 
 A line that two strings share used to cost more than its place in the
 string. Held until the older line had left, its copy waited a second
