@@ -37,26 +37,32 @@ several corners loaded each model takes the slow corner's clock to output.
 Its constraints carry no driving cell on any input, the clock port included,
 so the chip adds its own drivers.
 
-Each timing model carries the derates of its mode and corner (specification,
+Every timing model carries the derates of its mode and corner (specification,
 section 2.3) on every arc: clock to output, clock tree delays, setup and hold.
 The chip must therefore time the models with a derate of 1.0 on their cells,
 because a derate of its own would count the grade twice. A model is written
 with no derate set, on late and early copies of the kit's Liberty files whose
 delay tables carry the factors of the data cells and the SRAM, with the wire
 delays and the clock cells' delays annotated with their own factors. The
-cells that the clock port drives keep the data factor, because an annotated
-delay there would drop the clock transition from the model's tables. At FF in
-the aged modes this leaves the aged clock factor off that one cell, under 1 ps.
+cell on each clock port keeps the data factor, because an annotated delay
+there would drop the clock transition from the model's tables. At FF in the
+aged modes this leaves the 4% of clock aging off that cell, about 1 ps.
 
 The late arcs of an aged model lie above those of the fresh model of its mode
 and corner, by the 6% end-of-life derate at SS and TT and by the aged clock
 cells at FF. The early arcs of the two grades are equal, because aging takes
-no credit on an early path. Each model's clock to output is held to sign-off.
-The first entry of each of its tables, at no clock transition and no external
-load, must agree within 1% with the arrival that sign-off times at that output
-under the same conditions, and ``reports/<level>_<mode>_<corner>_model.txt``
-gives the spread. The derated copies shift the delay calculator's slews a
-little, so the two never agree exactly.
+no credit on an early path.
+
+Each model is held to sign-off when it is written. The first entry of each
+clock-to-output table, at no clock transition and no external load, must agree
+within 1% with the arrival that sign-off times at that output under the same
+conditions. Every entry of the setup and hold tables, up to the grade's clock
+and data transition limits, must agree within 5 ps with a model written under
+the sign-off derates, which the model writer keeps on checks but drops from
+the other arcs. The spread of both is given in
+``reports/<level>_<mode>_<corner>_model.txt``. The derated copies shift the
+delay calculator's slews a little, and annotated delays do not follow the
+transitions along a table's axes, so neither agrees exactly.
 
 2 Ports and budgets
 ===================
@@ -214,8 +220,8 @@ wrapper ``fse_sram``. Its pins lie on one vertical edge on M4, and it has
 218 ps from clock to output and 50 ps setup and hold. Its timing and power
 views are typical only, so it carries 10% in place of the cells' 5%, with a
 late derate of 1.166 in the aged modes at SS and TT, and any timing figure
-through it is an estimate. The partition's timing models carry these factors
-on every arc through the SRAM. The kit ships only an empty module for it, so
+through it is an estimate. The partition's hand-off models carry these factors
+on every path through the SRAM. The kit ships only an empty module for it, so
 simulation uses the project's own behavioural model.
 
 9 Obligations of the core, the L2 and the processor
@@ -272,6 +278,7 @@ The items below were not analysed, or rest on an estimate.
    LVS             Traced by metal and via to the cells' pins, because ASAP7 has no LVS deck.
    antenna         Not checked, because the kit gives no antenna rules.
    hand-off views  No other tool has read the Liberty models, abstracts or SDC. The models carry the grade's
-                   derates, and their clock to output agrees with sign-off within 1%, not exactly (section 1).
+                   derates, and agree with sign-off within 1% on clock to output and within 5 ps on setup
+                   and hold, not exactly (section 1).
    parasitics      The SPEF files of the three corners come from one RC corner.
    ==============  ========================================================================================

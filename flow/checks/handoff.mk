@@ -14,7 +14,7 @@ HANDOFF_CASES    ?= tests/cases
 HANDOFF_ENV := HANDOFF_BANK_DEF=$(HANDOFF_BANK_DEF) HANDOFF_TOP_DEF=$(HANDOFF_TOP_DEF) \
                HANDOFF_BANK_LEF=$(HANDOFF_BANK_LEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CASES=$(HANDOFF_CASES)
 
-.PHONY: handoff handoff-report handoff-manifest handoff-test
+.PHONY: handoff handoff-report handoff-manifest handoff-test handoff-derate-test
 
 # ---- Views ------------------------------------------------------------------
 
@@ -35,7 +35,8 @@ HANDOFF_STAMP := $(PYTHON) flow/handoff/manifest.py --root $(HANDOFF_DIR) stamp
 handoff_level_files = $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/spef/$(1)_$(corner).spef) \
   $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/$(1)/lib/$(1)_$(scene).lib \
-    $(HANDOFF_DIR)/$(1)/sdc/$(1)_$(scene).sdc $(HANDOFF_DIR)/$(1)/reports/$(1)_$(scene)_paths.txt)
+    $(HANDOFF_DIR)/$(1)/sdc/$(1)_$(scene).sdc $(HANDOFF_DIR)/$(1)/reports/$(1)_$(scene)_paths.txt \
+    $(HANDOFF_DIR)/$(1)/reports/$(1)_$(scene)_model.txt)
 
 HANDOFF_FILES := $(call handoff_level_files,fse_bank) $(call handoff_level_files,fse_top) \
                  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/fse_bank/reports/fse_bank_$(scene)_sram.txt) \
@@ -77,7 +78,10 @@ $(HANDOFF_DIR)/grade/grade_values.tcl: $(HANDOFF_GRADE_FILE)
 
 # ---- Report and manifest ----------------------------------------------------
 
-handoff-report:
+# The report and its test read the timing models as well as the layouts.
+HANDOFF_MODELS := $(filter %.lib,$(HANDOFF_FILES))
+
+handoff-report: $(HANDOFF_MODELS)
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_REPORT)
 	$(HANDOFF_ENV) HANDOFF_REPORT=$(HANDOFF_REPORT) \
@@ -93,6 +97,9 @@ handoff: handoff-manifest
 
 # ---- Test of the report -----------------------------------------------------
 
-handoff-test:
+handoff-test: handoff-derate-test $(HANDOFF_MODELS)
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) tclsh flow/checks/test_handoff.tcl
+
+handoff-derate-test:
+	$(PYTHON) flow/handoff/test_derate.py

@@ -12,6 +12,7 @@ source $checks_dir/pending.tcl
 source $project_dir/flow/common/tree.tcl
 source $project_dir/flow/common/figures.tcl
 source $project_dir/flow/fse_top/timing.tcl
+source $project_dir/flow/handoff/model_arcs.tcl
 
 # ---- Targets ----------------------------------------------------------------
 
@@ -23,7 +24,12 @@ set trunk_least      95.0
 set trunk_targets    {fse_bank {M5 M6} fse_top {M6 M7}}
 set top_clock_mux    u_clock_mux.u_mux
 
-set report_file [file normalize [setting HANDOFF_REPORT $project_dir/build/handoff/handoff.txt]]
+set handoff_dir [file normalize [setting HANDOFF_DIR $project_dir/build/handoff]]
+set report_file [file normalize [setting HANDOFF_REPORT $handoff_dir/handoff.txt]]
+set view_dirs   [dict create \
+  fse_bank [file normalize [setting HANDOFF_BANK_VIEWS $handoff_dir/fse_bank/lib]] \
+  fse_top  [file normalize [setting HANDOFF_TOP_VIEWS $handoff_dir/fse_top/lib]]]
+set view_corners {SS TT FF}
 
 # =============================================================================
 # Procedures
@@ -276,6 +282,65 @@ proc measure_trunk {level trunk statements} {
   list [format "%.2f %% of %.1f um" $share [expr {double($total) / $dbu}]] [expr {$share >= $trunk_least}]
 }
 
+# ---- Timing models ----------------------------------------------------------
+
+# Every late arc of an aged model must lie above the same arc of the fresh
+# model of its mode and corner. Early arcs have the same factors in both
+# grades, so they are shown but not compared.
+proc measure_clock_to_out {level} {
+  global view_dirs view_corners view_rows
+  set models {}
+  foreach family {func shift} {
+    foreach corner $view_corners {
+      foreach age {aged fresh} {
+        set name ${level}_${family}_${age}_$corner
+        set file [dict get $view_dirs $level]/$name.lib
+        if {![file readable $file]} {
+          error "no timing model $file"
+        }
+        dict set models $name [model_arcs $file]
+      }
+    }
+  }
+
+  # The shown pin is the latest output of the main model.
+  set main [dict get $models ${level}_func_aged_SS]
+  set shown ""
+  dict for {pin values} $main {
+    if {$shown eq "" || [lindex $values 1] > [lindex [dict get $main $shown] 1]} {
+      set shown $pin
+    }
+  }
+  dict for {name arcs} $models {
+    regexp {_(func|shift)_(aged|fresh)_(\w+)$} $name -> family age corner
+    lassign [dict get $arcs $shown] clock late_rise late_fall early_rise early_fall
+    lappend view_rows [format "%-9s %-12s %-6s %-20s %-6s %10.2f %10.2f %10.2f %10.2f" \
+      $level ${family}_$age $corner $shown $clock $late_rise $late_fall $early_rise $early_fall]
+  }
+
+  set compared 0
+  set below {}
+  dict for {name arcs} $models {
+    if {![string match *_aged_* $name]} continue
+    set fresh [dict get $models [string map {_aged_ _fresh_} $name]]
+    dict for {pin values} $arcs {
+      if {![dict exists $fresh $pin]} {
+        error "$pin has a clock-to-output arc in $name and none in the fresh model"
+      }
+      foreach aged [lrange $values 1 2] other [lrange [dict get $fresh $pin] 1 2] edge {rise fall} {
+        incr compared
+        if {$aged <= $other} {
+          lappend below "$name $pin $edge"
+        }
+      }
+    }
+  }
+  if {[llength $below]} {
+    return [list "[llength $below] of $compared not above fresh, such as [lindex $below 0]" 0]
+  }
+  list "$compared of $compared late arcs above fresh" 1
+}
+
 # =============================================================================
 # Levels
 # =============================================================================
@@ -367,11 +432,20 @@ foreach {level def extra_lef figures} $layouts {
 }
 
 # =============================================================================
+# Timing models
+# =============================================================================
+
+set view_rows {}
+foreach level {fse_bank fse_top} {
+  judge $level clock_to_out "aged late above fresh" { measure_clock_to_out $level }
+}
+
+# =============================================================================
 # Report
 # =============================================================================
 
 set failed [llength [lsearch -all -index 4 $results FAIL]]
-set lines [list "Hand-off figures on the final layouts" ""]
+set lines [list "Hand-off figures on the final layouts and timing models" ""]
 lappend lines [format "%-9s %-14s %-22s %-42s %s" level figure target measured result]
 foreach result $results {
   lappend lines [format "%-9s %-14s %-22s %-42s %s" {*}$result]
@@ -379,6 +453,14 @@ foreach result $results {
 lappend lines "" "Layouts"
 lappend lines [format "%-9s %s" fse_bank $bank_def]
 lappend lines [format "%-9s %s, partition abstract %s" fse_top $top_def $partition_lef]
+lappend lines "" "Timing models"
+foreach level {fse_bank fse_top} {
+  lappend lines [format "%-9s %s" $level [dict get $view_dirs $level]]
+}
+lappend lines "" "Clock to output, one arc of each model in ps"
+lappend lines [format "%-9s %-12s %-6s %-20s %-6s %10s %10s %10s %10s" \
+  level mode corner pin clock "late rise" "late fall" "early rise" "early fall"]
+lappend lines {*}$view_rows
 lappend lines "" "Measurements"
 lappend lines {*}$details
 lappend lines "" "Counting rules"
@@ -389,7 +471,10 @@ lappend lines \
   "partitions that face each other, the spine excepted. The trunk holds every clock net below the" \
   "root that reaches tree cells only (buffers, inverters and clock gate clock pins), from the clock" \
   "port in the partition and from the clock mux output at the top. Its wire length is summed by" \
-  "layer from the routed segments of the DEF, without vias and patches."
+  "layer from the routed segments of the DEF, without vias and patches. Each clock-to-output arc is" \
+  "read at the first entry of its table, the smallest clock transition and load, and the pin shown" \
+  "is the latest output of the level's func_aged model at SS. An aged model passes where each of" \
+  "its late arcs lies above the same arc of the fresh model of its mode and corner."
 lappend lines ""
 set listed [llength [lsearch -all -index 4 $results listed]]
 if {$failed} {

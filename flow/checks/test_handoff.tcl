@@ -1,5 +1,5 @@
 # =============================================================================
-# test_handoff.tcl : hand-off report run on deliberately broken layouts
+# test_handoff.tcl : hand-off report run on broken layouts and models
 # =============================================================================
 
 set checks_dir  [file dirname [file normalize [info script]]]
@@ -12,21 +12,33 @@ proc setting {name default} {
   return $default
 }
 
+set handoff_dir [file normalize [setting HANDOFF_DIR $project_dir/build/handoff]]
 set layouts [dict create \
   fse_bank [file normalize [setting HANDOFF_BANK_DEF $project_dir/build/flow/fse_bank/final.def]] \
   fse_top  [file normalize [setting HANDOFF_TOP_DEF $project_dir/build/flow/fse_top/final.def]]]
+set view_dirs [dict create \
+  fse_bank [file normalize [setting HANDOFF_BANK_VIEWS $handoff_dir/fse_bank/lib]] \
+  fse_top  [file normalize [setting HANDOFF_TOP_VIEWS $handoff_dir/fse_top/lib]]]
 set cases_dir [file normalize [setting HANDOFF_CASES $project_dir/tests/cases]]
-set work_dir  [file normalize [setting HANDOFF_DIR $project_dir/build/handoff]]/cases
+set work_dir  $handoff_dir/cases
 file mkdir $work_dir
 
-# Runs the report with one level's layout replaced, and gives its exit
-# status, output and the verdict of each figure as LEVEL/FIGURE.
-proc run_report {name level def} {
-  global layouts checks_dir work_dir
-  set bank [expr {$level eq "fse_bank" ? $def : [dict get $layouts fse_bank]}]
-  set top  [expr {$level eq "fse_top" ? $def : [dict get $layouts fse_top]}]
+# Figures read from the timing models rather than the layout
+set view_figures {clock_to_out}
+
+# Runs the report with one level's layout or models replaced, and gives its
+# exit status, output and the verdict of each figure as LEVEL/FIGURE.
+proc run_report {name level kind path} {
+  global layouts view_dirs checks_dir work_dir
+  set inputs [dict create \
+    HANDOFF_BANK_DEF [dict get $layouts fse_bank] HANDOFF_TOP_DEF [dict get $layouts fse_top] \
+    HANDOFF_BANK_VIEWS [dict get $view_dirs fse_bank] HANDOFF_TOP_VIEWS [dict get $view_dirs fse_top]]
+  if {$level ne "none"} {
+    dict set inputs [dict get {fse_bank HANDOFF_BANK_ fse_top HANDOFF_TOP_} $level][string toupper $kind] $path
+  }
+  set settings [lmap {key value} $inputs { string cat $key = $value }]
   set status [catch {
-    exec env HANDOFF_BANK_DEF=$bank HANDOFF_TOP_DEF=$top HANDOFF_REPORT=$work_dir/$name.txt \
+    exec env {*}$settings HANDOFF_REPORT=$work_dir/$name.txt \
       openroad -exit -no_init -no_splash -threads 1 $checks_dir/handoff.tcl 2>@1
   } output]
   set verdicts {}
@@ -61,7 +73,7 @@ set failures 0
 
 # A miss on the unchanged layouts is the design's, and is left to the report
 # itself. The cases are judged against these verdicts.
-lassign [run_report unchanged none ""] status output reference
+lassign [run_report unchanged none "" ""] status output reference
 if {[dict size $reference] == 0 || $status != ("FAIL" in [dict values $reference])} {
   puts "FAIL  unchanged layouts: no complete report"
   puts $output
@@ -71,26 +83,43 @@ dict for {item outcome} $reference {
   puts [format "note  unchanged %-26s %s" $item $outcome]
 }
 
-# ---- Missing layout ---------------------------------------------------------
+# ---- Missing layout and models ----------------------------------------------
 
-file delete $work_dir/missing.def
-lassign [run_report missing fse_bank $work_dir/missing.def] status output verdicts
-set wrong [lmap item [changed $verdicts $reference] {
-  expr {[string match fse_bank/* $item] ? [continue] : $item}
-}]
-set missed [not_failed $verdicts [lsearch -all -inline [dict keys $reference] fse_bank/*]]
-if {$status && ![llength $wrong] && ![llength $missed]} {
-  puts "pass  missing layout fails on every fse_bank figure"
-} else {
-  puts "FAIL  missing layout: [join [concat $missed $wrong] {, }] judged wrongly"
-  puts $output
-  incr failures
+# A missing layout must fail every layout figure of its level, and missing
+# models the model figures, while all other figures keep their verdicts.
+proc view_figure {item} {
+  global view_figures
+  expr {[lindex [split $item /] 1] in $view_figures}
 }
 
-# ---- Broken layouts ---------------------------------------------------------
+file delete $work_dir/missing.def
+file delete -force $work_dir/missing_views
+file mkdir $work_dir/missing_views
+foreach {input kind path} [list layout def $work_dir/missing.def models views $work_dir/missing_views] {
+  set targets [lmap item [lsearch -all -inline [dict keys $reference] fse_bank/*] {
+    expr {[view_figure $item] == ($kind eq "views") ? $item : [continue]}
+  }]
+  lassign [run_report missing_$kind fse_bank $kind $path] status output verdicts
+  set wrong  [lmap item [changed $verdicts $reference] { expr {$item in $targets ? [continue] : $item} }]
+  set missed [not_failed $verdicts $targets]
+  if {$status && [llength $targets] && ![llength $wrong] && ![llength $missed]} {
+    puts "pass  missing $input fails on [join $targets {, }] alone"
+  } else {
+    puts "FAIL  missing $input: [join [concat $missed $wrong] {, }] judged wrongly"
+    puts $output
+    incr failures
+  }
+}
+
+# ---- Broken layouts and models -----------------------------------------------
 
 # Each case is a sed script named for the level that it breaks, whose comment
 # names the figures that must fail. Every other figure must keep its verdict.
+# A case that names a model (# view: TARGET from SOURCE) is run on the
+# level's source model, and its output stands in for the target model in a
+# copy of the level's model folder. Any other case is run on the layout. The
+# figures named are taken among the model figures or the layout figures to
+# match.
 set cases [lsort [glob -nocomplain $cases_dir/handoff_*.sed]]
 if {![llength $cases]} {
   puts "FAIL  no cases in $cases_dir"
@@ -100,14 +129,18 @@ set covered {}
 foreach case $cases {
   set name [file rootname [file tail $case]]
   set handle [open $case]
-  set expected [lindex [regexp -inline -line {^# expect: (\S+)} [read $handle]] 1]
+  set text [read $handle]
   close $handle
+  set expected [lindex [regexp -inline -line {^# expect: (\S+)} $text] 1]
+  set view [lrange [regexp -inline -line {^# view: (\S+) from (\S+)$} $text] 1 2]
   if {![regexp {^handoff_(fse_bank|fse_top)_} $name -> level] || $expected eq ""} {
     puts "FAIL  $name names no level or no expected figure"
     incr failures
     continue
   }
-  set targets [lsearch -all -inline [dict keys $reference] $expected]
+  set targets [lmap item [lsearch -all -inline [dict keys $reference] $expected] {
+    expr {[view_figure $item] == ([llength $view] > 0) ? $item : [continue]}
+  }]
   set shown [lmap item $targets { expr {[dict get $reference $item] in {pass listed} ? $item : [continue]} }]
   if {![llength $targets]} {
     puts "FAIL  $name: $expected matches no figure of the report"
@@ -121,15 +154,42 @@ foreach case $cases {
     continue
   }
 
-  set source [dict get $layouts $level]
-  set broken $work_dir/$name.def
+  if {[llength $view]} {
+    lassign $view target source_name
+    set folder [dict get $view_dirs $level]
+    set source $folder/$source_name.lib
+    set original $folder/$target.lib
+    if {![file isfile $source] || ![file isfile $original]} {
+      puts "FAIL  $name: no model $source_name or $target in $folder"
+      incr failures
+      continue
+    }
+    set kind views
+    set path $work_dir/$name
+    file delete -force $path
+    file mkdir $path
+    foreach model [glob $folder/*.lib] {
+      if {[file tail $model] ne "$target.lib"} {
+        file link -symbolic $path/[file tail $model] $model
+      }
+    }
+    set broken $path/$target.lib
+    set what "model $target"
+  } else {
+    set kind def
+    set source [dict get $layouts $level]
+    set original $source
+    set broken $work_dir/$name.def
+    set path $broken
+    set what layout
+  }
   exec sed -f $case $source > $broken
-  if {![catch {exec cmp -s $source $broken}]} {
-    puts "FAIL  $name changes nothing in the layout"
+  if {![catch {exec cmp -s $original $broken}]} {
+    puts "FAIL  $name changes nothing in the $what"
     incr failures
     continue
   }
-  lassign [run_report $name $level $broken] status output verdicts
+  lassign [run_report $name $level $kind $path] status output verdicts
   set missed [not_failed $verdicts $targets]
   set others [lmap item [changed $verdicts $reference] { expr {$item in $targets ? [continue] : $item} }]
   if {$status && [dict size $verdicts] && ![llength $missed] && ![llength $others]} {
@@ -158,4 +218,4 @@ if {$failures} {
   puts "HAND-OFF TEST FAIL: $failures"
   exit 1
 }
-puts "HAND-OFF TEST PASS: [llength $cases] broken layouts and a missing one caught"
+puts "HAND-OFF TEST PASS: [llength $cases] broken layouts and models, a missing layout and missing models caught"
