@@ -1,5 +1,5 @@
 # =============================================================================
-# fse_bank_core_shrunk.sed : the top 10 um of rows removed, above the listed figure
+# fse_bank_core_shrunk.sed : the top 11 um of rows removed, above the window
 # =============================================================================
 # expect: utilization
-/^ROW [^ ]* [^ ]* [0-9]* \(7[89][0-9][0-9][0-9]\|8[0-9][0-9][0-9][0-9]\) /d
+/^ROW [^ ]* [^ ]* [0-9]* \(8[4-9][0-9][0-9][0-9]\|9[0-9][0-9][0-9][0-9]\) /d
