@@ -2,4 +2,4 @@
 # fse_top_keepout_centre.sed : keep-out moved onto the spine centre line
 # =============================================================================
 # expect: keepout/place
-/^BLOCKAGES/,/^END BLOCKAGES/s/( \([0-9]*\) 169270 ) ( \([0-9]*\) 189270 )/( \1 131210 ) ( \2 151210 )/
+/^BLOCKAGES/,/^END BLOCKAGES/s/( \([0-9]*\) 175750 ) ( \([0-9]*\) 195750 )/( \1 137690 ) ( \2 157690 )/
