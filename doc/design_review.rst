@@ -252,12 +252,12 @@ Run numbers refer to the run records.
    R1    held    message model (runs 05, 20); bench ``shared`` and ``deferred`` pass (run 23):
                  a younger copy is requested after the older one and granted after its
                  write-out
-   R2    open    the throughput run reaches 0.948 lines a cycle, not 1.0, after three attempts
-                 (run 23)
+   R2    held    the throughput run gives 1.0 lines a cycle on seeds 1 to 8, every line of the
+                 window sent in its cycle (run 28)
    R3    held    the snoop assertion holds on every snoop of every run; hits in all eight banks
    R4    held    every beat scoreboarded at full rate; the RTL's one-driver assertion holds
-   R5    open    the strided case is part of the throughput run, whose figure is 0.948 (run 23);
-                 the strided part's own rate was not measured apart
+   R5    held    the strided case (40 strings at a 4 KB pitch) lies inside the measuring
+                 window, where the trace shows a line sent in every cycle (run 28)
    R6    held    pipeline model (run 05); bench ``snoop`` grant-then-snoop cases pass
    R7    held    bench ``reset`` passes with pulses of 1, 2 and 5 cycles in mid-traffic
    R8    held    message model (run 05); bench ``shared`` full-bank case passes
@@ -274,11 +274,12 @@ Run numbers refer to the run records.
    S2    held    bench ``fallback`` passes, reason 7 included
    S3    held    bench ``interrupt`` passes with slow store data
    S4    held    bench ``snoop`` with the wait rule passes both races
-   S5    open    see R5
+   S5    held    see R5
    S6    held    bench ``shared`` read-for-ownership bursts to every bank pass
    O1    held    message model with the reader (run 20); bench order check on every beat and
                  test ``order`` pass, 522 faults on the RTL before the rule (run 20)
-   T1    held    younger copies (run 23): 0.227 to 0.948 lines a cycle
+   T1    held    younger copies (run 23): 0.227 to 0.948 lines a cycle; combined lines and a
+                 fourth grant buffer (run 28): 1.0 on seeds 1 to 8
    T2    held    three grant buffers; the bench checks that at most two hold lines of strings
                  not open (run 20)
    T3    held    bench ``order`` review cases (a) and (b) pass; RTL assertions of the buffer
@@ -301,4 +302,23 @@ Run numbers refer to the run records.
                  in the first cycle (run 23)
    U6    held    interface section 6 rewritten
    U7    held    message model's L2 defers as specified (run 23)
+   V1    held    bench ``boundary_order``: an earlier line of the first string granted last,
+                 the combined line waits; a combined entry that reads its own open bit
+                 fails the order check (run 28)
+   V2    held    bench ``boundary_order``: 40 short strings with every slot live and a
+                 combined line in flight (run 28)
+   V3    held    bench ``boundary``: a shared line before a short, a faulted and a
+                 non-write-back string, fill and copy, gives one write (run 28)
+   V4    held    bench ``boundary``: a packet that turns ``PARTIAL`` over between two
+                 strings gives two copies (run 28)
+   W1    held    bench ``boundary_order`` holds the combined line's grant back; a slot
+                 granted through one line early fails the order check (run 28)
+   W2    held    bench ``boundary``: a one-line string and the next give two copies; a
+                 splitter that combines them fails (run 28)
+   W3    stated  specification, section 4.13, gives the bound for copies; the throughput
+                 run has no copies that share lines, so it was not measured
+   W4    held    interface section 4.1 gives a table of outcomes; the bench classes every
+                 shared line by it (run 28)
+   W5    held    every combined line is checked whole, ownership only and with 64 byte
+                 enables; planted faults of kind and byte enables fail (run 28)
    ====  ======  ==========================================================================

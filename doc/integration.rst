@@ -9,7 +9,7 @@ Banteng-FSE integration notes
 1 Block and hand-off views
 ==========================
 
-``fse_top`` is delivered as a hard macro of 536.328 x 282.420 um. It holds
+``fse_top`` is delivered as a hard macro of 570.888 x 295.380 um. It holds
 eight copies of the partition ``fse_bank`` in two rows of four about a spine
 that carries the buses. The core ports lie on the west edge and the L2 and
 snoop ports on the east edge, all on M4. ``make handoff`` builds the views
@@ -162,11 +162,11 @@ the views below.
    =============  ================================================================================
    Item           Value
    =============  ================================================================================
-   outline        119.016 x 89.100 um
+   outline        127.656 x 95.580 um
    placement      ``u_bank0`` to ``u_bank3`` west to east in the upper row at R0, ``u_bank4`` to
                   ``u_bank7`` in the lower row at MX
-   signal pins    1,843 with the clock, on M3 and M5 along the spine edge, each on a track
-   clock pin      ``clk`` on M5 at the middle of the spine edge (x = 59.472 um)
+   signal pins    1,845 with the clock, on M3 and M5 along the spine edge, each on a track
+   clock pin      ``clk`` on M5 at the middle of the spine edge (x = 63.804 um)
    timing models  one Liberty model per corner in the main mode for the top's build, whose clock
                   to output and clock tree arcs carry no derate, so that the top's grade derates
                   apply to them, and the hand-off models of section 1, derated on every arc
@@ -205,7 +205,7 @@ the chip must feed the M9 straps at least as densely.
 ==========
 
 The aging monitor is placed at chip level in a keep-out of 20 x 20 um, from
-(322.650, 169.270) to (342.650, 189.270) um in the top's coordinates. It lies
+(344.250, 175.750) to (364.250, 195.750) um in the top's coordinates. It lies
 in the upper half of the spine beside column 3, 4 um below the upper row. The
 keep-out holds no cell and no wire or grid shape on M1 to M4, while M5 to M9
 cross it with the spine buses and straps. The abstract obstructs the keep-out

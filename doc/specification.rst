@@ -277,8 +277,9 @@ and one inside the bound of five.
 ------------------------------
 
 Each string in flight holds one of 32 string slots from its first line
-until its response. Slots are taken in a ring, so the slot before a string's
-own belongs to the string before it. A slot counts the string's lines that
+until its response. Slots are taken in a ring, so the slot after a string's
+own belongs to the next string that takes one, which is the next string for
+a combined line. A slot counts the string's lines that
 have been sent to a bank and have not yet left ``l2_wr_``. A combined line
 counts in both its strings' slots. Responses leave in request order. The
 committed progress of a stopped string is the end of its last line sent, since
@@ -333,7 +334,7 @@ A string holds its slot from its first line until its last line has left
 ``l2_wr_``, which is its length in lines plus about 242 cycles, and longer
 when its head line is a younger copy that waits for an older string's tail.
 A string whose last line is combined holds its slot until the combined line
-has left, as the next string's first line. At one line a cycle, 12-line
+has left, as for any line of its own. At one line a cycle, 12-line
 strings need 254 / 12, about 21 slots, and 16-line strings whose heads waited
 a second ownership latency, as they did before younger copies, needed
 500 / 16, about 31. The engine therefore has 32 slots. With eight, a string
@@ -381,7 +382,7 @@ they are valid.
                      ``snp_hit`` holds the result in ``n + 1``. Marks are set at the end of ``n``.
    ================  =================================================================================
 
-A line sent with ``in_combined`` keeps the mark in its entry, and its beat
+A line sent with ``in_combined`` keeps a combined flag in its entry, and its beat
 carries ``wo_combined``. Its slot for the write-out is offered only while
 the bit of the slot after its own is set in ``wo_open``. The bank treats it
 like any other line otherwise, and a combined line that matches an older
@@ -693,6 +694,14 @@ every section of the spine, on M4 and M6, with M2 where cells are sparse.
 
 The cell counts at the first synthesis, and the value of ``LINES_PER_BANK``
 that follows from them, are recorded in the run records.
+
+The outline was sized again when the RTL of release 1.1 was frozen. The
+partition then synthesized to 21,240 cells, 3,828 um2 after the scan swap.
+With 21% growth to the final layout, the port buffers, the taps and the
+SRAM (1,556 um2), 53% needs a core of 126.576 x 94.500 um at the aspect of
+the first estimate, and the 0.54 um margin gives a die of 127.656 x 95.580
+um. The top follows from it with the strips, channels and spine above and
+the floorplan script's halos and track steps: 570.888 x 295.380 um (1.93:1).
 
 7 Power and clock
 =================

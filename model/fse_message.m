@@ -11,7 +11,6 @@ const
   LINE_COUNT   : 2;
   GROUP_COUNT  : 2;
   STRING_COUNT : 3;
-  SHAPE_COUNT  : 10;
   RFO_BUFFERS  : 1;
   REQ_CREDITS  : 2;
   GNT_CREDITS  : 2;
@@ -22,6 +21,13 @@ const
 
   -- write-out waits for older strings
   ORDER_RULE   : true;
+
+  -- the last string covers line X only and never falls back
+  LAST_SHORT   : true;
+
+  -- the last two strings share line Y, and any string before them covers
+  -- line Y only
+  PAIR_ONLY    : false;
 
 -- =============================================================================
 -- Types
@@ -34,22 +40,24 @@ type
   Group       : 0..GROUP_COUNT-1;
   StringIndex : 1..STRING_COUNT;
   Sequence    : 0..STRING_COUNT;
-  Shape       : 0..SHAPE_COUNT-1;
   Buffer      : 0..RFO_BUFFERS-1;
 
   GroupFlags  : array [Group] of boolean;
   GroupOrder  : array [Group] of Sequence;
 
-  Mask        : enum { MASK_LOW, MASK_HIGH, MASK_FULL };
-
   EntryState  : enum { FREE, WAITING, REQUESTED, OWNED, DRAINING };
 
+  -- A combined line has the slot of its earlier string, owner, and holds the
+  -- bytes of string owner + 1 from group head on.
   EntryRecord : record
     state     : EntryState;
     line      : Line;
-    mask      : Mask;
+    first     : Group;
+    last      : Group;
     rfo       : boolean;
     copy      : boolean;
+    combined  : boolean;
+    head      : Group;
     owner     : StringIndex;
     mark      : boolean;
     buffer    : Buffer;
@@ -83,7 +91,8 @@ var
   taken          : Sequence;
   split_phase    : SplitPhase;
   covered        : array [Line] of boolean;
-  masks          : array [Line] of Mask;
+  first_group    : array [Line] of Group;
+  last_group     : array [Line] of Group;
   cut_line       : Line;
   lines_left     : array [StringIndex] of 0..LINE_COUNT;
 
@@ -120,11 +129,14 @@ var
 -- Functions
 -- =============================================================================
 
-function covers(mask : Mask; group : Group) : boolean;
+function covers(first : Group; last : Group; group : Group) : boolean;
 begin
-  return mask = MASK_FULL
-       | (mask = MASK_LOW & group = 0)
-       | (mask = MASK_HIGH & group = 1);
+  return first <= group & group <= last;
+end;
+
+function full_line(first : Group; last : Group) : boolean;
+begin
+  return first = 0 & last = GROUP_COUNT-1;
 end;
 
 function free_entry_exists() : boolean;
@@ -142,7 +154,17 @@ begin
   return forall b : Buffer do !buffer_busy[b] end;
 end;
 
--- every line of every older string granted or gone
+-- latest string whose bytes the entry holds
+function newest(e : Entry) : StringIndex;
+begin
+  if entries[e].combined then
+    return entries[e].owner + 1;
+  end;
+  return entries[e].owner;
+end;
+
+-- Every line of every older string granted or gone. A combined line counts
+-- among its earlier string's lines.
 function string_open(s : StringIndex) : boolean;
 begin
   return !ORDER_RULE
@@ -173,17 +195,39 @@ end;
 function marked_owned_exists() : boolean;
 begin
   return exists e : Entry do
-           entries[e].state = OWNED & entries[e].mark & string_open(entries[e].owner)
+           entries[e].state = OWNED & entries[e].mark & string_open(newest(e))
          end;
+end;
+
+-- the entry holds bytes of the string that have not been written out
+function holds_bytes_of(e : Entry; s : StringIndex) : boolean;
+begin
+  return entries[e].state != FREE & entries[e].state != DRAINING
+       & (entries[e].owner = s | entries[e].combined & entries[e].owner + 1 = s);
+end;
+
+-- A string is answered once it has been cut and its count is zero, so the
+-- count must not reach zero while a line holds its bytes.
+procedure count_out(s : StringIndex);
+begin
+  assert lines_left[s] > 0 "string count below zero";
+  lines_left[s] := lines_left[s] - 1;
+  if lines_left[s] = 0 then
+    assert !exists e : Entry do holds_bytes_of(e, s) end
+      "string count at zero while a line holds its bytes";
+  end;
 end;
 
 procedure clear_entry(e : Entry);
 begin
   entries[e].state := FREE;
   undefine entries[e].line;
-  undefine entries[e].mask;
+  undefine entries[e].first;
+  undefine entries[e].last;
   undefine entries[e].rfo;
   undefine entries[e].copy;
+  undefine entries[e].combined;
+  undefine entries[e].head;
   undefine entries[e].owner;
   undefine entries[e].mark;
   undefine entries[e].buffer;
@@ -209,39 +253,84 @@ procedure end_string();
 begin
   split_phase := IDLE;
   undefine covered;
-  undefine masks;
+  undefine first_group;
+  undefine last_group;
   undefine cut_line;
 end;
 
--- Lines are X (0) and Y (1), in address order, and a line has a low and a
--- high group of bytes. A string covers X, Y or both, ragged only at its ends.
-procedure set_shape(shape : Shape);
+-- Lines are X, Y and Z in address order, each with two or three groups of
+-- bytes. A string covers the lines from its first to its last, whole but
+-- for its first bytes in its first line and its last bytes in its last line.
+function shape_valid(first_line : Line; last_line : Line;
+                     first : Group; last : Group) : boolean;
 begin
-  covered[0] := shape <= 2 | shape >= 6;
-  covered[1] := shape >= 3;
-  switch shape
-    case 0: masks[0] := MASK_LOW;
-    case 1: masks[0] := MASK_HIGH;
-    case 2: masks[0] := MASK_FULL;
-    case 3: masks[1] := MASK_LOW;
-    case 4: masks[1] := MASK_HIGH;
-    case 5: masks[1] := MASK_FULL;
-    case 6: masks[0] := MASK_HIGH; masks[1] := MASK_LOW;
-    case 7: masks[0] := MASK_HIGH; masks[1] := MASK_FULL;
-    case 8: masks[0] := MASK_FULL; masks[1] := MASK_LOW;
-    case 9: masks[0] := MASK_FULL; masks[1] := MASK_FULL;
-  endswitch;
-  if covered[0] then cut_line := 0; else cut_line := 1; end;
+  return first_line < last_line | first_line = last_line & first <= last;
+end;
+
+procedure set_shape(first_line : Line; last_line : Line; first : Group; last : Group);
+begin
+  for l : Line do
+    covered[l] := first_line <= l & l <= last_line;
+    if covered[l] then
+      first_group[l] := (l = first_line ? first : 0);
+      last_group[l] := (l = last_line ? last : GROUP_COUNT-1);
+    end;
+  end;
+  cut_line := first_line;
+end;
+
+-- the string is the latest writer of its bytes in the reference memory
+procedure record_string();
+begin
+  for l : Line do
+    for g : Group do
+      if covered[l] then
+        if covers(first_group[l], last_group[l], g) then
+          latest[l][g] := taken;
+        end;
+      end;
+    end;
+  end;
 end;
 
 -- next line of the string
 procedure advance_cut();
 begin
-  if cut_line = 0 & covered[1] then
-    cut_line := 1;
-  else
-    end_string();
+  if cut_line < LINE_COUNT-1 then
+    if covered[cut_line+1] then
+      cut_line := cut_line + 1;
+      return;
+    end;
   end;
+  end_string();
+end;
+
+function first_line_of_string() : boolean;
+begin
+  if cut_line > 0 then
+    return !covered[cut_line-1];
+  end;
+  return true;
+end;
+
+function last_line_of_string() : boolean;
+begin
+  if cut_line < LINE_COUNT-1 then
+    return !covered[cut_line+1];
+  end;
+  return true;
+end;
+
+function lowest_free() : Entry;
+var found : Entry;
+begin
+  undefine found;
+  for e : Entry do
+    if e < entry_limit & entries[e].state = FREE & isundefined(found) then
+      found := e;
+    end;
+  end;
+  return found;
 end;
 
 -- Data is tracked as freshness. A store to a group makes every copy of it in
@@ -336,21 +425,20 @@ end;
 
 -- Strings reach the splitter in request order. A fallback string stands for
 -- one that falls back for any reason, the order reason included.
-ruleset shape : Shape; falls_back : boolean do
+ruleset first_line : Line; last_line : Line; first : Group; last : Group;
+        falls_back : boolean do
 rule "string arrives"
   split_phase = IDLE & taken < STRING_COUNT
-  & (taken < STRING_COUNT-1 | shape <= 2 & !falls_back)
+  & shape_valid(first_line, last_line, first, last)
+  & (!LAST_SHORT | taken < STRING_COUNT-1 | last_line = 0 & !falls_back)
+  & (!PAIR_ONLY | taken >= STRING_COUNT-2 | first_line = 1 & last_line = 1)
+  & (!PAIR_ONLY | taken != STRING_COUNT-2 | last_line = 1 & last < GROUP_COUNT-1 & !falls_back)
+  & (!PAIR_ONLY | taken != STRING_COUNT-1 | first_line = 1)
 ==>
 begin
   taken := taken + 1;
-  set_shape(shape);
-  for l : Line do
-    for g : Group do
-      if covered[l] & covers(masks[l], g) then
-        latest[l][g] := taken;
-      end;
-    end;
-  end;
+  set_shape(first_line, last_line, first, last);
+  record_string();
   if falls_back then
     split_phase := FALLBACK_WAIT;
   else
@@ -368,25 +456,65 @@ rule "line to entry"
 var target : Entry;
 var copy   : boolean;
 begin
-  undefine target;
-  for e : Entry do
-    if e < entry_limit & entries[e].state = FREE & isundefined(target) then
-      target := e;
-    end;
-  end;
+  target := lowest_free();
   copy := exists e : Entry do
             entries[e].state != FREE & entries[e].line = cut_line
           end;
 
   entries[target].state := WAITING;
   entries[target].line := cut_line;
-  entries[target].mask := masks[cut_line];
+  entries[target].first := first_group[cut_line];
+  entries[target].last := last_group[cut_line];
   entries[target].copy := copy;
-  entries[target].rfo := masks[cut_line] != MASK_FULL & !PARTIAL & !copy;
+  entries[target].combined := false;
+  entries[target].rfo := !full_line(first_group[cut_line], last_group[cut_line])
+                         & !PARTIAL & !copy;
   entries[target].owner := taken;
   entries[target].mark := false;
   lines_left[taken] := lines_left[taken] + 1;
   advance_cut();
+end;
+
+-- The string's last line is not its first and ends inside the line, and the
+-- next string starts in it, goes on past it and has no fallback reason, and
+-- the two byte ranges meet. The splitter may then send the line once, with
+-- the earlier string's slot. It may also send two copies, through the two
+-- rules above. Two lines never give such a pair.
+ruleset last_line : Line; first : Group; last : Group do
+rule "combined line to entry"
+  LINE_COUNT >= 3 & split_phase = CUTTING & free_entry_exists()
+  & taken < STRING_COUNT & last_line_of_string() & !first_line_of_string()
+  & last_group[cut_line] < GROUP_COUNT-1
+  & last_line > cut_line & first <= last_group[cut_line] + 1
+==>
+var target : Entry;
+var copy   : boolean;
+begin
+  target := lowest_free();
+  copy := exists e : Entry do
+            entries[e].state != FREE & entries[e].line = cut_line
+          end;
+  assert first_group[cut_line] = 0 "combined line does not cover its line whole";
+
+  entries[target].state := WAITING;
+  entries[target].line := cut_line;
+  entries[target].first := 0;
+  entries[target].last := GROUP_COUNT-1;
+  entries[target].copy := copy;
+  entries[target].combined := true;
+  entries[target].head := first;
+  entries[target].rfo := false;
+  entries[target].owner := taken;
+  entries[target].mark := false;
+
+  -- the next string, cut from its second line
+  taken := taken + 1;
+  set_shape(cut_line, last_line, first, last);
+  record_string();
+  lines_left[taken - 1] := lines_left[taken - 1] + 1;
+  lines_left[taken] := lines_left[taken] + 1;
+  advance_cut();
+end;
 end;
 
 -- fallback after older write-outs
@@ -408,7 +536,7 @@ begin
   assert copy_valid[cut_line] "core store into a line without valid data";
   assert last_writer[cut_line] < taken "core store overtook an older write-out";
   for g : Group do
-    if covers(masks[cut_line], g) then
+    if covers(first_group[cut_line], last_group[cut_line], g) then
       store_group(cut_line, g);
       applied[cut_line][g] := taken;
     end;
@@ -486,18 +614,19 @@ begin
 end;
 
 -- Only lines of open strings leave, and a marked one goes ahead of every
--- unmarked one. The L2 takes the beat at once, so write-out credits never
--- run out here, and merges it under its byte enables into its own copy.
+-- unmarked one. A combined line waits for its later string to open. The L2
+-- takes the beat at once, so write-out credits never run out here, and
+-- merges it under its byte enables into its own copy.
 ruleset e : Entry do
 rule "write-out"
-  entries[e].state = OWNED & string_open(entries[e].owner)
+  entries[e].state = OWNED & string_open(newest(e))
   & (entries[e].mark | !marked_owned_exists())
 ==>
 var line : Line;
 begin
   line := entries[e].line;
   for g : Group do
-    if !covers(entries[e].mask, g) then
+    if !covers(entries[e].first, entries[e].last, g) then
       if entries[e].rfo then
         assert buffer_fresh[entries[e].buffer][g] "write-out carries stale bytes";
       else
@@ -511,18 +640,27 @@ begin
     undefine entries[e].buffer;
   end;
   entries[e].state := DRAINING;
-  lines_left[entries[e].owner] := lines_left[entries[e].owner] - 1;
+
+  -- both strings' counts for a combined line
+  count_out(entries[e].owner);
+  if entries[e].combined then
+    count_out(entries[e].owner + 1);
+  end;
 
   -- the L2 takes the write-out
   assert holder[line] = ENGINE "write-out of a line the L2 did not grant";
   assert last_writer[line] < entries[e].owner "write-outs of one line out of string order";
   for g : Group do
-    if covers(entries[e].mask, g) then
+    if covers(entries[e].first, entries[e].last, g) then
       store_group(line, g);
-      applied[line][g] := entries[e].owner;
+      if entries[e].combined & g >= entries[e].head then
+        applied[line][g] := entries[e].owner + 1;
+      else
+        applied[line][g] := entries[e].owner;
+      end;
     end;
   end;
-  last_writer[line] := entries[e].owner;
+  last_writer[line] := newest(e);
   holder[line] := HOME;
   copy_valid[line] := true;
   if snoop_phase != SNOOP_IDLE & snoop_line = line then
@@ -685,11 +823,12 @@ cover "two requests out for one line"
   end end;
 
 cover "three strings share a line"
-  exists e : Entry do exists f : Entry do exists g : Entry do
-    e < f & f < g
-    & entries[e].state != FREE & entries[f].state != FREE & entries[g].state != FREE
-    & entries[e].line = entries[f].line & entries[f].line = entries[g].line
-  end end end;
+  STRING_COUNT < 3
+  | exists e : Entry do exists f : Entry do exists g : Entry do
+      e < f & f < g
+      & entries[e].state != FREE & entries[f].state != FREE & entries[g].state != FREE
+      & entries[e].line = entries[f].line & entries[f].line = entries[g].line
+    end end end;
 
 cover "request waits for an older request of its line"
   exists e : Entry do
@@ -745,7 +884,8 @@ cover "younger copy deferred behind an owned line"
 
 cover "partial write-out of a younger copy"
   exists e : Entry do
-    entries[e].state = DRAINING & entries[e].copy & entries[e].mask != MASK_FULL
+    entries[e].state = DRAINING & entries[e].copy
+    & !full_line(entries[e].first, entries[e].last)
   end;
 
 -- reachable in some runs only
@@ -759,5 +899,41 @@ cover "read for ownership of a string that is not open holds a buffer"
 cover "partial write-out of a line that is not a copy"
   !PARTIAL
   | exists e : Entry do
-      entries[e].state = DRAINING & !entries[e].copy & entries[e].mask != MASK_FULL
+      entries[e].state = DRAINING & !entries[e].copy
+      & !full_line(entries[e].first, entries[e].last)
+    end;
+
+-- runs over three lines only
+cover "combined line written out with both strings' bytes"
+  LINE_COUNT < 3
+  | exists e : Entry do
+      entries[e].state = DRAINING & entries[e].combined & entries[e].head > 0
+    end;
+
+cover "combined line owned while a line of its earlier string waits for its grant"
+  LINE_COUNT < 3
+  | exists e : Entry do exists f : Entry do
+      entries[e].state = OWNED & entries[e].combined
+      & (entries[f].state = WAITING | entries[f].state = REQUESTED)
+      & entries[f].owner = entries[e].owner
+    end end;
+
+cover "line of the later string owned while its combined line waits for its grant"
+  LINE_COUNT < 3
+  | exists e : Entry do exists f : Entry do
+      (entries[e].state = WAITING | entries[e].state = REQUESTED) & entries[e].combined
+      & entries[f].state = OWNED & entries[f].owner = entries[e].owner + 1
+    end end;
+
+cover "snoop waits on a combined line"
+  LINE_COUNT < 3
+  | snoop_phase = SNOOP_WAIT
+    & exists e : Entry do
+        entries[e].state = OWNED & entries[e].combined & entries[e].line = snoop_line
+      end;
+
+cover "combined line as a younger copy"
+  LINE_COUNT < 3 | STRING_COUNT < 3
+  | exists e : Entry do
+      entries[e].state = REQUESTED & entries[e].combined & entries[e].copy
     end;

@@ -21,22 +21,34 @@ const
   -- snoops in a run, 0 for any number
   SNOOP_LIMIT : 0;
 
+  -- number of the combined line among the lines sent, 0 for none
+  COMBINED_AT : 0;
+
 -- =============================================================================
 -- Types
 -- =============================================================================
 
 type
-  Entry      : 0..ENTRY_COUNT-1;
-  Line       : 0..LINE_COUNT-1;
-  Count      : 0..LINE_LIMIT;
-  Buffer     : 0..RFO_BUFFERS-1;
+  Entry       : 0..ENTRY_COUNT-1;
+  Line        : 0..LINE_COUNT-1;
+  Count       : 0..LINE_LIMIT;
+  Buffer      : 0..RFO_BUFFERS-1;
+  StringIndex : 1..LINE_LIMIT;
+  Sequence    : 0..LINE_LIMIT;
+
+  StringFlags : array [StringIndex] of boolean;
 
   EntryState : enum { FREE, HELD, WAITING, REQUESTED, OWNED, DRAINING };
 
+  -- A combined line has the slot of its earlier string and also holds the
+  -- bytes of the string after it, whose open bit it keeps.
   EntryRecord : record
     state     : EntryState;
     line      : Line;
     rfo       : boolean;
+    string    : StringIndex;
+    combined  : boolean;
+    open      : boolean;
     older     : Entry;
     ahead     : 0..ENTRY_COUNT-1;
     mark      : boolean;
@@ -46,9 +58,12 @@ type
 
   -- a line on the intake bus or at the splitter head
   LineRecord : record
-    valid : boolean;
-    line  : Line;
-    rfo   : boolean;
+    valid    : boolean;
+    line     : Line;
+    rfo      : boolean;
+    string   : StringIndex;
+    combined : boolean;
+    tail     : boolean;
   end;
 
   -- a request or a beat, by entry
@@ -69,10 +84,12 @@ type
   end;
 
   BeatBus : record
-    valid : boolean;
-    entry : Entry;
-    line  : Line;
-    rfo   : boolean;
+    valid    : boolean;
+    entry    : Entry;
+    line     : Line;
+    rfo      : boolean;
+    string   : StringIndex;
+    combined : boolean;
   end;
 
   SnoopRecord : record
@@ -90,6 +107,16 @@ type
     head          : LineRecord;
     arrived       : Count;
     sent          : array [Line] of boolean;
+    cutting       : StringIndex;
+    string_lines  : array [Line] of boolean;
+
+    -- checkpoint, by string
+    started       : Sequence;
+    answered      : Sequence;
+    cut           : StringFlags;
+    not_left      : array [StringIndex] of Count;
+    not_granted   : array [StringIndex] of Count;
+    open_out      : StringFlags;
 
     -- tracker
     free_count    : 0..ENTRY_COUNT;
@@ -109,6 +136,7 @@ type
 
     -- bank inputs
     in_bus        : LineRecord;
+    open_in       : StringFlags;
     rq_grant      : KindBus;
     gnt_bus       : EntryBus;
     slot_grant    : boolean;
@@ -121,6 +149,7 @@ type
     new_older     : Entry;
     buffer_owner  : array [Buffer] of Entry;
     buffer_filled : array [Buffer] of boolean;
+    buffer_early  : array [Buffer] of boolean;
     second_word   : EntryBus;
     drain_read    : EntryBus;
     drain_merge   : EntryBus;
@@ -165,6 +194,9 @@ begin
   entry.state := FREE;
   undefine entry.line;
   undefine entry.rfo;
+  undefine entry.string;
+  undefine entry.combined;
+  undefine entry.open;
   undefine entry.older;
   undefine entry.ahead;
   undefine entry.mark;
@@ -177,6 +209,9 @@ begin
   bus.valid := false;
   undefine bus.line;
   undefine bus.rfo;
+  undefine bus.string;
+  undefine bus.combined;
+  undefine bus.tail;
 end;
 
 procedure clear_entry_bus(var bus : EntryBus);
@@ -198,6 +233,8 @@ begin
   undefine bus.entry;
   undefine bus.line;
   undefine bus.rfo;
+  undefine bus.string;
+  undefine bus.combined;
 end;
 
 procedure clear_snoop(var snoop : SnoopRecord);
@@ -212,11 +249,64 @@ begin
 end;
 
 -- =============================================================================
+-- Strings
+-- =============================================================================
+
+-- latest string whose bytes the line holds
+function newest_string(string : StringIndex; combined : boolean) : StringIndex;
+begin
+  if combined then
+    return string + 1;
+  end;
+  return string;
+end;
+
+function holds_bytes_of(var entry : EntryRecord; string : StringIndex) : boolean;
+begin
+  return entry.state != FREE
+       & (entry.string = string | entry.combined & entry.string + 1 = string);
+end;
+
+-- strings that the line would start at the head
+function strings_started(var m : Machine; line : Line) : 0..2;
+begin
+  return (m.string_lines[line] ? 1 : 0) + (m.arrived + 1 = COMBINED_AT ? 1 : 0);
+end;
+
+-- occupied, and every older occupied string cut with all its lines granted
+function string_open(var m : Machine; string : StringIndex) : boolean;
+begin
+  return m.answered < string & string <= m.started
+       & forall older : StringIndex do
+           older <= m.answered | older >= string
+           | m.cut[older] & m.not_granted[older] = 0
+         end;
+end;
+
+-- The L2 has sent the entry's grant, which is what its wait on a snoop hit
+-- goes by.
+function l2_granted_entry(var m : Machine; e : Entry) : boolean;
+begin
+  return m.entries[e].state = OWNED | m.entries[e].state = DRAINING
+       | m.entries[e].state = REQUESTED & m.l2_granted[m.entries[e].line]
+         & m.l2_queue[m.entries[e].line][0] = e;
+end;
+
+-- the entry's beat has not yet reached the l2_wr_ port register
+function beat_to_come(var m : Machine; e : Entry) : boolean;
+begin
+  return m.entries[e].state != FREE & m.entries[e].state != DRAINING
+       | m.drain_read.valid & m.drain_read.entry = e
+       | m.drain_merge.valid & m.drain_merge.entry = e
+       | m.wo_chain.valid & m.wo_chain.entry = e;
+end;
+
+-- =============================================================================
 -- Tracker decisions
 -- =============================================================================
 
 -- lines first, one decision in two cycles
-function dispatch_now(m : Machine) : boolean;
+function dispatch_now(var m : Machine) : boolean;
 begin
   return m.head.valid & m.free_count > 0 & !m.decided_last;
 end;
@@ -224,24 +314,24 @@ end;
 -- The tracker looks one cycle ahead and keeps the SRAM free for the next
 -- line of the bank. It does so only for a line that has a free entry to go
 -- to, because holding slots back from a full bank deadlocks it.
-function line_next_cycle(m : Machine; arriving : boolean) : boolean;
+function line_next_cycle(var m : Machine; arriving : boolean) : boolean;
 begin
   return ((m.head.valid & !dispatch_now(m)) | arriving) & m.free_count > 0;
 end;
 
-function slot_now(m : Machine; arriving : boolean) : boolean;
+function slot_now(var m : Machine; arriving : boolean) : boolean;
 begin
   return m.slot_seen & m.wr_credits > 0 & m.slot_lockout = 0
        & !m.decided_last & !dispatch_now(m)
        & !line_next_cycle(m, arriving);
 end;
 
-function request_own_now(m : Machine) : boolean;
+function request_own_now(var m : Machine) : boolean;
 begin
   return m.pend_own_seen & m.req_credits > 0 & m.req_lockout = 0;
 end;
 
-function request_rfo_now(m : Machine) : boolean;
+function request_rfo_now(var m : Machine) : boolean;
 begin
   return m.pend_rfo_seen & m.req_credits > 0 & m.req_lockout = 0
        & m.buffer_count > 0;
@@ -251,7 +341,7 @@ end;
 -- Bank selections
 -- =============================================================================
 
-function lowest_free(m : Machine) : Entry;
+function lowest_free(var m : Machine) : Entry;
 var found : Entry;
 begin
   undefine found;
@@ -266,17 +356,33 @@ end;
 
 -- A younger copy is not offered in the cycle after its allocation, while its
 -- kind and hold move into the entry.
-function blocked(m : Machine; e : Entry) : boolean;
+function blocked(var m : Machine; e : Entry) : boolean;
 begin
   return m.second_word.valid & m.second_word.entry = e & m.new_copy;
 end;
 
-function offered(m : Machine; e : Entry; rfo : boolean) : boolean;
+-- grant buffers held by lines whose strings were not open when requested
+function early_buffers(var m : Machine) : 0..RFO_BUFFERS;
+var count : 0..RFO_BUFFERS;
 begin
-  return m.entries[e].state = WAITING & m.entries[e].rfo = rfo & !blocked(m, e);
+  count := 0;
+  for b : Buffer do
+    if !isundefined(m.buffer_owner[b]) then
+      if m.buffer_early[b] then count := count + 1; end;
+    end;
+  end;
+  return count;
 end;
 
-function offered_request(m : Machine; rfo : boolean) : Entry;
+-- A read for ownership of a string that is not open is offered only while
+-- such lines hold fewer than all but one of the buffers.
+function offered(var m : Machine; e : Entry; rfo : boolean) : boolean;
+begin
+  return m.entries[e].state = WAITING & m.entries[e].rfo = rfo & !blocked(m, e)
+       & (!rfo | m.entries[e].open | early_buffers(m) < RFO_BUFFERS - 1);
+end;
+
+function offered_request(var m : Machine; rfo : boolean) : Entry;
 var found : Entry;
 begin
   undefine found;
@@ -289,18 +395,23 @@ begin
   return found;
 end;
 
--- marked owned lines first
-function offered_slot(m : Machine) : Entry;
+function slot_offered(var m : Machine; e : Entry) : boolean;
+begin
+  return m.entries[e].state = OWNED & m.entries[e].open;
+end;
+
+-- owned lines of open strings, marked ones first
+function offered_slot(var m : Machine) : Entry;
 var found : Entry;
 begin
   undefine found;
   for e : Entry do
-    if m.entries[e].state = OWNED & m.entries[e].mark & isundefined(found) then
+    if slot_offered(m, e) & m.entries[e].mark & isundefined(found) then
       found := e;
     end;
   end;
   for e : Entry do
-    if m.entries[e].state = OWNED & isundefined(found) then
+    if slot_offered(m, e) & isundefined(found) then
       found := e;
     end;
   end;
@@ -316,8 +427,19 @@ startstate "reset"
 begin
   clear_line(s.head);
   s.arrived := 0;
+  s.cutting := 1;
+  s.started := 0;
+  s.answered := 0;
+  for string : StringIndex do
+    s.cut[string] := false;
+    s.not_left[string] := 0;
+    s.not_granted[string] := 0;
+    s.open_out[string] := false;
+    s.open_in[string] := false;
+  end;
   for l : Line do
     s.sent[l] := false;
+    s.string_lines[l] := false;
     undefine s.l2_queue[l];
     s.l2_count[l] := 0;
     s.l2_granted[l] := false;
@@ -355,6 +477,7 @@ begin
   for b : Buffer do
     undefine s.buffer_owner[b];
     undefine s.buffer_filled[b];
+    undefine s.buffer_early[b];
   end;
   clear_entry_bus(s.second_word);
   clear_entry_bus(s.drain_read);
@@ -386,11 +509,19 @@ end;
 --   grant      0 no grant, else the L2 grants the line's request
 --   snoop      0 no snoop, else the L2 presents a snoop to the line
 --   prefer_rfo the tracker's choice when both kinds of request wait
+--
+-- A line joins the string of the line before it unless that string has a
+-- line of its address, and then it starts the next string. A combined line
+-- ends the string it joins or starts in the same way, opens the next one and
+-- is requested ownership only.
 ruleset arrival : 0..2*LINE_COUNT; grant : 0..LINE_COUNT; snoop : 0..LINE_COUNT;
         prefer_rfo : boolean do
 rule "cycle"
   -- next line into an empty head
-  (arrival = 0 | s.arrived < LINE_LIMIT & (!s.head.valid | dispatch_now(s)))
+  (arrival = 0
+   | s.arrived < LINE_LIMIT & (!s.head.valid | dispatch_now(s))
+     & s.cutting + strings_started(s, (arrival - 1) / 2) <= LINE_LIMIT
+     & (s.arrived + 1 != COMBINED_AT | (arrival - 1) % 2 = 0))
   -- L2 grant, never to a line it snoops or waits on
   & (grant = 0
      | s.l2_count[grant-1] > 0 & !s.l2_granted[grant-1] & s.gnt_credits > 0
@@ -414,6 +545,7 @@ var youngest   : Entry;
 var taken      : Entry;
 var chosen     : Entry;
 var line       : Line;
+var string     : StringIndex;
 var hit        : boolean;
 var since      : boolean;
 var sram_uses  : 0..4;
@@ -434,18 +566,54 @@ begin
   -- splitter and intake bus
   if dispatch then
     s.in_bus := now.head;
+    undefine s.in_bus.tail;
     s.free_count := s.free_count - 1;
     clear_line(s.head);
   else
     clear_line(s.in_bus);
   end;
+
+  -- A string is cut once the next string's first line is at the head, and
+  -- the last string once its last line is sent.
   if arriving then
     line := (arrival - 1) / 2;
     s.head.valid := true;
     s.head.line := line;
     s.head.rfo := (arrival - 1) % 2 = 1;
+    s.head.combined := now.arrived + 1 = COMBINED_AT;
+    s.head.tail := now.arrived + 1 = LINE_LIMIT;
     s.arrived := s.arrived + 1;
     s.sent[line] := true;
+    if now.string_lines[line] then
+      s.cut[now.cutting] := true;
+      s.cutting := now.cutting + 1;
+    end;
+    s.head.string := s.cutting;
+    if s.head.combined then
+      s.cutting := s.cutting + 1;
+    end;
+    if now.string_lines[line] | s.head.combined then
+      for l : Line do s.string_lines[l] := l = line; end;
+    else
+      s.string_lines[line] := true;
+    end;
+  end;
+
+  -- A combined line cuts its string and opens the next one. It counts as
+  -- sent in both, and as not yet granted in its own only.
+  if dispatch then
+    string := now.head.string;
+    s.started := string;
+    s.not_left[string] := s.not_left[string] + 1;
+    s.not_granted[string] := s.not_granted[string] + 1;
+    if now.head.combined then
+      s.started := string + 1;
+      s.not_left[string + 1] := s.not_left[string + 1] + 1;
+      s.cut[string] := true;
+    end;
+    if now.head.tail then
+      s.cut[string] := true;
+    end;
   end;
 
   -- request grant
@@ -512,6 +680,43 @@ begin
   s.gnt_bus := now.gnt_route;
   s.gnt_credit_in := now.gnt_route.valid;
 
+  -- string counts, a combined line leaving both counts
+  if now.gnt_route.valid then
+    string := now.entries[now.gnt_route.entry].string;
+    assert now.not_granted[string] > 0 "string count below zero";
+    s.not_granted[string] := s.not_granted[string] - 1;
+  end;
+  if now.l2_wr_port.valid then
+    string := now.l2_wr_port.string;
+    assert now.not_left[string] > 0 "string count below zero";
+    s.not_left[string] := s.not_left[string] - 1;
+    if now.l2_wr_port.combined then
+      assert now.not_left[string + 1] > 0 "string count below zero";
+      s.not_left[string + 1] := s.not_left[string + 1] - 1;
+    end;
+  end;
+
+  -- responses in string order
+  if now.answered < LINE_LIMIT then
+    string := now.answered + 1;
+    if string <= now.started & now.cut[string] & now.not_left[string] = 0 then
+      assert !exists e : Entry do
+          holds_bytes_of(now.entries[e], string) & beat_to_come(now, e)
+        end
+        & !(now.in_bus.valid
+            & (now.in_bus.string = string
+               | now.in_bus.combined & now.in_bus.string + 1 = string))
+        "string answered while a line holds its bytes";
+      s.answered := string;
+    end;
+  end;
+
+  -- open strings, registered by the tracker and again at the bank
+  for string_index : StringIndex do
+    s.open_out[string_index] := string_open(now, string_index);
+  end;
+  s.open_in := now.open_out;
+
   ---------------------------------------------------------------------------
   -- bank
   ---------------------------------------------------------------------------
@@ -544,6 +749,9 @@ begin
     s.entries[target].state := WAITING;
     s.entries[target].line := now.in_bus.line;
     s.entries[target].rfo := now.in_bus.rfo;
+    s.entries[target].string := now.in_bus.string;
+    s.entries[target].combined := now.in_bus.combined;
+    s.entries[target].open := false;
     s.entries[target].ahead := now.in_flight[now.in_bus.line];
     if now.l2_wr_port.valid & now.l2_wr_port.line = now.in_bus.line then
       s.entries[target].ahead := now.in_flight[now.in_bus.line] - 1;
@@ -604,6 +812,7 @@ begin
           s.entries[chosen].buffer := b;
           s.buffer_owner[b] := chosen;
           s.buffer_filled[b] := false;
+          s.buffer_early[b] := !now.entries[chosen].open;
         end;
       end;
     end;
@@ -648,15 +857,27 @@ begin
         "merge without the entry's grant data";
       undefine s.buffer_owner[now.entries[chosen].buffer];
       undefine s.buffer_filled[now.entries[chosen].buffer];
+      undefine s.buffer_early[now.entries[chosen].buffer];
     end;
     s.wo_chain.valid := true;
     s.wo_chain.entry := chosen;
     s.wo_chain.line := now.entries[chosen].line;
     s.wo_chain.rfo := now.entries[chosen].rfo;
+    s.wo_chain.string := now.entries[chosen].string;
+    s.wo_chain.combined := now.entries[chosen].combined;
   else
     clear_beat(s.wo_chain);
   end;
   assert sram_uses <= 1 "two SRAM operations in one cycle";
+
+  -- Each entry keeps a wo_open bit, 0 in the cycle after it is written. A
+  -- combined line keeps the bit of the slot after its own.
+  for e : Entry do
+    if now.entries[e].state != FREE then
+      s.entries[e].open :=
+        now.open_in[newest_string(now.entries[e].string, now.entries[e].combined)];
+    end;
+  end;
 
   -- release
   if now.rel_bus.valid then
@@ -682,7 +903,7 @@ begin
   -- registered outputs
   s.pend_own := exists e : Entry do offered(now, e, false) end;
   s.pend_rfo := exists e : Entry do offered(now, e, true) end;
-  s.slot_req := exists e : Entry do now.entries[e].state = OWNED end;
+  s.slot_req := exists e : Entry do slot_offered(now, e) end;
 
   ---------------------------------------------------------------------------
   -- east edge and L2
@@ -697,6 +918,12 @@ begin
     assert now.l2_granted[line] & now.l2_queue[line][0] = now.l2_wr_port.entry
       "write-out of a line the L2 did not grant";
     assert now.entries[now.l2_wr_port.entry].ahead = 0 "write-outs of one line out of order";
+    assert forall e : Entry do
+        e = now.l2_wr_port.entry | now.entries[e].state = FREE
+        | now.entries[e].string
+          >= newest_string(now.l2_wr_port.string, now.l2_wr_port.combined)
+        | l2_granted_entry(now, e)
+      end "beat left before an older string's line was granted";
     s.in_flight[line] := s.in_flight[line] - 1;
     for e : Entry do
       if now.entries[e].state != FREE & now.entries[e].line = line
@@ -791,7 +1018,7 @@ end;
 
 function finished() : boolean;
 begin
-  return s.arrived = LINE_LIMIT & !s.head.valid
+  return s.arrived = LINE_LIMIT & !s.head.valid & s.answered = s.cutting
        & (forall e : Entry do s.entries[e].state = FREE end)
        & !s.in_bus.valid & !s.release_sent.valid & !s.rel_bus.valid
        & !s.wr_credit_in & !s.req_credit_in & !s.l2_wr_port.valid
@@ -913,3 +1140,38 @@ cover "three entries of one line"
       & s.entries[e].state != FREE & s.entries[f].state != FREE & s.entries[g].state != FREE
       & s.entries[e].line = s.entries[f].line & s.entries[f].line = s.entries[g].line
     end end end;
+
+-- combined run only
+cover "combined line owned while a line of its earlier string waits for its grant"
+  COMBINED_AT = 0
+  | exists e : Entry do exists f : Entry do
+      s.entries[e].state = OWNED & s.entries[e].combined
+      & f != e & s.entries[f].state != FREE & s.entries[f].string = s.entries[e].string
+      & !l2_granted_entry(s, f)
+    end end;
+
+cover "line of the later string owned while its combined line waits for its grant"
+  COMBINED_AT = 0
+  | exists e : Entry do exists f : Entry do
+      s.entries[e].state != FREE & s.entries[e].combined & !l2_granted_entry(s, e)
+      & s.entries[f].state = OWNED & s.entries[f].string = s.entries[e].string + 1
+    end end;
+
+cover "beat of a combined line taken by the L2"
+  COMBINED_AT = 0 | s.l2_wr_port.valid & s.l2_wr_port.combined;
+
+cover "combined line arrives as a younger copy"
+  COMBINED_AT = 0
+  | s.in_bus.valid & s.in_bus.combined
+    & exists e : Entry do
+        s.entries[e].state != FREE & s.entries[e].line = s.in_bus.line
+      end;
+
+cover "earlier string's response waits on its combined line alone"
+  COMBINED_AT = 0
+  | s.answered < LINE_LIMIT
+    & s.cut[s.answered + 1] & s.not_left[s.answered + 1] = 1
+    & exists e : Entry do
+        beat_to_come(s, e) & s.entries[e].combined
+        & s.entries[e].string = s.answered + 1
+      end;

@@ -12,14 +12,18 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 # The message model moves forward on every rule but the final idle one, so a
 # stuck state is a deadlock. The pipeline model idles legally while it waits
 # on the L2, so it relies on its liveness property instead.
-MODEL_DEADLOCK_fse_message         := stuck
-MODEL_DEADLOCK_fse_message_buffers := stuck
-MODEL_DEADLOCK_fse_message_partial := stuck
-MODEL_DEADLOCK_fse_pipeline        := off
-MODEL_DEADLOCK_fse_pipeline_deep   := off
+MODEL_DEADLOCK_fse_message           := stuck
+MODEL_DEADLOCK_fse_message_buffers   := stuck
+MODEL_DEADLOCK_fse_message_partial   := stuck
+MODEL_DEADLOCK_fse_message_pair      := stuck
+MODEL_DEADLOCK_fse_message_pair_copy := stuck
+MODEL_DEADLOCK_fse_pipeline          := off
+MODEL_DEADLOCK_fse_pipeline_deep     := off
+MODEL_DEADLOCK_fse_pipeline_combined := off
 
 MODEL_RUNS := fse_message fse_message_buffers fse_message_partial \
-              fse_pipeline fse_pipeline_deep
+              fse_message_pair fse_message_pair_copy \
+              fse_pipeline fse_pipeline_deep fse_pipeline_combined
 
 .PHONY: model model-mutants $(MODEL_RUNS:%=model-%)
 
@@ -52,6 +56,28 @@ $(MODEL_BUILD)/fse_message_partial.m: model/fse_message.m | $(MODEL_BUILD)/rumur
 	sed -e 's/^  PARTIAL      : false;/  PARTIAL      : true;/' $< > $@
 	grep -q '^  PARTIAL      : true;' $@
 
+# A pair of strings that share line Y, the first ending inside it, over
+# three lines and three groups, so that the pair's bytes can leave a gap.
+$(MODEL_BUILD)/fse_message_pair.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
+	sed -e 's/^  LINE_COUNT   : 2;/  LINE_COUNT   : 3;/' \
+	    -e 's/^  GROUP_COUNT  : 2;/  GROUP_COUNT  : 3;/' \
+	    -e 's/^  STRING_COUNT : 3;/  STRING_COUNT : 2;/' \
+	    -e 's/^  LAST_SHORT   : true;/  LAST_SHORT   : false;/' \
+	    -e 's/^  PAIR_ONLY    : false;/  PAIR_ONLY    : true;/' $< > $@
+	grep -q '^  LINE_COUNT   : 3;' $@
+	grep -q '^  GROUP_COUNT  : 3;' $@
+	grep -q '^  STRING_COUNT : 2;' $@
+	grep -q '^  PAIR_ONLY    : true;' $@
+
+# The same pair after a string on line Y, so that the combined line can be a
+# younger copy and its earlier string can wait to open.
+$(MODEL_BUILD)/fse_message_pair_copy.m: model/fse_message.m | $(MODEL_BUILD)/rumur.version
+	sed -e 's/^  LINE_COUNT   : 2;/  LINE_COUNT   : 3;/' \
+	    -e 's/^  LAST_SHORT   : true;/  LAST_SHORT   : false;/' \
+	    -e 's/^  PAIR_ONLY    : false;/  PAIR_ONLY    : true;/' $< > $@
+	grep -q '^  LINE_COUNT   : 3;' $@
+	grep -q '^  PAIR_ONLY    : true;' $@
+
 $(MODEL_BUILD)/fse_pipeline.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
 	cp $< $@
 
@@ -65,6 +91,11 @@ $(MODEL_BUILD)/fse_pipeline_deep.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.
 	grep -q '^  ENTRY_COUNT : 3;' $@
 	grep -q '^  RFO_BUFFERS : 2;' $@
 	grep -q '^  SNOOP_LIMIT : 1;' $@
+
+# The second line sent is a combined line.
+$(MODEL_BUILD)/fse_pipeline_combined.m: model/fse_pipeline.m | $(MODEL_BUILD)/rumur.version
+	sed -e 's/^  COMBINED_AT : 0;/  COMBINED_AT : 2;/' $< > $@
+	grep -q '^  COMBINED_AT : 2;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) \

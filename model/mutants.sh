@@ -12,16 +12,18 @@ passed=0
 failed=0
 mkdir -p "$build/mutants"
 
-# mutant MODEL NAME EXPECTED SED-EXPRESSION
-# Each copy carries one fault and must stop with the expected message.
+# mutant MODEL NAME EXPECTED SED-EXPRESSION [SIZE-EXPRESSION]
+# Each copy carries one fault and must stop with the expected message. The
+# optional second expression sets the sizes of a run first.
 mutant() {
-  local model=$1 name=$2 expected=$3 edit=$4
+  local model=$1 name=$2 expected=$3 edit=$4 size=${5:-}
   local copy=$build/mutants/${model}_$name
   local deadlock=off
   [ "$model" = fse_message ] && deadlock=stuck
 
-  sed -e "$edit" "model/$model.m" > "$copy.m"
-  if cmp -s "$copy.m" "model/$model.m"; then
+  sed -e "$size" "model/$model.m" > "$copy.sized.m"
+  sed -e "$edit" "$copy.sized.m" > "$copy.m"
+  if cmp -s "$copy.m" "$copy.sized.m"; then
     echo "mutant $name: edit matched nothing"
     failed=$((failed + 1))
     return
@@ -98,13 +100,32 @@ mutant fse_message buffer_for_any_string 'deadlock' \
   's/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/'
 
 mutant fse_message copy_reads_for_ownership 'no grant buffer waits behind an older copy' \
-  's/^  entries\[target\].rfo := masks\[cut_line\] != MASK_FULL & !PARTIAL & !copy;$/  entries[target].rfo := masks[cut_line] != MASK_FULL \& !PARTIAL;/'
+  's/^                         & !PARTIAL & !copy;$/                         \& !PARTIAL;/'
 
 mutant fse_message copy_reads_for_ownership_two 'deadlock' \
-  's/^  RFO_BUFFERS  : 1;$/  RFO_BUFFERS  : 2;/; s/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/; s/^  entries\[target\].rfo := masks\[cut_line\] != MASK_FULL & !PARTIAL & !copy;$/  entries[target].rfo := masks[cut_line] != MASK_FULL \& !PARTIAL;/; '"$no_buffer_check"
+  's/^  RFO_BUFFERS  : 1;$/  RFO_BUFFERS  : 2;/; s/^       & (string_open(entries\[e\].owner) | RFO_BUFFERS > 1 & every_buffer_free());$/       \& true;/; s/^                         & !PARTIAL & !copy;$/                         \& !PARTIAL;/; '"$no_buffer_check"
 
 mutant fse_message copy_enables_every_byte 'final memory follows program order' \
-  's/^    if covers(entries\[e\].mask, g) then$/    if covers(entries[e].mask, g) | entries[e].copy then/'
+  's/^    if covers(entries\[e\].first, entries\[e\].last, g) then$/    if covers(entries[e].first, entries[e].last, g) | entries[e].copy then/'
+
+# sizes of the run fse_message_pair
+pair='s/^  LINE_COUNT   : 2;$/  LINE_COUNT   : 3;/; s/^  GROUP_COUNT  : 2;$/  GROUP_COUNT  : 3;/; s/^  STRING_COUNT : 3;$/  STRING_COUNT : 2;/; s/^  LAST_SHORT   : true;$/  LAST_SHORT   : false;/; s/^  PAIR_ONLY    : false;$/  PAIR_ONLY    : true;/'
+
+mutant fse_message combined_offered_with_earlier 'without an older string.s store after a later one' \
+  's/^  entries\[e\].state = OWNED & string_open(newest(e))$/  entries[e].state = OWNED \& string_open(entries[e].owner)/' \
+  "$pair"
+
+mutant fse_message combined_counted_in_later 'without an older string.s store after a later one' \
+  's/^           entries\[e\].state = FREE | entries\[e\].owner >= s$/           entries[e].state = FREE | newest(e) >= s/' \
+  "$pair"
+
+mutant fse_message combined_out_of_earlier_count 'string count at zero while a line holds its bytes' \
+  '/^  lines_left\[taken - 1\] := lines_left\[taken - 1\] + 1;$/d; s/^  count_out(entries\[e\].owner);$/  if !entries[e].combined then count_out(entries[e].owner); end;/' \
+  "$pair"
+
+mutant fse_message combined_read_for_ownership 'deadlock' \
+  's/^  entries\[target\].rfo := false;$/  entries[target].rfo := !PARTIAL;/' \
+  "$pair"
 
 # -----------------------------------------------------------------------------
 # Pipeline model
@@ -122,8 +143,14 @@ mutant fse_pipeline copy_never_held 'requests of one line in string order' \
 mutant fse_pipeline copy_offered_at_once 'request grant with no request of its kind waiting' \
   's/^  return m.second_word.valid & m.second_word.entry = e & m.new_copy;$/  return false;/'
 
+# sizes of the run fse_pipeline_deep
+deep='s/^  ENTRY_COUNT : 2;$/  ENTRY_COUNT : 3;/; s/^  RFO_BUFFERS : 1;$/  RFO_BUFFERS : 2;/; s/^  SNOOP_LIMIT : 0;$/  SNOOP_LIMIT : 1;/'
+
+# With one buffer a copy that keeps its kind reads for ownership only once its
+# string is open, and then the older copy's beat always reaches the L2 first.
 mutant fse_pipeline copy_keeps_kind 'no grant buffer waits behind an older copy' \
-  '/^      s.entries\[target\].rfo := false;$/d'
+  '/^      s.entries\[target\].rfo := false;$/d' \
+  "$deep"
 
 mutant fse_pipeline lookahead_any_line 'liveness property .* violated' \
   's/^  return ((m.head.valid & !dispatch_now(m)) | arriving) & m.free_count > 0;$/  return (m.head.valid \& !dispatch_now(m)) | arriving;/'
@@ -148,6 +175,25 @@ mutant fse_pipeline spacing_ignored 'two SRAM operations in one cycle' \
 
 mutant fse_pipeline snoop_owned_only 'snoop missed a line with its request out' \
   's/^      if now.entries\[e\].state != FREE & now.entries\[e\].line = now.snoop.line then$/      if (now.entries[e].state = OWNED | now.entries[e].state = DRAINING) \& now.entries[e].line = now.snoop.line then/'
+
+# sizes of the run fse_pipeline_combined
+combined_at='s/^  COMBINED_AT : 0;$/  COMBINED_AT : 2;/'
+
+mutant fse_pipeline combined_offered_with_earlier 'beat left before an older string.s line was granted' \
+  's/^        now.open_in\[newest_string(now.entries\[e\].string, now.entries\[e\].combined)\];$/        now.open_in[now.entries[e].string];/' \
+  "$combined_at"
+
+mutant fse_pipeline combined_counted_in_later 'beat left before an older string.s line was granted' \
+  's/^    s.not_granted\[string\] := s.not_granted\[string\] + 1;$/    s.not_granted[newest_string(string, now.head.combined)] := s.not_granted[newest_string(string, now.head.combined)] + 1;/; s/^    string := now.entries\[now.gnt_route.entry\].string;$/    string := newest_string(now.entries[now.gnt_route.entry].string, now.entries[now.gnt_route.entry].combined);/' \
+  "$combined_at"
+
+mutant fse_pipeline combined_leaves_one_count 'liveness property .* violated' \
+  '/^    if now.l2_wr_port.combined then$/,/^    end;$/d' \
+  "$combined_at"
+
+mutant fse_pipeline combined_read_for_ownership 'liveness property .* violated' \
+  's/^     & (s.arrived + 1 != COMBINED_AT | (arrival - 1) % 2 = 0))$/     \& true)/' \
+  "$combined_at"
 
 echo "mutants: $passed passed, $failed failed"
 [ $failed -eq 0 ]
