@@ -119,6 +119,40 @@ string's last, so both a second copy rotator and a second fill tiler were
 added. Combining only fills would have saved about 4,200 top cells and
 left copies that share lines on younger copies.
 
+Protocol models
+---------------
+
+Both models were extended before the RTL was judged (``make model``, two
+threads a verifier). The message model may combine a shared line wherever
+the specification allows it, with string shapes of up to three lines, and
+its reader checks the order by the bytes each line holds. The pipeline
+model gained strings with the checkpoint's counts, the open bits through
+``wo_open`` and a combined line. Against the text of the first review the
+models found finding W1 (``tests/cases/model_combined_grant_count.txt``),
+which the specification had fixed by then. Against the text as it stands
+they find no counterexample.
+
+.. table:: Model runs
+
+   =========================  =========================================  ==========  ======
+   Run                        Size                                       States      Time
+   =========================  =========================================  ==========  ======
+   ``fse_message``            3 entries, 2 lines, 3 strings, 1 buffer    8,737,010   182 s
+   ``fse_message_buffers``    the same with 2 buffers                    10,884,641  219 s
+   ``fse_message_partial``    the same with ``CTRL.PARTIAL``             9,752,866   202 s
+   ``fse_message_pair``       3 lines, 2 strings sharing a line          3,791,823   119 s
+   ``fse_message_pair_copy``  3 lines, a string, then a sharing pair     4,675,049   128 s
+   ``fse_pipeline``           2 entries, 3 lines sent                    468,806     66 s
+   ``fse_pipeline_deep``      3 entries, 2 buffers, 1 snoop              714,850     170 s
+   ``fse_pipeline_combined``  2 entries, second line combined            264,041     41 s
+   =========================  =========================================  ==========  ======
+
+``make model-mutants`` runs 38 faulted models, and each fails. Among the
+eight new ones, a combined line offered once the earlier string is open
+fails the reader's order check with the case of finding V1, and a combined
+line read for ownership deadlocks (finding W5). What each run leaves out is
+given in the models' own description.
+
 Bench
 -----
 
