@@ -822,6 +822,81 @@
   // credits: every credited channel exhausted and returned
   // ==========================================================================
 
+  // Seven-line fills that each start in `bank`, while the bank holds owned lines of older strings.
+  // At every string end the next line is in that bank, and the look-ahead must keep slot grants off
+  // it, so the stream's requests leave l2_req_ in consecutive cycles. Write-out credits come back
+  // only once the stream is requested. With seven lines the bank's regrant hold has run out at each
+  // string end, and shorter strings outrun the intake.
+  task automatic slot_lookahead(input logic [27:0] page, input int bank);
+    int owned_first;
+    int stream_first;
+    int stream_strings;
+    int first;
+    int last;
+    int start;
+    int owned;
+    lat_min = 1;
+    lat_max = 4;
+    configure(1'b1, 1'b0, 1);
+    wr_credit_hold = 1'b1;
+    send(random_fill(page, 0, WR_CREDITS * BYTES));
+    start = cycle;
+    while (wr_out < WR_CREDITS && cycle - start < 2000)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    // Owned whole lines in the bank, one a string
+    owned_first = strings.size();
+    for (int n = 0; n < 8; n++)
+      send(random_fill(page + 1, 64 * bank_line(page + 1, bank, n), BYTES));
+    while (program_q.size() != 0 || presenting)
+      wait_cycles(1);
+    wait_cycles(60);
+
+    // The stream, granted only after it has been cut
+    lat_min = 300;
+    lat_max = 300;
+    stream_first   = strings.size();
+    stream_strings = 0;
+    for (int p = 2; p < 4; p++)
+      for (int m = 0; m < 7; m++) begin
+        send(random_fill(page + p, 64 * bank_line(page + p, bank, m), 7 * BYTES));
+        stream_strings++;
+      end
+    start = cycle;
+    while ((strings.size() <= stream_first || records[strings[stream_first].first_record].state == REC_PENDING)
+           && cycle - start < 500)
+      wait_cycles(1);
+    owned = 0;
+    for (int s = owned_first; s < stream_first; s++)
+      if (records[strings[s].first_record].state == REC_GRANTED)
+        owned++;
+    wr_credit_hold = 1'b0;
+
+    start = cycle;
+    while ((strings.size() < stream_first + stream_strings
+            || records[strings[stream_first + stream_strings - 1].first_record + 6].state == REC_PENDING)
+           && cycle - start < 500)
+      wait_cycles(1);
+    if (owned != 8 || strings.size() < stream_first + stream_strings) begin
+      fail($sformatf("not exercised: %0d owned lines in bank %0d as the stream of %0d strings began", owned,
+                     bank, stream_strings));
+    end else begin
+      first = strings[stream_first].first_record;
+      last  = strings[stream_first + stream_strings - 1].first_record + 6;
+      for (int r = first; r < last; r++)
+        if (records[r + 1].req_cycle != records[r].req_cycle + 1) begin
+          fail($sformatf("lines %h and %h of seven-line fills into bank %0d with owned lines, requested at cycles %0d and %0d: a line was not sent in the cycle after the one before it",
+                         records[r].line, records[r + 1].line, bank, records[r].req_cycle, records[r + 1].req_cycle));
+          break;
+        end
+    end
+    wait_quiet(4000);
+    lat_min = 5;
+    lat_max = 30;
+    configure(1'b1, 1'b0, 128);
+  endtask
+
   task automatic test_credits();
     logic [27:0] page;
     lat_min = 5;
@@ -858,6 +933,11 @@
     lat_max = 2;
     send_page(page, 0, 1000, 3000, 1'b0);
     wait_quiet(20000);
+    req_credit_delay = 1;
+    wr_credit_delay  = 1;
+    page++;
+
+    slot_lookahead(page, 5);
 
     require(req_exhausted != 0, "request credits exhausted");
     require(wr_exhausted != 0, "write-out credits exhausted");
