@@ -50,7 +50,7 @@ top-placed-views: $(foreach corner,SS FF TT,$(TOP_PLACED_VIEWS)/fse_bank_func_ag
 # Each stage fails the target on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal partition placement or an unconnected
 # supply, and the floorplan also on a grid shape inside the keep-out.
-$(TOP_FLOW)/2_2_scan_swap.odb: flow/fse_top/floorplan.tcl $(TOP_SCRIPT) \
+$(TOP_FLOW)/2_2_scan_swap.odb: flow/fse_top/floorplan.tcl flow/fse_top/grid.tcl $(TOP_SCRIPT) \
 		build/synth/fse_top/synth.v constraints/fse_top.sdc build/constraints/grade_values.tcl \
 		$(TOP_BANK_LEF) $(TOP_BANK_LIB)
 	mkdir -p $(TOP_FLOW)
