@@ -262,14 +262,14 @@ Run numbers refer to the run records.
    R7    held    bench ``reset`` passes with pulses of 1, 2 and 5 cycles in mid-traffic
    R8    held    message model (run 05); bench ``shared`` full-bank case passes
    R9    held    the aged SS report of a path from the SRAM shows 254.2 ps for 218.0 ps (1.166)
-   R10   open    no spine registers, but the top synthesizes to 23,397 cells against 17,000
-                 (run 27)
-   R11   open    149 gcells over capacity after repair on the top's global route (run 27);
-                 detailed routing ends with no violation
-   R12   held    flat timing across the hierarchy at FF in ``func_aged``: hold +3.6 ps over
-                 all paths, +51.4 ps into and +65.6 ps out of the partitions (run 27)
-   R13   open    the partition's outline is frozen, and the order rule's logic puts its final
-                 layout at 57.92% against 53% (run 27)
+   R10   open    no spine registers, but the top synthesizes to 30,204 cells against 17,000,
+                 the second path of the aligner included (run 29)
+   R11   open    669 gcells over capacity after repair on the top's global route, three in
+                 four near the keep-out (run 29); detailed routing ends with no violation
+   R12   held    flat timing across the hierarchy at FF in ``func_aged``: hold +9.7 ps over
+                 all paths, +30.9 ps into and +80.3 ps out of the partitions (run 29)
+   R13   held    the outline sized again from the netlist of release 1.1 puts the final
+                 layout at 52.67% (run 29)
    S1    held    bench ``snoop`` with the L2 model's poisoned copies passes
    S2    held    bench ``fallback`` passes, reason 7 included
    S3    held    bench ``interrupt`` passes with slow store data

@@ -42,9 +42,12 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    25   ``25_clean_signoff.rst``        make signoff        +44.9     0         +7.5       -         0    16 of 16 steps, 3 h 10 min
    26   ``26_bench_survivors.rst``      bench, mutants      -         -         -          -         -    28 of 30 and 20 of 20
    27   ``27_release.rst``              release run 1.0     +44.9     0         +7.5       149       0    release PASS and FAIL, goal
+   28   ``28_combined_lines.rst``       RTL, bench, models  -         -         -          -         -    1.0 lines a cycle, seeds 1-8
+   29   ``29_reclose.rst``              make signoff        «R29_WNS»     0         «R29_HOLD»       669       0    «R29_AREA»
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
-generated from the final layouts of run 24, which run 25 rebuilt byte for
-byte and run 27 to the same figures, by ``flow/fse_top/image.tcl`` and
-``flow/common/image.tcl``, and scaled to 900 and 700 pixels wide.
+generated from the final layouts of run 29 by ``flow/fse_top/image.tcl``
+(stage ``6_final``) and ``flow/common/image.tcl``, and scaled to 900 and 700
+pixels wide. At that width the top's cells between the partitions draw as
+black, and its keep-out shows as the green square.
