@@ -43,7 +43,7 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    26   ``26_bench_survivors.rst``      bench, mutants      -         -         -          -         -    28 of 30 and 20 of 20
    27   ``27_release.rst``              release run 1.0     +44.9     0         +7.5       149       0    release PASS and FAIL, goal
    28   ``28_combined_lines.rst``       RTL, bench, models  -         -         -          -         -    1.0 lines a cycle, seeds 1-8
-   29   ``29_reclose.rst``              make signoff        «R29_WNS»     0         «R29_HOLD»       669       0    «R29_AREA»
+   29   ``29_reclose.rst``              make signoff        +33.9     0         +7.4       669       0    bank PASS, top FAIL on ir
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are

@@ -1,17 +1,17 @@
 name,figure,value
-fse_bank,bench_lines_per_cycle,0.947754
-fse_bank,cell_area_um2,4420.44
-fse_bank,core_area_um2,10380.7
-fse_bank,die_area_um2,10604.3
+fse_bank,bench_lines_per_cycle,1
+fse_bank,cell_area_um2,4703.27
+fse_bank,core_area_um2,11961.4
+fse_bank,die_area_um2,12201.4
 fse_bank,excepted_endpoints,0
 fse_bank,exceptions,1
-fse_bank,hold_slack_ns,0.008491
+fse_bank,hold_slack_ns,0.007352
 fse_bank,period_ns,1
-fse_bank,power_mw,14.6862
-fse_bank,setup_slack_ns,0.079368
-fse_bank,synth_cells,20233
-fse_bank,timed_endpoints,51552
-fse_bank,wire_length_um,227304
+fse_bank,power_mw,15.2495
+fse_bank,setup_slack_ns,0.087993
+fse_bank,synth_cells,21239
+fse_bank,timed_endpoints,55952
+fse_bank,wire_length_um,236076
 fse_top,bench_lines_per_cycle,0.947754
 fse_top,cell_area_um2,12224.7
 fse_top,core_area_um2,151470
