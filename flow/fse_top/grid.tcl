@@ -16,23 +16,28 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 
-# M6 straps at the full pitch below and above the spine's bus band, and at
-# twice the pitch across it
-set lower_straps [expr {int(($bank_height + $strap_m6_band - $strap_m6_offset) / $strap_m6_pitch) + 1}]
-set upper_start  [expr {$upper_y - $strap_m6_band}]
-set upper_straps [expr {int(ceil(($die_height - $upper_start) / $strap_m6_pitch))}]
+# M6 straps at the full pitch over the partitions, where they meet the
+# partitions' supply pins. Across the spine the straps run evenly between two
+# edge straps, each pair about 2 um off its row of partitions and the upper
+# the mirror of the lower, at no more than twice the pitch. With the upper
+# edge strap a full pitch below its partitions, the 10 um of spine under them
+# was fed from one side only and dropped 1.73% (run 29).
+set lower_straps [expr {int(($bank_height - $strap_m6_offset) / $strap_m6_pitch) + 1}]
+set upper_straps [expr {int(ceil(($die_height - $upper_y) / $strap_m6_pitch))}]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
   -pitch $strap_m6_pitch -offset $strap_m6_offset -number_of_straps $lower_straps
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
-  -pitch $strap_m6_pitch -offset [expr {$upper_start + $strap_m6_offset}] \
+  -pitch $strap_m6_pitch -offset [expr {$upper_y + $strap_m6_offset}] \
   -number_of_straps $upper_straps
 
-set band_pitch    [expr {2 * $strap_m6_pitch}]
-set band_start    [expr {$strap_m6_offset + ($lower_straps - 1) * $strap_m6_pitch + $band_pitch}]
-set band_straps   [expr {int(($upper_start + $strap_m6_offset - $band_start - $strap_m6_pitch / 2.0) / $band_pitch) + 1}]
+set spine_low   [expr {$strap_m6_offset + $lower_straps * $strap_m6_pitch}]
+set spine_high  [expr {$die_height - $spine_low - $strap_m6_width - $strap_m6_spacing}]
+set spine_gaps  [expr {int(ceil(($spine_high - $spine_low) / (2 * $strap_m6_pitch) - 1e-9))}]
+set spine_pitch [format %.3f [expr {($spine_high - $spine_low) / $spine_gaps}]]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
-  -pitch $band_pitch -offset $band_start -number_of_straps $band_straps
-puts [format "grid: %d M6 straps across the bus band from %.3f um, %.1f um apart" $band_straps $band_start $band_pitch]
+  -pitch $spine_pitch -offset [format %.3f $spine_low] -number_of_straps [expr {$spine_gaps + 1}]
+puts [format "grid: %d M6 straps across the spine from %.3f um to %.3f um, %.3f um apart" \
+  [expr {$spine_gaps + 1}] $spine_low $spine_high $spine_pitch]
 
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch \
   -offset $strap_m7_offset

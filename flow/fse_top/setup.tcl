@@ -93,10 +93,10 @@ set pin_layer_vertical   M5
 
 # ---- Power grid -------------------------------------------------------------
 
-# Rails, M5 and M6 straps as in the partition. In the spine the M6 straps
-# stand at the full pitch in bands along the partition edges and at twice
-# the pitch between them, which leaves most of the middle's M6 to the buses.
-# With no M6 strap between the bands the middle dropped 3.8% (run 17).
+# Rails, M5 and M6 straps as in the partition. Across the spine the M6
+# straps stand evenly at no more than twice the pitch, from a pair about 2 um
+# off each row of partitions, which leaves most of its M6 to the buses. With
+# no M6 strap between the edge bands the middle dropped 3.8% (run 17).
 set rail_width       0.018
 set strap_m5_width   0.120
 set strap_m5_spacing 0.072
@@ -106,7 +106,6 @@ set strap_m6_width   0.288
 set strap_m6_spacing 0.096
 set strap_m6_pitch   10.800
 set strap_m6_offset  0.513
-set strap_m6_band    10.8
 set strap_m7_width   0.544
 set strap_m7_pitch   10.800
 set strap_m7_offset  2.700
