@@ -68,25 +68,37 @@ ci:
 # layouts with the tests that break them, then the sign-off of each level.
 # The partition's run must pass before the top's can. Each run writes its
 # figures to runs/signoff.csv, which is committed with the run's record.
-SIGNOFF_THREADS ?= 8
+# Layout steps keep a fixed thread count, so that they repeat exactly; the
+# sign-off runs' job counts only set how many of their checks run at once.
+SIGNOFF_THREADS   ?= 8
+BANK_SIGNOFF_JOBS ?= $(SIGNOFF_THREADS)
+TOP_SIGNOFF_JOBS  ?= $(SIGNOFF_THREADS)
 
 signoff-fse_bank: bank-views
-	signoff run signoff/fse_bank.toml -j $(SIGNOFF_THREADS) --record
+	signoff run signoff/fse_bank.toml -j $(BANK_SIGNOFF_JOBS) --record
 
 # The top's bump feed points follow its M9 straps in the final DEF.
 top-bumps: top-finish
 	python3 flow/fse_top/bumps.py build/flow/fse_top/final.def signoff/fse_top.bumps.toml
 
 signoff-fse_top: top-finish top-bumps
-	signoff run signoff/fse_top.toml -j $(SIGNOFF_THREADS) --record
+	signoff run signoff/fse_top.toml -j $(TOP_SIGNOFF_JOBS) --record
 
-SIGNOFF_STEPS := synth bank-views bank-final-image top-finish top-final-check top-floorplan-check-test \
-                 handoff handoff-test flat-timing flat-timing-test \
-                 scan-flush scan-flush-test reset-x reset-x-test \
-                 signoff-fse_bank signoff-fse_top
+# Three phases. The partition's sign-off runs beside the top's layout and
+# the project's checks, on six jobs beside their eight threads; the top's
+# sign-off runs alone, on twelve.
+SIGNOFF_FIRST  := synth bank-views bank-final-image
+SIGNOFF_BESIDE := signoff-fse_bank -- top-finish top-final-check top-floorplan-check-test \
+                  handoff handoff-test flat-timing flat-timing-test \
+                  scan-flush scan-flush-test reset-x reset-x-test
+SIGNOFF_LAST   := signoff-fse_top
 
 signoff:
-	BANK_THREADS=$(SIGNOFF_THREADS) TOP_THREADS=$(SIGNOFF_THREADS) scripts/ci.sh $(SIGNOFF_STEPS)
+	@export BANK_THREADS=$(SIGNOFF_THREADS) TOP_THREADS=$(SIGNOFF_THREADS); status=0; \
+	CI_LOG=signoff_first scripts/ci.sh $(SIGNOFF_FIRST) || status=1; \
+	CI_LOG=signoff_beside BANK_SIGNOFF_JOBS=6 scripts/ci.sh $(SIGNOFF_BESIDE) || status=1; \
+	CI_LOG=signoff_last TOP_SIGNOFF_JOBS=12 scripts/ci.sh $(SIGNOFF_LAST) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

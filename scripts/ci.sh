@@ -35,10 +35,12 @@ run_lane() {
   echo "lane: $passed passed, $failed failed"
 }
 
+# Each lane's log is build/ci/NAME_INDEX.log, NAME from CI_LOG (default lane).
+log_name=${CI_LOG:-lane}
 mkdir -p build/ci
 pids=()
 for index in "${!lanes[@]}"; do
-  run_lane "${lanes[$index]}" > "build/ci/lane_$index.log" 2>&1 &
+  run_lane "${lanes[$index]}" > "build/ci/${log_name}_$index.log" 2>&1 &
   pids+=($!)
 done
 for pid in "${pids[@]}"; do
@@ -48,8 +50,8 @@ done
 passed=0
 failed=0
 for index in "${!lanes[@]}"; do
-  cat "build/ci/lane_$index.log"
-  counts=$(tail -1 "build/ci/lane_$index.log")
+  cat "build/ci/${log_name}_$index.log"
+  counts=$(tail -1 "build/ci/${log_name}_$index.log")
   if [[ ! "$counts" =~ ^lane:\ ([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
     echo "lane $index ended without its count"
     failed=$((failed + 1))
@@ -57,7 +59,7 @@ for index in "${!lanes[@]}"; do
   fi
   passed=$((passed + BASH_REMATCH[1]))
   failed=$((failed + BASH_REMATCH[2]))
-  grep '^==== FAIL' "build/ci/lane_$index.log" | sed 's/^==== FAIL /failed: /'
+  grep '^==== FAIL' "build/ci/${log_name}_$index.log" | sed 's/^==== FAIL /failed: /'
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
