@@ -60,17 +60,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_l
 set tree_root_buffer BUFx16f_ASAP7_75t_SL
 set tree_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# The builder left two nets of 107 um from a buffer to one far sink, whose
+# slew at that sink passed the 70 ps clock limit once routed (run 28). Wire
+# buffers added after the tree (repair_clock_nets at 80 um) cured that, but
+# stood outside its balance: behind one, 8 of the top's port registers came
+# up to 89 ps after the mean, over the 50 ps port limit (run 30). The
+# builder itself now keeps every way between two cells of the tree within
+# 80 um, and balances the tree with them.
+set tree_buffer_distance 80
+
 clock_tree_synthesis \
   -root_buf $tree_root_buffer \
   -buf_list $tree_buffers \
+  -distance_between_buffers $tree_buffer_distance \
   {*}[setting CTS_OPTIONS {}]
 report_cts -out_file $reports_dir/4_cts_tree.txt
-
-# The builder left two nets of 107 um from a buffer to one far sink, whose
-# slew at that sink passed the 70 ps clock limit once routed (run 28), and
-# the repair's own length rule (174 um) left them alone. Clock wires over
-# 80 um get a buffer here, before hold is repaired.
-repair_clock_nets -max_wire_length 80
 
 set clock_root [top_clock_root u_clock_mux.u_mux]
 detailed_placement
