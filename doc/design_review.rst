@@ -47,8 +47,8 @@ that covers it. Test names are runs of the top-level testbench
                   the typical-view 10%.                                   modes, 1.10 elsewhere, early 0.90.                     from the SRAM
    R10  high      Registers in every column on the buses put the top at   Buses cross the spine in one cycle with no registers.  first synthesis of the top; placed timing
                   21,000 to 23,000 cells.                                                                                        of the spine crossings
-   R11  medium    Beside the keep-out an 88 um spine has too few          Spine 104 um, M6 straps kept out of the bus band.      top global route at the keep-out
-                  tracks for 1,800 bus wires.
+   R11  medium    Beside the keep-out an 88 um spine has too few          Spine 104 um, M6 straps across it at about twice the   top global route at the keep-out
+                  tracks for 1,800 bus wires.                             partitions' pitch.
    R12  medium    Partition flops lag the top's by their insertion        Top tree balanced against each partition's insertion   flat timing, hold at FF in ``func_aged``
                   delay, and about 1,100 inputs a bank fail hold.         delay from its timing view at each corner.
    R13  medium    A 120 x 92 um partition is at 53% before taps, tree     Partition 126 x 94 um from the expected final area,    utilization script on the final layout
@@ -263,13 +263,15 @@ Run numbers refer to the run records.
    R8    held    message model (run 05); bench ``shared`` full-bank case passes
    R9    held    the aged SS report of a path from the SRAM shows 254.2 ps for 218.0 ps (1.166)
    R10   open    no spine registers, but the top synthesizes to 30,204 cells against 17,000,
-                 the second path of the aligner included (run 29)
-   R11   open    669 gcells over capacity after repair on the top's global route, three in
-                 four near the keep-out (run 29); detailed routing ends with no violation
-   R12   held    flat timing across the hierarchy at FF in ``func_aged``: hold +9.7 ps over
-                 all paths, +30.9 ps into and +80.3 ps out of the partitions (run 29)
+                 the second path of the aligner included (runs 29, 30)
+   R11   open    196 gcells over capacity after repair on the top's global route, 84 of
+                 them within 50 um of the keep-out (run 31); detailed routing ends with no
+                 violation
+   R12   held    flat timing across the hierarchy at FF in ``func_aged``: hold +9.8 ps over
+                 all paths, +9.8 ps inside, +64.7 ps into and +68.7 ps out of the partitions,
+                 +12.1 ps on the top's own (run 31)
    R13   held    the outline sized again from the netlist of release 1.1 puts the final
-                 layout at 52.67% (run 29)
+                 layout at 52.67% (runs 29, 30)
    S1    held    bench ``snoop`` with the L2 model's poisoned copies passes
    S2    held    bench ``fallback`` passes, reason 7 included
    S3    held    bench ``interrupt`` passes with slow store data

@@ -44,10 +44,16 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    27   ``27_release.rst``              release run 1.0     +44.9     0         +7.5       149       0    release PASS and FAIL, goal
    28   ``28_combined_lines.rst``       RTL, bench, models  -         -         -          -         -    1.0 lines a cycle, seeds 1-8
    29   ``29_reclose.rst``              make signoff        +33.9     0         +7.4       669       0    bank PASS, top FAIL on ir
+   30   ``30_signoff.rst``              make signoff        +43.8     0         +7.2       243       0    bank PASS, top FAIL on skew
+   31   ``31_top_tree.rst``             top layout, checks  +46.6     0         +9.8       196       -    checks pass, verdict lost
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
-generated from the final layouts of run 29 by ``flow/fse_top/image.tcl``
-(stage ``6_final``) and ``flow/common/image.tcl``, and scaled to 900 and 700
-pixels wide. At that width the top's cells between the partitions draw as
-black, and its keep-out shows as the green square.
+generated from the final layouts of run 31 (the top) and run 29 (the
+partition, the same layout as in runs 30 and 31) by
+``flow/fse_top/image.tcl`` (stage ``6_final``) and ``flow/common/image.tcl``,
+and scaled to 900 and 700 pixels wide. ``fse_top_keepout.png`` is the top's
+spine around the keep-out in run 31's final layout, the zoom of the top's
+script scaled to 750 pixels wide. At 900 pixels the
+top's cells between the partitions draw as black, and its keep-out shows as
+the green square.
