@@ -265,13 +265,13 @@ Run numbers refer to the run records.
    R10   open    no spine registers, but the top synthesizes to 30,204 cells against 17,000,
                  the second path of the aligner included (runs 29, 30)
    R11   open    196 gcells over capacity after repair on the top's global route, 84 of
-                 them within 50 um of the keep-out (run 31); detailed routing ends with no
+                 them within 50 um of the keep-out (runs 31, 32); detailed routing ends with no
                  violation
    R12   held    flat timing across the hierarchy at FF in ``func_aged``: hold +9.8 ps over
                  all paths, +9.8 ps inside, +64.7 ps into and +68.7 ps out of the partitions,
-                 +12.1 ps on the top's own (run 31)
+                 +12.1 ps on the top's own (runs 31, 32)
    R13   held    the outline sized again from the netlist of release 1.1 puts the final
-                 layout at 52.67% (runs 29, 30)
+                 layout at 52.67% (runs 29 to 32)
    S1    held    bench ``snoop`` with the L2 model's poisoned copies passes
    S2    held    bench ``fallback`` passes, reason 7 included
    S3    held    bench ``interrupt`` passes with slow store data
