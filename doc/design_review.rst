@@ -262,8 +262,8 @@ Run numbers refer to the run records.
    R7    held    bench ``reset`` passes with pulses of 1, 2 and 5 cycles in mid-traffic
    R8    held    message model (run 05); bench ``shared`` full-bank case passes
    R9    held    the aged SS report of a path from the SRAM shows 254.2 ps for 218.0 ps (1.166)
-   R10   open    no spine registers, but the top synthesizes to 30,204 cells against 17,000,
-                 the second path of the aligner included (runs 29, 30)
+   R10   open    no spine registers, but the top synthesizes to 30,196 cells against 17,000,
+                 the second path of the aligner included (run 32)
    R11   open    196 gcells over capacity after repair on the top's global route, 84 of
                  them within 50 um of the keep-out (runs 31, 32); detailed routing ends with no
                  violation
