@@ -24,7 +24,7 @@ flat-timing-$(1):
 	FLAT_REPORTS=$(FLAT_DIR)/$(1) \
 	  $(FLAT_PNR) $(FLAT_SCRIPT) > $(FLAT_DIR)/$(1)/run.log 2>&1 \
 	  || { tail -3 $(FLAT_DIR)/$(1)/run.log; exit 1; }
-	grep -E '^(flat |timing: )' $(FLAT_DIR)/$(1)/run.log
+	grep -E '^(flat |clock transition |timing: )' $(FLAT_DIR)/$(1)/run.log
 endef
 $(foreach run,$(FLAT_RUNS),$(eval $(call flat_run,$(run))))
 
