@@ -21,6 +21,7 @@ set top_spef     [setting FLAT_TOP_SPEF $top_flow/6_final.spef]
 set bank_netlist [setting FLAT_BANK_NETLIST $bank_flow/6_final.v]
 set bank_spef    [setting FLAT_BANK_SPEF $bank_flow/6_final.spef]
 set sdc_files    [setting FLAT_SDC $project_dir/constraints/fse_top.sdc]
+set grade_file   [setting GRADE_FILE $project_dir/build/constraints/grade_values.tcl]
 set reports_dir  [setting FLAT_REPORTS $project_dir/build/flat_timing/$run]
 
 set top_module  fse_top
@@ -33,7 +34,7 @@ file mkdir $reports_dir
 # ---- Inputs -----------------------------------------------------------------
 
 set missing {}
-foreach file [concat $top_netlist $top_spef $bank_netlist $bank_spef $sdc_files] {
+foreach file [concat $top_netlist $top_spef $bank_netlist $bank_spef $sdc_files $grade_file] {
   if {![file isfile $file]} {
     lappend missing $file
   }
@@ -277,6 +278,43 @@ foreach {side whole} [list max $setup_wns min $hold_wns] {
   }
 }
 
+# ---- Clock transition -------------------------------------------------------
+
+# The grade limits the transition on every pin of both levels' clock trees
+# at every corner. Sign-off reads only the registers' clock pins, at TT.
+source $grade_file
+set clock_limit $grade_clock_transition
+set clock_worst [dict create]
+set clock_over  {}
+set clock_count 0
+foreach net [sta::find_all_clk_nets] {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    incr clock_count
+    set name   [get_full_name $pin]
+    set slew   [get_property $pin slew_max]
+    set region [lindex [split $name /] 0]
+    if {$region ni $banks} {
+      set region top
+    }
+    if {![dict exists $clock_worst $region] || $slew > [lindex [dict get $clock_worst $region] 0]} {
+      dict set clock_worst $region [list $slew $name]
+    }
+    if {$slew > $clock_limit} {
+      lappend clock_over [list $slew $name]
+    }
+  }
+}
+if {!$clock_count || ![dict exists $clock_worst top]} {
+  error "clock transition: no pin of the clock network found"
+}
+set clock_banks [lsort -real -decreasing -index 0 [lmap bank $banks {
+  expr {[dict exists $clock_worst $bank] ? [dict get $clock_worst $bank] : [continue]}
+}]]
+if {![llength $clock_banks]} {
+  error "clock transition: no clock pin in the partitions"
+}
+set clock_over [lsort -real -decreasing -index 0 $clock_over]
+
 # =============================================================================
 # Reports
 # =============================================================================
@@ -316,6 +354,12 @@ foreach side {max min} {
       [dict get $labels $group] [slack_text $worst] $start $end]
   }
 }
+lappend rows ""
+lappend rows [format "Clock transition, limit %.0f ps, %d pins of the clock network" $clock_limit $clock_count]
+lassign [dict get $clock_worst top] slew name
+lappend rows [format "%-22s %10.1f  %s" "top" $slew $name]
+lassign [lindex $clock_banks 0] slew name
+lappend rows [format "%-22s %10.1f  %s" "partitions" $slew $name]
 set stream [open $reports_dir/summary.txt w]
 puts $stream [join $rows \n]
 close $stream
@@ -350,12 +394,21 @@ puts [format "flat %s %s: setup %s ps TNS %.1f, hold %s ps TNS %.1f; hold inside
   $mode $corner [slack_text $setup_wns] $setup_tns [slack_text $hold_wns] $hold_tns \
   [slack_text $inside_worst] [slack_text $into_worst] [slack_text $out_worst] [slack_text $top_worst]]
 
+lassign [dict get $clock_worst top] top_slew top_slew_pin
+lassign [lindex $clock_banks 0] bank_slew bank_slew_pin
+puts [format "clock transition %s %s: top %.1f ps, partitions %.1f ps at %s; %d of %d pins over %.0f ps" \
+  $mode $corner $top_slew $bank_slew $bank_slew_pin [llength $clock_over] $clock_count $clock_limit]
+
 set missed {}
 if {$setup_wns < 0.0} {
   lappend missed [format "setup %.1f ps" $setup_wns]
 }
 if {$hold_wns < 0.0} {
   lappend missed [format "hold %.1f ps" $hold_wns]
+}
+if {[llength $clock_over]} {
+  lassign [lindex $clock_over 0] slew name
+  lappend missed [format "clock transition %.1f ps at %s" $slew $name]
 }
 if {[llength $missed]} {
   error "timing: $run misses [join $missed {, }], see $reports_dir/paths.txt"

@@ -193,7 +193,7 @@ set cases [list \
      {constraints: no clock} \
      "constraints unread"] \
   [list slow_clock_net  [list FLAT_SPEF_$bank=$work_dir/slow_clock_net.spef] \
-     {timing: func_aged_FF misses (setup \S+ ps, )?hold -} \
+     {timing: func_aged_FF misses (setup \S+ ps, )?hold -\S+ ps, clock transition \S+ ps at } \
      "clock net capacitance scaled"] \
   ]
 
