@@ -156,8 +156,9 @@ miss is listed in ``signoff/pending``; the cause is not yet settled.
 The top's run had passed lock, size, structure, placement, design,
 crossings, equivalence, rtl, grid, bench, coverage, macros, parasitics,
 electrical, slack, corners, power, gate-level runs, LVS, routing and
-mutants (29 of 30, 20 of 20; survivor 22, shown unreachable by the bench's
-engineer), and failed ``ir``, when it was stopped. DRC and the checks after
+mutants (29 of 30, 20 of 20; survivor 22, an equivalent mutant: it lets the
+unblock write of one entry's held flag act in the cycle after the entry is
+filled, when the flag is always clear), and failed ``ir``, when it was stopped. DRC and the checks after
 it had not reported and count as not passed. The release runs (``signoff run
 --release``) were not made.
 
