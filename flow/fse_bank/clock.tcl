@@ -78,9 +78,21 @@ set sram_clock_offset  2.0
 
 lassign [tree_pin_location [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]] clock_x clock_y
 lassign [tree_pin_location [$sram_clock getBBox]] sram_x sram_y
-tree_attach_pin $sram_clock [tree_root_net $clock_port] [list \
+set sram_clock_nets [tree_attach_pin $sram_clock [tree_root_net $clock_port] [list \
   [list [lindex $sram_clock_buffers 0] $clock_x [expr {$clock_y + $sram_clock_offset}]] \
-  [list [lindex $sram_clock_buffers 1] [expr {$sram_x + $sram_clock_offset}] [expr {$sram_y - $sram_clock_offset}]]]
+  [list [lindex $sram_clock_buffers 1] [expr {$sram_x + $sram_clock_offset}] [expr {$sram_y - $sram_clock_offset}]]]]
+
+# The SRAM's clock nets join after the tree, so they take the root net's
+# double spacing here. At default spacing the long net beside the data
+# wires reached 75 ps of transition with its coupling counted 1.5 times.
+set tree_rule [[tree_root_net $clock_port] getNonDefaultRule]
+if {$tree_rule eq "NULL"} {
+  error "clock: the root net of $clock_port has no non-default rule"
+}
+foreach net $sram_clock_nets {
+  $net setNonDefaultRule $tree_rule
+}
+puts "clock: [llength $sram_clock_nets] SRAM clock nets on rule [$tree_rule getName]"
 detailed_placement
 check_placement -verbose
 
