@@ -115,13 +115,18 @@ foreach inst $leaf_cells {
 # extraction rules hold a single RC corner, so every timing corner reads the
 # same files. A copy of the partition can be given its own file in
 # FLAT_SPEF_<instance>.
-read_spef $top_spef
+#
+# Coupling capacitance counts once, as if grounded. To bound crosstalk,
+# FLAT_COUPLING scales it: up to 2 for neighbours that switch against the
+# victim (setup), down to 0 for neighbours that switch with it (hold).
+set coupling [setting FLAT_COUPLING 1.0]
+read_spef -coupling_reduction_factor $coupling $top_spef
 foreach bank $banks {
   set file [setting FLAT_SPEF_$bank $bank_spef]
   if {![file isfile $file]} {
     error "files: missing $file"
   }
-  read_spef -path $bank $file
+  read_spef -coupling_reduction_factor $coupling -path $bank $file
 }
 
 # A driver that is left open, or whose net has no load, has no wire, so the
@@ -334,7 +339,7 @@ set labels {
   top     "top only"
 }
 
-set rows [list "Flat timing, $mode at $corner, [llength $banks] partitions" ""]
+set rows [list "Flat timing, $mode at $corner, [llength $banks] partitions, coupling counted $coupling times" ""]
 lappend rows [format "%-22s %10s %12s %10s %12s" paths "setup ps" "setup TNS" "hold ps" "hold TNS"]
 lappend rows [format "%-22s %10s %12.1f %10s %12.1f" all \
   [slack_text $setup_wns] $setup_tns [slack_text $hold_wns] $hold_tns]
@@ -390,14 +395,18 @@ lassign [dict get $slacks min into]   into_worst
 lassign [dict get $slacks min out_of] out_worst
 lassign [dict get $slacks min inside] inside_worst
 lassign [dict get $slacks min top]    top_worst
-puts [format "flat %s %s: setup %s ps TNS %.1f, hold %s ps TNS %.1f; hold inside %s, into %s, out of %s, top %s ps" \
-  $mode $corner [slack_text $setup_wns] $setup_tns [slack_text $hold_wns] $hold_tns \
+set scene_text "$mode $corner"
+if {$coupling != 1.0} {
+  append scene_text ", coupling $coupling"
+}
+puts [format "flat %s: setup %s ps TNS %.1f, hold %s ps TNS %.1f; hold inside %s, into %s, out of %s, top %s ps" \
+  $scene_text [slack_text $setup_wns] $setup_tns [slack_text $hold_wns] $hold_tns \
   [slack_text $inside_worst] [slack_text $into_worst] [slack_text $out_worst] [slack_text $top_worst]]
 
 lassign [dict get $clock_worst top] top_slew top_slew_pin
 lassign [lindex $clock_banks 0] bank_slew bank_slew_pin
-puts [format "clock transition %s %s: top %.1f ps, partitions %.1f ps at %s; %d of %d pins over %.0f ps" \
-  $mode $corner $top_slew $bank_slew $bank_slew_pin [llength $clock_over] $clock_count $clock_limit]
+puts [format "clock transition %s: top %.1f ps, partitions %.1f ps at %s; %d of %d pins over %.0f ps" \
+  $scene_text $top_slew $bank_slew $bank_slew_pin [llength $clock_over] $clock_count $clock_limit]
 
 set missed {}
 if {$setup_wns < 0.0} {
