@@ -31,6 +31,25 @@ $(foreach run,$(FLAT_RUNS),$(eval $(call flat_run,$(run))))
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 	@cat $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt)
 
+# ---- Crosstalk bounds -------------------------------------------------------
+
+# Setup at SS with every coupling capacitance counted 1.5 times, and hold at
+# FF with none. An analysis outside make signoff, since no limit names it.
+define coupling_run
+flat-coupling-$(1):
+	mkdir -p $(FLAT_DIR)/coupling_$(1)
+	FLAT_MODE=func_aged FLAT_CORNER=$(1) FLAT_COUPLING=$(2) \
+	FLAT_REPORTS=$(FLAT_DIR)/coupling_$(1) \
+	  $(FLAT_PNR) $(FLAT_SCRIPT) > $(FLAT_DIR)/coupling_$(1)/run.log 2>&1 \
+	  || { tail -3 $(FLAT_DIR)/coupling_$(1)/run.log; exit 1; }
+	grep -E '^(flat |clock transition |timing: )' $(FLAT_DIR)/coupling_$(1)/run.log
+endef
+$(eval $(call coupling_run,SS,1.5))
+$(eval $(call coupling_run,FF,0.0))
+
+.PHONY: flat-timing-coupling flat-coupling-SS flat-coupling-FF
+flat-timing-coupling: flat-coupling-SS flat-coupling-FF
+
 # ---- Test -------------------------------------------------------------------
 
 # The test runs two sessions at a time.
