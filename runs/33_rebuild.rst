@@ -47,6 +47,21 @@ machine at the same thread count.
             cell_area_um2=13966 wire_length_um=2.3181e+06 power_mw=175.17 period_ns=1
             setup_slack_ns=0.062589 hold_slack_ns=0.010157 timed_endpoints=85320 exceptions=2
 
+``signoff run --release`` then ran at each level on this build, in the same
+clone at commit ``b20280b`` (the design files and ``runs/signoff.csv`` of
+release 1.1, with this run's record and the clock transition check), each
+with its own output folder and twelve jobs: the partition from 19:36 to
+19:49 UTC and the top from 19:49 to 20:32 UTC.
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS fse_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS fse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Clock transition
 ----------------
 
@@ -73,6 +88,34 @@ No pin of the 64,157 is over 70 ps. The worst pin is the input of the
 buffer beside the SRAM's clock pin, at the end of a net of about 118 um
 from the buffer beside the partition's clock port. Its transition is set
 mostly by the wire, so it changes little with the corner.
+
+Crosstalk bounds
+----------------
+
+Neither sign-off nor the open timer computes crosstalk delay. As a bound,
+the flat timing was run with every coupling capacitance of both levels'
+parasitics counted 1.5 or 2 times at SS, for neighbours that switch against
+the victim, and not at all at FF, for neighbours that switch with it
+(``make flat-timing-coupling``, and ``FLAT_COUPLING=2.0`` by hand). Each
+factor applies to every net at once, which no real switching pattern does.
+
+.. table:: Flat timing of run 33's layouts with scaled coupling, func_aged
+
+   ======  ======  =====================  =========  ======================
+   Corner  Factor  Setup (ps)             Hold (ps)  Clock transition (ps)
+   ======  ======  =====================  =========  ======================
+   SS      1.0     +46.6                  +25.2      65.4
+   SS      1.5     +37.6                  +25.2      75.4 (8 pins over 70)
+   SS      2.0     -27.3 (TNS -31.7)      +25.2      86.0 (8 pins over 70)
+   FF      0.0     +259.6                 +8.7       44.0
+   ======  ======  =====================  =========  ======================
+
+Hold stays positive with no coupling at all. The clock pins over 70 ps are
+the inputs of the eight partitions' buffers beside their SRAM clock pins.
+That net is about 118 um long and, unlike the tree's own nets, had default
+spacing, since it is added after the tree is built. At factor 2 the setup
+miss is on the grant data bus into ``u_bank4`` (``gnt_data[219]``). The
+next change gives the SRAM's clock nets the tree's double spacing (run 34).
 
 Surviving mutants
 -----------------
