@@ -141,7 +141,7 @@ The top's run passed every other check: lock, size, structure, design,
 placement, crossings, equivalence, rtl, bench (1.0 lines a cycle), coverage
 (99.41% lines, 99.21% branches), gate-level runs, grid, macros, parasitics,
 electrical, slack, corners, power (176.0 mW on the workload, 122.0 mW of it
-in the SRAMs), LVS, ``ir``, mutants (29 of 30, 20 of 20), routing,
+in the eight partitions), LVS, ``ir``, mutants (29 of 30, 20 of 20), routing,
 exceptions, constraints, SDC, DRC (0 on the 348 windows drawn; 371,782
 markers in 13 rules that stock blocks break, not judged), levels and goals.
 Its drop on ``VDD`` reads 1.028% here against 0.993% in the ``--only ir``

@@ -111,7 +111,7 @@ Sign-off figures
    static drop VDD / VSS (share)         0.611% / 0.611% (0.7)   1.099% / 1.108% (1.3)
    port register skew, worst (50 ps)     6.8 ps                  9.8 ps (SS, func_aged)
    clock slew at registers, TT (60 ps)   35.3 ps                 39.7 ps
-   power on the workload, TT             15.25 mW                175.2 mW (122.0 in SRAMs)
+   power on the workload, TT             15.25 mW                175.2 mW (122.0 in partitions)
    cells at synthesis                    21,239                  30,196
    cells on the final layout             33,331                  77,287
    die                                   127.656 x 95.580 um     570.888 x 295.380 um

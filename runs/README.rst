@@ -48,14 +48,13 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    31   ``31_top_tree.rst``             top layout, checks  +46.6     0         +9.8       196       -    checks pass, verdict lost
    32   ``32_release.rst``              release run 1.1     +62.6     0         +7.4       196       0    PASS both, release PASS both
    33   ``33_rebuild.rst``              sign-off, both      +62.6     0         +7.4       196       0    PASS both, same layouts
+   34   ``34_sram_clock_spacing.rst``   sign-off, both      +66.4     0         +1.4       181       0    PASS both
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
-generated from the final layouts of run 31 (the top) and run 29 (the
-partition, the same layout as in runs 30 and 31) by
-``flow/fse_top/image.tcl`` (stage ``6_final``) and ``flow/common/image.tcl``,
-and scaled to 900 and 700 pixels wide. ``fse_top_keepout.png`` is the top's
-spine around the keep-out in run 31's final layout, the zoom of the top's
-script scaled to 750 pixels wide. At 900 pixels the
-top's cells between the partitions draw as black, and its keep-out shows as
-the green square.
+generated from the final layouts of run 34 by ``flow/fse_top/image.tcl``
+(stage ``6_final``) and ``flow/common/image.tcl``, and scaled to 900 and 700
+pixels wide. ``fse_top_keepout.png`` is the top's spine around the keep-out
+in the same layout, the zoom of the top's script scaled to 750 pixels wide.
+At 900 pixels the top's cells between the partitions draw as black, and
+its keep-out shows as the green square.
