@@ -38,6 +38,22 @@ partition's final DEF has the MD5 sum of the trial layout
    clock transition func_aged SS: top 58.0 ps, partitions 55.0 ps at u_bank4/u_sram_u_ram_clk_buffer_1/A; 0 of 64177 pins over 70 ps
    clock transition func_aged FF: top 49.2 ps, partitions 50.3 ps at u_bank4/u_sram_u_ram_clk_buffer_1/A; 0 of 64177 pins over 70 ps
 
+``signoff run --release`` then ran at each level on this build, in the same
+clone at commit ``1dd4135`` (the design files of ``f3bb9d2`` and the
+figures that this run's ``--record`` wrote to ``runs/signoff.csv``), each
+with its own output folder and twelve jobs: the partition from 21:47 to
+22:01 UTC and the top from 22:01 to 22:45 UTC. Both compared their figures
+with ``runs/signoff.csv`` (15 of 15 at each level).
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS fse_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS fse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Sign-off figures
 ----------------
 

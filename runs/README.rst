@@ -47,8 +47,8 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    30   ``30_signoff.rst``              make signoff        +43.8     0         +7.2       243       0    bank PASS, top FAIL on skew
    31   ``31_top_tree.rst``             top layout, checks  +46.6     0         +9.8       196       -    checks pass, verdict lost
    32   ``32_release.rst``              release run 1.1     +62.6     0         +7.4       196       0    PASS both, release PASS both
-   33   ``33_rebuild.rst``              sign-off, both      +62.6     0         +7.4       196       0    PASS both, same layouts
-   34   ``34_sram_clock_spacing.rst``   sign-off, both      +66.4     0         +1.4       181       0    PASS both
+   33   ``33_rebuild.rst``              release run         +62.6     0         +7.4       196       0    PASS both, release PASS both
+   34   ``34_sram_clock_spacing.rst``   release run         +66.4     0         +1.4       181       0    PASS both, release PASS both
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
