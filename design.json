@@ -55,7 +55,7 @@
    "+test=copy,boundary_order",
    "+test=fallback",
    "+test=snoop",
-   "+test=credits,order,entries",
+   "+test=credits,order,entries,spread",
    "+test=shared,deferred",
    "+test=interrupt,boundary_interrupt",
    "+test=reset,boundary_reset",

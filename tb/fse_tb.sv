@@ -290,6 +290,11 @@ module fse_tb;
   localparam int ORDER_NEWEST = 1;
   localparam int ORDER_RANDOM = 2;
   localparam int ORDER_BURST  = 3;
+  localparam int ORDER_BOOKED = 4;
+
+  // Write-outs counted late in a long run, once the start-up backlog has settled
+  localparam int LATE_WINDOW_FROM   = 3000;
+  localparam int LATE_WINDOW_CYCLES = 4000;
 
   string       test_name;
   bit          trace;
@@ -356,6 +361,7 @@ module fse_tb;
   int          last_write[line_t];
   int          tag_busy[logic [TAG_BITS-1:0]];
   pending_grant_t gnt_pool[$];
+  bit          gnt_booked[int];
   int          req_out;
   int          wr_out;
   int          req_credit_due[$];
@@ -438,6 +444,9 @@ module fse_tb;
   int          window_strings_max;
   bit          window_done;
   bit          measure_window;
+  bit          late_window_armed;
+  int          late_window_start;
+  int          late_window_writes;
   int          hits_by_label[LABELS];
   int          hits_by_bank[BANKS];
   int          must_hits;
@@ -845,12 +854,31 @@ module fse_tb;
   // L2 model: requests, write-outs, credits and snoop responses
   // ==========================================================================
 
+  // Each request books a grant cycle of its own, drawn from the free cycles of its range. With
+  // one request a cycle a range of lat_max - lat_min + 1 cycles always has one left.
+  task automatic book_grant(output int ready);
+    int free_cycles[$];
+    int pick;
+    for (int c = cycle + lat_min; c <= cycle + lat_max; c++)
+      if (!gnt_booked.exists(c))
+        free_cycles.push_back(c);
+    if (free_cycles.size() == 0) begin
+      fail($sformatf("bench L2: no free grant cycle from %0d to %0d", cycle + lat_min, cycle + lat_max));
+      ready = cycle + lat_max;
+      return;
+    end
+    pick  = random_range(0, free_cycles.size() - 1);
+    ready = free_cycles[pick];
+    gnt_booked[ready] = 1'b1;
+  endtask
+
   task automatic l2_request();
     line_t line;
     logic [TAG_BITS-1:0] tag;
     int r;
     int slot_record;
     int bank;
+    int ready;
     line = l2_req_line;
     tag  = l2_req_tag;
     total_requests++;
@@ -860,6 +888,8 @@ module fse_tb;
       first_request_cycle = cycle;
     if (measure_window && window_start >= 0 && cycle >= window_start && cycle < window_start + 2048)
       window_requests++;
+    if (late_window_armed && late_window_start < 0)
+      late_window_start = cycle + LATE_WINDOW_FROM;
     if ($isunknown({l2_req_kind, l2_req_tag, l2_req_line})) begin
       fail("l2_req_ fields unknown with l2_req_valid");
       return;
@@ -919,8 +949,12 @@ module fse_tb;
     outstanding_by_bank[bank]++;
     if (outstanding_by_bank[bank] >= LINES_PER_BANK)
       bank_full_seen++;
+    if (gnt_order == ORDER_BOOKED)
+      book_grant(ready);
+    else
+      ready = cycle + random_range(lat_min, lat_max);
     gnt_pool.push_back('{tag: tag, record: r, request_cycle: cycle,
-                         ready: cycle + random_range(lat_min, lat_max), snooped: 1'b0, released: -1});
+                         ready: ready, snooped: 1'b0, released: -1});
     req_credit_due.push_back(cycle + req_credit_delay);
     recent_requests.push_back(line);
     if (recent_requests.size() > 48)
@@ -1297,6 +1331,8 @@ module fse_tb;
     data_t base;
     line = l2_wr_line;
     total_writes++;
+    if (late_window_start >= 0 && cycle >= late_window_start && cycle < late_window_start + LATE_WINDOW_CYCLES)
+      late_window_writes++;
     last_progress = cycle;
     if ($isunknown({l2_wr_line, l2_wr_be})) begin
       fail("l2_wr_ fields unknown with l2_wr_valid");
@@ -1754,9 +1790,47 @@ module fse_tb;
     return line_q[line][0] == r;
   endfunction
 
+  // The grant booked for the next cycle, else the oldest that missed its own
+  function automatic int booked_grant();
+    int chosen;
+    chosen = -1;
+    for (int i = 0; i < gnt_pool.size(); i++) begin
+      if (gnt_pool[i].ready > cycle + 1 || !grant_ready(i))
+        continue;
+      if (gnt_pool[i].ready == cycle + 1)
+        return i;
+      if (chosen < 0 || gnt_pool[i].ready < gnt_pool[chosen].ready)
+        chosen = i;
+    end
+    return chosen;
+  endfunction
+
+  task automatic check_booking();
+    string cause;
+    foreach (gnt_pool[i]) begin
+      if (gnt_pool[i].ready != cycle + 1)
+        continue;
+      if (gnt_credits == 0)
+        cause = "no grant credit";
+      else if (!grant_ready(i))
+        cause = snoop_blocks(records[gnt_pool[i].record].line) ? "a snoop holds the line"
+                                                                : "the line is held for an older copy";
+      else
+        continue;
+      fail($sformatf("bench L2: grant for line %h of string %0d booked for cycle %0d cannot be given, %s",
+                     records[gnt_pool[i].record].line, records[gnt_pool[i].record].string_index, cycle + 1,
+                     cause));
+    end
+    if (gnt_booked.exists(cycle + 1))
+      gnt_booked.delete(cycle + 1);
+  endtask
+
   function automatic int pick_grant();
     int chosen;
     int best;
+
+    if (gnt_order == ORDER_BOOKED)
+      return booked_grant();
 
     // A copy released by its older copy's write-out goes first
     chosen = -1;
@@ -1825,6 +1899,8 @@ module fse_tb;
       void'(gnt_return_q.pop_front());
       gnt_credits++;
     end
+    if (gnt_order == ORDER_BOOKED)
+      check_booking();
     if (gnt_credits == 0) begin
       foreach (gnt_pool[k])
         if (gnt_pool[k].ready <= cycle + 1) begin
@@ -1960,6 +2036,7 @@ module fse_tb;
 
   task automatic l2_reset();
     gnt_pool.delete();
+    gnt_booked.delete();
     req_credit_due.delete();
     wr_credit_due.delete();
     gnt_return_q.delete();
@@ -2691,6 +2768,7 @@ module fse_tb;
     intr_at_requests = -1;
     first_request_cycle = -1;
     window_start = -1;
+    late_window_start = -1;
     last_gnt_cycle = -10;
     reset_start = -1;
     ready_low_until = -1;

@@ -536,6 +536,86 @@
   endtask
 
   // ==========================================================================
+  // spread and stream: throughput late in long runs
+  // ==========================================================================
+
+  task automatic arm_late_window();
+    late_window_armed  = 1'b1;
+    late_window_start  = -1;
+    late_window_writes = 0;
+  endtask
+
+  // The core must still be offering packets when the window closes
+  task automatic measure_late_window(input string name, output int writes);
+    int start;
+    start = cycle;
+    while ((late_window_start < 0 || cycle < late_window_start + LATE_WINDOW_CYCLES) && cycle - start < 60000)
+      @(negedge clk);
+    late_window_armed = 1'b0;
+    writes = late_window_writes;
+    if (late_window_start < 0 || cycle < late_window_start + LATE_WINDOW_CYCLES) begin
+      fail($sformatf("%s: the window of %0d cycles was not completed", name, LATE_WINDOW_CYCLES));
+      return;
+    end
+    if (program_q.size() == 0 && !presenting)
+      fail($sformatf("%s: the packets ran out inside the window", name));
+    $display("FIGURE lines_per_cycle_%s %0.6f", name, real'(writes) / real'(LATE_WINDOW_CYCLES));
+    $display("window: %0d write-outs in cycles %0d to %0d", writes, late_window_start,
+             late_window_start + LATE_WINDOW_CYCLES - 1);
+  endtask
+
+  // Ownership at a random cycle of its own from 160 to 224 cycles after each request, so grants
+  // leave request order. +grant_earliest=224 gives every grant exactly 224 cycles after its request.
+  task automatic test_spread();
+    logic [27:0] page;
+    cfg_t reset_cfg;
+    int writes;
+    lat_min   = 5 * LINES_PER_BANK;
+    lat_max   = 7 * LINES_PER_BANK;
+    gnt_order = ORDER_BOOKED;
+    if ($value$plusargs("grant_earliest=%d", lat_min) && (lat_min < 1 || lat_min > lat_max))
+      fail($sformatf("spread: grant_earliest %0d outside 1 to %0d", lat_min, lat_max));
+    reset_cfg = reset_config();
+    if (cfg.enable != reset_cfg.enable || cfg.partial != reset_cfg.partial)
+      send(config_op(CFG_CTRL, {30'd0, reset_cfg.partial, reset_cfg.enable}));
+    send(config_op(CFG_SHORT_LEN, 32'd64));
+    arm_late_window();
+
+    page = 28'h0100000;
+    for (int p = 0; p < 150; p++) begin
+      send(random_fill(page, 0, 4096));
+      page++;
+    end
+
+    measure_late_window("spread", writes);
+    $display("spread: grants %0d to %0d cycles after their requests", lat_min, lat_max);
+    if (writes < LATE_WINDOW_CYCLES)
+      fail($sformatf("spread: %0d write-outs in %0d cycles, below one line a cycle", writes, LATE_WINDOW_CYCLES));
+    send(config_op(CFG_SHORT_LEN, 32'(SHORT_LEN_RESET)));
+  endtask
+
+  // Chains of 12-line fills, five to a page, with ownership exactly 224 cycles after each request
+  task automatic test_stream(input string name, input int start, input int pitch, input bit partial);
+    logic [27:0] page;
+    int writes;
+    lat_min   = 7 * LINES_PER_BANK;
+    lat_max   = 7 * LINES_PER_BANK;
+    gnt_order = ORDER_OLDEST;
+    configure(1'b1, partial, 128);
+    arm_late_window();
+
+    page = 28'h0110000;
+    for (int p = 0; p < 120; p++) begin
+      for (int k = 0; k < 5; k++)
+        send(random_fill(page, start + k * pitch, 12 * BYTES));
+      page++;
+    end
+
+    measure_late_window(name, writes);
+    configure(1'b1, 1'b0, 128);
+  endtask
+
+  // ==========================================================================
   // fill: every pattern length, offsets, partial lines and configuration
   // ==========================================================================
 
@@ -2818,6 +2898,10 @@
       "boundary_interrupt": test_boundary_interrupt();
       "boundary_reset":     test_boundary_reset();
       "boundary_random":    test_boundary_random();
+      "spread":             test_spread();
+      "stream_gap":         test_stream("stream_gap", 0, 13 * BYTES, 1'b0);
+      "stream_partial":     test_stream("stream_partial", 17, 12 * BYTES, 1'b1);
+      "stream_ragged":      test_stream("stream_ragged", 17, 12 * BYTES, 1'b0);
       default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
