@@ -9,7 +9,7 @@ BANK_OPENROAD := openroad -exit -no_splash -threads $(BANK_THREADS)
 BANK_FLOW   := build/flow/fse_bank
 BANK_SCRIPT := flow/fse_bank/setup.tcl $(wildcard flow/common/*.tcl)
 
-.PHONY: bank-floorplan bank-place bank-floorplan-check bank-floorplan-check-test bank-image bank-early
+.PHONY: bank-floorplan bank-place bank-place-netlist bank-floorplan-check bank-floorplan-check-test bank-image bank-early
 
 # ---- fse_bank stages --------------------------------------------------------
 
@@ -25,9 +25,14 @@ $(BANK_FLOW)/3_place.def: $(BANK_FLOW)/2_2_scan_swap.odb flow/fse_bank/place.tcl
 
 $(BANK_FLOW)/3_place.odb: $(BANK_FLOW)/3_place.def
 
+$(BANK_FLOW)/3_place.v: $(BANK_FLOW)/3_place.odb flow/fse_bank/netlist.tcl
+	$(BANK_PNR) -log $(BANK_FLOW)/netlist.log flow/fse_bank/netlist.tcl
+
 bank-floorplan: $(BANK_FLOW)/2_2_scan_swap.odb
 
 bank-place: $(BANK_FLOW)/3_place.def
+
+bank-place-netlist: $(BANK_FLOW)/3_place.v
 
 # ---- fse_bank checks and picture --------------------------------------------
 

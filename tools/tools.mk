@@ -9,7 +9,7 @@ POPPY      ?= poppy
 GRADE_FILE ?= build/constraints/grade_values.tcl
 SYNTH_DIR  ?= build/synth
 
-.PHONY: synth synth-fse_bank synth-fse_top eqcheck eqcheck-fse_bank eqcheck-fse_top
+.PHONY: synth synth-fse_bank synth-fse_top eqcheck eqcheck-fse_bank eqcheck-fse_bank-placed eqcheck-fse_top
 .PHONY: sim trace grade-sram spine-crossing
 
 # =============================================================================
@@ -45,11 +45,23 @@ eqcheck-fse_top: $(SYNTH_DIR)/fse_top/synth.v
 	NUM_CORES=$(NUM_CORES) EQCHECK_CLOCKS="clk tclk" EQCHECK_CONSTANTS="scan_en: 0, test_mode: 0" \
 	    tools/eqcheck.sh fse_top $(SYNTH_DIR)/fse_top
 
+# The placed partition against the same RTL. The scan outputs, tied off in
+# the RTL and driven by the chains after placement, are taken off both sides,
+# and the SLVT twins of the LVT libraries are added for the layout's repair.
+BANK_PLACED_NETLIST := build/flow/fse_bank/3_place.v
+
+eqcheck-fse_bank-placed: $(BANK_PLACED_NETLIST) $(SYNTH_DIR)/fse_bank/synth.v
+	NUM_CORES=$(NUM_CORES) EQCHECK_NETLIST=$< EQCHECK_WORK=$(dir $<)eqcheck_placed \
+	    EQCHECK_REMOVE_PORTS=scan_out EQCHECK_RTL="$(SYNTH_RTL_fse_bank)" \
+	    EQCHECK_LIBERTY="$$(sed -n 's/_LVT_/_SLVT_/p' $(SYNTH_DIR)/fse_bank/liberty.txt)" \
+	    tools/eqcheck.sh fse_bank $(SYNTH_DIR)/fse_bank
+
 eqcheck: eqcheck-fse_bank eqcheck-fse_top
 
 # Tool-neutral names for the rest of the build
-.PHONY: equivalence-fse_bank equivalence-fse_top
+.PHONY: equivalence-fse_bank equivalence-fse_bank-placed equivalence-fse_top
 equivalence-fse_bank: eqcheck-fse_bank
+equivalence-fse_bank-placed: eqcheck-fse_bank-placed
 equivalence-fse_top: eqcheck-fse_top
 
 # =============================================================================
