@@ -54,10 +54,11 @@ ci-top-floorplan:
 	$(MAKE) --no-print-directory top-floorplan-check TOP_VIEWS=$(TOP_PLACED_VIEWS)
 
 # Two lanes side by side: the function checks on eight threads, and the
-# layout checks one after another on four.
+# layout checks one after another on four. The partition's synthesized and
+# placed netlists are both proved against the RTL, a few seconds each.
 CI_FUNCTION_STEPS := ci-function
-CI_LAYOUT_STEPS   := grade-test bank-place equivalence-fse_bank bank-floorplan-check \
-                     bank-floorplan-check-test bank-early ci-top ci-top-floorplan
+CI_LAYOUT_STEPS   := grade-test bank-place equivalence-fse_bank equivalence-fse_bank-placed \
+                     bank-floorplan-check bank-floorplan-check-test bank-early ci-top ci-top-floorplan
 
 ci:
 	scripts/ci.sh $(CI_FUNCTION_STEPS) -- $(CI_LAYOUT_STEPS)
