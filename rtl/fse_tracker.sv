@@ -104,6 +104,9 @@ module fse_tracker
   // after a grant.
   localparam logic [2:0] REGRANT_HOLD = 3'd3;
 
+  // A bank with this many free entries or fewer is short of entries
+  localparam int SHORT_FREE = 2;
+
   // Lowest requester at or after start, wrapping, as one-hot
   function automatic logic [BANKS-1:0] round_robin(input logic [BANKS-1:0] request,
                                                    input logic [2:0]       start);
@@ -112,6 +115,18 @@ module fse_tracker
     upper = request & ~((BANKS'(1) << start) - BANKS'(1));
     pick  = (upper != '0) ? upper : request;
     return pick & (~pick + BANKS'(1));
+  endfunction
+
+  // Highest requester at or below start, wrapping, as one-hot
+  function automatic logic [BANKS-1:0] round_robin_down(input logic [BANKS-1:0] request,
+                                                        input logic [2:0]       start);
+    logic [BANKS-1:0] flipped;
+    logic [BANKS-1:0] pick;
+    for (int bank = 0; bank < BANKS; bank++)
+      flipped[bank] = request[BANKS-1-bank];
+    pick = round_robin(flipped, 3'(BANKS-1) - start);
+    for (int bank = 0; bank < BANKS; bank++)
+      round_robin_down[bank] = pick[BANKS-1-bank];
   endfunction
 
   function automatic logic [2:0] index_of(input logic [BANKS-1:0] onehot);
@@ -147,6 +162,7 @@ module fse_tracker
 
   logic [BANKS-1:0][ENTRY_BITS:0] free_count;
   logic [BANKS-1:0]               has_free;
+  logic [BANKS-1:0]               short_free;
   logic [BANKS-1:0]               busy;
   logic [BANKS-1:0]               line_onehot;
   logic                           line_clear;
@@ -163,9 +179,11 @@ module fse_tracker
       if (!rst_n) begin
         free_count[bank] <= (ENTRY_BITS+1)'(LINES_PER_BANK);
         has_free[bank]   <= 1'b1;
+        short_free[bank] <= 1'b0;
       end else begin
         free_count[bank] <= free_next;
         has_free[bank]   <= free_next != '0;
+        short_free[bank] <= free_next <= (ENTRY_BITS+1)'(SHORT_FREE);
       end
     end
   end
@@ -209,6 +227,8 @@ module fse_tracker
   logic [BANKS-1:0]      reserved;
   logic [BANKS-1:0]      slot_open;
   logic [BANKS-1:0]      urgent_open;
+  logic [BANKS-1:0]      in_phase;
+  logic [BANKS-1:0]      short_open;
   logic [BANKS-1:0]      backlog_open;
   logic [BANKS-1:0]      slot_choice;
   logic [BANKS-1:0][2:0] slot_hold;
@@ -279,13 +299,22 @@ module fse_tracker
   assign wr_credits_kept  = wr_credits + 5'(wr_credit_returned);
   assign wr_credits_taken = wr_credits_kept - 5'd1;
 
-  // Snoop-marked lines first, then backlogs. The round robin starts after
-  // the next line's bank, so that the banks reserved soonest come first.
-  assign urgent_open  = slot_open & slot_urgent;
-  assign backlog_open = slot_open & backlog;
+  // Snoop-marked lines first, then banks short of entries, then backlogs.
+  // The search starts at the bank after the next line's, the one reserved
+  // soonest, and runs down. A slot granted at the start leaves its regrant
+  // hold on banks that the lines reserve anyway, while one granted on the
+  // way down holds the bank where the next search starts. A bank short of
+  // entries is therefore taken out of turn only at the start, or four banks
+  // below it, where the hold ends before the search comes back round.
   assign slot_start   = (line_reserves && next_valid) ? next_bank + 3'd1 : slot_pointer;
+  assign in_phase     = (line_reserves && next_valid) ? BANKS'(1) << slot_start | BANKS'(1) << (slot_start + 3'd4) : '1;
+  assign urgent_open  = slot_open & slot_urgent;
+  assign short_open   = slot_open & short_free & in_phase;
+  assign backlog_open = slot_open & backlog;
   assign slot_choice  = (wr_credits == 5'd0) ? '0 :
-                        round_robin((urgent_open != '0) ? urgent_open : (backlog_open != '0) ? backlog_open : slot_open, slot_start);
+                        round_robin_down((urgent_open != '0) ? urgent_open :
+                                         (short_open != '0)  ? short_open :
+                                         (backlog_open != '0) ? backlog_open : slot_open, slot_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +324,7 @@ module fse_tracker
     end else begin
       slot_grant <= slot_choice;
       if (slot_choice != '0)
-        slot_pointer <= index_of(slot_choice) + 3'd1;
+        slot_pointer <= index_of(slot_choice) - 3'd1;
       wr_credits <= (slot_choice != '0) ? wr_credits_taken : wr_credits_kept;
     end
   end
