@@ -112,9 +112,19 @@ reset for at least six cycles, so a pulse of one cycle resets the whole
 engine. For such a pulse first sampled low at edge ``c``, the west stage is in
 reset from ``c + 1`` to ``c + 7`` and the east stage from ``c + 2`` to
 ``c + 12``, and ``l2_link_ready`` is low from ``c + 3`` to ``c + 13``.
-``req_ready`` and ``sd_ready`` are low from ``c + 1`` until the west stage has
-released. A reset in mid-traffic drops every string, entry, credit and snoop
-in flight and sends no response for them. Data registers are not reset.
+``req_ready`` and ``sd_ready`` are low from ``c + 1`` to ``c + 8`` and high
+again from ``c + 9``. For a reset that holds ``rst_n`` low over several edges,
+the stages fall as for a pulse at the first low sample, and every release
+counts from the last low sample ``d`` (``req_ready`` and ``sd_ready`` at
+``d + 9``, ``l2_link_ready`` at ``d + 14``).
+
+A reset in mid-traffic drops every string, entry, credit and snoop in flight.
+A response on ``rsp_`` can still appear at ``c + 1``, and ``l2_`` pulses and
+snoop responses up to ``c + 2``, because a register that the reset reaches
+later still presents what was launched before it. The core and the L2, reset
+with the engine, ignore them, and no other response is sent for what was in
+flight. A snoop presented at ``c - 2`` or earlier is answered as usual, and a
+later one gets no response. Data registers are not reset.
 
 4 Test clock and scan chains
 ============================
@@ -236,7 +246,8 @@ The engine relies on the rules below, from the interface description.
    =========  ==========================================================================================  ========
    core       Sends store data beats in request order, exactly the beat count of each copy.               4.1
    core       After a fallback response, issues its ordinary stores before it sends the string again.     4.2
-   core       While ``intr_req`` is high, presents no beat of a stopped string.                           4.4
+   core       While ``intr_req`` is high, presents no beat of a stopped string. Presents again, with its  4.4
+              request, every beat taken before the interrupt for a copy whose request was not taken.
    core       Sends a string's request only after the L2 has taken every older store of its own, and no   5.4
               younger store before that string's response.
    core       Holds every load that overlaps the destination of a string in flight until its response,    5.4

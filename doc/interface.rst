@@ -10,7 +10,8 @@ Banteng-FSE interface description
 =============
 
 Every port is sampled or driven on the rising edge of ``clk``. A valid/ready
-transfer happens in a cycle in which both are high at the rising edge. A pulse
+transfer happens in a cycle in which both are high at the rising edge. A valid
+may fall again before ready takes it, and nothing is transferred then. A pulse
 is one cycle long. Addresses are physical byte addresses of 40 bits, and a line
 address is bits [39:6] of a byte address (34 bits). Byte 0 of a 512-bit data
 word is bits [7:0]. The parameter ``LINES_PER_BANK`` (24 to 32) sets the
@@ -214,9 +215,10 @@ page ``req_page``. Byte ``i`` of a fill is ``req_pattern`` byte
 arrive as source lines on ``sd_``. Beat ``k`` holds the ``k``-th source line of
 the string, so string byte ``i`` is byte ``(req_src_offset + i) mod 64`` of
 beat ``(req_src_offset + i) / 64``. A copy that the engine takes consumes
-exactly ``(req_src_offset + req_length - 1) / 64 + 1`` beats, and a copy that
-falls back consumes the same number and discards them. The core sends the beats
-of strings in request order.
+exactly ``(req_src_offset + req_length - 1) / 64 + 1`` beats (one beat for a
+zero-length copy), and a copy that falls back consumes the same number and
+discards them. The core sends the beats of strings in request order. A beat may
+be presented before its copy's request is taken.
 
 A line that the string covers whole is an interior line and is requested
 ownership only. A line that it covers in part is a ragged line, the head or the
@@ -243,8 +245,9 @@ the outcome for a shared line.
    ``k + 1`` ends in the line, ``k`` starts in it, the two strings'    two, a copy for each string (section 5.1)
    bytes leave a gap, ``CTRL.PARTIAL`` differs, or the two lines
    of a copy read four source beats
-   ``k + 1``'s request or store data arrives late, or all 32 string    one combined line or two copies
-   slots are held
+   ``k + 1``'s request or a source beat of the two lines is taken      one combined line or two copies
+   late (below), all 32 string slots are held, or a configuration
+   packet lies between the two
    an interrupt is seen as ``k``'s last line is cut                    none, ``k`` is stopped before the line
                                                                        and ``k + 1`` is answered stopped with 0
    any other case                                                      one combined line
@@ -252,6 +255,15 @@ the outcome for a shared line.
 
 The two lines of a copy read four source beats when ``k``'s last line reads
 two beats and ``k + 1``'s first line reads two.
+
+The shared line is in time, and is combined unless another row applies, when
+``k + 1``'s request is taken no later than the cycle counted for ``k``'s last
+line, and for a copy each source beat that the two lines read is taken no
+later than the cycle after it. The count runs one line a cycle in string
+order, each string's first line no earlier than the cycle after its request is
+taken, and counts a shared line once. The engine never cuts a line before its
+counted cycle. A request or beat taken later is late, and either outcome can
+follow.
 
 4.2 Fallback
 ------------
@@ -271,7 +283,8 @@ then writes nothing, and the core performs it with ordinary stores.
    5       short     ``req_length`` is below ``SHORT_LEN``, or is 0
    6       page      ``req_offset + req_length`` is over 4096
    7       order     the string was accepted while an older string was waiting to be
-                     answered with a fallback
+                     answered with a fallback, up to and including the cycle of that
+                     response
    ======  ========  ===============================================================
 
 A fallback response is sent only after every line of every older string has
@@ -292,19 +305,23 @@ one of its lines has left the ``l2_wr_`` port, a combined line included.
 
 While ``intr_req`` is high the engine takes no request and no store data
 (``req_ready`` and ``sd_ready`` are low from the cycle after ``intr_req`` is
-first seen high). The string whose lines the engine is cutting is stopped after
-the lines already sent to the banks, and each of those lines is written out,
-because a line is sent to a bank only with its data. Its committed progress is
-the number of bytes from the string's start to the end of the last line sent,
-or its length if that is less. It is answered stopped with that figure once its
-lines have left ``l2_wr_``. Every string that was accepted but not started is
-answered stopped with 0 bytes. Store data that the engine has taken for a
-stopped string and not used is discarded, and the core presents no more beats
-of the stopped strings. ``intr_ack`` rises once every accepted string has been
-answered, and ``intr_bytes`` then gives the committed progress of the stopped
-string (0 if none was being cut). Both hold until ``intr_req`` falls, and the
-engine takes requests again from the cycle after that. The core restarts a
-stopped string from its destination and source plus the committed bytes.
+first seen high). ``intr_req`` may rise in any cycle after reset, also before
+``l2_link_ready`` has risen. The string whose lines the engine is cutting is
+stopped after the lines already sent to the banks, and each of those lines is
+written out, because a line is sent to a bank only with its data. Its
+committed progress is the number of bytes from the string's start to the end
+of the last line sent, or its length if that is less. It is answered stopped
+with that figure once its lines have left ``l2_wr_``. Every string that was
+accepted but not started is answered stopped with 0 bytes. Store data that the
+engine has taken for a stopped string and not used is discarded, and the core
+presents no more beats of the stopped strings. Beats taken for a copy whose
+request has not been taken are discarded as well, and the core presents them
+again with that request. ``intr_ack`` rises once every accepted string has
+been answered, and ``intr_bytes`` then gives the committed progress of the
+stopped string (0 if none was being cut). Both hold until ``intr_req`` falls.
+``intr_ack`` falls in the cycle after ``intr_req`` is first seen low, from
+which requests and store data are taken again. The core restarts a stopped
+string from its destination and source plus the committed bytes.
 
 5 L2 protocol
 =============
@@ -341,7 +358,8 @@ The entry exists from before the line's request leaves ``l2_req_`` until after
 its write-out has left ``l2_wr_``. A snoop whose line had a request out and no
 write-out back at the time of the snoop must answer hit, and a snoop to a line
 that the engine has never been sent must answer miss. Between those the answer
-is either.
+is either. A snoop presented after the cycle in which the line's last write-out
+is taken answers miss, unless another string has sent the line since.
 
 The engine never sends data with a snoop response. A hit on an owned line makes
 that line the next one that its bank writes out, ahead of ordinary lines, once
@@ -468,7 +486,9 @@ address or resource.
    Credit returned in the cycle a credit is used   Both count.
    Configuration packet and strings                In request order. A string uses every earlier packet.
    Interrupt and a string being cut                Lines already sent complete. The string is answered stopped.
-   Interrupt and a string waiting for a fallback   It is answered stopped with 0 bytes.
+   Interrupt and a string waiting for a fallback   It is answered stopped with 0 bytes, unless its fallback
+                                                   response is presented in the cycle after ``intr_req`` is
+                                                   first seen high.
    Fallback and older strings                      The fallback response waits until their lines have left.
    Next line for a full bank and a write-out slot  The slot is granted. A line holds a slot back only when it can
                                                    be sent in the next cycle, its store data complete.
@@ -484,19 +504,29 @@ address or resource.
 edge through a pipeline of fixed depth, so every part of the engine leaves
 reset within a few cycles of the others. The west-edge stage holds reset for
 at least six cycles, so a pulse of one cycle resets every stage together.
-``req_ready``
-and ``sd_ready`` are low from the cycle after ``rst_n`` is first seen low
-until the west-edge reset stage has released. ``l2_link_ready`` falls no later
-than the third cycle after ``rst_n`` is first seen low and rises once every
-stage has released. While it is low, ``l2_req_valid``, ``l2_wr_valid`` and
+For ``rst_n`` first seen low at edge ``c``, ``req_ready`` and ``sd_ready`` are
+low from ``c + 1`` to ``c + 8`` and high again from ``c + 9``, and
+``l2_link_ready`` is low from ``c + 3`` to ``c + 13`` and high again from
+``c + 14``, once every stage has released. For a reset that holds ``rst_n`` low
+over several edges, the stages fall as for a pulse at the first low sample, and
+every release counts from the last low sample ``d`` (``req_ready`` and
+``sd_ready`` at ``d + 9``, ``l2_link_ready`` at ``d + 14``). While
+``l2_link_ready`` is low, ``l2_req_valid``, ``l2_wr_valid`` and
 ``l2_gnt_credit`` are low, and from its rise the L2 may send grants, credits
-and snoops. A reset in mid-traffic drops every string, entry, credit and snoop
-in flight, and sends no response for them. The core and the L2 share the
-reset, and reset their own side with the engine. The L2 then drops every
-request that it has taken and not granted and every record of a grant to the
-engine, so that no deferred grant lands after the reset. There is one functional clock
-domain, so no reset of one domain alone exists. The test clock ``tclk`` is used
-only for scan shift, and scan state has no function.
+and snoops.
+
+A reset in mid-traffic drops every string, entry, credit and snoop in flight.
+A register that the reset reaches later still presents what was launched
+before it, so a response on ``rsp_`` can still appear at ``c + 1``, and
+``l2_`` pulses and snoop responses up to ``c + 2``, which the core and the L2,
+reset with the engine, ignore. No other response is sent for what was in
+flight. A snoop presented at ``c - 2`` or earlier is answered as usual, and a
+later one gets no response. The core and the L2 share the reset, and reset
+their own side with the engine. The L2 then drops every request that it has
+taken and not granted and every record of a grant to the engine, so that no
+deferred grant lands after the reset. There is one functional clock domain, so
+no reset of one domain alone exists. The test clock ``tclk`` is used only for
+scan shift, and scan state has no function.
 
 8 Partition ports
 =================

@@ -62,10 +62,13 @@ across the spine and leaves reset after the last column. ``l2_link_ready`` is
 one register behind the east stage. For a one-cycle pulse first seen at edge
 ``c`` the west stage is low from ``c + 1`` to ``c + 7``, the east stage from
 ``c + 2`` to ``c + 12`` and ``l2_link_ready`` from ``c + 3`` to ``c + 13``.
-``req_ready`` and ``sd_ready`` stay low until the west-edge stage has
-released. Every register that holds protocol state is
-reset. Data registers (lines, grant buffers, SRAM contents) are not, because
-nothing reads them before they are written.
+``req_ready`` and ``sd_ready`` are low from ``c + 1`` to ``c + 8`` and high
+again from ``c + 9``. For a reset that holds ``rst_n`` low over several edges,
+the stages fall as for a pulse at the first low sample, and every release
+counts from the last low sample ``d`` (``req_ready`` and ``sd_ready`` at
+``d + 9``, ``l2_link_ready`` at ``d + 14``). Every register that holds
+protocol state is reset. Data registers (lines, grant buffers, SRAM contents)
+are not, because nothing reads them before they are written.
 
 2.3 Grade
 ---------
@@ -289,12 +292,20 @@ until every slot is empty.
 4.8 Throughput and entry budget
 -------------------------------
 
-Throughput is one line a cycle. With ownership returning after
-``7 x LINES_PER_BANK`` cycles, each bank takes one line every eight cycles, so
-an entry is reused after ``8 x LINES_PER_BANK`` cycles and has
-``LINES_PER_BANK`` cycles for its time inside the engine. Four of those are
-lost to the bank order at a page end (section 4.2). The table below gives the
-reference pipeline's time inside the engine.
+Throughput is one line a cycle while no bank takes more than
+``LINES_PER_BANK`` lines within one entry's time in the engine (the ownership
+latency plus 24 cycles), and no more ragged lines of strings that are not yet
+open than its three grant buffers for them can hold over that time (section
+4.12), as strings that follow one another without a gap do. Streams with gaps
+between strings put more lines into some banks, and the splitter then waits
+for an entry or a buffer.
+
+With ownership returning after ``7 x LINES_PER_BANK`` cycles, each bank
+takes one line every eight cycles, so an entry is reused after
+``8 x LINES_PER_BANK`` cycles and has ``LINES_PER_BANK`` cycles for its time
+inside the engine. Four of those are lost to the bank order at a page end
+(section 4.2). The table below gives the reference pipeline's time inside
+the engine.
 
 .. table:: Entry time inside the engine
 
@@ -318,17 +329,34 @@ until the entry counts free. The request and the slot each cross the spine
 from a bank register to the tracker and back, which costs two and four
 cycles more than the reference.
 
-A line that two strings share used to cost more than its place in the
-string. Held until the older line had left, its copy waited a second
-ownership latency, and under the order rule of section 4.12 every later
-string waited with it (0.227 lines a cycle on the throughput run). As a
-younger copy requested behind the older one and granted after its write-out,
-it still sent two lines to one bank in consecutive cycles, which the SRAM
-spacing turns into a lost splitter cycle, and it held its entry about 30
-cycles past the entry budget (0.948 lines a cycle). A shared line is
-therefore combined into one line where section 4.13 allows it, which takes
-one entry, one request and, for a fill, one splitter cycle. Younger copies remain for the
-cases that section lists.
+The table below gives the rate of fill streams with credits returned at
+once, from the testbench's spread and stream runs in run 35 (seed 1, and
+seeds 1 to 8 for the first row), each counted over 4,000 cycles late in a
+long run. Only the first leaves no gap between its strings.
+
+.. table:: Rate of fill streams
+
+   ==============================================  ==================================  ======================  ==============
+   Fills                                           Placement                           Ownership               Lines a cycle
+   ==============================================  ==================================  ======================  ==============
+   4096 bytes                                      back to back                        at random, 160 to 224   1.000
+                                                                                       cycles
+   768 bytes (12 lines), line-aligned              each one line after the end of the  224 cycles, in request  0.990
+                                                   one before, five to a page          order
+   768 bytes from byte 17, ``CTRL.PARTIAL`` set    end to end, every boundary line     224 cycles, in request  0.881
+                                                   combined, five to a page            order
+   768 bytes from byte 17, ``CTRL.PARTIAL`` clear  as the row above, with the ragged   224 cycles, in request  0.599
+                                                   head and tail lines of each page    order
+                                                   read for ownership
+   ==============================================  ==================================  ======================  ==============
+
+A line that two strings share is combined into one line where section 4.13
+allows it, which takes one entry, one request and, for a fill, one splitter
+cycle. Sent as two lines, it would send two lines to one bank in consecutive
+cycles, which the SRAM spacing turns into a lost splitter cycle, and the
+younger copy, requested behind the older one and granted after its
+write-out, would hold its entry about 30 cycles past the entry budget.
+Younger copies remain for the cases that section lists.
 
 A string holds its slot from its first line until its last line has left
 ``l2_wr_``, which is its length in lines plus about 242 cycles, and longer
@@ -566,8 +594,8 @@ same line. The splitter then sends the shared line once, as a combined line,
 with one dispatch, one entry, one request, one grant and one write-out. Its
 bytes are the union of the two strings' bytes in the line, and where they
 overlap the later string's bytes are kept. The line takes one splitter
-cycle, so a shared boundary costs no cycle and sends no two lines to one
-bank in consecutive cycles.
+cycle, so a shared boundary costs the splitter no cycle and sends no two
+lines to one bank in consecutive cycles.
 
 The splitter decides as it offers string ``k``'s last line, looking at string
 ``k + 1`` at the head of the request queue. The line is combined only when
@@ -602,6 +630,12 @@ line goes alone, and ``k + 1``'s first line follows as a younger copy
                                                                         its last line
    ===================================================================  ===========================
 
+A request is in the request queue from the second cycle after the request
+port takes it, and a source beat is in the beat buffer from the cycle after
+the store data port takes it. The interface description, section 4.1,
+gives from this the cycles on the ports by which ``k + 1``'s request and
+source beats are always in time.
+
 The combined line's first byte is the lower of the two strings' first bytes
 in the line and its last byte the higher of their last bytes. Since ``k``'s
 last line is not its first, it starts at byte 0, and since ``k + 1`` does not
@@ -633,7 +667,7 @@ A copy's combined line reads the last source beat of ``k`` and the first of
 cycle. Back-to-back copies of ``n`` lines each that share every boundary
 line therefore run at no more than ``(n - 1) / n`` lines a cycle, and when
 ``k + 1``'s first beat has not arrived as ``k``'s last line is cut, the line
-is sent twice. The claim of no lost cycle holds for fills.
+is sent twice. The splitter loses no cycle at a shared boundary of fills.
 
 An interrupt seen in the cycle of ``k``'s last line stops ``k`` before that
 line, and nothing is combined. Once the combined line is sent, ``k`` has no
