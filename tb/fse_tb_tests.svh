@@ -186,10 +186,26 @@
   task automatic snoop_through_writeout(input logic [27:0] page);
     int targets[$];
     int start;
+    int credits;
     lat_min = 1;
     lat_max = 5;
     wr_credit_hold = 1'b1;
-    for (int p = 0; p < 5; p++)
+    wait_cycles(2);
+
+    // Spend the write-out credits still held on a short fill first. Their beats would otherwise free
+    // entries for lines of the pages, in banks that depend on the slot arbitration.
+    credits = WR_CREDITS - wr_out;
+    if (credits > 0)
+      send(random_fill(page, 0, credits * BYTES));
+    start = cycle;
+    while (wr_out < WR_CREDITS && cycle - start < 2000)
+      wait_cycles(1);
+    wait_cycles(20);
+    if (wr_out != WR_CREDITS)
+      fail($sformatf("not exercised: %0d of %0d write-out credits spent before the pages", wr_out, WR_CREDITS));
+
+    // Eight lines of every bank in each page
+    for (int p = 1; p <= 4; p++)
       send(random_fill(page + 28'(p), 0, 4096));
     wait_requests_stop(6000);
     wait_cycles(20);
