@@ -9,6 +9,7 @@ source $project_dir/flow/common/scenes.tcl
 source $project_dir/flow/common/routing.tcl
 source $project_dir/flow/common/figures.tcl
 source $flow_dir/timing.tcl
+source $flow_dir/reroute.tcl
 
 file mkdir $reports_dir
 set_thread_count $threads
@@ -248,40 +249,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $round_buffers} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Wires of every net that a new buffer touches are routed again
-  foreach name $round_buffers {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  global_connect
-  check_placement -verbose
-
-  set drc_file $reports_dir/5_4_eco_drc.txt
-  file delete -force $drc_file
-  detailed_route \
-    -output_drc $drc_file \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
-    -verbose 1
-  check_route_report $drc_file
-  extract_to_timer $kit_dir/rcx_patterns.rules $results_dir/5_4_eco.spef
+  route_new_cells $round_buffers 5_4_eco
 }
 
 # =============================================================================

@@ -25,15 +25,18 @@ set repair_scenes {
   shift_FF  shift_aged  FF
 }
 set report_scenes {
-  TT        func_aged   TT
-  fresh_SS  func_fresh  SS
-  fresh_FF  func_fresh  FF
+  TT              func_aged    TT
+  fresh_SS        func_fresh   SS
+  fresh_FF        func_fresh   FF
+  shift_SS        shift_aged   SS
+  shift_fresh_SS  shift_fresh  SS
+  shift_fresh_FF  shift_fresh  FF
 }
 set all_scenes [concat $repair_scenes $report_scenes]
 
 set ::clock_tree_built 1
 top_read_libraries $all_scenes
-read_db $results_dir/5_4_eco.odb
+read_db $results_dir/5_5_hold.odb
 top_define_scenes $all_scenes
 kit_wire_values
 
@@ -172,3 +175,8 @@ write_report 6_final.txt [join [concat \
   ] "\n"]
 puts [format "final: setup %.1f ps at SS, hold %.1f ps at FF, trunk %.1f %% on %s, SLVT %.1f %%" \
   [scene_slack SS max] [scene_slack FF min] $trunk_share [join $trunk_layers /] $slvt_share]
+
+# Sign-off's timer gives a register behind a clock gate no clock in the
+# shift modes, so these scenes are its only hold check of those registers.
+check_scene_timing $all_scenes
+check_limits $all_scenes scan_en
