@@ -2,14 +2,15 @@
 # flat_timing.mk : laypnr runs of the flat timing and its test
 # =============================================================================
 
-# One laypnr session a mode and corner. Run with make -j 2 at most, since
-# each session takes FLAT_THREADS threads and about 1.6 GB. Each run takes
-# about a minute.
+# One laypnr session a mode and corner, in the functional and the shift
+# modes. Run with make -j 2 at most, since each session takes FLAT_THREADS
+# threads and about 1.6 GB. Each run takes about a minute.
 FLAT_THREADS ?= 2
 FLAT_PNR     ?= laypnr -exit -no_splash -threads $(FLAT_THREADS)
 FLAT_DIR     ?= build/flat_timing
 FLAT_SCRIPT  := flow/timing/flat_timing.tcl
-FLAT_RUNS    ?= func_aged_SS func_aged_FF func_fresh_SS func_fresh_FF
+FLAT_RUNS    ?= func_aged_SS func_aged_FF func_fresh_SS func_fresh_FF \
+                shift_aged_SS shift_aged_FF shift_fresh_SS shift_fresh_FF
 
 .PHONY: flat-timing flat-timing-test $(addprefix flat-timing-,$(FLAT_RUNS))
 

@@ -29,7 +29,7 @@ TOP_LAYOUT_SETTINGS ?= set_signoff_parts -noise_cures 0
 
 TOP_STAGE        := VIEWS_DIR=$(TOP_VIEWS) LAYOUT_SETTINGS="$(TOP_LAYOUT_SETTINGS)" $(TOP_PNR)
 
-.PHONY: top-placed-views top-floorplan top-place top-groute top-cts top-route top-eco top-finish top-images
+.PHONY: top-placed-views top-floorplan top-place top-groute top-cts top-route top-eco top-hold top-finish top-images
 .PHONY: top-floorplan-check top-place-check top-final-check top-floorplan-check-test
 
 # ---- Partition views --------------------------------------------------------
@@ -78,11 +78,15 @@ $(TOP_FLOW)/5_3_route.odb: $(TOP_FLOW)/4_cts.odb flow/fse_top/route.tcl
 	$(TOP_STAGE) -log $(TOP_FLOW)/route.log flow/fse_top/route.tcl
 
 # The last slew misses are mended on the routed database by flavour swaps.
-$(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_route.odb flow/fse_top/eco.tcl
+$(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_route.odb flow/fse_top/eco.tcl flow/fse_top/reroute.tcl
 	$(TOP_STAGE) -log $(TOP_FLOW)/eco.log flow/fse_top/eco.tcl
 
+# Hold is repaired once more on the extracted routes, in the finish's scenes.
+$(TOP_FLOW)/5_5_hold.odb: $(TOP_FLOW)/5_4_eco.odb flow/fse_top/hold.tcl flow/fse_top/reroute.tcl
+	$(TOP_STAGE) -log $(TOP_FLOW)/hold.log flow/fse_top/hold.tcl
+
 # The GDS takes in the partition's own layout.
-$(TOP_FLOW)/final.def: $(TOP_FLOW)/5_4_eco.odb flow/fse_top/finish.tcl $(TOP_BANK_GDS)
+$(TOP_FLOW)/final.def: $(TOP_FLOW)/5_5_hold.odb flow/fse_top/finish.tcl $(TOP_BANK_GDS)
 	BANK_GDS=$(TOP_BANK_GDS) $(TOP_STAGE) -log $(TOP_FLOW)/finish.log flow/fse_top/finish.tcl
 
 $(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def
@@ -98,6 +102,8 @@ top-cts: $(TOP_FLOW)/4_cts.odb
 top-route: $(TOP_FLOW)/5_3_route.odb
 
 top-eco: $(TOP_FLOW)/5_4_eco.odb
+
+top-hold: $(TOP_FLOW)/5_5_hold.odb
 
 top-finish: $(TOP_FLOW)/final.def
 
