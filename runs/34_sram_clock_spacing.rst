@@ -110,6 +110,22 @@ and its port registers lie within 22.7 ps of their mean (50 ps allowed).
 Both pass, with less margin than before. The top's own paths in flat
 timing hold by +8.6 ps at FF.
 
+The +1.4 ps is sign-off's own figure: its hold report of ``shift_aged`` at
+FF (``timing/shift_aged/FF/hold.rpt``, 0.001438 ns) times that path with
+the register's clock through ``u_intake.g_beat[1].u_gate.u_icg/GCLK``.
+Sign-off does time registers behind clock gates in the shift modes, since
+its run-time copies of the kit's sequential Liberty files drop the
+condition ``(ENA) + (!ENA * SE)`` from the gates' clock arc, which would
+leave those registers unclocked in OpenSTA with ``scan_en`` held at 1. This
+was read again on a rebuild of these layouts in run 36. What this record
+left out is the layout's own timer, which read the same layout 1.4 ps short
+of hold at FF in ``func_aged`` and 2.9 ps short in ``shift_aged``, on the
+intake's inputs ``sd_data[289]`` and ``sd_data[300]``. Its finish stage
+then reported the shift scene but failed on no scene, so both misses went
+unnoticed; the two timers differ by about 4 ps there in the port budgets'
+reference register and extraction. The finish now fails on every scene,
+and a hold stage repairs such misses first (run 36).
+
 Crosstalk bounds
 ----------------
 
