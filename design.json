@@ -53,7 +53,7 @@
    "+test=workload",
    "+test=fill,boundary",
    "+test=copy,boundary_order",
-   "+test=fallback",
+   "+test=fallback,turns",
    "+test=snoop",
    "+test=credits,order,entries,spread",
    "+test=shared,deferred",

@@ -377,6 +377,8 @@ module fse_tb;
   int          lat_min;
   int          lat_max;
   int          gnt_order;
+  int          turn_cycles;
+  int          turn_latency;
   int          burst_timeout;
   int          req_credit_delay;
   int          wr_credit_delay;
@@ -854,11 +856,18 @@ module fse_tb;
   // L2 model: requests, write-outs, credits and snoop responses
   // ==========================================================================
 
+  function automatic int cycles_apart(input int first, input int second);
+    return first > second ? first - second : second - first;
+  endfunction
+
   // Each request books a grant cycle of its own, drawn from the free cycles of its range. With
-  // one request a cycle a range of lat_max - lat_min + 1 cycles always has one left.
-  task automatic book_grant(output int ready);
+  // one request a cycle a range of lat_max - lat_min + 1 cycles always has one left. With
+  // turn_cycles set, the banks take turns of that many cycles: the bank whose turn it is books
+  // its earliest free cycle, and every other bank the free cycle nearest to turn_latency.
+  task automatic book_grant(input int bank, output int ready);
     int free_cycles[$];
     int pick;
+    int target;
     for (int c = cycle + lat_min; c <= cycle + lat_max; c++)
       if (!gnt_booked.exists(c))
         free_cycles.push_back(c);
@@ -867,7 +876,15 @@ module fse_tb;
       ready = cycle + lat_max;
       return;
     end
-    pick  = random_range(0, free_cycles.size() - 1);
+    if (turn_cycles == 0) begin
+      pick = random_range(0, free_cycles.size() - 1);
+    end else begin
+      target = bank == (cycle / turn_cycles) % BANKS ? cycle + lat_min : cycle + turn_latency;
+      pick   = 0;
+      foreach (free_cycles[i])
+        if (cycles_apart(free_cycles[i], target) < cycles_apart(free_cycles[pick], target))
+          pick = i;
+    end
     ready = free_cycles[pick];
     gnt_booked[ready] = 1'b1;
   endtask
@@ -950,7 +967,7 @@ module fse_tb;
     if (outstanding_by_bank[bank] >= LINES_PER_BANK)
       bank_full_seen++;
     if (gnt_order == ORDER_BOOKED)
-      book_grant(ready);
+      book_grant(bank, ready);
     else
       ready = cycle + random_range(lat_min, lat_max);
     gnt_pool.push_back('{tag: tag, record: r, request_cycle: cycle,
@@ -2616,6 +2633,8 @@ module fse_tb;
     lat_min           = 20;
     lat_max           = 60;
     gnt_order         = ORDER_OLDEST;
+    turn_cycles       = 0;
+    turn_latency      = 0;
     burst_timeout     = 40;
     req_credit_delay  = 1;
     wr_credit_delay   = 1;

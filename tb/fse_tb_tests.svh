@@ -610,6 +610,38 @@
     send(config_op(CFG_SHORT_LEN, 32'(SHORT_LEN_RESET)));
   endtask
 
+  // Back-to-back fills of 12 to 16 lines that cover each page, every shared line combined. Ownership
+  // comes 64 cycles after each request, except that each bank in turn, for the 256 cycles in which
+  // it takes 32 lines, is granted as soon as a grant cycle is free. That bank's lines are owned long
+  // before their strings open, and then wait for write-out slots while every other bank also holds
+  // owned lines. The short latency leaves every bank free entries, so the order of write-out slots
+  // among banks holding owned lines sets the rate.
+  task automatic test_turns();
+    logic [27:0] page;
+    cfg_t reset_cfg;
+    int writes;
+    lat_min      = 1;
+    lat_max      = 7 * LINES_PER_BANK;
+    gnt_order    = ORDER_BOOKED;
+    turn_cycles  = 8 * LINES_PER_BANK;
+    turn_latency = 2 * LINES_PER_BANK;
+    reset_cfg    = reset_config();
+    configure(reset_cfg.enable, reset_cfg.partial, int'(SHORT_LEN_RESET));
+    arm_late_window();
+
+    page = 28'h0120000;
+    for (int p = 0; p < 150; p++) begin
+      send_page(page, 0, 12 * BYTES, 16 * BYTES, 1'b0);
+      page++;
+    end
+
+    measure_late_window("turns", writes);
+    $display("turns: each bank in turn granted at once for %0d cycles, the others %0d cycles after their requests",
+             turn_cycles, turn_latency);
+    if (writes < LATE_WINDOW_CYCLES)
+      fail($sformatf("turns: %0d write-outs in %0d cycles, below one line a cycle", writes, LATE_WINDOW_CYCLES));
+  endtask
+
   // Chains of 12-line fills, five to a page, with ownership exactly 224 cycles after each request
   task automatic test_stream(input string name, input int start, input int pitch, input bit partial);
     logic [27:0] page;
@@ -2915,6 +2947,7 @@
       "boundary_reset":     test_boundary_reset();
       "boundary_random":    test_boundary_random();
       "spread":             test_spread();
+      "turns":              test_turns();
       "stream_gap":         test_stream("stream_gap", 0, 13 * BYTES, 1'b0);
       "stream_partial":     test_stream("stream_partial", 17, 12 * BYTES, 1'b1);
       "stream_ragged":      test_stream("stream_ragged", 17, 12 * BYTES, 1'b0);
