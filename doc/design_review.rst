@@ -262,16 +262,15 @@ Run numbers refer to the run records.
    R7    held    bench ``reset`` passes with pulses of 1, 2 and 5 cycles in mid-traffic
    R8    held    message model (run 05); bench ``shared`` full-bank case passes
    R9    held    the aged SS report of a path from the SRAM shows 254.2 ps for 218.0 ps (1.166)
-   R10   open    no spine registers, but the top synthesizes to 30,196 cells against 17,000,
-                 the second path of the aligner included (runs 32 to 34)
-   R11   open    181 gcells over capacity after repair on the top's global route (run 34;
-                 84 of run 31's 196 within 50 um of the keep-out); detailed routing ends with
-                 no violation
-   R12   held    flat timing across the hierarchy at FF in ``func_aged``: hold +8.6 ps over
-                 all paths, +8.8 ps inside, +54.9 ps into and +73.0 ps out of the partitions,
-                 +8.6 ps on the top's own (run 34)
+   R10   open    no spine registers, but the top synthesizes to 30,479 cells against 17,000,
+                 the second path of the aligner included (run 37)
+   R11   open    209 gcells over capacity after repair on the top's global route (run 37);
+                 detailed routing ends with no violation
+   R12   held    flat timing across the hierarchy at FF in ``func_aged`` and ``shift_aged``:
+                 hold +8.8 ps over all paths and inside, +50.9 ps into and +64.9 ps out of
+                 the partitions, +11.3 ps on the top's own (run 37)
    R13   held    the outline sized again from the netlist of release 1.1 puts the final
-                 layout at 52.67% (runs 29 to 33) and 52.66% (run 34)
+                 layout at 52.67% (runs 29 to 33) and 52.66% (runs 34 and 37)
    S1    held    bench ``snoop`` with the L2 model's poisoned copies passes
    S2    held    bench ``fallback`` passes, reason 7 included
    S3    held    bench ``interrupt`` passes with slow store data
