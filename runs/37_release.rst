@@ -98,9 +98,11 @@ checks passed, among them lock (2 of 2) and record:
 
    SIGNOFF PASS fse_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The top's release run had passed every check it had finished when this
-record was written, after 40 minutes (among them lock, bench, slack 72 of
-72, gate-level simulation 24 of 24, power, static drop and routing), and
-was still running mutants, clocks, DRC and the checks after them. Its
-verdict is not known, so the top of release 1.2 is not signed off by a
-release run.
+The top's release run ends in SIGNOFF PASS after 51 minutes, with both
+goals and the record of 17 figures compared:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

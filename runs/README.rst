@@ -51,7 +51,7 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    34   ``34_sram_clock_spacing.rst``   release run         +66.4     0         +1.4       181       0    PASS both, release PASS both
    35   ``35_spread_throughput.rst``    RTL, bench          -         -         -          -         -    1.0 lines a cycle, any order
    36   ``36_shift_hold.rst``           top finish, hold    +54.7     0         -2.9       -         -    finish FAIL, then hold stage
-   37   ``37_release.rst``              release run 1.2     +41.3     0         +10.2      209       0    PASS both, release PASS bank
+   37   ``37_release.rst``              release run 1.2     +41.3     0         +10.2      209       0    PASS both, release PASS both
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
