@@ -89,10 +89,10 @@ SIM_FILES ?= rtl/fse_pkg.sv $(filter-out rtl/fse_pkg.sv,$(wildcard rtl/*.sv)) $(
              tb/fse_model_pkg.sv tb/fse_tb.sv
 
 sim:
-	$(POPPY) sim $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(NUM_CORES) \
+	$(POPPY) sim $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(NUM_CORES) --build-threads $(NUM_CORES) \
 	    +test=$(SIM_TEST) +seed=$(SIM_SEED)
 
 # The throughput run with the per-line cycle trace of its measuring window
 trace:
-	$(POPPY) sim $(SIM_FILES) tb/fse_line_trace.sv --top $(SIM_TOP) --top fse_line_trace --seed $(SIM_SEED) \
+	$(POPPY) sim $(SIM_FILES) tb/fse_line_trace.sv --top $(SIM_TOP) --top fse_line_trace --seed $(SIM_SEED) --build-threads $(NUM_CORES) \
 	    --threads $(NUM_CORES) +test=workload +seed=$(SIM_SEED)
