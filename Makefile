@@ -16,16 +16,17 @@ include tools/flat_timing.mk
 include flow/checks/handoff.mk
 include tools/handoff_views.mk
 
-.PHONY: help lint bench ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
+.PHONY: help lint bench spread-seeds ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
 
 help:
-	@echo "make ci          the checks that run on every landing"
-	@echo "make bench       the testbench runs of design.json, through sign-off"
-	@echo "make model       the protocol models (outside CI)"
-	@echo "make synth       synthesis of both levels"
-	@echo "make bank-place  the partition through global placement"
-	@echo "make top-groute  the top through global route"
-	@echo "make signoff     both levels to GDS, the project's checks and sign-off"
+	@echo "make ci            the checks that run on every landing"
+	@echo "make bench         the testbench runs of design.json, through sign-off"
+	@echo "make spread-seeds  both spread tests on seeds 1 to 16"
+	@echo "make model         the protocol models (outside CI)"
+	@echo "make synth         synthesis of both levels"
+	@echo "make bank-place    the partition through global placement"
+	@echo "make top-groute    the top through global route"
+	@echo "make signoff       both levels to GDS, the project's checks and sign-off"
 
 # ---- Function ---------------------------------------------------------------
 
@@ -37,6 +38,11 @@ lint:
 
 bench:
 	signoff run signoff/fse_top.toml --only lock,design,bench
+
+# Both spread runs on seeds 1 to 16. They stay outside the landing checks,
+# because several seeds miss one line a cycle (README, open items).
+spread-seeds:
+	scripts/spread_seeds.sh
 
 # ---- Continuous integration -------------------------------------------------
 

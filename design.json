@@ -52,7 +52,7 @@
   "plusargs": [
    "+test=workload",
    "+test=fill,boundary",
-   "+test=copy,boundary_order",
+   "+test=copy,boundary_order,spread_wide",
    "+test=fallback,turns",
    "+test=snoop",
    "+test=credits,order,entries,spread",

@@ -580,17 +580,18 @@
              late_window_start + LATE_WINDOW_CYCLES - 1);
   endtask
 
-  // Ownership at a random cycle of its own from 160 to 224 cycles after each request, so grants
-  // leave request order. +grant_earliest=224 gives every grant exactly 224 cycles after its request.
-  task automatic test_spread();
+  // Ownership at a random cycle of its own from the earliest latency to 224 cycles after each
+  // request, so grants leave request order. The earliest is 160 cycles for spread and 1 for
+  // spread_wide, and +grant_earliest=224 gives every grant exactly 224 cycles after its request.
+  task automatic test_spread(input string name, input int earliest);
     logic [27:0] page;
     cfg_t reset_cfg;
     int writes;
-    lat_min   = 5 * LINES_PER_BANK;
+    lat_min   = earliest;
     lat_max   = 7 * LINES_PER_BANK;
     gnt_order = ORDER_BOOKED;
     if ($value$plusargs("grant_earliest=%d", lat_min) && (lat_min < 1 || lat_min > lat_max))
-      fail($sformatf("spread: grant_earliest %0d outside 1 to %0d", lat_min, lat_max));
+      fail($sformatf("%s: grant_earliest %0d outside 1 to %0d", name, lat_min, lat_max));
     reset_cfg = reset_config();
     if (cfg.enable != reset_cfg.enable || cfg.partial != reset_cfg.partial)
       send(config_op(CFG_CTRL, {30'd0, reset_cfg.partial, reset_cfg.enable}));
@@ -603,10 +604,10 @@
       page++;
     end
 
-    measure_late_window("spread", writes);
-    $display("spread: grants %0d to %0d cycles after their requests", lat_min, lat_max);
+    measure_late_window(name, writes);
+    $display("%s: grants %0d to %0d cycles after their requests", name, lat_min, lat_max);
     if (writes < LATE_WINDOW_CYCLES)
-      fail($sformatf("spread: %0d write-outs in %0d cycles, below one line a cycle", writes, LATE_WINDOW_CYCLES));
+      fail($sformatf("%s: %0d write-outs in %0d cycles, below one line a cycle", name, writes, LATE_WINDOW_CYCLES));
     send(config_op(CFG_SHORT_LEN, 32'(SHORT_LEN_RESET)));
   endtask
 
@@ -2946,7 +2947,8 @@
       "boundary_interrupt": test_boundary_interrupt();
       "boundary_reset":     test_boundary_reset();
       "boundary_random":    test_boundary_random();
-      "spread":             test_spread();
+      "spread":             test_spread("spread", 5 * LINES_PER_BANK);
+      "spread_wide":        test_spread("spread_wide", 1);
       "turns":              test_turns();
       "stream_gap":         test_stream("stream_gap", 0, 13 * BYTES, 1'b0);
       "stream_partial":     test_stream("stream_partial", 17, 12 * BYTES, 1'b1);
