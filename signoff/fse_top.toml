@@ -50,8 +50,13 @@ names  = ["req_cfg_data[13]", "req_cfg_data[14]", "req_cfg_data[15]", "req_cfg_d
           "snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]"]
 reason = "no configuration register has bits above 12, and a snoop names a whole line, so its byte offset is not read (interface description, sections 1, 3 and 5.2)"
 
-# Throughput with ownership spread over 160 to 224 cycles, granted out of
-# request order, beside the locked goal on the in-order workload
+# Throughput with ownership spread over 160 to 224 and over 1 to 224 cycles,
+# granted out of request order, beside the locked goal on the in-order
+# workload
 [[goal]]
 figure = "bench_lines_per_cycle_spread"
+min    = 1.0
+
+[[goal]]
+figure = "bench_lines_per_cycle_spread_wide"
 min    = 1.0
