@@ -10,7 +10,7 @@ GRADE_FILE ?= build/constraints/grade_values.tcl
 SYNTH_DIR  ?= build/synth
 
 .PHONY: synth synth-fse_bank synth-fse_top eqcheck eqcheck-fse_bank eqcheck-fse_bank-placed eqcheck-fse_top
-.PHONY: sim trace grade-sram spine-crossing
+.PHONY: sim trace spread-trace grade-sram spine-crossing
 
 # =============================================================================
 # Synthesis
@@ -96,3 +96,8 @@ sim:
 trace:
 	$(POPPY) sim $(SIM_FILES) tb/fse_line_trace.sv --top $(SIM_TOP) --top fse_line_trace --seed $(SIM_SEED) --build-threads $(NUM_CORES) \
 	    --threads $(NUM_CORES) +test=workload +seed=$(SIM_SEED)
+
+# A spread run with every L2 request, grant and write-out printed by cycle
+spread-trace:
+	$(POPPY) sim $(SIM_FILES) tb/fse_l2_trace.sv --top $(SIM_TOP) --top fse_l2_trace --seed $(SIM_SEED) --build-threads $(NUM_CORES) \
+	    --threads $(NUM_CORES) +test=$(SIM_TEST) +seed=$(SIM_SEED)
