@@ -16,12 +16,13 @@ include tools/flat_timing.mk
 include flow/checks/handoff.mk
 include tools/handoff_views.mk
 
-.PHONY: help lint bench spread-seeds ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
+.PHONY: help lint bench spread-seeds spread-bound ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
 
 help:
 	@echo "make ci            the checks that run on every landing"
 	@echo "make bench         the testbench runs of design.json, through sign-off"
 	@echo "make spread-seeds  both spread tests on seeds 1 to 16"
+	@echo "make spread-bound  their write-outs against the string order's bound"
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make synth         synthesis of both levels"
 	@echo "make bank-place    the partition through global placement"
@@ -43,6 +44,11 @@ bench:
 # because several seeds miss one line a cycle (README, open items).
 spread-seeds:
 	scripts/spread_seeds.sh
+
+# The same runs traced at the L2 ports, each window's write-outs beside the
+# most that the order between strings allows on the same grants
+spread-bound:
+	scripts/spread_bound.sh
 
 # ---- Continuous integration -------------------------------------------------
 

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# =============================================================================
+# spread_bound.sh : spread write-outs against the string order bound
+# =============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+tests="spread spread_wide"
+seeds=16
+jobs=8
+folder=build/spread_bound
+
+# Traced simulations
+run_one() {
+  local test=$1 seed=$2 status=0
+  make --no-print-directory spread-trace SIM_TEST="$test" SIM_SEED="$seed" NUM_CORES=1 \
+    > "$folder/${test}_$seed.log" 2>&1 || status=$?
+  echo "$status" > "$folder/${test}_$seed.status"
+}
+export -f run_one
+export folder
+
+rm -rf "$folder"
+mkdir -p "$folder"
+for test in $tests; do
+  for seed in $(seq 1 "$seeds"); do
+    echo "$test $seed"
+  done
+done | xargs -P "$jobs" -n 2 bash -c 'run_one "$@"' run_one
+
+# Analysis
+# A run that misses the window's count fails the bench with exactly one
+# error, the shortfall itself. Such a run is still read and only marked
+# short, since the shortfall is what this table measures. Any other error,
+# a crash or an unreadable trace fails the whole script.
+failed=0
+printf '%-12s %4s %7s %7s %7s %7s %7s  %s\n' test seed before inside by-end ideal delays result
+for test in $tests; do
+  for seed in $(seq 1 "$seeds"); do
+    log=$folder/${test}_$seed.log
+    status=$(cat "$folder/${test}_$seed.status" 2>/dev/null || echo none)
+    result=pass
+
+    if [ "$status" != 0 ]; then
+      errors=$(grep -c '^ERROR cycle ' "$log" || true)
+      if [ "$errors" = 1 ] && grep -qx '1 checks failed' "$log" &&
+         grep -Eqx "ERROR cycle [0-9]+: $test: [0-9]+ write-outs in 4000 cycles, below one line a cycle" "$log"; then
+        result=short
+      else
+        result="FAIL exit $status, $errors bench errors"
+      fi
+    elif ! grep -qx 'BENCH PASS' "$log"; then
+      result="FAIL no BENCH PASS"
+    fi
+
+    declare -A figure=()
+    if analysis=$(scripts/spread_bound.py "$log" 2> "$folder/${test}_$seed.bound_error"); then
+      while read -r name value; do
+        figure[$name]=$value
+      done <<< "$analysis"
+    else
+      result="FAIL analysis: $(head -1 "$folder/${test}_$seed.bound_error")"
+    fi
+
+    [[ "$result" == FAIL* ]] && failed=$((failed + 1))
+    printf '%-12s %4s %7s %7s %7s %7s %7s  %s\n' "$test" "$seed" "${figure[written_before]:--}" \
+      "${figure[written_inside]:--}" "${figure[written_by_end]:--}" "${figure[ideal_inside]:--}" \
+      "${figure[ideal_delays]:--}" "$result"
+    unset figure
+  done
+done
+
+total=$(( $(wc -w <<< "$tests") * seeds ))
+echo "$((total - failed)) of $total runs read, logs in $folder"
+[ "$failed" -eq 0 ]
