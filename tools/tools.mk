@@ -97,7 +97,10 @@ trace:
 	$(POPPY) sim $(SIM_FILES) tb/fse_line_trace.sv --top $(SIM_TOP) --top fse_line_trace --seed $(SIM_SEED) --build-threads $(NUM_CORES) \
 	    --threads $(NUM_CORES) +test=workload +seed=$(SIM_SEED)
 
-# A spread run with every L2 request, grant and write-out printed by cycle
+# A spread run with every L2 request, grant and write-out printed by cycle.
+# SIM_ARGS passes further plusargs to the bench, such as +fills=420.
+SIM_ARGS ?=
+
 spread-trace:
 	$(POPPY) sim $(SIM_FILES) tb/fse_l2_trace.sv --top $(SIM_TOP) --top fse_l2_trace --seed $(SIM_SEED) --build-threads $(NUM_CORES) \
-	    --threads $(NUM_CORES) +test=$(SIM_TEST) +seed=$(SIM_SEED)
+	    --threads $(NUM_CORES) +test=$(SIM_TEST) +seed=$(SIM_SEED) $(SIM_ARGS)
