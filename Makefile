@@ -46,7 +46,8 @@ spread-seeds:
 	scripts/spread_seeds.sh
 
 # The same runs traced at the L2 ports, each window's write-outs beside the
-# most that the order between strings allows on the same grants
+# most that the order between strings allows on the same grants. FILLS=420
+# lengthens every run and adds the counts of the windows after the bench's own.
 spread-bound:
 	scripts/spread_bound.sh
 

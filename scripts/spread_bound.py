@@ -176,6 +176,24 @@ def inside(cycles, start):
     return sum(1 for cycle in cycles if start <= cycle < start + WINDOW)
 
 
+# Later windows follow the bench's back to back and are counted only while
+# requests are still taken one a cycle. A window that reaches the program's
+# last request is left out, since its count would include the tail drain.
+def later_windows(lines, writes, start):
+    last_request = lines[-1].requested
+    requested = {line.requested for line in lines}
+    counts = []
+    first = start + WINDOW
+    while first + WINDOW - 1 < last_request:
+        idle = [cycle for cycle in range(first, first + WINDOW) if cycle not in requested]
+        if idle:
+            raise TraceError(f"no request in {len(idle)} cycles of the window from cycle {first} to "
+                             f"{first + WINDOW - 1}, the first at cycle {idle[0]}")
+        counts.append(inside(writes, first))
+        first += WINDOW
+    return counts
+
+
 def ranges(values):
     spans = []
     for value in values:
@@ -218,6 +236,12 @@ def main():
                   f"the trace {within} in cycles {start} to {start + WINDOW - 1}", file=sys.stderr)
             return 1
 
+    try:
+        later = later_windows(lines, writes, start)
+    except TraceError as error:
+        print(f"spread_bound: {error}", file=sys.stderr)
+        return 1
+
     earliest = earliest_cycles(strings)
     counts = {delay: inside(greedy(earliest, delay), start) for delay in DELAYS}
     best = max(counts.values())
@@ -230,6 +254,7 @@ def main():
     print(f"written_by_end  {before + within}")
     print(f"ideal_inside    {best}")
     print(f"ideal_delays    {ranges([delay for delay in DELAYS if counts[delay] == best])}")
+    print(f"later_windows   {' '.join(str(count) for count in later)}".rstrip())
     return 0
 
 

@@ -8,17 +8,29 @@ cd "$(dirname "$0")/.."
 tests="spread spread_wide"
 seeds=16
 jobs=8
+
+# Runs longer than the bench's 150 fills keep a folder of their own
+fills=${FILLS:-150}
+if ! [[ "$fills" =~ ^[0-9]+$ ]]; then
+  echo "spread_bound: FILLS must be a whole number, not '$fills'" >&2
+  exit 2
+fi
 folder=build/spread_bound
+sim_args=
+if [ "$fills" != 150 ]; then
+  folder=build/spread_bound_$fills
+  sim_args=+fills=$fills
+fi
 
 # Traced simulations
 run_one() {
   local test=$1 seed=$2 status=0
-  make --no-print-directory spread-trace SIM_TEST="$test" SIM_SEED="$seed" NUM_CORES=1 \
+  make --no-print-directory spread-trace SIM_TEST="$test" SIM_SEED="$seed" SIM_ARGS="$sim_args" NUM_CORES=1 \
     > "$folder/${test}_$seed.log" 2>&1 || status=$?
   echo "$status" > "$folder/${test}_$seed.status"
 }
 export -f run_one
-export folder
+export folder sim_args
 
 rm -rf "$folder"
 mkdir -p "$folder"
@@ -34,6 +46,7 @@ done | xargs -P "$jobs" -n 2 bash -c 'run_one "$@"' run_one
 # short, since the shortfall is what this table measures. Any other error,
 # a crash or an unreadable trace fails the whole script.
 failed=0
+later_rows=()
 printf '%-12s %4s %7s %7s %7s %7s %7s  %s\n' test seed before inside by-end ideal delays result
 for test in $tests; do
   for seed in $(seq 1 "$seeds"); do
@@ -66,9 +79,23 @@ for test in $tests; do
     printf '%-12s %4s %7s %7s %7s %7s %7s  %s\n' "$test" "$seed" "${figure[written_before]:--}" \
       "${figure[written_inside]:--}" "${figure[written_by_end]:--}" "${figure[ideal_inside]:--}" \
       "${figure[ideal_delays]:--}" "$result"
+    if [ -n "${figure[later_windows]:-}" ]; then
+      later_rows+=("$test $seed $((${figure[window_start]} + 4000)) ${figure[later_windows]}")
+    fi
     unset figure
   done
 done
+
+# Later windows of 4000 cycles, back to back after the bench's own
+if [ ${#later_rows[@]} -gt 0 ]; then
+  echo
+  printf '%-12s %4s %7s %7s %7s  %s\n' test seed from windows lowest counts
+  for row in "${later_rows[@]}"; do
+    read -r test seed from counts <<< "$row"
+    lowest=$(tr ' ' '\n' <<< "$counts" | sort -n | head -1)
+    printf '%-12s %4s %7s %7s %7s  %s\n' "$test" "$seed" "$from" "$(wc -w <<< "$counts")" "$lowest" "$counts"
+  done
+fi
 
 total=$(( $(wc -w <<< "$tests") * seeds ))
 echo "$((total - failed)) of $total runs read, logs in $folder"

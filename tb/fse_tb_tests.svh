@@ -583,15 +583,23 @@
   // Ownership at a random cycle of its own from the earliest latency to 224 cycles after each
   // request, so grants leave request order. The earliest is 160 cycles for spread and 1 for
   // spread_wide, and +grant_earliest=224 gives every grant exactly 224 cycles after its request.
+  // +fills=N sends N fills of a page instead of 150, for traces that run past the window.
   task automatic test_spread(input string name, input int earliest);
     logic [27:0] page;
     cfg_t reset_cfg;
     int writes;
+    int fills;
     lat_min   = earliest;
     lat_max   = 7 * LINES_PER_BANK;
     gnt_order = ORDER_BOOKED;
     if ($value$plusargs("grant_earliest=%d", lat_min) && (lat_min < 1 || lat_min > lat_max))
       fail($sformatf("%s: grant_earliest %0d outside 1 to %0d", name, lat_min, lat_max));
+    if (!$value$plusargs("fills=%d", fills))
+      fills = 150;
+    if (fills < 150) begin
+      fail($sformatf("%s: fills %0d below 150", name, fills));
+      return;
+    end
     reset_cfg = reset_config();
     if (cfg.enable != reset_cfg.enable || cfg.partial != reset_cfg.partial)
       send(config_op(CFG_CTRL, {30'd0, reset_cfg.partial, reset_cfg.enable}));
@@ -599,7 +607,7 @@
     arm_late_window();
 
     page = 28'h0100000;
-    for (int p = 0; p < 150; p++) begin
+    for (int p = 0; p < fills; p++) begin
       send(random_fill(page, 0, 4096));
       page++;
     end
@@ -608,6 +616,12 @@
     $display("%s: grants %0d to %0d cycles after their requests", name, lat_min, lat_max);
     if (writes < LATE_WINDOW_CYCLES)
       fail($sformatf("%s: %0d write-outs in %0d cycles, below one line a cycle", name, writes, LATE_WINDOW_CYCLES));
+
+    // Runs longer than 150 fills are drained here, one line a cycle for each
+    // extra fill on top of the usual 20,000 cycles, because the drain after the
+    // test ends would cut them off before their last write-out.
+    if (fills > 150)
+      wait_quiet(20000 + (fills - 150) * PAGE_BYTES / BYTES);
     send(config_op(CFG_SHORT_LEN, 32'(SHORT_LEN_RESET)));
   endtask
 
