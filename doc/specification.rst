@@ -330,17 +330,20 @@ from a bank register to the tracker and back, which costs two and four
 cycles more than the reference.
 
 The table below gives the rate of fill streams with credits returned at
-once, from the testbench's spread and stream runs in run 35 (seed 1, and
-seeds 1 to 8 for the first row), each counted over 4,000 cycles late in a
-long run. Only the first leaves no gap between its strings.
+once, each counted over 4,000 cycles late in a long run, from the
+testbench's spread runs in run 38 (seeds 1 to 16) and its stream runs in
+run 35 (seed 1). Only the first two leave no gap between their strings.
 
 .. table:: Rate of fill streams
 
    ==============================================  ==================================  ======================  ==============
    Fills                                           Placement                           Ownership               Lines a cycle
    ==============================================  ==================================  ======================  ==============
-   4096 bytes                                      back to back                        at random, 160 to 224   1.000
-                                                                                       cycles
+   4096 bytes                                      back to back                        at random, 160 to 224   1.000 on 15 seeds,
+                                                                                       cycles                  0.99975 on one
+   4096 bytes                                      back to back                        at random, 1 to 224     1.000 on 10 seeds,
+                                                                                       cycles                  0.9995 to 0.99975
+                                                                                                               on 6
    768 bytes (12 lines), line-aligned              each one line after the end of the  224 cycles, in request  0.990
                                                    one before, five to a page          order
    768 bytes from byte 17, ``CTRL.PARTIAL`` set    end to end, every boundary line     224 cycles, in request  0.881
@@ -349,6 +352,18 @@ long run. Only the first leaves no gap between its strings.
                                                    head and tail lines of each page    order
                                                    read for ownership
    ==============================================  ==================================  ======================  ==============
+
+With ownership out of request order, a line can leave only once every line
+of the older strings is owned (section 4.12), so the engine writes out in
+bursts as strings open. Input runs at one line a cycle and write-out at one
+a cycle at most, so the backlog of lines not yet written grows in each
+cycle in which no owned line of an open string can take a slot, and never
+shrinks while the splitter runs. A window holds 4,000 write-outs less the
+backlog's growth inside it. In the spread runs the backlog grows to the
+same size on every seed, and every window after that holds 4,000. The runs
+that miss are those in which it was still growing after the window opened,
+and on five seeds of the wider spread an engine that writes each line as
+soon as the order allows, with no other limit, misses as well (run 38).
 
 A line that two strings share is combined into one line where section 4.13
 allows it, which takes one entry, one request and, for a fill, one splitter
