@@ -14,6 +14,7 @@ fse_bank,timed_endpoints,55952
 fse_bank,wire_length_um,236185
 fse_top,bench_lines_per_cycle,1
 fse_top,bench_lines_per_cycle_spread,1
+fse_top,bench_lines_per_cycle_spread_wide,1
 fse_top,bench_lines_per_cycle_turns,1
 fse_top,cell_area_um2,13909.2
 fse_top,core_area_um2,168629
