@@ -11,7 +11,7 @@ to 224 cycles after it, and the new ``spread_wide`` test at 1 to 224, never
 two grants in a cycle. Both send 150 back-to-back 4096-byte fills and count
 write-outs over the 4,000 cycles from cycle 3,074, and both fail below
 4,000. ``make spread-seeds`` runs them on seeds 1 to 16. On the RTL of
-release 1.2 (commit ``a668e84``) 25 of the 32 runs pass.
+release 1.2, at commit ``a668e84``, 25 of the 32 runs pass.
 
 .. table:: Write-outs in the window, release 1.2 RTL
 
