@@ -52,10 +52,12 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    35   ``35_spread_throughput.rst``    RTL, bench          -         -         -          -         -    1.0 lines a cycle, any order
    36   ``36_shift_hold.rst``           top finish, hold    +54.7     0         -2.9       -         -    finish FAIL, then hold stage
    37   ``37_release.rst``              release run 1.2     +41.3     0         +10.2      209       0    PASS both, release PASS both
+   38   ``38_spread_bound.rst``         RTL, bench          -         -         -          -         -    25 of 32 spread runs at 4,000
+   39   ``39_release.rst``              release run 1.3     +41.3     0         +10.2      209       0    PASS both, release PASS both
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
-generated from the final layouts of run 37 by ``flow/fse_top/image.tcl``
+generated from the final layouts of run 37, which run 39 rebuilt unchanged, by ``flow/fse_top/image.tcl``
 (stage ``6_final``) and ``flow/common/image.tcl``, and scaled to 900 and 700
 pixels wide. ``fse_top_keepout.png`` is the top's spine around the keep-out
 in the same layout, the zoom of the top's script scaled to 750 pixels wide.
