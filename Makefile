@@ -16,13 +16,13 @@ include tools/flat_timing.mk
 include flow/checks/handoff.mk
 include tools/handoff_views.mk
 
-.PHONY: help lint bench spread-seeds spread-bound ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
+.PHONY: help lint bench spread-seeds spread-bound spread-bound-test ci ci-function ci-top ci-top-floorplan signoff signoff-fse_bank signoff-fse_top top-bumps clean
 
 help:
 	@echo "make ci            the checks that run on every landing"
 	@echo "make bench         the testbench runs of design.json, through sign-off"
 	@echo "make spread-seeds  both spread tests on seeds 1 to 16"
-	@echo "make spread-bound  their write-outs against the string order's bound"
+	@echo "make spread-bound  their write-outs against the string order's bound and the stream check"
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make synth         synthesis of both levels"
 	@echo "make bank-place    the partition through global placement"
@@ -40,16 +40,23 @@ lint:
 bench:
 	signoff run signoff/fse_top.toml --only lock,design,bench
 
-# Both spread runs on seeds 1 to 16. They stay outside the landing checks,
-# because several seeds miss one line a cycle (README, open items).
+# Both spread runs on seeds 1 to 16, failing on a window below 4,000
+# write-outs. They stay outside the landing checks, because the window count
+# of several seeds is below it while the rate is sustained (README, open items).
 spread-seeds:
 	scripts/spread_seeds.sh
 
 # The same runs traced at the L2 ports, each window's write-outs beside the
-# most that the order between strings allows on the same grants. FILLS=420
-# lengthens every run and adds the counts of the windows after the bench's own.
+# most that the order between strings allows on the same grants, and each
+# stream held to a line request every cycle and a last write-out within one
+# entry's time. FILLS=420 lengthens every run and adds the counts of the
+# windows after the bench's own.
 spread-bound:
 	scripts/spread_bound.sh
+
+# The stream check on one traced run and on two broken copies of its trace
+spread-bound-test:
+	scripts/spread_bound_test.sh
 
 # ---- Continuous integration -------------------------------------------------
 
@@ -69,7 +76,7 @@ ci-top-floorplan:
 # Two lanes side by side: the function checks on eight threads, and the
 # layout checks one after another on four. The partition's synthesized and
 # placed netlists are both proved against the RTL, a few seconds each.
-CI_FUNCTION_STEPS := ci-function
+CI_FUNCTION_STEPS := ci-function spread-bound-test
 CI_LAYOUT_STEPS   := grade-test bank-place equivalence-fse_bank equivalence-fse_bank-placed \
                      bank-floorplan-check bank-floorplan-check-test bank-early ci-top ci-top-floorplan
 

@@ -15,6 +15,11 @@ LINES_PER_BANK = 32
 STRING_LINES = 64
 DELAYS = range(0, 41)
 
+# One entry's time in the engine is the tolerated ownership latency plus the
+# RTL's own 24 cycles from dispatch to release (specification, section 4.8)
+OWNERSHIP_LIMIT = 7 * LINES_PER_BANK
+ENTRY_TIME = OWNERSHIP_LIMIT + 24
+
 BENCH_WINDOW = re.compile(r"window: (\d+) write-outs in cycles (\d+) to (\d+)$")
 
 
@@ -194,6 +199,58 @@ def later_windows(lines, writes, start):
     return counts
 
 
+# Every window of WINDOW cycles from the bench's own that ends by the last
+# request, counted from the cycles of the events
+def sliding(cycles, first, last):
+    counts = [0] * (last + 2)
+    for cycle in cycles:
+        if cycle <= last:
+            counts[cycle + 1] += 1
+    for cycle in range(1, last + 2):
+        counts[cycle] += counts[cycle - 1]
+    return [counts[start + WINDOW] - counts[start] for start in range(first, last - WINDOW + 2)]
+
+
+# The stream is sustained when the engine takes a line request in every
+# cycle from the first to the last, and its last write-out leaves within one
+# entry's time of the last request.
+def sustained_rate(strings, lines, writes, start):
+    first_request = lines[0].requested
+    last_request = lines[-1].requested
+    requested = [line.requested for line in lines]
+    if len(set(requested)) != len(requested):
+        raise TraceError("two requests in one cycle")
+    idle = last_request - first_request + 1 - len(requested)
+    latency = max(line.granted - line.requested for line in lines)
+    drain = writes[-1] - last_request
+    if start + WINDOW - 1 > last_request:
+        raise TraceError(f"the window from cycle {start} ends after the last request at cycle {last_request}")
+
+    written = sliding(writes, start, last_request)
+    earliest = earliest_cycles(strings)
+    ideal = max(min(sliding(greedy(earliest, delay), start, last_request)) for delay in DELAYS)
+    reasons = []
+    if idle:
+        reasons.append(f"{idle} cycles without a request")
+    if latency > OWNERSHIP_LIMIT:
+        reasons.append(f"ownership after {latency} cycles")
+    if drain > ENTRY_TIME:
+        reasons.append(f"last write-out {drain} cycles after the last request")
+    return {
+        "stream_first": first_request,
+        "stream_last": last_request,
+        "stream_idle": idle,
+        "latency_max": latency,
+        "drain": drain,
+        "windows": len(written),
+        "windows_requests": min(sliding(requested, start, last_request)),
+        "windows_lowest": min(written),
+        "windows_highest": max(written),
+        "windows_ideal": ideal,
+        "sustained": "no: " + ", ".join(reasons) if reasons else "yes",
+    }
+
+
 def ranges(values):
     spans = []
     for value in values:
@@ -238,6 +295,7 @@ def main():
 
     try:
         later = later_windows(lines, writes, start)
+        rate = sustained_rate(strings, lines, writes, start)
     except TraceError as error:
         print(f"spread_bound: {error}", file=sys.stderr)
         return 1
@@ -255,6 +313,8 @@ def main():
     print(f"ideal_inside    {best}")
     print(f"ideal_delays    {ranges([delay for delay in DELAYS if counts[delay] == best])}")
     print(f"later_windows   {' '.join(str(count) for count in later)}".rstrip())
+    for name, value in rate.items():
+        print(f"{name:<17} {value}")
     return 0
 
 

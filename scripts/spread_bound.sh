@@ -47,6 +47,7 @@ done | xargs -P "$jobs" -n 2 bash -c 'run_one "$@"' run_one
 # a crash or an unreadable trace fails the whole script.
 failed=0
 later_rows=()
+stream_rows=()
 printf '%-12s %4s %7s %7s %7s %7s %7s  %s\n' test seed before inside by-end ideal delays result
 for test in $tests; do
   for seed in $(seq 1 "$seeds"); do
@@ -75,6 +76,15 @@ for test in $tests; do
       result="FAIL analysis: $(head -1 "$folder/${test}_$seed.bound_error")"
     fi
 
+    if [ -n "${figure[sustained]:-}" ]; then
+      stream_rows+=("$test $seed ${figure[stream_first]} ${figure[stream_last]} ${figure[stream_idle]} ${figure[latency_max]} ${figure[drain]} ${figure[windows]} ${figure[windows_requests]} ${figure[windows_lowest]} ${figure[windows_highest]} ${figure[windows_ideal]} ${figure[sustained]}")
+      if [ "${figure[sustained]}" != yes ] && [[ "$result" != FAIL* ]]; then
+        result="FAIL not sustained"
+      fi
+    elif [[ "$result" != FAIL* ]]; then
+      result="FAIL analysis: no sustained figure"
+    fi
+
     [[ "$result" == FAIL* ]] && failed=$((failed + 1))
     printf '%-12s %4s %7s %7s %7s %7s %7s  %s\n' "$test" "$seed" "${figure[written_before]:--}" \
       "${figure[written_inside]:--}" "${figure[written_by_end]:--}" "${figure[ideal_inside]:--}" \
@@ -96,6 +106,16 @@ if [ ${#later_rows[@]} -gt 0 ]; then
     printf '%-12s %4s %7s %7s %7s  %s\n' "$test" "$seed" "$from" "$(wc -w <<< "$counts")" "$lowest" "$counts"
   done
 fi
+
+# The stream from its first line request to its last, and every window of
+# 4000 cycles from the bench's own that ends by the last request
+echo
+printf '%-12s %4s %6s %6s %5s %7s %5s %7s %8s %7s %7s %7s  %s\n' test seed first last idle latency drain windows requests lowest highest ideal sustained
+for row in "${stream_rows[@]}"; do
+  read -r test seed first last idle latency drain windows requests lowest highest ideal sustained <<< "$row"
+  printf '%-12s %4s %6s %6s %5s %7s %5s %7s %8s %7s %7s %7s  %s\n' "$test" "$seed" "$first" "$last" "$idle" \
+    "$latency" "$drain" "$windows" "$requests" "$lowest" "$highest" "$ideal" "$sustained"
+done
 
 total=$(( $(wc -w <<< "$tests") * seeds ))
 echo "$((total - failed)) of $total runs read, logs in $folder"
