@@ -257,13 +257,13 @@ The two lines of a copy read four source beats when ``k``'s last line reads
 two beats and ``k + 1``'s first line reads two.
 
 The shared line is in time, and is combined unless another row applies, when
-``k + 1``'s request is taken no later than the cycle counted for ``k``'s last
-line, and for a copy each source beat that the two lines read is taken no
-later than the cycle after it. The count runs one line a cycle in string
-order, each string's first line no earlier than the cycle after its request is
-taken, and counts a shared line once. The engine never cuts a line before its
-counted cycle. A request or beat taken later is late, and either outcome can
-follow.
+``k + 1``'s request is taken at least two cycles before the cycle counted for
+``k``'s last line, and for a copy each source beat that the two lines read is
+taken before that cycle. The count runs one line a cycle in string order,
+each string's first line no earlier than the second cycle after its request
+is taken, and counts a shared line once. The engine never cuts a line
+before its counted cycle. A request or beat taken later is late, and either
+outcome can follow.
 
 4.2 Fallback
 ------------

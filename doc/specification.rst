@@ -216,12 +216,16 @@ the bank it chose.
 The grant is routed by its tag's bank. An ownership-only grant makes the entry
 owned. A read-for-ownership grant also writes its data into the reserved
 buffer. An owned entry asks for a write-out slot once its string is open
-(section 4.12). The tracker grants one slot
-a cycle while it holds an ``l2_wr_`` credit, taking banks with a snoop-marked
-line first and round-robin otherwise, and never in a cycle that would break
-the SRAM spacing of section 4.5. The bank reads the line's two words, merges
-grant data into the bytes outside the mask for a read for ownership, and
-places the beat in its write-out register. Bytes without a byte enable are
+(section 4.12). The tracker grants one slot a cycle while it holds an
+``l2_wr_`` credit, and never in a cycle that would break the SRAM spacing
+of section 4.5. It takes a bank with a snoop-marked line first, then one
+with two or fewer free entries, then one with more than one owned line, and
+then any, searching down from the bank after the next line's, or from the
+bank below the last one granted when no next line is known. While a next
+line is known, a bank with two or fewer free entries goes ahead only as the
+first bank searched or the fourth below it. The bank reads the line's two
+words, merges grant data into the bytes outside the mask for a read for
+ownership, and places the beat in its write-out register. Bytes without a byte enable are
 written as zero. Every bank has the same latency
 from slot grant to the ``l2_wr_`` port register, and gates its write-out
 register to zero unless it is driving a beat, so the eight banks meet in an OR
@@ -282,8 +286,9 @@ and one inside the bound of five.
 Each string in flight holds one of 32 string slots from its first line
 until its response. Slots are taken in a ring, so the slot after a string's
 own belongs to the next string that takes one, which is the next string for
-a combined line. A slot counts the string's lines that
-have been sent to a bank and have not yet left ``l2_wr_``. A combined line
+a combined line. After a reset the first string takes slot 0. A slot
+counts the string's lines that have been sent to a bank and have not yet
+left ``l2_wr_``. A combined line
 counts in both its strings' slots. Responses leave in request order. The
 committed progress of a stopped string is the end of its last line sent, since
 every line sent is written out. A fallback waits at the head of the splitter
@@ -330,20 +335,24 @@ from a bank register to the tracker and back, which costs two and four
 cycles more than the reference.
 
 The table below gives the rate of fill streams with credits returned at
-once, each counted over 4,000 cycles late in a long run, from the
-testbench's spread runs in run 38 (seeds 1 to 16) and its stream runs in
-run 35 (seed 1). Only the first two leave no gap between their strings.
+once. A spread row is met when the engine takes a line request in every
+cycle from the stream's first line to its last, so the core is never held
+back, and writes its last line within one entry's time of the last
+request (224 + 24 = 248 cycles). Both hold in every spread run of run 40
+(seeds 1 to 16, with 150, 300 and 800 fills), whose last write-out leaves
+236 or 237 cycles after the last request. The other rows count write-outs over 4,000 cycles late in a
+long stream run of run 35 (seed 1). Only the first two rows leave no gap
+between their strings.
 
 .. table:: Rate of fill streams
 
    ==============================================  ==================================  ======================  ==============
    Fills                                           Placement                           Ownership               Lines a cycle
    ==============================================  ==================================  ======================  ==============
-   4096 bytes                                      back to back                        at random, 160 to 224   1.000 on 15 seeds,
-                                                                                       cycles                  0.99975 on one
-   4096 bytes                                      back to back                        at random, 1 to 224     1.000 on 10 seeds,
-                                                                                       cycles                  0.9995 to 0.99975
-                                                                                                               on 6
+   4096 bytes                                      back to back                        at random, 160 to 224   1.0
+                                                                                       cycles
+   4096 bytes                                      back to back                        at random, 1 to 224     1.0
+                                                                                       cycles
    768 bytes (12 lines), line-aligned              each one line after the end of the  224 cycles, in request  0.990
                                                    one before, five to a page          order
    768 bytes from byte 17, ``CTRL.PARTIAL`` set    end to end, every boundary line     224 cycles, in request  0.881
@@ -358,12 +367,13 @@ of the older strings is owned (section 4.12), so the engine writes out in
 bursts as strings open. Input runs at one line a cycle and write-out at one
 a cycle at most, so the backlog of lines not yet written grows in each
 cycle in which no owned line of an open string can take a slot, and never
-shrinks while the splitter runs. A window holds 4,000 write-outs less the
-backlog's growth inside it. In the spread runs the backlog grows to the
-same size on every seed, and every window after that holds 4,000. The runs
-that miss are those in which it was still growing after the window opened,
-and on five seeds of the wider spread an engine that writes each line as
-soon as the order allows, with no other limit, misses as well (run 38).
+shrinks while the splitter runs. A window of 4,000 cycles therefore holds
+4,000 write-outs less the backlog's growth inside it, and a count below
+4,000 does not by itself show a lower rate. In the spread runs of run 40,
+every such window from cycle 3,074 to the last request holds 4,000 requests
+and 3,997 to 4,000 write-outs. An engine that writes each line as soon as
+the order allows, with no other limit, has 3,998 in its lowest window on the
+same grants.
 
 A line that two strings share is combined into one line where section 4.13
 allows it, which takes one entry, one request and, for a fill, one splitter
@@ -647,9 +657,11 @@ line goes alone, and ``k + 1``'s first line follows as a younger copy
 
 A request is in the request queue from the second cycle after the request
 port takes it, and a source beat is in the beat buffer from the cycle after
-the store data port takes it. The interface description, section 4.1,
-gives from this the cycles on the ports by which ``k + 1``'s request and
-source beats are always in time.
+the store data port takes it. The count of the interface description,
+section 4.1, therefore starts a string's first line no earlier than the
+second cycle after its request, and ``k + 1`` is in time when its request
+is taken at least two cycles before the cycle counted for ``k``'s last line
+and each source beat of the two lines before that cycle.
 
 The combined line's first byte is the lower of the two strings' first bytes
 in the line and its last byte the higher of their last bytes. Since ``k``'s
