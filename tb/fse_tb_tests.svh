@@ -1040,6 +1040,174 @@
     configure(1'b1, 1'b0, 128);
   endtask
 
+  // Pool entry of a requested line, or -1
+  function automatic int pool_entry(input int r);
+    foreach (gnt_pool[i])
+      if (gnt_pool[i].record == r)
+        return i;
+    return -1;
+  endfunction
+
+  // Three one-line strings with every write-out credit spent and no line offered. The oldest goes
+  // to the lone bank, which the slot search reaches first, and the other two to the pair bank. The
+  // youngest is granted in the cycle that one credit comes back. Both count from the same slot
+  // decision, where the pair bank holds two owned lines and goes ahead of the lone bank, so its
+  // older line must be the beat written. Every bank takes a turn as the pair bank.
+  task automatic slot_backlog(input logic [27:0] page);
+    bit covered[BANKS];
+    int start;
+    int credits;
+    lat_min = 1;
+    lat_max = 4;
+    configure(1'b1, 1'b0, 1);
+    wr_credit_hold = 1'b1;
+    wait_cycles(2);
+
+    // Spend the write-out credits on one fill
+    credits = WR_CREDITS - wr_out;
+    if (credits > 0)
+      send(random_fill(page, 0, credits * BYTES));
+    start = cycle;
+    while ((wr_out < WR_CREDITS || line_q.num() != 0) && cycle - start < 2000)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    // Grants only when planned
+    lat_min = 5000;
+    lat_max = 5000;
+    for (int round = 0; round < 4 * BANKS; round++) begin
+      logic [27:0] line_page;
+      int first;
+      int lines[3];
+      int last;
+      int lone_bank;
+      int pair_bank;
+      int planned[3];
+      int writes;
+      int grant;
+      int index;
+      int seen;
+      line_t written;
+      bit placed;
+      bit done;
+
+      done = 1'b1;
+      foreach (covered[b])
+        done &= covered[b];
+      if (done)
+        break;
+      if (wr_out != WR_CREDITS || line_q.num() != 0 || recent_writes.size() == 0) begin
+        fail($sformatf("not exercised: %0d of %0d write-out credits spent and %0d lines in flight before round %0d",
+                       wr_out, WR_CREDITS, line_q.num(), round));
+        break;
+      end
+
+      // Lone bank below the last beat's, pair bank the next one not yet covered
+      last      = int'(bank_of(recent_writes[$]));
+      lone_bank = (last + BANKS - 1) % BANKS;
+      pair_bank = -1;
+      for (int k = 1; k < BANKS && pair_bank < 0; k++)
+        if (!covered[(lone_bank + BANKS - k) % BANKS])
+          pair_bank = (lone_bank + BANKS - k) % BANKS;
+      if (pair_bank < 0)
+        pair_bank = (lone_bank + BANKS / 2) % BANKS;
+
+      // Oldest string in the lone bank, two younger ones in the pair bank
+      line_page = page + 28'(1 + round);
+      first     = strings.size();
+      send(random_fill(line_page, 64 * bank_line(line_page, lone_bank, 0), BYTES));
+      send(random_fill(line_page, 64 * bank_line(line_page, pair_bank, 0), BYTES));
+      send(random_fill(line_page, 64 * bank_line(line_page, pair_bank, 1), BYTES));
+      start = cycle;
+      placed = 1'b0;
+      while (!placed && cycle - start < 300) begin
+        wait_cycles(1);
+        placed = strings.size() == first + 3;
+        for (int s = 0; s < 3 && placed; s++) begin
+          lines[s] = strings[first + s].first_record;
+          placed   = strings[first + s].records == 1 && records[lines[s]].state == REC_REQUESTED;
+        end
+      end
+      if (!placed) begin
+        fail($sformatf("not exercised: three one-line strings into banks %0d and %0d not requested", lone_bank,
+                       pair_bank));
+        break;
+      end
+
+      // Older lines granted and left to open
+      writes = total_writes;
+      planned[0] = cycle + 3;
+      planned[1] = cycle + 5;
+      for (int s = 0; s < 2; s++) begin
+        index = pool_entry(lines[s]);
+        if (index >= 0)
+          gnt_pool[index].ready = planned[s];
+      end
+      wait_cycles(40);
+
+      // Youngest grant and one write-out credit in the same cycle
+      grant = cycle + 4;
+      index = pool_entry(lines[2]);
+      if (index >= 0)
+        gnt_pool[index].ready = grant;
+      while (cycle < grant - 2)
+        wait_cycles(1);
+      wr_credit_hold = 1'b0;
+      wait_cycles(1);
+      wr_credit_hold = 1'b1;
+      credits = wr_out;
+      wait_cycles(1);
+      placed = index >= 0 && cycle == grant && credits == WR_CREDITS && wr_out == WR_CREDITS - 1
+               && total_writes == writes;
+      for (int s = 0; s < 3; s++)
+        placed &= records[lines[s]].state == REC_GRANTED && records[lines[s]].gnt_cycle == (s < 2 ? planned[s] : grant);
+      if (!placed) begin
+        fail($sformatf("not exercised: lines %h, %h and %h granted at cycles %0d, %0d and %0d, planned %0d, %0d and %0d, with %0d and then %0d write-out credits spent around the credit planned for cycle %0d",
+                       records[lines[0]].line, records[lines[1]].line, records[lines[2]].line,
+                       records[lines[0]].gnt_cycle, records[lines[1]].gnt_cycle, records[lines[2]].gnt_cycle,
+                       planned[0], planned[1], grant, credits, wr_out, grant));
+        break;
+      end
+
+      // One beat, from the pair bank
+      seen = -1;
+      while (seen < 0 && cycle < grant + 20) begin
+        wait_cycles(1);
+        if (total_writes != writes) begin
+          seen    = cycle;
+          written = recent_writes[$];
+        end
+      end
+      if (seen < 0)
+        fail($sformatf("no write-out within 20 cycles of the write-out credit of cycle %0d", grant));
+      else if (written != records[lines[1]].line)
+        fail($sformatf("bank %0d holding two owned lines after the grant of cycle %0d, bank %0d one: the credit of that cycle wrote line %h of bank %0d at cycle %0d, expected line %h of bank %0d",
+                       pair_bank, grant, lone_bank, written, int'(bank_of(written)), seen, records[lines[1]].line,
+                       pair_bank));
+
+      // Two more credits, one at a time
+      for (int k = 0; k < 2; k++) begin
+        wr_credit_hold = 1'b0;
+        wait_cycles(1);
+        wr_credit_hold = 1'b1;
+        wait_cycles(4);
+      end
+      start = cycle;
+      while (line_q.num() != 0 && cycle - start < 200)
+        wait_cycles(1);
+      wait_cycles(10);
+      covered[pair_bank] = 1'b1;
+    end
+
+    foreach (covered[b])
+      require(covered[b], $sformatf("bank %0d holding two owned lines as a write-out credit returns", b));
+    wr_credit_hold = 1'b0;
+    wait_quiet(4000);
+    lat_min = 5;
+    lat_max = 30;
+    configure(1'b1, 1'b0, 128);
+  endtask
+
   task automatic test_credits();
     logic [27:0] page;
     lat_min = 5;
@@ -1081,6 +1249,7 @@
     page++;
 
     slot_lookahead(page, 5);
+    slot_backlog(page + 4);
 
     require(req_exhausted != 0, "request credits exhausted");
     require(wr_exhausted != 0, "write-out credits exhausted");
