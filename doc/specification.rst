@@ -224,9 +224,9 @@ then any, searching down from the bank after the next line's, or from the
 bank below the last one granted when no next line is known. While a next
 line is known, a bank with two or fewer free entries goes ahead only as the
 first bank searched or the fourth below it. The tracker counts a bank's
-owned lines from the grants it routes, so a grant presented on ``l2_gnt_``
-in cycle ``n`` counts from cycle ``n + 2``, the first cycle in which a
-write-out credit presented in cycle ``n`` can be used. The bank reads the line's two
+owned lines from the grants it routes, and a grant presented on ``l2_gnt_``
+counts from the first slot decision that a write-out credit presented in
+the same cycle allows. The bank reads the line's two
 words, merges grant data into the bytes outside the mask for a read for
 ownership, and places the beat in its write-out register. Bytes without a byte enable are
 written as zero. Every bank has the same latency
