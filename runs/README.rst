@@ -55,6 +55,7 @@ worst over SS and FF. A dash means that the run did not reach or measure it.
    38   ``38_spread_bound.rst``         RTL, bench          -         -         -          -         -    25 of 32 spread runs at 4,000
    39   ``39_release.rst``              release run 1.3     +41.3     0         +10.2      209       0    PASS both, release PASS both
    40   ``40_sustained_rate.rst``       bench traces        -         -         -          -         -    96 of 96 spread runs sustained
+   41   ``41_slot_backlog_order.rst``   bench               -         -         -          -         -    slot order check, fault caught
    ===  ==============================  ==================  ========  ========  =========  ========  ===  ===========================
 
 The layout pictures ``fse_top_layout.png`` and ``fse_bank_layout.png`` are
